@@ -1,0 +1,462 @@
+Illinois-BDM specification
+==========================
+
+Illinois-BDM takes one burst as it arrives in two overlapping beams, finds the
+beam-B copy against beam A in delay, frequency and phase, and sends the
+maximal-ratio combination of the two beams to the decoder. It is one hardened
+block, ``bdm``, in IHP SG13G2 with eight two-port SRAMs, clocked at 120 MHz.
+The ports, registers and handshakes that you see from outside are given in
+the interface specification. This document gives the function, the number
+formats, the units and their pipelines, the clocks and resets, and the
+floorplan.
+
+Data flow
+---------
+
+Each beam arrives on its own 32-bit sample port (I in bits 15:0, Q in bits
+31:16, both signed 16-bit) on ``clk_smp``. A start marker opens a burst of
+1,024 samples, which is written into a bank of that beam's sample buffer.
+Beam A's bank and beam B's bank of one burst form a bank pair, and there are
+two bank pairs (ping and pong). Once both beams of a pair are full, the pair
+is handed to the ``clk_core`` side.
+
+On ``clk_core`` the sequencer takes the next descriptor from the host and
+runs four steps on the pair:
+
+1. Search. Beam A's unique word (its first 128 samples) is correlated against
+   beam B over 64 lags and 4 frequency bins, on samples rounded to 6 bits.
+2. Peak. The largest magnitude gives the lag, the bin and the phase.
+3. Fine frequency and estimates. A pilot pass over the unique word measures
+   the remaining frequency error, and the amplitudes, weights and SNR are
+   computed from the peak, beam A's unique-word power and both noise powers.
+4. Combine. The 1,024 samples of beam A and the aligned, derotated samples of
+   beam B are weighted, summed and sent to the decoder port.
+
+The per-burst estimates are then returned to the host as a result record, and
+the bank pair is released to capture.
+
+Number formats
+--------------
+
+All arithmetic is on two's-complement integers. The following operators are
+used throughout, and the reference model implements exactly these.
+
+==================  ===============================================================
+Operator            Definition
+==================  ===============================================================
+``rnd(x, k)``       ``(x + 2**(k-1)) >> k`` with an arithmetic shift (round half up)
+``sat(x, w)``       ``x`` clipped to the signed ``w``-bit range
+``usat(x, w)``      ``x`` clipped to ``[0, 2**w - 1]``
+``x6``              ``sat(rnd(x16, 10), 6)`` for each of I and Q
+``x12``             ``sat(rnd(x16, 4), 12)`` for each of I and Q
+``|x|^2``           ``re*re + im*im`` of ``x12``, unsigned
+==================  ===============================================================
+
+Phases are unsigned 16-bit numbers, with 65,536 units to a full cycle. A
+phase increment is the same unit per sample.
+
+Sine tables
+~~~~~~~~~~~
+
+Two tables are used. Values are ``floor(A * cos(2*pi*i/N) + 0.5)`` and
+likewise for sine.
+
+=============  =====  =====  =============  ============================
+Table          N      A      Index          Used by
+=============  =====  =====  =============  ============================
+``TABLE8``     256    127    ``phase[15:8]`` rotator
+``TABLE10``    1024   511    ``phase[15:6]`` aligner (pilot and combine)
+=============  =====  =====  =============  ============================
+
+Frequency bins
+~~~~~~~~~~~~~~
+
+Bin ``k`` (0 to 3) has the phase increment ``inc_k = (2*k - 3) * 128`` (mod
+65,536), that is -3/512, -1/512, +1/512 and +3/512 cycle per sample. The bins
+are 1/256 cycle per sample apart and cover +-1/128 cycle per sample. A
+frequency offset between bins is corrected by the pilot pass (see Aligner).
+
+Capture
+-------
+
+``bdm_capture`` (one per beam, ``clk_smp``) registers its sample port. A
+sample is taken on each cycle in which ``valid`` is high. A start is a sample
+whose ``start`` bit is high. The bank allocator decides what a start means
+(see Bank control): it opens a capture into a bank, opens a dropped burst
+(counted but not written), or is ignored.
+
+A capture writes exactly 1,024 valid samples, starting with the start sample,
+into the given bank at indices 0 to 1,023. A dropped burst counts the same
+1,024 samples without writing them. While a beam counts a burst, real or
+dropped, further starts in that beam are ignored.
+
+Noise tracker
+~~~~~~~~~~~~~
+
+Each capture unit accumulates ``|x12|^2`` over valid samples that are not part
+of a burst in its beam. After every 256 such samples the noise estimate is
+updated to ``sum >> 8`` (24 bits, unsigned) and the sum restarts. The estimate
+is therefore the mean power over the latest complete group of 256 samples
+received outside a burst. Its reset value is 0. The estimate at the start of a
+burst travels with that burst.
+
+Bank control
+------------
+
+``bdm_bank_control`` (``clk_smp``) is the one bank allocator for both beams.
+It holds, for each of the two bank pairs, whether the pair is free, and it
+numbers bursts with an 8-bit counter that starts at 0 after reset.
+
+A start in either beam, while no burst is open, opens a burst. It takes the
+next burst number and claims the lowest free pair. If no pair is free, or
+``CONTROL.ENABLE`` is low, or the event queue has no free entry, the start
+is handled as follows:
+
+==========================================  ==========================================
+Condition at the first start                Outcome
+==========================================  ==========================================
+``ENABLE`` low                              Ignored. No number is taken.
+Event queue full                            Ignored. No number is taken.
+No pair free                                Dropped burst. A number is taken.
+Otherwise                                   Capture into the lowest free pair.
+==========================================  ==========================================
+
+The other beam's start joins the open burst if it comes while the first beam
+has counted fewer than 64 samples of the burst. If both starts come on the
+same valid cycle they join with a difference of 0. If the other beam's start
+does not come within 64 samples, that beam is marked missing for this burst,
+and its starts are ignored until the open burst ends. The start difference
+``s`` (signed 8 bits) is the number of valid samples that beam A had counted
+when beam B started (positive when B starts later). When beam B starts first,
+``s`` is minus the number of samples that beam B had counted when beam A
+started.
+
+A burst ends when every beam that joined it has counted its 1,024 samples.
+The allocator then writes one event into the event queue to ``clk_core``:
+
+==============  =====  ======================================================
+Field           Bits   Meaning
+==============  =====  ======================================================
+``number``      8      Burst number
+``status``      2      0 captured, 1 dropped, 2 beam A missing, 3 beam B missing
+``pair``        1      Bank pair (0 for a dropped burst)
+``offset``      8      Start difference ``s``, signed (0 unless both joined)
+``noise_a``     24     Beam A noise estimate at its start (0 if missing)
+``noise_b``     24     Beam B noise estimate at its start (0 if missing)
+==============  =====  ======================================================
+
+Events are written in burst-number order, because bursts do not overlap. A
+pair that was claimed stays claimed until ``clk_core`` releases it by a
+release toggle, whatever the event's status.
+
+Sample buffers
+--------------
+
+``bdm_sample_buffer`` (one per beam) holds four ``bdm_sram_2p`` macros: bank
+pair ``p`` (ping 0, pong 1) times half ``h`` (low: indices 0 to 511, high: 512
+to 1,023). Port A writes on ``clk_smp`` and port B reads on ``clk_core``.
+
+The read port takes a request (``rd_en``, ``rd_pair``, ``rd_index``) on a
+``clk_core`` edge and returns the 32-bit sample on ``rd_data`` with
+``rd_valid`` exactly three cycles later. In between, the request is held in
+the buffer's address register, the macro is clocked, and the macro's output
+is captured at once in the ``read_capture`` register of that macro. The bank
+mux follows in the third stage. Only the addressed macro is enabled.
+
+The wrapper ``bdm_sram_2p`` ties ``A_DLY`` and ``B_DLY`` to 1, the BIST inputs
+inactive and the bit masks to all ones, and holds both memory enables low while
+``test_mode`` is high.
+
+A bank pair is owned by capture until its event is written, and by
+``clk_core`` from the event until its release, so no bank is read while it is
+written.
+
+Sequencer
+---------
+
+``bdm_sequencer`` (``clk_core``) takes events and descriptors in order, one
+descriptor for each event. A descriptor holds the search base ``base``
+(signed 12 bits), the true beam-to-beam delay of the first lag to search.
+For each event it waits until a descriptor is also present, pops both and
+acts on the status:
+
+==================  ==================================================================
+Event status        Action
+==================  ==================================================================
+captured            Window check, search, peak, pilot, estimates, combine, result
+dropped             Result with status DROPPED
+beam A missing      Result with status MISSING_A, pair released
+beam B missing      Result with status MISSING_B, pair released
+==================  ==================================================================
+
+The bank lag of the first lane is ``lag_low = base - s``. The window check
+fails when ``lag_low`` lies outside -64 to 832. The sequencer then returns a
+result with status WINDOW_ERROR and releases the pair. Otherwise all reads of
+the search lie within -64 to 1,022, and a read below 0 gives a zero sample.
+
+The sequencer counts the cycles from popping the event to releasing the pair,
+and returns the count (saturated to 16 bits) in the result. It waits while
+the result queue is full. A pair is released after its result is written.
+
+Search
+------
+
+The search covers bank lags ``L = lag_low`` to ``lag_low + 63`` and bins 0 to
+3, and computes for each
+
+``C(L, k) = sum over n = 0..127 of B6[n + L] * conj(ref_k[n])``
+
+where ``B6[i]`` is beam B's sample at bank index ``i`` as ``x6`` (0 outside 0
+to 1,023) and ``ref_k[n]`` is beam A's sample ``n`` rotated by bin ``k``.
+
+Rotator
+~~~~~~~
+
+``bdm_rotator`` reads beam A's samples 0 to 127 once per pass and forms, for
+``a = A6[n]``, ``phase = (inc_k * n) mod 65536`` and ``(c, s)`` from
+``TABLE8``:
+
+| ``ref_re = rnd(a_re*c - a_im*s, 7)``
+| ``ref_im = rnd(a_im*c + a_re*s, 7)``
+
+so the reference is ``A * exp(+j*phase)``, in 8-bit signed values. The phase
+of each pass starts at 0. The NCO phase register is a one-cycle loop.
+
+Correlator
+~~~~~~~~~~
+
+``bdm_correlator`` has ``LAGS`` lanes (``LAGS`` = 8). A pass covers one lag
+block ``L0`` to ``L0 + LAGS - 1`` and one bin. Lane ``j`` forms
+
+| ``p_re = b_re*r_re + b_im*r_im``
+| ``p_im = b_im*r_re - b_re*r_im``
+
+with ``b = B6[n + L0 + j]`` and ``r = ref_k[n]``, and adds it into a 22-bit
+signed accumulator (a one-cycle loop). The lanes take beam B from a window
+register of ``LAGS`` samples that shifts by one sample each cycle, fed by one
+beam-B read a cycle from ``L0 + LAGS`` onward. The four bins are the inner
+loop over one lag block: the block's opening window (samples ``L0`` to ``L0 +
+LAGS - 1``) is saved once and reloaded for each bin, and the next block's
+opening window is copied from the stream in the first ``LAGS`` cycles of the
+pass. Only the first block of a burst costs ``LAGS`` extra reads. The order
+of passes is lag block 0 to ``64 / LAGS - 1`` (outer) and bin 0 to 3 (inner).
+
+At the end of each pass the ``LAGS`` accumulators are copied to a holding
+register for the peak search, so the next pass starts at once.
+
+Peak search
+~~~~~~~~~~~
+
+``bdm_peak_search`` forms ``|C|^2 = C_re^2 + C_im^2`` (unsigned) for every
+lane of every pass on one shared pipelined unit, and keeps the largest. A
+value replaces the kept one only when it is strictly larger, so among equal
+values the first in the order (pass, then lane 0 to ``LAGS - 1``) wins. It
+keeps ``C``, ``L`` and ``k`` of the peak.
+
+During the first pass it also sums beam A's unique-word power ``P_A = sum over
+n = 0..127 of |A12[n]|^2`` (31 bits, unsigned).
+
+After the last pass the kept ``C`` goes through the CORDIC, which gives the
+phase ``phi = angle(C)`` (16 bits) and the magnitude ``|C|``.
+
+CORDIC
+~~~~~~
+
+``bdm_cordic`` (parameter ``WIDTH``, the signed width of its inputs) is a
+vectoring CORDIC of 16 iterations, one a cycle. For an input ``(x, y)``:
+
+1. If ``x < 0``, set ``x = -x``, ``y = -y`` and ``z = 32768``. Otherwise
+   ``z = 0``. Internal values are ``WIDTH + 2`` bits wide.
+2. For ``i`` = 0 to 15: if ``y >= 0``, then ``x = x + (y >> i)``, ``y = y - (x
+   >> i)`` and ``z = z + ATAN[i]``; otherwise ``x = x - (y >> i)``, ``y = y + (x
+   >> i)`` and ``z = z - ATAN[i]``. Both updates use the old ``x`` and ``y``, and
+   the shifts are arithmetic.
+3. The angle is ``z mod 65536``, and the magnitude is ``(x * 39797) >> 16``
+   (``39797 / 65536`` is about ``1 / 1.64676``).
+
+``ATAN[i] = floor(atan(2**-i) * 65536 / (2*pi) + 0.5)``, so ``ATAN[0]`` is
+8192.
+
+Aligner
+-------
+
+``bdm_aligner`` reads beam B at the found lag ``L``, rounds it to 12 bits and
+derotates it. It runs a pilot pass, then the combine stream.
+
+Pilot pass
+~~~~~~~~~~
+
+For ``n`` = 0 to 127, with ``b = B12[n + L]`` (0 outside the bank), ``a =
+A12[n]``, ``phase = (inc_k * n) mod 65536`` and ``(c, s)`` from ``TABLE10``:
+
+| ``d_re = rnd(b_re*c + b_im*s, 9)``
+| ``d_im = rnd(b_im*c - b_re*s, 9)``
+| ``p = d * conj(a)``, that is ``p_re = d_re*a_re + d_im*a_im`` and ``p_im =
+  d_im*a_re - d_re*a_im``
+
+``z1`` is the sum of ``p`` over ``n`` = 0 to 63 and ``z2`` over 64 to 127
+(each 32 bits, signed). The CORDIC (``WIDTH`` = 32) gives ``phi1 =
+angle(z1)`` and ``phi2 = angle(z2)``. Then
+
+| ``delta = phi2 - phi1``, taken as signed 16 bits
+| ``inc_fine = delta >> 6`` (arithmetic, signed 16 bits)
+| ``theta0 = (phi1 - 32 * inc_fine) mod 65536``
+| ``inc = (inc_k + inc_fine) mod 65536``
+
+The pilot removes the frequency error left between bins. A residual of half
+a bin (1/512 cycle per sample) would otherwise turn the phase of beam B by
+two cycles over the burst, and the beams would cancel in parts of it.
+
+Combine stream
+~~~~~~~~~~~~~~
+
+For ``n`` = 0 to 1,023, with ``phase = (theta0 + inc * n) mod 65536`` and
+``(c, s)`` from ``TABLE10``, the aligner reads ``A12[n]`` and, where ``0 <= n
++ L <= 1023``, ``b = B12[n + L]`` and derotates it:
+
+| ``B'_re = rnd(b_re*c + b_im*s, 9)``
+| ``B'_im = rnd(b_im*c - b_re*s, 9)``
+
+(13 bits, signed). Where ``n + L`` lies outside the bank, nothing is read and
+the symbol is marked as beam A alone. The aligner passes ``A12[n]``,
+``B'[n]`` and the mark to the combiner, and stalls when the combiner is not
+ready.
+
+Estimates
+---------
+
+``bdm_combiner`` computes the estimates once per burst on one shared
+sequential divider (40-bit dividend, 25-bit divisor, unsigned, quotient
+``floor``) and a sequential integer square root. With ``N_A`` and ``N_B`` the
+noise estimates of the event, ``|C|`` the peak magnitude and ``P_A`` the
+unique-word power:
+
+=============  ========================================================================  ======
+Figure         Definition                                                                Bits
+=============  ========================================================================  ======
+``mean_a``     ``P_A >> 7``                                                              24
+``amp_a``      ``floor(sqrt(max(mean_a - N_A, 0)))``                                     12
+``amp_b``      0 if ``amp_a`` is 0, else ``usat((|C| << 5) / amp_a, 16)``                16
+``w_a``        ``usat((amp_a << 16) / max(N_A, 1), 24)``                                 24
+``w_b``        ``usat((amp_b << 16) / max(N_B, 1), 24)``                                 24
+``weight_a``   32768 if ``w_a + w_b`` is 0, else ``((w_a << 15) / (w_a + w_b))``        16
+``weight_b``   ``32768 - weight_a``                                                      16
+``snr_a``      ``usat((amp_a * amp_a << 8) / max(N_A, 1), 16)``                          16
+``snr_b``      ``usat((amp_b * amp_b << 8) / max(N_B, 1), 16)``                          16
+``snr``        ``usat(snr_a + snr_b, 16)``, unsigned with 8 fraction bits                16
+=============  ========================================================================  ======
+
+The factor of 32 in ``amp_b`` converts ``|C|``, a sum of 6-bit by 8-bit
+products over 128 samples, to 12-bit units (``64 * 64 / 128``). A dividend
+that exceeds 40 bits is never formed: every operand above fits.
+
+Combiner
+--------
+
+For each symbol, separately for I and Q:
+
+| ``y = sat(rnd(weight_a * a + weight_b * b, 11), 16)`` where beam B is present
+| ``y = sat(a * 16, 16)`` where the symbol is beam A alone
+
+with ``a = A12[n]`` and ``b = B'[n]``. Symbol 0 carries ``dec_first`` and
+symbol 1,023 ``dec_last``. Every symbol carries the burst's ``snr``. The
+output goes through a skid buffer to the ``dec_*`` port, which follows a
+valid/ready handshake. The combiner counts the symbols that are beam A alone.
+
+Result
+------
+
+The sequencer writes one result record for each event into the result queue
+(eight 32-bit words; the interface specification gives the layout). For a
+status other than OK only the burst number, status, start difference and
+noise estimates are filled, and every other field is 0.
+
+Throughput
+----------
+
+A pass costs 128 cycles plus a pipeline gap of a few cycles, and the search
+takes ``64 / LAGS * 4`` passes, 32 at ``LAGS`` = 8 (about 4,200 cycles). The
+pilot costs about 140 cycles, the estimates about 350 (eight divisions of up
+to 40 cycles and a square root of 12), and the combine stream 1,024 cycles
+plus its pipeline. The sequencer's own steps add about 50. That gives about
+5,800 core cycles per burst pair, within the 6,144 cycles in which a pair
+arrives at the rated load, where each burst fills a third of each beam's
+sample stream.
+
+Clocks and crossings
+--------------------
+
+=============  =========  ==============================================
+Clock          Period     Source
+=============  =========  ==============================================
+``clk_core``   8.333 ns   Chip PLL, twice the sample rate
+``clk_smp``    16.666 ns  Channelizer, no known phase to ``clk_core``
+``hclk``       20.0 ns    Fabric clock, asynchronous
+=============  =========  ==============================================
+
+The three clocks are asynchronous to each other.
+
+===================  ============  ===============================================
+From                 To            Scheme
+===================  ============  ===============================================
+``clk_smp``          ``clk_core``  Event queue (``bdm_async_fifo``, Gray pointers)
+``clk_core``         ``clk_smp``   Release toggles, one per pair (``bdm_sync``)
+``hclk``             ``clk_core``  Descriptor queue (``bdm_async_fifo``)
+``clk_core``         ``hclk``      Result queue (``bdm_async_fifo``)
+``hclk``             ``clk_smp``   ``CONTROL.ENABLE`` (``bdm_sync``, quasi-static)
+``clk_smp``          ``clk_core``  Sample data through the SRAM (ownership above)
+every domain         every other   Reset requests (``bdm_sync``, see Resets)
+===================  ============  ===============================================
+
+Each queue is four entries deep. Its storage registers are written in the
+writing domain and read in the reading domain through a mux selected by the
+reading domain's own pointer, which only moves once the synchronized Gray
+write pointer shows the entry.
+
+Resets
+------
+
+Each clock has its own reset input: ``rst_core_n``, ``rst_smp_n`` and
+``hresetn``. Any one of them resets the whole block except the AHB bus
+interface, because every crossing has state at both ends:
+
+1. The domain's own reset asserts its logic asynchronously through its reset
+   synchronizer (``bdm_reset_sync``).
+2. Each other domain sees the reset through a two-stage ``bdm_sync`` of that
+   reset input and asserts its own logic reset on its next edges, through the
+   same reset synchronizer. The assertion is therefore synchronous in every
+   domain that is not itself in reset, and no register of a running domain
+   changes between edges.
+3. Every domain releases its logic reset two edges after all three reset
+   inputs are high and synchronized.
+
+The AHB bus interface has a reset synchronizer of its own that follows
+``hresetn`` alone. While the block's logic is in reset, that interface
+answers every transfer to the queues with an ERROR response, so no transfer is
+accepted while the logic behind it is in reset. In ``test_mode`` every reset
+synchronizer passes its own reset input through.
+
+A reset of any domain therefore drops the pair in flight, empties all three
+queues, frees both pairs and restarts the burst numbers at 0. The sample ports
+ignore samples, and the decoder port holds ``dec_valid`` low, while their
+logic is in reset.
+
+Each reset input must be held low for at least 80 ns, four cycles of
+``hclk``, the slowest clock, so that every other domain's synchronizer sees it.
+After the last reset input rises, the logic leaves reset within 5 cycles of
+each clock.
+
+Clock gating
+------------
+
+Register banks with a common enable are clocked through ``bdm_clock_gate``
+(``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
+
+Parameters
+----------
+
+==========  =======  ===========================================================
+Parameter   Value    Meaning
+==========  =======  ===========================================================
+``LAGS``    8        Lanes of the correlator, lags per pass (4, 8 or 16 allowed)
+==========  =======  ===========================================================
