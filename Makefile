@@ -1,0 +1,39 @@
+# Illinois-BDM build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff clean
+
+all: signoff
+
+# Reference model and generated cases
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+check-cases:
+	rm -rf build/cases
+	$(PYTHON) model/make_cases.py --out build/cases
+	diff -r tests/cases build/cases
+	@echo "cases: committed vectors equal the generator's output"
+
+# Function checks on the RTL
+bench:
+	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants
+
+coverage:
+	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff-coverage
+
+# Physical flow
+-include flow/flow.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,144 @@
+// Ping-pong sample buffer of one beam
+
+module bdm_sample_buffer (
+  input  logic        write_clk,
+  input  logic        write_rst_n,
+  input  logic        write_en,
+  input  logic        write_pair,
+  input  logic [9:0]  write_index,
+  input  logic [31:0] write_data,
+  input  logic        read_clk,
+  input  logic        read_rst_n,
+  input  logic        read_en,
+  input  logic        read_pair,
+  input  logic [9:0]  read_index,
+  output logic [31:0] read_data,
+  output logic        read_valid,
+  input  logic        test_mode
+);
+
+  logic [1:0]  write_half_en_q [2];
+  logic [8:0]  write_addr_q [2];
+  logic [31:0] write_data_q [2];
+  logic [3:0]  read_enable;
+  logic [3:0]  read_enable_q;
+  logic [8:0]  read_addr_q;
+  logic [3:0]  read_select_q;
+  logic [3:0]  capture_select_q;
+  logic [31:0] macro_data [4];
+  logic [31:0] read_capture_q [4];
+
+  // Register the writes once more beside each pair of macros
+  for (genvar p = 0; p < 2; p++) begin : g_write
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        write_half_en_q[p] <= '0;
+        write_addr_q[p] <= '0;
+        write_data_q[p] <= '0;
+      end else begin
+        write_half_en_q[p][0] <= write_en & (write_pair == 1'(p)) & ~write_index[9];
+        write_half_en_q[p][1] <= write_en & (write_pair == 1'(p)) & write_index[9];
+        if (write_en && write_pair == 1'(p)) begin
+          write_addr_q[p] <= write_index[8:0];
+          write_data_q[p] <= write_data;
+        end
+      end
+    end
+  end
+
+  // Register the read request and enable only the addressed macro
+  assign read_enable[0] = read_en & ~read_pair & ~read_index[9];
+  assign read_enable[1] = read_en & ~read_pair & read_index[9];
+  assign read_enable[2] = read_en & read_pair & ~read_index[9];
+  assign read_enable[3] = read_en & read_pair & read_index[9];
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_enable_q <= '0;
+      read_addr_q <= '0;
+      read_select_q <= '0;
+      capture_select_q <= '0;
+    end else begin
+      read_enable_q <= read_enable;
+      read_select_q <= read_enable_q;
+      capture_select_q <= read_select_q;
+      if (read_en) begin
+        read_addr_q <= read_index[8:0];
+      end
+    end
+  end
+
+  // Connect the macros by pair and half
+  bdm_sram_2p u_sram_p0_lo (
+    .write_clk  (write_clk),
+    .write_en   (write_half_en_q[0][0]),
+    .write_addr (write_addr_q[0]),
+    .write_data (write_data_q[0]),
+    .read_clk   (read_clk),
+    .read_en    (read_enable_q[0]),
+    .read_addr  (read_addr_q),
+    .read_data  (macro_data[0]),
+    .test_mode  (test_mode)
+  );
+
+  bdm_sram_2p u_sram_p0_hi (
+    .write_clk  (write_clk),
+    .write_en   (write_half_en_q[0][1]),
+    .write_addr (write_addr_q[0]),
+    .write_data (write_data_q[0]),
+    .read_clk   (read_clk),
+    .read_en    (read_enable_q[1]),
+    .read_addr  (read_addr_q),
+    .read_data  (macro_data[1]),
+    .test_mode  (test_mode)
+  );
+
+  bdm_sram_2p u_sram_p1_lo (
+    .write_clk  (write_clk),
+    .write_en   (write_half_en_q[1][0]),
+    .write_addr (write_addr_q[1]),
+    .write_data (write_data_q[1]),
+    .read_clk   (read_clk),
+    .read_en    (read_enable_q[2]),
+    .read_addr  (read_addr_q),
+    .read_data  (macro_data[2]),
+    .test_mode  (test_mode)
+  );
+
+  bdm_sram_2p u_sram_p1_hi (
+    .write_clk  (write_clk),
+    .write_en   (write_half_en_q[1][1]),
+    .write_addr (write_addr_q[1]),
+    .write_data (write_data_q[1]),
+    .read_clk   (read_clk),
+    .read_en    (read_enable_q[3]),
+    .read_addr  (read_addr_q),
+    .read_data  (macro_data[3]),
+    .test_mode  (test_mode)
+  );
+
+  // Capture every macro output at once
+  // No enable is placed in front of these registers, because the macro access leaves little of the cycle.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      for (int m = 0; m < 4; m++) begin
+        read_capture_q[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        read_capture_q[m] <= macro_data[m];
+      end
+    end
+  end
+
+  // Select the addressed macro
+  always_comb begin
+    read_data = '0;
+    for (int m = 0; m < 4; m++) begin
+      read_data = read_data | (read_capture_q[m] & {32{capture_select_q[m]}});
+    end
+  end
+
+  assign read_valid = |capture_select_q;
+
+endmodule

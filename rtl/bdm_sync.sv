@@ -1,0 +1,27 @@
+// Multi-stage synchronizer
+
+module bdm_sync #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [STAGES-1:0][WIDTH-1:0] stage;
+
+  // Shift through the stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= {STAGES{RESET_VALUE}};
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
