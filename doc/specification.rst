@@ -272,7 +272,8 @@ vectoring CORDIC of 16 iterations, one a cycle. For an input ``(x, y)``:
    >> i)`` and ``z = z - ATAN[i]``. Both updates use the old ``x`` and ``y``, and
    the shifts are arithmetic.
 3. The angle is ``z mod 65536``, and the magnitude is ``(x * 39797) >> 16``
-   (``39797 / 65536`` is about ``1 / 1.64676``).
+   (``39797 / 65536`` is about ``1 / 1.64676``). An input of (0, 0) gives the
+   angle 0 and the magnitude 0.
 
 ``ATAN[i] = floor(atan(2**-i) * 65536 / (2*pi) + 0.5)``, so ``ATAN[0]`` is
 8192.
@@ -303,6 +304,10 @@ angle(z1)`` and ``phi2 = angle(z2)``. Then
 | ``theta0 = (phi1 - 32 * inc_fine) mod 65536``
 | ``inc = (inc_k + inc_fine) mod 65536``
 
+Where ``z1`` or ``z2`` is 0, because beam B lies outside the bank for that
+half, the pilot can't measure a frequency. ``inc_fine`` is then 0 and
+``theta0`` is ``angle(z1 + z2)``.
+
 The pilot removes the frequency error left between bins. A residual of half
 a bin (1/512 cycle per sample) would otherwise turn the phase of beam B by
 two cycles over the burst, and the beams would cancel in parts of it.
@@ -310,9 +315,11 @@ two cycles over the burst, and the beams would cancel in parts of it.
 Combine stream
 ~~~~~~~~~~~~~~
 
-For ``n`` = 0 to 1,023, with ``phase = (theta0 + inc * n) mod 65536`` and
-``(c, s)`` from ``TABLE10``, the aligner reads ``A12[n]`` and, where ``0 <= n
-+ L <= 1023``, ``b = B12[n + L]`` and derotates it:
+The stream covers ``n`` = 0 to 1,023 in 16 segments of 64 symbols. The NCO
+starts with ``phase = theta0`` and the increment ``inc`` of the pilot, and
+adds ``inc`` after every symbol. For each ``n``, with ``(c, s)`` from
+``TABLE10`` at the current phase, the aligner reads ``A12[n]`` and, where ``0
+<= n + L <= 1023``, ``b = B12[n + L]`` and derotates it:
 
 | ``B'_re = rnd(b_re*c + b_im*s, 9)``
 | ``B'_im = rnd(b_im*c - b_re*s, 9)``
@@ -321,6 +328,24 @@ For ``n`` = 0 to 1,023, with ``phase = (theta0 + inc * n) mod 65536`` and
 the symbol is marked as beam A alone. The aligner passes ``A12[n]``,
 ``B'[n]`` and the mark to the combiner, and stalls when the combiner is not
 ready.
+
+Phase tracking
+~~~~~~~~~~~~~~
+
+The pilot sees only 128 samples, so at low SNR its frequency error can still
+turn beam B by a large angle over 1,024 samples. The aligner therefore tracks
+the phase of beam B against beam A during the stream. For every symbol where
+beam B is present it forms ``p = B' * conj(a)`` as in the pilot, and sums it
+over each segment ``m`` into ``zs_m`` (32 bits, signed). The CORDIC gives
+``e_m = angle(zs_m)`` as signed 16 bits. At the first symbol of segment ``m``
+(for ``m`` from 2 on), before that symbol's phase is used, the correction
+from segment ``m - 2`` is applied:
+
+| ``phase = (phase + (e_(m-2) >> KP)) mod 65536``
+| ``inc = (inc + (e_(m-2) >> KI)) mod 65536``
+
+with arithmetic shifts, ``KP`` = 1 and ``KI`` = 10. The two-segment delay
+leaves the CORDIC a whole segment to finish while the next one streams.
 
 Estimates
 ---------
