@@ -408,7 +408,7 @@ def b12_at(bank_b, index):
     return (0, 0)
 
 
-def pilot(bank_a, bank_b, lag, k, rotation_sign=1):
+def pilot(bank_a, bank_b, lag, k, rotation_sign=1, empty_half_rule=True):
     increment = bin_increment(k)
     sums = [[0, 0], [0, 0]]
     for n in range(UNIQUE_WORD):
@@ -424,6 +424,12 @@ def pilot(bank_a, bank_b, lag, k, rotation_sign=1):
     delta = wrap(phi2 - phi1, 16)
     inc_fine = delta >> 6
     theta0 = (phi1 - 32 * inc_fine) % 65536
+
+    # fall back to the phase alone when beam B misses a half
+    if empty_half_rule and (z1 == (0, 0) or z2 == (0, 0)):
+        inc_fine = 0
+        theta0, _ = cordic(wrap(z1[0] + z2[0], 32), wrap(z1[1] + z2[1], 32), 32)
+
     inc = (increment + inc_fine) % 65536
     return {"z1": z1, "z2": z2, "phi1": phi1, "phi2": phi2, "delta": delta,
             "inc_fine": inc_fine, "theta0": theta0, "inc": inc}
@@ -506,7 +512,8 @@ def combine(bank_a, bank_b, lag, theta0, inc, weight_a, weight_b, snr, rotation_
 
 # One event through the core
 
-def process_event(event, base, lags=LAGS, rotation_sign=1, kp=TRACK_KP, ki=TRACK_KI, tracking_sign=1):
+def process_event(event, base, lags=LAGS, rotation_sign=1, kp=TRACK_KP, ki=TRACK_KI, tracking_sign=1,
+                  empty_half_rule=True):
     """Return (result, symbols, details) for one event and its descriptor base."""
     common = {"number": event.number, "status": event.status, "offset": event.offset,
               "noise_a": event.noise_a, "noise_b": event.noise_b}
@@ -528,7 +535,7 @@ def process_event(event, base, lags=LAGS, rotation_sign=1, kp=TRACK_KP, ki=TRACK
     power_a = unique_word_power(event.bank_a)
 
     # pilot and estimates
-    fine = pilot(event.bank_a, event.bank_b, lag, k, rotation_sign)
+    fine = pilot(event.bank_a, event.bank_b, lag, k, rotation_sign, empty_half_rule)
     figures = estimates(power_a, magnitude, event.noise_a, event.noise_b)
 
     # combine stream

@@ -16,6 +16,8 @@ ROTATION_SIGN = 1
 TRACKING_SIGN = 1
 TRACK_SHIFTS = (bdm.TRACK_KP, bdm.TRACK_KI)
 TRACKING_LIMIT = 25.0
+EMPTY_HALF_RULE = True
+EDGE_LOSS_LIMIT = 1.0
 
 
 # Burst synthesis
@@ -50,7 +52,7 @@ def make_banks(seed, lag, freq, phase, a_power, a_noise, b_power, b_noise):
 
 def run_tracked(event, base):
     return bdm.process_event(event, base, rotation_sign=ROTATION_SIGN, kp=TRACK_SHIFTS[0], ki=TRACK_SHIFTS[1],
-                             tracking_sign=TRACKING_SIGN)
+                             tracking_sign=TRACKING_SIGN, empty_half_rule=EMPTY_HALF_RULE)
 
 
 def block_angles(event, details):
@@ -173,6 +175,26 @@ def test_phase_tracking():
     assert not failures, "; ".join(failures)
 
 
+def test_lowest_bank_lag():
+    lag = -64
+    event, symbols = make_banks(40, lag, -3.0 / 512, 0.4, 0.8, 0.04, 0.6, 0.04)
+    result, outputs, details = run_tracked(event, lag)
+    snr_a, snr_b, snr_y = beam_snrs(event, symbols, outputs, details["derotated"])
+    print("  lag %d: delay %d bin %d inc_fine %d alone %d, z1 %s, combined %.2f dB (A %.2f, B %.2f)" % (
+        lag, result.delay, result.bin, result.inc_fine, result.alone, details["z1"], decibels(snr_y),
+        decibels(snr_a), decibels(snr_b)))
+    assert result.delay == lag and result.alone == 64
+
+    # collect both faults, since a missed rule shows in each
+    failures = []
+    if result.inc_fine != 0:
+        failures.append("inc_fine %d with beam B missing the first half" % result.inc_fine)
+    if decibels(snr_y) < decibels(snr_a) - EDGE_LOSS_LIMIT:
+        failures.append("combined %.2f dB, more than %.1f dB below beam A alone at %.2f dB" % (
+            decibels(snr_y), EDGE_LOSS_LIMIT, decibels(snr_a)))
+    assert not failures, "; ".join(failures)
+
+
 def test_cordic_zero():
     for width in (22, 32):
         angle, magnitude = bdm.cordic(0, 0, width)
@@ -205,7 +227,7 @@ def test_bank_control():
 
 
 def main():
-    global ROTATION_SIGN, TRACKING_SIGN, TRACK_SHIFTS
+    global ROTATION_SIGN, TRACKING_SIGN, TRACK_SHIFTS, EMPTY_HALF_RULE
 
     # Take the wrong settings that every phase check must catch.
     if "--rotation-sign" in sys.argv:
@@ -215,10 +237,12 @@ def main():
     if "--shifts" in sys.argv:
         index = sys.argv.index("--shifts")
         TRACK_SHIFTS = (int(sys.argv[index + 1]), int(sys.argv[index + 2]))
+    if "--empty-half-rule" in sys.argv:
+        EMPTY_HALF_RULE = bool(int(sys.argv[sys.argv.index("--empty-half-rule") + 1]))
 
     failures = 0
     for test in (test_clean_burst, test_unequal_snr_weights, test_frequency_between_bins, test_phase_tracking,
-                 test_cordic_zero, test_bank_control):
+                 test_lowest_bank_lag, test_cordic_zero, test_bank_control):
         print("%s" % test.__name__, flush=True)
         try:
             test()
