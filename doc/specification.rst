@@ -263,7 +263,8 @@ CORDIC
 ~~~~~~
 
 ``bdm_cordic`` (parameter ``WIDTH``, the signed width of its inputs) is a
-vectoring CORDIC of 16 iterations, one a cycle. For an input ``(x, y)``:
+vectoring CORDIC of 16 iterations, each over two cycles (shift, then add),
+so its result is ready 43 cycles after the start. For an input ``(x, y)``:
 
 1. If ``x < 0``, set ``x = -x``, ``y = -y`` and ``z = 32768``. Otherwise
    ``z = 0``. Internal values are ``WIDTH + 2`` bits wide.
