@@ -41,7 +41,9 @@ module bdm_aligner (
   localparam int KI = 10;
 
   // Quarter wave of TABLE10, 511 * sin(2 * pi * i / 1024) for i = 0 to 256
-  localparam logic [8:0] SINE [257] = '{
+  function automatic logic [8:0] sine_value(input logic [8:0] index);
+    logic [8:0] table_value [257];
+    table_value = '{
     9'd0, 9'd3, 9'd6, 9'd9, 9'd13, 9'd16, 9'd19, 9'd22, 9'd25, 9'd28, 9'd31, 9'd34,
     9'd38, 9'd41, 9'd44, 9'd47, 9'd50, 9'd53, 9'd56, 9'd59, 9'd63, 9'd66, 9'd69, 9'd72,
     9'd75, 9'd78, 9'd81, 9'd84, 9'd87, 9'd90, 9'd94, 9'd97, 9'd100, 9'd103, 9'd106, 9'd109,
@@ -64,7 +66,9 @@ module bdm_aligner (
     9'd503, 9'd504, 9'd505, 9'd505, 9'd505, 9'd506, 9'd506, 9'd507, 9'd507, 9'd508, 9'd508, 9'd508,
     9'd509, 9'd509, 9'd509, 9'd509, 9'd510, 9'd510, 9'd510, 9'd510, 9'd510, 9'd511, 9'd511, 9'd511,
     9'd511, 9'd511, 9'd511, 9'd511, 9'd511
-  };
+    };
+    return table_value[index];
+  endfunction
 
   // Round a 16-bit component to 12 bits
   function automatic logic signed [11:0] round_sample(input logic signed [15:0] value);
@@ -422,8 +426,8 @@ module bdm_aligner (
       alone_2 <= alone_1;
       index_2 <= index_1;
       quadrant_2 <= table_index_1[9:8];
-      sine_low_2 <= SINE[{1'b0, table_index_1[7:0]}];
-      sine_high_2 <= SINE[9'd256 - {1'b0, table_index_1[7:0]}];
+      sine_low_2 <= sine_value({1'b0, table_index_1[7:0]});
+      sine_high_2 <= sine_value(9'd256 - {1'b0, table_index_1[7:0]});
       a_re_2 <= a_re_1;
       a_im_2 <= a_im_1;
       b_re_2 <= b_re_1;
