@@ -37,3 +37,8 @@ coverage:
 
 clean:
 	rm -rf build/*
+
+# Own checks
+.PHONY: four-state
+four-state:
+	bash tests/four_state/run.sh
