@@ -36,7 +36,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=case +case=unequal_snr,start_offset",
+      "+test=case +case=edge_lags",
+      "+test=case +case=drops",
+      "+test=case +case=freq_between_bins,window_error",
+      "+test=case +case=reset_mid_burst,reset_mid_search",
+      "+test=case +case=start_offset,reset_mid_search +ready=random +ready_pct=70 +drift_ps=3 +segment_reset=hresetn +seed=6",
+      "+test=ahb +case=start_offset +seed=7",
+      "+test=reset +reset=core +case=start_offset +seed=8",
+      "+test=reset +reset=smp +case=start_offset +seed=2",
+      "+test=reset +reset=hclk +case=unequal_snr +seed=3",
+      "+test=sweep +case=start_offset +seed=4"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bdm_model.py",

@@ -1,0 +1,2132 @@
+// Illinois-BDM top-level testbench
+`timescale 1ns/1ps
+
+module bdm_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID      = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS  = 12'h008;
+  localparam logic [11:0] ADDR_DESC    = 12'h010;
+  localparam logic [11:0] ADDR_POP     = 12'h014;
+  localparam logic [11:0] ADDR_RESULT0 = 12'h020;
+  localparam logic [31:0] ID_VALUE     = 32'h4244_4D01;
+  localparam logic [31:0] CONTROL_RUN  = 32'h0000_0003;
+
+  // Case storage
+  localparam int MAX_LINES   = 1 << 18;
+  localparam int MAX_RESULTS = 1024;
+  localparam int MAX_SYMBOLS = 1 << 17;
+  localparam int BURST       = 1024;
+
+  // Clocks, resets and ports
+  logic        clk_core = 1'b0;
+  logic        clk_smp = 1'b0;
+  logic        hclk = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_smp_n = 1'b0;
+  logic        hresetn = 1'b0;
+
+  logic [31:0] smp_a_data = '0;
+  logic        smp_a_valid = 1'b0;
+  logic        smp_a_start = 1'b0;
+  logic [31:0] smp_b_data = '0;
+  logic        smp_b_valid = 1'b0;
+  logic        smp_b_start = 1'b0;
+
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [2:0]  ahb_hburst = 3'd0;
+  logic [3:0]  ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready = 1'b1;
+  wire  [31:0] ahb_hrdata;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  wire         ahb_irq;
+
+  wire  [31:0] dec_data;
+  wire         dec_first;
+  wire         dec_last;
+  wire  [15:0] dec_snr;
+  wire         dec_valid;
+  logic        dec_ready = 1'b0;
+
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  bdm dut (.*);
+
+  // Run options
+  string       test_name = "case";
+  string       case_list = "";
+  string       reset_kind = "core";
+  string       ready_mode = "case";
+  string       skip_list = "";
+  int          seed = 1;
+  int          ready_percent = 50;
+  string       segment_reset = "";
+  int          drift_ps = 0;
+  int          watchdog_us = 0;
+  real         core_period = 8.333;
+  real         smp_period = 16.666;
+  real         hclk_period = 20.0;
+
+  // Failure count and progress
+  int          errors = 0;
+  bit          finishing = 1'b0;
+
+  function automatic string now_text();
+    return $sformatf("%0.3f us", $realtime / 1000.0);
+  endfunction
+
+  function automatic void note(string message);
+    if (!finishing)
+      $display("[%s] %s", now_text(), message);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%s] BENCH FAIL %s", now_text(), message);
+    if (errors >= 12 && !finishing) begin
+      finishing = 1'b1;
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // Pseudo-random numbers, one stream for the host and one for the decoder
+  int unsigned random_state = 32'h2545_f491;
+  int unsigned ready_state = 32'h9e37_79b9;
+
+  function automatic int unsigned next_random(ref int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random(random_state) % (high - low + 1));
+  endfunction
+
+  // Clock generators
+  real core_phase;
+  real smp_phase;
+  real hclk_phase;
+
+  initial begin : core_clock
+    real high_time;
+    real low_time;
+    #1;
+    high_time = $floor(core_period * 500.0) / 1000.0;
+    low_time = core_period - high_time;
+    #(core_phase);
+    forever begin
+      clk_core = 1'b1;
+      #(high_time);
+      clk_core = 1'b0;
+      #(low_time);
+    end
+  end
+
+  initial begin : smp_clock
+    real high_time;
+    real low_time;
+    #1;
+    high_time = $floor(smp_period * 500.0) / 1000.0;
+    low_time = smp_period - high_time + drift_ps / 1000.0;
+    #(smp_phase);
+    forever begin
+      clk_smp = 1'b1;
+      #(high_time);
+      clk_smp = 1'b0;
+      #(low_time);
+    end
+  end
+
+  initial begin : bus_clock
+    #1;
+    #(hclk_phase);
+    forever begin
+      hclk = 1'b1;
+      #(hclk_period / 2.0);
+      hclk = 1'b0;
+      #(hclk_period / 2.0);
+    end
+  end
+
+  // Cycle counters
+  longint core_cycles = 0;
+  longint hclk_edges = 0;
+  int     bus_up_edges = 0;
+
+  always @(posedge clk_core) core_cycles++;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      bus_up_edges = 0;
+    else begin
+      hclk_edges++;
+      if (bus_up_edges < 1000)
+        bus_up_edges++;
+    end
+  end
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic smp_wait(int cycles);
+    repeat (cycles) @(negedge clk_smp);
+  endtask
+
+  task automatic hclk_wait(int cycles);
+    repeat (cycles) @(negedge hclk);
+  endtask
+
+  // Descriptors that a probe writes as soon as the logic takes them
+  logic [11:0] fresh_list[$];
+  int          fresh_limit = 4;
+  int          fresh_accepted = 0;
+
+  // Case data
+  logic [31:0]  meta [8];
+  logic [67:0]  sample_line [MAX_LINES];
+  logic [11:0]  descriptor_line [MAX_RESULTS];
+  logic [255:0] result_line [MAX_RESULTS];
+  logic [51:0]  symbol_line [MAX_SYMBOLS];
+  logic [31:0]  segment_line [64];
+  int           case_lines;
+  int           case_descriptors;
+  int           case_results;
+  int           case_symbols;
+  int           case_segments;
+
+  // Bursts found in the samples
+  int burst_start_line[$];
+  int burst_end_line[$];
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // Segments and instructions from the case's own description
+  typedef struct {
+    int    line_first;
+    int    line_last;
+    int    desc_first;
+    int    desc_last;
+    int    results;
+    int    symbols;
+    int    desc_gate;
+    string reset_after;
+  } segment_t;
+
+  segment_t case_segment[$];
+  int       case_hold_symbol = -1;
+  int       case_hold_line = -1;
+
+  function automatic int find_text(string text, string key);
+    for (int position = 0; position + key.len() <= text.len(); position++)
+      if (text.substr(position, position + key.len() - 1) == key)
+        return position;
+    return -1;
+  endfunction
+
+  function automatic int number_after(string text, string key);
+    int position;
+    int value;
+    position = find_text(text, key);
+    if (position < 0 || $sscanf(text.substr(position + key.len(), text.len() - 1), "%d", value) != 1)
+      return -1;
+    return value;
+  endfunction
+
+  task automatic read_instructions(string path);
+    int handle;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("no %s", path));
+      finish_run();
+    end
+    case_segment = {};
+    case_hold_symbol = -1;
+    case_hold_line = -1;
+    while ($fgets(line, handle) > 0) begin
+      segment_t segment;
+      int index;
+      int fields_read;
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+        line = line.substr(0, line.len() - 2);
+      fields_read = $sscanf(line, "Segment %d: sample lines %d to %d, descriptor lines %d to %d, expected results %d, expected symbols %d.",
+                            index, segment.line_first, segment.line_last, segment.desc_first, segment.desc_last,
+                            segment.results, segment.symbols);
+      if (fields_read == 7) begin
+        if (index != case_segment.size())
+          fail($sformatf("case.txt lists segment %0d out of order", index));
+        segment.desc_gate = -1;
+        segment.reset_after = "";
+        case_segment.push_back(segment);
+        continue;
+      end
+      if ($sscanf(line, "Segment %d:", index) == 1) begin
+        if (index < 0 || index >= case_segment.size())
+          fail($sformatf("case.txt: instruction for an unknown segment: %s", line));
+        else if (find_text(line, "write its descriptors, up to four, before its first sample line, then push one more each time a result is popped") >= 0)
+          case_segment[index].desc_gate = -1;
+        else if (find_text(line, "write no descriptor before sample line") >= 0 &&
+                 find_text(line, "then fill the queue and push one more each time a result is popped") >= 0)
+          case_segment[index].desc_gate = number_after(line, "write no descriptor before sample line ");
+        else if (find_text(line, "its expected results and symbols are all out before its last sample line") >= 0) begin
+          if (find_text(line, "apply rst_core_n") >= 0)
+            case_segment[index].reset_after = "rst_core_n";
+          else if (find_text(line, "apply rst_smp_n") >= 0)
+            case_segment[index].reset_after = "rst_smp_n";
+          else if (find_text(line, "apply hresetn") >= 0)
+            case_segment[index].reset_after = "hresetn";
+          else
+            fail($sformatf("case.txt: no reset named in: %s", line));
+        end else
+          fail($sformatf("case.txt: instruction not understood: %s", line));
+        continue;
+      end
+      if (find_text(line, "dec_ready:") == 0) begin
+        if (line == "dec_ready: hold high throughout.")
+          ;
+        else if (find_text(line, "dec_ready: hold low from the moment symbol line ") == 0 &&
+                 find_text(line, "high at every other time") >= 0) begin
+          case_hold_symbol = number_after(line, "symbol line ");
+          case_hold_line = number_after(line, "until sample line ");
+          if (case_hold_symbol < 0 || case_hold_line < 0)
+            fail($sformatf("case.txt: dec_ready instruction not understood: %s", line));
+        end else
+          fail($sformatf("case.txt: dec_ready instruction not understood: %s", line));
+        continue;
+      end
+      if (find_text(line, "Not compared:") == 0 &&
+          line != "Not compared: result word 7 (core cycle count) of every result. Every other bit is compared.")
+        fail($sformatf("case.txt: compare instruction not understood: %s", line));
+    end
+    $fclose(handle);
+    if (case_segment.size() == 0)
+      fail($sformatf("%s lists no segment", path));
+  endtask
+
+  bit load_case_pending = 1'b0;
+  string load_case_name;
+
+  task automatic load_case(string name);
+    load_case_name = name;
+    load_case_pending = 1'b1;
+    wait (!load_case_pending);
+  endtask
+
+  initial forever begin : load_case_server
+    wait (load_case_pending);
+    load_case_body(load_case_name);
+    load_case_pending = 1'b0;
+  end
+
+  task automatic load_case_body(string name);
+    string folder;
+    int results;
+    int symbols;
+    folder = {"tests/cases/", name, "/"};
+    if (!file_exists({folder, "meta.hex"})) begin
+      fail($sformatf("case %s has no meta.hex", name));
+      finish_run();
+    end
+    $readmemh({folder, "meta.hex"}, meta, 0, 5);
+    case_lines = meta[0];
+    case_descriptors = meta[1];
+    case_results = meta[2];
+    case_symbols = meta[3];
+    case_segments = meta[4];
+    if (case_lines > MAX_LINES || case_descriptors > MAX_RESULTS || case_results > MAX_RESULTS ||
+        case_symbols > MAX_SYMBOLS || case_segments > 64) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+      finish_run();
+    end
+    if (case_lines > 0)
+      $readmemh({folder, "samples.hex"}, sample_line, 0, case_lines - 1);
+    if (case_descriptors > 0)
+      $readmemh({folder, "descriptors.hex"}, descriptor_line, 0, case_descriptors - 1);
+    if (case_results > 0)
+      $readmemh({folder, "results.hex"}, result_line, 0, case_results - 1);
+    if (case_symbols > 0)
+      $readmemh({folder, "symbols.hex"}, symbol_line, 0, case_symbols - 1);
+    if (case_segments > 0)
+      $readmemh({folder, "segments.hex"}, segment_line, 0, case_segments - 1);
+    read_instructions({folder, "case.txt"});
+
+    // Check that the description and the files agree
+    results = 0;
+    symbols = 0;
+    foreach (case_segment[index]) begin
+      if (index < case_segments && case_segment[index].line_first != segment_line[index])
+        fail($sformatf("case %s: segment %0d starts at line %0d in case.txt and %0d in segments.hex", name, index,
+                       case_segment[index].line_first, segment_line[index]));
+      results += case_segment[index].results;
+      symbols += case_segment[index].symbols;
+    end
+    if (case_segment.size() != case_segments || results != case_results || symbols != case_symbols)
+      fail($sformatf("case %s: case.txt and meta.hex disagree on segments, results or symbols", name));
+    find_bursts();
+    note($sformatf("case %s: %0d sample lines, %0d descriptors, %0d results, %0d symbols, %0d segments, %0d bursts in the samples",
+                   name, case_lines, case_descriptors, case_results, case_symbols, case_segments, burst_start_line.size()));
+  endtask
+
+  // Locate each burst from beam A's starts, ending where both beams have counted 1,024 samples
+  task automatic find_bursts();
+    int a_count;
+    int b_count;
+    int a_start;
+    int a_end;
+    int b_end;
+    bit a_open;
+    bit b_open;
+    burst_start_line = {};
+    burst_end_line = {};
+    a_open = 1'b0;
+    b_open = 1'b0;
+    a_count = 0;
+    b_count = 0;
+    a_start = 0;
+    a_end = -1;
+    b_end = -1;
+    for (int line = 0; line < case_lines; line++) begin
+      logic [67:0] word;
+      word = sample_line[line];
+      if (word[66]) begin
+        if (!a_open && word[67]) begin
+          a_open = 1'b1;
+          a_count = 0;
+          a_start = line;
+        end
+        if (a_open) begin
+          a_count++;
+          if (a_count == BURST) begin
+            a_open = 1'b0;
+            a_end = line;
+          end
+        end
+      end
+      if (word[64]) begin
+        if (!b_open && word[65]) begin
+          b_open = 1'b1;
+          b_count = 0;
+        end
+        if (b_open) begin
+          b_count++;
+          if (b_count == BURST) begin
+            b_open = 1'b0;
+            b_end = line;
+          end
+        end
+      end
+      if (a_end >= 0 && !b_open) begin
+        burst_start_line.push_back(a_start);
+        burst_end_line.push_back(a_end > b_end || b_end < a_start ? a_end : b_end);
+        a_end = -1;
+      end
+    end
+  endtask
+
+  // Traffic plan: what the current segment applies and expects
+  int           plan_first_line = 0;
+  int           plan_lines = 0;
+  logic [11:0]  plan_desc[$];
+  int           plan_desc_gate = -1;
+  logic [255:0] plan_result[$];
+  logic [255:0] plan_mask[$];
+  int           plan_first_symbol = 0;
+  int           plan_symbols = 0;
+  int           desc_next = 0;
+  int           result_done = 0;
+  int           symbol_next = 0;
+  int           worst_cycles = 0;
+  int           ok_results = 0;
+  int           dropped_results = 0;
+  logic [255:0] compare_mask = '1;
+
+  // Result fields for reports and masks
+  typedef struct {
+    string name;
+    int    word;
+    int    low;
+    int    width;
+  } field_t;
+
+  field_t fields[15] = '{
+    '{"number", 0, 0, 8},     '{"status", 0, 8, 3},     '{"snr", 0, 16, 16},
+    '{"delay", 1, 0, 12},     '{"bin", 1, 12, 2},       '{"offset", 1, 16, 8},
+    '{"phase", 2, 0, 16},     '{"inc_fine", 2, 16, 16}, '{"amp_a", 3, 0, 16},
+    '{"amp_b", 3, 16, 16},    '{"noise_a", 4, 0, 24},   '{"noise_b", 5, 0, 24},
+    '{"weight_a", 6, 0, 16},  '{"alone", 6, 16, 11},    '{"cycles", 7, 0, 16}
+  };
+
+  function automatic logic [255:0] field_mask(int index);
+    return ((256'd1 << fields[index].width) - 256'd1) << (fields[index].word * 32 + fields[index].low);
+  endfunction
+
+  function automatic int field_value(logic [255:0] record, int index);
+    return int'((record >> (fields[index].word * 32 + fields[index].low)) & ((256'd1 << fields[index].width) - 1));
+  endfunction
+
+  // Build the compare mask: the cycle count is never compared, and +skip names more fields
+  task automatic build_mask();
+    string name;
+    compare_mask = ~field_mask(14);
+    name = "";
+    for (int position = 0; position <= skip_list.len(); position++) begin
+      if (position == skip_list.len() || skip_list[position] == ",") begin
+        if (name.len() > 0) begin
+          bit known;
+          known = 1'b0;
+          for (int index = 0; index < 15; index++)
+            if (fields[index].name == name) begin
+              compare_mask &= ~field_mask(index);
+              known = 1'b1;
+            end
+          if (!known)
+            fail($sformatf("+skip names an unknown field %s", name));
+          else
+            note($sformatf("result field %s is not compared in this run", name));
+        end
+        name = "";
+      end else
+        name = {name, string'(skip_list[position])};
+    end
+  endtask
+
+  // Plan one segment of the loaded case
+  task automatic plan_segment(int index);
+    int result_first;
+    int symbol_first;
+    result_first = 0;
+    symbol_first = 0;
+    for (int earlier = 0; earlier < index; earlier++) begin
+      result_first += case_segment[earlier].results;
+      symbol_first += case_segment[earlier].symbols;
+    end
+    plan_first_line = case_segment[index].line_first;
+    plan_lines = case_segment[index].line_last + 1;
+    plan_desc = {};
+    for (int line = case_segment[index].desc_first; line <= case_segment[index].desc_last; line++)
+      plan_desc.push_back(descriptor_line[line]);
+    plan_desc_gate = case_segment[index].desc_gate;
+    plan_result = {};
+    plan_mask = {};
+    for (int line = 0; line < case_segment[index].results; line++) begin
+      plan_result.push_back(result_line[result_first + line]);
+      plan_mask.push_back(compare_mask);
+    end
+    plan_first_symbol = symbol_first;
+    plan_symbols = case_segment[index].symbols;
+    fresh_list = plan_desc;
+    fresh_limit = plan_desc_gate >= 0 ? 0 : 4;
+  endtask
+
+  // AHB-Lite master
+  typedef enum int {KIND_PLAIN, KIND_DESC_FRESH, KIND_OTHER} kind_t;
+
+  typedef struct {
+    kind_t     kind;
+    bit        select;
+    bit [1:0]  trans;
+    bit        write;
+    bit [2:0]  size;
+    bit [2:0]  burst;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    int        other_waits;
+    bit        cancel_on_error;
+  } request_t;
+
+  typedef struct {
+    bit        done;
+    bit        error;
+    bit        aborted;
+    bit        issued;
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] rdata;
+    bit [31:0] wdata;
+    int        waits;
+    realtime   finish_time;
+    longint    finish_edge;
+  } reply_t;
+
+  typedef enum int {OWNER_NONE, OWNER_SLAVE, OWNER_OTHER} owner_t;
+
+  request_t    ahb_queue[$];
+  reply_t      ahb_reply[$];
+  int          ahb_issue_index = 0;
+  int          ahb_complete_count = 0;
+  bit          ahb_busy = 1'b0;
+  int          addr_slot = -1;
+  int          data_slot = -1;
+  owner_t      data_owner = OWNER_NONE;
+  int          other_left = 0;
+  bit          snap_ready = 1'b1;
+  bit          snap_resp = 1'b0;
+  bit [31:0]   snap_rdata = '0;
+  bit          snap_hresetn = 1'b0;
+
+  // Descriptors that a probe writes as soon as the logic takes them
+
+  function automatic request_t plain(bit write, bit [11:0] address, bit [31:0] wdata);
+    request_t request;
+    request.kind = KIND_PLAIN;
+    request.select = 1'b1;
+    request.trans = 2'b10;
+    request.write = write;
+    request.size = 3'd2;
+    request.burst = 3'd0;
+    request.address = address;
+    request.wdata = wdata;
+    request.other_waits = 0;
+    request.cancel_on_error = 1'b0;
+    return request;
+  endfunction
+
+  function automatic request_t other_slave(int waits);
+    request_t request;
+    request = plain(1'b0, 12'h0f0, 0);
+    request.kind = KIND_OTHER;
+    request.select = 1'b0;
+    request.other_waits = waits;
+    return request;
+  endfunction
+
+  function automatic request_t fresh_desc();
+    request_t request;
+    request = plain(1'b1, ADDR_DESC, 0);
+    request.kind = KIND_DESC_FRESH;
+    return request;
+  endfunction
+
+  function automatic bit is_status_read(reply_t reply);
+    return !reply.write && reply.address == ADDR_STATUS;
+  endfunction
+
+  function automatic int fresh_in_flight();
+    int count;
+    count = 0;
+    if (addr_slot >= 0 && ahb_queue[addr_slot].kind == KIND_DESC_FRESH)
+      count++;
+    if (data_slot >= 0 && ahb_queue[data_slot].kind == KIND_DESC_FRESH)
+      count++;
+    return count;
+  endfunction
+
+  // Retire a data phase and check its response timing
+  function automatic void complete_transfer(int slot);
+    reply_t reply;
+    reply = ahb_reply[slot];
+    reply.done = 1'b1;
+    reply.finish_time = $realtime;
+    reply.finish_edge = hclk_edges;
+    if (data_owner == OWNER_SLAVE) begin
+      reply.error = snap_resp;
+      reply.rdata = snap_rdata;
+      if (!ahb_queue[slot].trans[1] && (snap_resp || reply.waits != 0))
+        fail($sformatf("IDLE or BUSY transfer to 0x%03x got hresp %0d after %0d wait states",
+                       reply.address, snap_resp, reply.waits));
+      if (snap_resp && reply.waits != 1)
+        fail($sformatf("ERROR response to 0x%03x took %0d wait states, not one", reply.address, reply.waits));
+      if (!snap_resp && reply.waits != 0)
+        fail($sformatf("OKAY response to 0x%03x took %0d wait states, not zero", reply.address, reply.waits));
+      if (snap_resp && !reply.write && snap_rdata != 0)
+        fail($sformatf("ERROR read of 0x%03x returned 0x%08x, not 0", reply.address, snap_rdata));
+    end else begin
+      reply.error = 1'b0;
+      reply.rdata = '0;
+    end
+    if (ahb_queue[slot].kind == KIND_DESC_FRESH && !reply.error)
+      fresh_accepted++;
+    if (is_status_read(reply) && !reply.error && reply.rdata[0])
+      fresh_accepted = 0;
+    ahb_reply[slot] = reply;
+    ahb_complete_count++;
+  endfunction
+
+  function automatic void abort_transfer(int slot);
+    ahb_reply[slot].aborted = 1'b1;
+    ahb_reply[slot].done = 1'b1;
+    ahb_reply[slot].finish_time = $realtime;
+    ahb_complete_count++;
+  endfunction
+
+  // Drive the bus at each falling edge from what the last rising edge sampled
+  always @(negedge hclk) begin : ahb_engine
+    if (!hresetn || !snap_hresetn) begin
+      if (addr_slot >= 0)
+        abort_transfer(addr_slot);
+      if (data_slot >= 0)
+        abort_transfer(data_slot);
+      addr_slot = -1;
+      data_slot = -1;
+      data_owner = OWNER_NONE;
+      if (!hresetn)
+        fresh_accepted = 0;
+    end else if (snap_ready) begin
+      if (data_slot >= 0)
+        complete_transfer(data_slot);
+      data_slot = addr_slot;
+      addr_slot = -1;
+      data_owner = OWNER_NONE;
+      if (data_slot >= 0) begin
+        if (ahb_queue[data_slot].kind == KIND_OTHER) begin
+          data_owner = OWNER_OTHER;
+          other_left = ahb_queue[data_slot].other_waits;
+        end else if (ahb_queue[data_slot].select)
+          data_owner = OWNER_SLAVE;
+        if (ahb_queue[data_slot].kind == KIND_DESC_FRESH) begin
+          if (fresh_list.size() > 0)
+            ahb_queue[data_slot].wdata = {20'd0, fresh_list[fresh_accepted % fresh_list.size()]};
+          ahb_reply[data_slot].wdata = ahb_queue[data_slot].wdata;
+        end
+      end
+    end else begin
+      if (data_slot >= 0)
+        ahb_reply[data_slot].waits++;
+      if (data_owner == OWNER_OTHER && other_left > 0)
+        other_left--;
+
+      // A master may turn the next transfer into IDLE during the first cycle of an ERROR
+      if (data_owner == OWNER_SLAVE && snap_resp && addr_slot >= 0 && ahb_queue[addr_slot].cancel_on_error) begin
+        abort_transfer(addr_slot);
+        addr_slot = -1;
+      end
+    end
+
+    // Next address phase; none in the two cycles that the bus interface's reset synchronizer takes
+    if (hresetn && addr_slot < 0 && bus_up_edges >= 2 && ahb_issue_index < ahb_queue.size()) begin
+      addr_slot = ahb_issue_index;
+      ahb_issue_index++;
+      if (ahb_queue[addr_slot].kind == KIND_DESC_FRESH &&
+          fresh_accepted + fresh_in_flight() > (fresh_limit < fresh_list.size() ? fresh_limit : fresh_list.size())) begin
+        ahb_queue[addr_slot] = plain(1'b0, ADDR_STATUS, 0);
+      end
+      ahb_reply[addr_slot].issued = 1'b1;
+      ahb_reply[addr_slot].write = ahb_queue[addr_slot].write;
+      ahb_reply[addr_slot].address = ahb_queue[addr_slot].address;
+      ahb_reply[addr_slot].wdata = ahb_queue[addr_slot].wdata;
+    end
+
+    if (addr_slot >= 0) begin
+      ahb_hsel = ahb_queue[addr_slot].select;
+      ahb_haddr = ahb_queue[addr_slot].address;
+      ahb_htrans = ahb_queue[addr_slot].trans;
+      ahb_hwrite = ahb_queue[addr_slot].write;
+      ahb_hsize = ahb_queue[addr_slot].size;
+      ahb_hburst = ahb_queue[addr_slot].burst;
+      ahb_hprot = 4'(next_random(random_state));
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_haddr = 12'(next_random(random_state));
+      ahb_hwrite = 1'(next_random(random_state));
+      ahb_hsize = 3'd2;
+      ahb_hburst = 3'd0;
+    end
+    ahb_hwdata = data_slot >= 0 ? ahb_queue[data_slot].wdata : next_random(random_state);
+
+    case (data_owner)
+      OWNER_SLAVE: ahb_hready = ahb_hreadyout;
+      OWNER_OTHER: ahb_hready = other_left == 0;
+      default:     ahb_hready = 1'b1;
+    endcase
+    snap_ready = ahb_hready;
+    snap_resp = ahb_hresp;
+    snap_rdata = ahb_hrdata;
+    snap_hresetn = hresetn;
+  end
+
+  // Run a list of transfers back to back, one caller at a time
+  request_t ahb_run_requests[$];
+  reply_t   ahb_run_replies[$];
+  bit       ahb_run_pending = 1'b0;
+
+  task automatic ahb_run(input request_t requests[$], output reply_t replies[$]);
+    while (ahb_busy)
+      @(negedge hclk);
+    ahb_busy = 1'b1;
+    ahb_run_requests = requests;
+    ahb_run_pending = 1'b1;
+    wait (!ahb_run_pending);
+    replies = ahb_run_replies;
+    ahb_busy = 1'b0;
+  endtask
+
+  initial forever begin : ahb_run_server
+    reply_t blank;
+    wait (ahb_run_pending);
+    blank = '{default: 0};
+    ahb_reply = {};
+    foreach (ahb_run_requests[index]) begin
+      blank.write = ahb_run_requests[index].write;
+      blank.address = ahb_run_requests[index].address;
+      ahb_reply.push_back(blank);
+    end
+    ahb_complete_count = 0;
+    ahb_issue_index = 0;
+    ahb_queue = ahb_run_requests;
+    while (ahb_complete_count < ahb_run_requests.size())
+      @(negedge hclk);
+    ahb_run_replies = ahb_reply;
+    ahb_queue = {};
+    ahb_issue_index = 0;
+    ahb_run_pending = 1'b0;
+  end
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    request_t requests[$];
+    reply_t replies[$];
+    requests.push_back(plain(1'b0, address, 0));
+    ahb_run(requests, replies);
+    data = replies[0].rdata;
+    error = replies[0].error || replies[0].aborted;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    request_t requests[$];
+    reply_t replies[$];
+    requests.push_back(plain(1'b1, address, data));
+    ahb_run(requests, replies);
+    error = replies[0].error || replies[0].aborted;
+  endtask
+
+  // Status register
+  typedef struct {
+    bit in_reset;
+    bit reset_seen;
+    bit desc_full;
+    bit result_ready;
+    int desc_level;
+    int result_level;
+  } status_t;
+
+  function automatic status_t decode_status(logic [31:0] value);
+    status_t status;
+    status.in_reset = value[0];
+    status.reset_seen = value[1];
+    status.desc_full = value[2];
+    status.result_ready = value[3];
+    status.desc_level = int'(value[6:4]);
+    status.result_level = int'(value[10:8]);
+    return status;
+  endfunction
+
+  function automatic void check_status_form(logic [31:0] value, realtime read_time = $realtime);
+    status_t status;
+    string when;
+    status = decode_status(value);
+    when = $sformatf("read at %0.3f us", read_time / 1000.0);
+    if (value[31:11] != 0 || value[7] != 0)
+      fail($sformatf("STATUS 0x%08x %s sets unused bits", value, when));
+    if (status.desc_level > 4 || status.result_level > 4)
+      fail($sformatf("STATUS 0x%08x %s gives a level above the queue depth of 4", value, when));
+    if (status.desc_full != (status.desc_level == 4))
+      fail($sformatf("STATUS 0x%08x %s: DESC_FULL disagrees with DESC_LEVEL", value, when));
+    if (status.result_ready != (status.result_level != 0))
+      fail($sformatf("STATUS 0x%08x %s: RESULT_READY disagrees with RESULT_LEVEL", value, when));
+  endfunction
+
+  task automatic read_status(output status_t status, output logic [31:0] value);
+    bit error;
+    ahb_read(ADDR_STATUS, value, error);
+    if (error)
+      fail("STATUS read got ERROR");
+    check_status_form(value);
+    status = decode_status(value);
+  endtask
+
+  // Interrupt: never high while IRQ_ENABLE is clear
+  bit irq_enabled = 1'b0;
+  int irq_settle = 0;
+
+  always @(negedge hclk) begin
+    if (irq_settle > 0)
+      irq_settle--;
+    else if (hresetn && !irq_enabled && ahb_irq === 1'b1)
+      fail("ahb_irq is high while CONTROL.IRQ_ENABLE is clear");
+  end
+
+  task automatic write_control(logic [31:0] value);
+    bit error;
+    ahb_write(ADDR_CONTROL, value, error);
+    if (error)
+      fail($sformatf("CONTROL write of 0x%08x got ERROR", value));
+    irq_enabled = value[1];
+    irq_settle = 2;
+  endtask
+
+  // Sample ports
+  bit  traffic_on = 1'b0;
+  bit  storm_on = 1'b0;
+  int  line_index = 0;
+  int  line_stop = 0;
+
+  always @(negedge clk_smp) begin : sample_driver
+    if (storm_on) begin
+      smp_a_data = next_random(random_state);
+      smp_b_data = next_random(random_state);
+      smp_a_valid = 1'b1;
+      smp_b_valid = 1'b1;
+      smp_a_start = 1'b1;
+      smp_b_start = 1'b1;
+    end else if (traffic_on && line_index < line_stop) begin
+      {smp_a_start, smp_a_valid, smp_b_start, smp_b_valid, smp_b_data, smp_a_data} = sample_line[line_index];
+      line_index++;
+    end else begin
+      smp_a_data = next_random(random_state);
+      smp_b_data = next_random(random_state);
+      smp_a_valid = 1'b0;
+      smp_b_valid = 1'b0;
+      smp_a_start = 1'(next_random(random_state));
+      smp_b_start = 1'(next_random(random_state));
+    end
+  end
+
+  // Decoder port
+  bit     symbols_forbidden = 1'b0;
+  bit     in_burst = 1'b0;
+  int     burst_symbols = 0;
+  logic [15:0] burst_snr = '0;
+  bit     ready_ever_low = 1'b0;
+  bit     hold_armed = 1'b0;
+
+  // dec_ready: random where the run asks, else held low where the case says
+  function automatic bit ready_now();
+    if (ready_mode == "random")
+      return int'(next_random(ready_state) % 100) < ready_percent;
+    return !(hold_armed && line_index <= case_hold_line);
+  endfunction
+
+  always @(negedge clk_core) begin : decoder_sink
+    logic [51:0] got;
+    logic [51:0] expected;
+    int position;
+    dec_ready = ready_now();
+    if (!dec_ready)
+      ready_ever_low = 1'b1;
+    if (!rst_core_n && dec_valid !== 1'b0)
+      fail("dec_valid is not low while rst_core_n is low");
+    if (symbols_forbidden && dec_valid === 1'b1)
+      fail("dec_valid is high between a reset and fresh traffic");
+    if (rst_core_n && dec_valid === 1'b1 && dec_ready) begin
+      got = {2'b00, dec_first, dec_last, dec_snr, dec_data};
+      position = symbol_next - plan_first_symbol;
+      if (dec_first) begin
+        if (in_burst)
+          fail($sformatf("dec_first after %0d symbols of an unfinished burst", burst_symbols));
+        in_burst = 1'b1;
+        burst_symbols = 0;
+        burst_snr = dec_snr;
+      end else if (!in_burst)
+        fail("symbol without dec_first outside a burst");
+      burst_symbols++;
+      if (dec_snr != burst_snr)
+        fail($sformatf("dec_snr changed within a burst, 0x%04x then 0x%04x", burst_snr, dec_snr));
+      if (dec_last) begin
+        if (burst_symbols != BURST)
+          fail($sformatf("dec_last on symbol %0d of a burst, not %0d", burst_symbols, BURST));
+        in_burst = 1'b0;
+      end else if (burst_symbols == BURST) begin
+        fail("symbol 1,024 of a burst without dec_last");
+        in_burst = 1'b0;
+      end
+      if (position >= plan_symbols)
+        fail($sformatf("unexpected symbol after %0d expected ones (data 0x%08x first %0d last %0d)", plan_symbols,
+                       dec_data, dec_first, dec_last));
+      else begin
+        expected = symbol_line[symbol_next];
+        if (got != expected)
+          fail($sformatf("symbol line %0d (burst %0d of the segment, index %0d): expected data 0x%08x snr 0x%04x first %0d last %0d, got data 0x%08x snr 0x%04x first %0d last %0d",
+                         symbol_next, position / BURST, position % BURST, expected[31:0], expected[47:32],
+                         expected[49], expected[48], dec_data, dec_snr, dec_first, dec_last));
+      end
+      if (symbol_next == case_hold_symbol && ready_mode != "random") begin
+        hold_armed = 1'b1;
+        note($sformatf("dec_ready held low from symbol line %0d until sample line %0d", symbol_next, case_hold_line));
+      end
+      symbol_next++;
+      if (dec_last)
+        note($sformatf("burst of 1,024 symbols taken, %0d of %0d in this segment", position + 1, plan_symbols));
+    end
+  end
+
+  // Protocol assertions on the ports
+  bit reset_guard = 1'b1;
+  bit bus_checked = 1'b0;
+
+  dec_held: assert property (@(posedge clk_core) disable iff (reset_guard || !rst_core_n)
+    (dec_valid && !dec_ready) |=> (dec_valid && $stable(dec_data) && $stable(dec_first) && $stable(dec_last) && $stable(dec_snr)))
+    else fail("dec_* changed while dec_valid was high and dec_ready low");
+
+  dec_one_mark: assert property (@(posedge clk_core) disable iff (reset_guard || !rst_core_n)
+    dec_valid |-> !(dec_first && dec_last))
+    else fail("dec_first and dec_last on the same symbol");
+
+  dec_known: assert property (@(posedge clk_core) disable iff (reset_guard || !rst_core_n)
+    !$isunknown(dec_valid) && (!dec_valid || !$isunknown({dec_first, dec_last, dec_data, dec_snr})))
+    else fail("unknown value on the decoder port");
+
+  error_second_cycle: assert property (@(posedge hclk) disable iff (!hresetn || !bus_checked)
+    (ahb_hresp && !ahb_hreadyout) |=> (ahb_hresp && ahb_hreadyout))
+    else fail("ERROR response without its second cycle");
+
+  error_first_cycle: assert property (@(posedge hclk) disable iff (!hresetn || !bus_checked)
+    (ahb_hresp && ahb_hreadyout) |-> $past(ahb_hresp && !ahb_hreadyout))
+    else fail("ERROR response without its first cycle");
+
+  wait_only_on_error: assert property (@(posedge hclk) disable iff (!hresetn || !bus_checked)
+    !ahb_hreadyout |-> ahb_hresp)
+    else fail("wait state without ERROR");
+
+  bus_known: assert property (@(posedge hclk) disable iff (!hresetn || !bus_checked)
+    !$isunknown({ahb_hreadyout, ahb_hresp, ahb_irq}))
+    else fail("unknown value on ahb_hreadyout, ahb_hresp or ahb_irq");
+
+  // The slave holds hreadyout high and hresp low while hresetn is low
+  always @(negedge hclk)
+    if (bus_checked && !hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail("ahb_hreadyout low or ahb_hresp high while hresetn is low");
+
+  // Result queue
+  task automatic pop_result(output logic [255:0] record, output bit ok, input int serial);
+    request_t requests[$];
+    reply_t replies[$];
+    for (int word = 0; word < 8; word++) begin
+      request_t request;
+      request = plain(1'b0, ADDR_RESULT0 + 12'(4 * word), 0);
+      request.trans = word == 0 ? 2'b10 : 2'b11;
+      request.burst = 3'd1;
+      requests.push_back(request);
+    end
+    requests.push_back(plain(1'b0, ADDR_RESULT0, 0));
+    requests.push_back(plain(1'b1, ADDR_POP, next_random(random_state)));
+    ahb_run(requests, replies);
+    ok = 1'b1;
+    record = '0;
+    foreach (replies[index])
+      if (replies[index].error || replies[index].aborted) begin
+        if (!in_episode && episode_count == serial)
+          fail($sformatf("result transfer to 0x%03x got ERROR with RESULT_READY set", replies[index].address));
+        ok = 1'b0;
+      end
+    for (int word = 0; word < 8; word++)
+      record[word * 32 +: 32] = replies[word].rdata;
+    if (ok && replies[8].rdata != replies[0].rdata)
+      fail($sformatf("RESULT0 changed between two reads without a pop, 0x%08x then 0x%08x",
+                     replies[0].rdata, replies[8].rdata));
+  endtask
+
+  task automatic check_result(logic [255:0] got);
+    logic [255:0] expected;
+    logic [255:0] mask;
+    int status;
+    status = field_value(got, 1);
+    if (result_done >= plan_result.size()) begin
+      fail($sformatf("unexpected result: burst %0d status %0d", field_value(got, 0), status));
+      result_done++;
+      return;
+    end
+    expected = plan_result[result_done];
+    mask = plan_mask[result_done];
+    if (((got ^ expected) & mask) != 0) begin
+      string detail;
+      detail = "";
+      for (int index = 0; index < 15; index++)
+        if ((((got ^ expected) & mask) & field_mask(index)) != 0)
+          detail = {detail, $sformatf(" %s expected %0d got %0d;", fields[index].name,
+                                      field_value(expected, index), field_value(got, index))};
+      if ((((got ^ expected) & mask) & ~(field_mask(0) | field_mask(1) | field_mask(2) | field_mask(3) |
+           field_mask(4) | field_mask(5) | field_mask(6) | field_mask(7) | field_mask(8) | field_mask(9) |
+           field_mask(10) | field_mask(11) | field_mask(12) | field_mask(13) | field_mask(14))) != 0)
+        detail = {detail, " unused bits set;"};
+      fail($sformatf("result %0d (burst %0d) differs:%s", result_done, field_value(expected, 0), detail));
+    end else
+      note($sformatf("result %0d matches: burst %0d status %0d delay %0d bin %0d snr 0x%04x, %0d cycles",
+                     result_done, field_value(got, 0), status, $signed(12'(field_value(got, 3))),
+                     field_value(got, 4), field_value(got, 2), field_value(got, 14)));
+    if (status == 0) begin
+      ok_results++;
+      if (field_value(got, 14) > worst_cycles)
+        worst_cycles = field_value(got, 14);
+    end
+    if (status == 1)
+      dropped_results++;
+    result_done++;
+  endtask
+
+  // Host: one round of polling, popping and descriptor writes
+  bit host_may_pop = 1'b1;
+  bit in_episode = 1'b0;
+  status_t last_status;
+
+  bit host_round_pending = 1'b0;
+
+  task automatic host_round();
+    host_round_pending = 1'b1;
+    wait (!host_round_pending);
+  endtask
+
+  // One process serves every host round, so that the simulator builds it once
+  initial forever begin : host_server
+    wait (host_round_pending);
+    host_round_body();
+    host_round_pending = 1'b0;
+  end
+
+  // A round that a reset episode overlaps stops at once, since its view of the queues is stale
+  task automatic host_round_body();
+    request_t requests[$];
+    reply_t replies[$];
+    logic [31:0] value;
+    status_t status;
+    bit irq_seen;
+    int serial;
+    serial = episode_count;
+    if (in_episode)
+      return;
+    if (random_range(0, 7) == 0)
+      requests.push_back(other_slave(random_range(0, 3)));
+    requests.push_back(plain(1'b0, ADDR_STATUS, 0));
+    ahb_run(requests, replies);
+    if (in_episode || episode_count != serial || replies[replies.size() - 1].aborted)
+      return;
+    if (replies[replies.size() - 1].error)
+      fail("STATUS read got ERROR");
+    value = replies[replies.size() - 1].rdata;
+    check_status_form(value);
+    status = decode_status(value);
+    last_status = status;
+    if (status.in_reset)
+      fail("STATUS.IN_RESET is set with every reset input high");
+    if (status.reset_seen)
+      fail("STATUS.RESET_SEEN is set with no reset since it was cleared");
+
+    // Check the interrupt level against the queue
+    if (irq_enabled && status.result_ready) begin
+      irq_seen = ahb_irq === 1'b1;
+      for (int cycle = 0; cycle < 2 && !irq_seen; cycle++) begin
+        @(negedge hclk);
+        irq_seen = ahb_irq === 1'b1;
+      end
+      if (!irq_seen && !in_episode && episode_count == serial)
+        fail("ahb_irq stays low with IRQ_ENABLE set and a result waiting");
+    end
+
+    if (status.result_ready && host_may_pop && !in_episode && episode_count == serial) begin
+      logic [255:0] record;
+      bit ok;
+      pop_result(record, ok, serial);
+      if (ok && episode_count == serial)
+        check_result(record);
+    end
+
+    if (desc_next < descriptors_allowed() && !status.desc_full && !in_episode && episode_count == serial) begin
+      bit error;
+      ahb_write(ADDR_DESC, {20'd0, plan_desc[desc_next]}, error);
+      if (episode_count != serial)
+        return;
+      if (error && !in_episode)
+        fail($sformatf("DESC write %0d got ERROR with DESC_LEVEL %0d", desc_next, status.desc_level));
+      else if (!error)
+        desc_next++;
+    end
+  endtask
+
+  // Descriptors: up to four ahead, then one more for each result popped
+  function automatic int descriptors_allowed();
+    int allowed;
+    if (plan_desc_gate >= 0 && line_index <= plan_desc_gate)
+      return 0;
+    allowed = 4 + result_done;
+    return allowed < plan_desc.size() ? allowed : plan_desc.size();
+  endfunction
+
+  // Start the planned traffic from its first sample line
+  bit start_traffic_pending = 1'b0;
+
+  task automatic start_traffic();
+    start_traffic_pending = 1'b1;
+    wait (!start_traffic_pending);
+  endtask
+
+  initial forever begin : start_traffic_server
+    wait (start_traffic_pending);
+    start_traffic_body();
+    start_traffic_pending = 1'b0;
+  end
+
+  task automatic start_traffic_body();
+    bit error;
+    result_done = 0;
+    last_status = '{default: 0};
+    symbol_next = plan_first_symbol;
+    in_burst = 1'b0;
+    hold_armed = 1'b0;
+    line_index = plan_first_line;
+    line_stop = plan_lines;
+    write_control(CONTROL_RUN);
+    while (desc_next < descriptors_allowed()) begin
+      ahb_write(ADDR_DESC, {20'd0, plan_desc[desc_next]}, error);
+      if (error)
+        fail($sformatf("DESC write %0d before the traffic got ERROR", desc_next));
+      desc_next++;
+    end
+    smp_wait(8);
+    symbols_forbidden = 1'b0;
+    reset_guard = 1'b0;
+    traffic_on = 1'b1;
+    note($sformatf("traffic starts at sample line %0d: %0d lines, %0d descriptors, %0d results and %0d symbols expected",
+                   plan_first_line, plan_lines - plan_first_line, plan_desc.size(), plan_result.size(), plan_symbols));
+  endtask
+
+  function automatic bit segment_complete();
+    return result_done >= plan_result.size() && symbol_next >= plan_first_symbol + plan_symbols;
+  endfunction
+
+  function automatic bit traffic_complete();
+    return line_index >= line_stop && segment_complete() && desc_next >= plan_desc.size();
+  endfunction
+
+  function automatic string progress_text();
+    return $sformatf("line %0d of %0d, %0d of %0d results, %0d of %0d symbols, %0d of %0d descriptors", line_index,
+                     line_stop, result_done, plan_result.size(), symbol_next - plan_first_symbol, plan_symbols,
+                     desc_next, plan_desc.size());
+  endfunction
+
+  // Serve the host until the traffic is complete, then check that nothing more arrives
+  bit run_to_completion_pending = 1'b0;
+  int run_to_completion_quiet_cycles;
+
+  task automatic run_to_completion(int quiet_cycles);
+    run_to_completion_quiet_cycles = quiet_cycles;
+    run_to_completion_pending = 1'b1;
+    wait (!run_to_completion_pending);
+  endtask
+
+  initial forever begin : run_to_completion_server
+    wait (run_to_completion_pending);
+    run_to_completion_body(run_to_completion_quiet_cycles);
+    run_to_completion_pending = 1'b0;
+  end
+
+  task automatic run_to_completion_body(int quiet_cycles);
+    status_t status;
+    logic [31:0] value;
+    realtime limit;
+    limit = $realtime + ((plan_lines - plan_first_line) * smp_period) + (plan_result.size() + 2) * 12000.0 * core_period;
+    while (!traffic_complete() && $realtime < limit)
+      host_round();
+    if (!traffic_complete())
+      fail($sformatf("traffic did not complete: %s", progress_text()));
+    core_wait(quiet_cycles);
+    host_round();
+    read_status(status, value);
+    if (status.result_level != 0 || status.desc_level != 0)
+      fail($sformatf("queues not empty after the traffic: STATUS 0x%08x", value));
+    if (in_burst)
+      fail("a burst on the decoder port did not finish");
+    note($sformatf("traffic complete: %0d results and %0d symbols checked", result_done, symbol_next - plan_first_symbol));
+  endtask
+
+  // Serve the host to the segment's last sample line, by which every expected outcome must be out
+  task automatic run_segment();
+    realtime limit;
+    while (line_index < line_stop)
+      host_round();
+    limit = $realtime + 50 * hclk_period;
+    while (!segment_complete() && $realtime < limit)
+      host_round();
+    if (!segment_complete())
+      fail($sformatf("segment not complete at its last sample line: %s", progress_text()));
+  endtask
+
+  // Reset pulses, each input low for its own length, with starts spread over skew
+  realtime reset_release_time = 0;
+
+  task automatic pulse_resets(bit core, bit smp, bit bus, realtime length, realtime skew);
+    realtime offset_core;
+    realtime offset_smp;
+    realtime offset_bus;
+    offset_core = skew * random_range(0, 1000) / 1000.0;
+    offset_smp = skew * random_range(0, 1000) / 1000.0;
+    offset_bus = skew * random_range(0, 1000) / 1000.0;
+    fork
+      if (core) begin
+        #(offset_core);
+        rst_core_n = 1'b0;
+        #(length);
+        rst_core_n = 1'b1;
+      end
+      if (smp) begin
+        #(offset_smp);
+        rst_smp_n = 1'b0;
+        #(length);
+        rst_smp_n = 1'b1;
+      end
+      if (bus) begin
+        #(offset_bus);
+        hresetn = 1'b0;
+        #(length);
+        hresetn = 1'b1;
+      end
+    join
+  endtask
+
+  // Reset episode: pulse, probe the bus through it, check the restart
+  int episode_count = 0;
+
+  bit      episode_pending = 1'b0;
+  bit      episode_core;
+  bit      episode_smp;
+  bit      episode_bus;
+  realtime episode_length;
+  realtime episode_skew;
+  realtime episode_delay;
+
+  task automatic reset_episode(bit core, bit smp, bit bus, realtime length, realtime skew, realtime delay);
+    episode_core = core;
+    episode_smp = smp;
+    episode_bus = bus;
+    episode_length = length;
+    episode_skew = skew;
+    episode_delay = delay;
+    episode_pending = 1'b1;
+    wait (!episode_pending);
+  endtask
+
+  initial forever begin : episode_server
+    wait (episode_pending);
+    reset_episode_body(episode_core, episode_smp, episode_bus, episode_length, episode_skew, episode_delay);
+    episode_pending = 1'b0;
+  end
+
+  task automatic reset_episode_body(bit core, bit smp, bit bus, realtime length, realtime skew, realtime delay);
+    request_t requests[$];
+    reply_t replies[$];
+    int transfers;
+    string kinds;
+    realtime start_time;
+    kinds = {core ? "rst_core_n " : "", smp ? "rst_smp_n " : "", bus ? "hresetn " : ""};
+    episode_count++;
+    in_episode = 1'b1;
+    reset_guard = 1'b1;
+    fresh_accepted = 0;
+    start_time = $realtime + delay;
+    reset_release_time = start_time + skew + length;
+    note($sformatf("reset %0d: %sfor %0.1f ns (skew %0.1f ns) at %0.3f us, sample line %0d",
+                   episode_count, kinds, length, skew, start_time / 1000.0, line_index));
+    fork
+      begin
+        #(delay);
+        pulse_resets(core, smp, bus, length, skew);
+      end
+      begin
+        #(delay + 100.0);
+        symbols_forbidden = 1'b1;
+      end
+      begin
+        #(delay + skew + length);
+        traffic_on = 1'b0;
+      end
+    join_none
+
+    // Probe with STATUS reads between other transfers
+    transfers = int'((delay + skew + length) / hclk_period) + 40;
+    for (int index = 0; index < transfers; index++) begin
+      if ((index + episode_count) % 2 == 0)
+        requests.push_back(plain(1'b0, ADDR_STATUS, 0));
+      else
+        case ((index / 2) % 9)
+          0, 2, 5: requests.push_back(fresh_desc());
+          1: requests.push_back(plain(1'b0, ADDR_CONTROL, 0));
+          3: requests.push_back(plain(1'b0, ADDR_ID, 0));
+          4: requests.push_back(plain(1'b0, ADDR_RESULT0, 0));
+          6: requests.push_back(plain(1'b1, ADDR_POP, 0));
+          7: requests.push_back(plain(1'b1, ADDR_CONTROL, 0));
+          default: requests.push_back(plain(1'b1, ADDR_STATUS, 0));
+        endcase
+    end
+    ahb_run(requests, replies);
+    wait (rst_core_n && rst_smp_n && hresetn);
+    check_probe(replies, (core || smp) && !bus);
+    after_reset_checks();
+    in_episode = 1'b0;
+  endtask
+
+  // Judge each probe transfer by the STATUS reads on either side of it
+  // After the release, and for a reset of clk_core or clk_smp alone also after STATUS last showed IN_RESET,
+  // since the peer domains enter reset only some cycles after the reset input falls
+  function automatic bit after_reset(reply_t reply, int slot, int last_in_reset_slot, bit bus_reset);
+    return reply.finish_time > reset_release_time && (bus_reset ? 1'b1 : slot > last_in_reset_slot && last_in_reset_slot >= 0);
+  endfunction
+
+  task automatic check_probe(reply_t replies[$], bit must_see_reset);
+    int status_slots[$];
+    int last_in_reset_slot;
+    bit bus_reset;
+    bit seen_out_after;
+    realtime first_out_time;
+    bus_reset = !must_see_reset;
+    last_in_reset_slot = -1;
+    seen_out_after = 1'b0;
+    first_out_time = 0;
+    foreach (replies[index])
+      if (replies[index].issued && !replies[index].aborted && !replies[index].error && is_status_read(replies[index])) begin
+        status_slots.push_back(index);
+        if (replies[index].rdata[0])
+          last_in_reset_slot = index;
+      end
+
+    foreach (status_slots[position]) begin
+      reply_t reply;
+      status_t status;
+      reply = replies[status_slots[position]];
+      status = decode_status(reply.rdata);
+      check_status_form(reply.rdata, reply.finish_time);
+      if (status.in_reset) begin
+        if (reply.finish_time > reset_release_time + 12 * hclk_period)
+          fail($sformatf("STATUS.IN_RESET still set %0.1f ns after the last reset input rose",
+                         reply.finish_time - reset_release_time));
+        if (seen_out_after)
+          fail("STATUS.IN_RESET set again after the logic had left reset");
+        if (!status.reset_seen)
+          fail("STATUS.RESET_SEEN clear while STATUS.IN_RESET is set");
+      end else if (after_reset(reply, status_slots[position], last_in_reset_slot, bus_reset)) begin
+        if (!seen_out_after) begin
+          seen_out_after = 1'b1;
+          first_out_time = reply.finish_time;
+        end
+        if (!status.reset_seen)
+          fail($sformatf("STATUS 0x%08x, read %0.1f ns after the last reset input rose, has RESET_SEEN clear",
+                         reply.rdata, reply.finish_time - reset_release_time));
+        if (status.result_level != 0)
+          fail($sformatf("STATUS shows %0d results after a reset", status.result_level));
+      end
+    end
+    if (must_see_reset && last_in_reset_slot < 0)
+      fail("STATUS.IN_RESET was never seen set during a reset of rst_core_n or rst_smp_n");
+    if (!seen_out_after)
+      fail("STATUS.IN_RESET never cleared after the reset");
+    else
+      note($sformatf("logic seen out of reset %0.1f ns after the last reset input rose", first_out_time - reset_release_time));
+
+    // Transfers with both neighbouring STATUS reads in reset, or both out of it after the release
+    for (int position = 0; position + 1 < status_slots.size(); position++) begin
+      status_t status_before;
+      status_t status_after;
+      reply_t reply_before;
+      status_before = decode_status(replies[status_slots[position]].rdata);
+      status_after = decode_status(replies[status_slots[position + 1]].rdata);
+      reply_before = replies[status_slots[position]];
+      for (int index = status_slots[position] + 1; index < status_slots[position + 1]; index++) begin
+        reply_t reply;
+        reply = replies[index];
+        if (!reply.issued || reply.aborted || is_status_read(reply))
+          continue;
+        if (status_before.in_reset && status_after.in_reset) begin
+          if (!reply.write && reply.address == ADDR_ID) begin
+            if (reply.error || reply.rdata != ID_VALUE)
+              fail($sformatf("ID read in reset gave error %0d data 0x%08x", reply.error, reply.rdata));
+          end else if (!reply.error) begin
+            fail($sformatf("%s 0x%03x got OKAY while the logic was in reset", reply.write ? "write to" : "read of",
+                           reply.address));
+          end
+        end else if (!status_before.in_reset && !status_after.in_reset &&
+                     after_reset(reply_before, status_slots[position], last_in_reset_slot, bus_reset)) begin
+          if (reply.write && reply.address == ADDR_DESC && reply.error)
+            fail("DESC write got ERROR after the logic left reset with room in the queue");
+          if (reply.address == ADDR_POP || reply.address == ADDR_RESULT0) begin
+            if (!reply.error)
+              fail($sformatf("result access 0x%03x got OKAY with no result after a reset", reply.address));
+          end else if (reply.address == ADDR_CONTROL || reply.address == ADDR_ID) begin
+            if (reply.error)
+              fail($sformatf("access to 0x%03x got ERROR after the logic left reset", reply.address));
+            else if (!reply.write && reply.address == ADDR_CONTROL && reply.rdata != 0)
+              fail($sformatf("CONTROL reads 0x%08x after a reset, not its reset value 0", reply.rdata));
+            else if (!reply.write && reply.address == ADDR_ID && reply.rdata != ID_VALUE)
+              fail($sformatf("ID reads 0x%08x", reply.rdata));
+          end
+        end
+      end
+    end
+  endtask
+
+  // After the probe: levels, RESET_SEEN clear by W1C, CONTROL at its reset value
+  task automatic after_reset_checks();
+    status_t status;
+    logic [31:0] value;
+    bit error;
+    read_status(status, value);
+    if (status.in_reset)
+      fail("STATUS.IN_RESET set after the probe");
+    if (!status.reset_seen)
+      fail("STATUS.RESET_SEEN clear after a reset");
+    if (status.result_level != 0)
+      fail($sformatf("%0d results waiting after a reset", status.result_level));
+    if (status.desc_level != fresh_accepted)
+      fail($sformatf("DESC_LEVEL %0d after a reset, but %0d descriptors were taken since", status.desc_level,
+                     fresh_accepted));
+    ahb_read(ADDR_CONTROL, value, error);
+    if (error || value != 0)
+      fail($sformatf("CONTROL reads 0x%08x (error %0d) after a reset, not 0", value, error));
+    irq_enabled = 1'b0;
+    ahb_write(ADDR_STATUS, 32'h0000_0002, error);
+    if (error)
+      fail("STATUS write of RESET_SEEN got ERROR");
+    read_status(status, value);
+    if (status.reset_seen)
+      fail("STATUS.RESET_SEEN did not clear on a write of 1");
+    desc_next = fresh_accepted;
+    note($sformatf("restart checked: STATUS 0x%08x after clearing RESET_SEEN, %0d descriptors taken", value, fresh_accepted));
+  endtask
+
+  // Power-on: every reset low, then released one after another
+  task automatic bring_up(realtime length);
+    status_t status;
+    logic [31:0] value;
+    bit error;
+    int polls;
+    note($sformatf("power-on reset for %0.1f ns", length));
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    hresetn = 1'b0;
+    #(length);
+    fork
+      begin
+        #(random_range(0, 30));
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(random_range(0, 30));
+        rst_smp_n = 1'b1;
+      end
+      begin
+        #(random_range(0, 30));
+        hresetn = 1'b1;
+      end
+    join
+    reset_release_time = $realtime;
+    hclk_wait(3);
+    bus_checked = 1'b1;
+    polls = 0;
+    do begin
+      read_status(status, value);
+      polls++;
+    end while (status.in_reset && polls < 20);
+    if (status.in_reset)
+      fail("STATUS.IN_RESET still set 20 reads after power-on");
+    if (!status.reset_seen)
+      fail("STATUS.RESET_SEEN is not 1 after hresetn");
+    if (status.desc_level != 0 || status.result_level != 0)
+      fail($sformatf("queues not empty after power-on: STATUS 0x%08x", value));
+    ahb_read(ADDR_ID, value, error);
+    if (error || value != ID_VALUE)
+      fail($sformatf("ID reads 0x%08x (error %0d), not 0x%08x", value, error, ID_VALUE));
+    ahb_read(ADDR_CONTROL, value, error);
+    if (error || value != 0)
+      fail($sformatf("CONTROL reads 0x%08x (error %0d) after power-on, not 0", value, error));
+    ahb_write(ADDR_STATUS, 32'h0000_0002, error);
+    read_status(status, value);
+    if (error || status.reset_seen)
+      fail("STATUS.RESET_SEEN did not clear on a write of 1");
+    note("block out of reset");
+  endtask
+
+  // Plan the case's lines up to the end of its first burst, with one expected result
+  task automatic plan_first_burst(logic [255:0] record, logic [255:0] mask);
+    plan_first_line = 0;
+    plan_lines = burst_end_line[0] + 16;
+    plan_desc_gate = -1;
+    plan_result = {record};
+    plan_mask = {mask};
+    plan_first_symbol = 0;
+    plan_symbols = 0;
+  endtask
+
+  // Result expected when a burst meets a descriptor whose window leaves the bank
+  function automatic logic [255:0] window_error_record(logic [255:0] captured);
+    logic [255:0] record;
+    record = '0;
+    record[7:0] = captured[7:0];
+    record[10:8] = 3'd4;
+    record[55:48] = captured[55:48];
+    record[151:128] = captured[151:128];
+    record[183:160] = captured[183:160];
+    return record;
+  endfunction
+
+  // Runs
+  string case_names[$];
+
+  task automatic split_cases();
+    string name;
+    name = "";
+    case_names = {};
+    for (int position = 0; position <= case_list.len(); position++) begin
+      if (position == case_list.len() || case_list[position] == ",") begin
+        if (name.len() > 0)
+          case_names.push_back(name);
+        name = "";
+      end else
+        name = {name, string'(case_list[position])};
+    end
+    if (case_names.size() == 0) begin
+      fail("the run names no case (+case=...)");
+      finish_run();
+    end
+  endtask
+
+  // Reset one input named by a case, or the one the run names in its place
+  task automatic reset_named(string name);
+    string chosen;
+    chosen = segment_reset != "" ? segment_reset : name;
+    case (chosen)
+      "rst_core_n": reset_episode(1'b1, 1'b0, 1'b0, random_range(80, 300), 0.0, 0.0);
+      "rst_smp_n":  reset_episode(1'b0, 1'b1, 1'b0, random_range(80, 300), 0.0, 0.0);
+      "hresetn":    reset_episode(1'b0, 1'b0, 1'b1, random_range(80, 300), 0.0, 0.0);
+      "all":        reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+      default:      fail($sformatf("unknown reset %s", chosen));
+    endcase
+  endtask
+
+  task automatic test_traffic(bit workload);
+    build_mask();
+    split_cases();
+    foreach (case_names[index]) begin
+      load_case(case_names[index]);
+      if (case_hold_symbol >= 0 && ready_mode == "random")
+        fail("the case holds dec_ready low for a stated time, which +ready=random would not do");
+      foreach (case_segment[segment]) begin
+        plan_segment(segment);
+        if (segment > 0)
+          reset_named(case_segment[segment - 1].reset_after);
+        else if (index > 0)
+          reset_named("all");
+        start_traffic();
+        if (segment + 1 < case_segment.size())
+          run_segment();
+        else
+          run_to_completion(3000);
+      end
+    end
+    if (workload) begin
+      if (dropped_results != 0)
+        fail($sformatf("%0d bursts were dropped under the workload", dropped_results));
+      if (ok_results == 0)
+        fail("no burst was combined under the workload");
+      if (ready_ever_low)
+        fail("the workload's figure needs dec_ready held high");
+      $display("FIGURE cycles_per_pair %0d", worst_cycles);
+    end
+  endtask
+
+  // Serve the host until a sample line has been applied
+  task automatic serve_until_line(int line);
+    while (line_index < line && traffic_on)
+      host_round();
+  endtask
+
+  // Start a reset episode whose probe polls through the delay, so that no host round holds the bus at the reset
+  task automatic serve_into_reset(bit core, bit smp, bit bus, realtime length, realtime skew, realtime delay);
+    reset_episode(core, smp, bus, length, skew, delay);
+  endtask
+
+  // Reach the rising clk_smp edge that takes a given sample line
+  task automatic edge_of_line(int line);
+    while (line_index < line + 1)
+      @(negedge clk_smp);
+    @(posedge clk_smp);
+  endtask
+
+  task automatic test_reset();
+    bit core;
+    bit smp;
+    bit bus;
+    realtime limit;
+    core = reset_kind == "core";
+    smp = reset_kind == "smp";
+    bus = reset_kind == "hclk";
+    if (!core && !smp && !bus)
+      fail($sformatf("unknown +reset=%s", reset_kind));
+    build_mask();
+    split_cases();
+    load_case(case_names[0]);
+    if (burst_start_line.size() < 2) begin
+      fail("the reset runs need a case with two bursts or more");
+      finish_run();
+    end
+    if (case_segment.size() != 1 || case_hold_symbol >= 0) begin
+      fail("the reset runs need a case of one segment with dec_ready high");
+      finish_run();
+    end
+    plan_segment(0);
+
+    // Mid-burst: halfway through the second burst's samples
+    start_traffic();
+    serve_until_line(burst_start_line[1] + 500);
+    serve_into_reset(core, smp, bus, random_range(80, 400), 0.0, random_range(0, 20));
+
+    // Mid-handover: within a few core cycles of the first burst's last sample
+    start_traffic();
+    serve_until_line(burst_end_line[0] - 64);
+    edge_of_line(burst_end_line[0]);
+    reset_episode(core, smp, bus, random_range(80, 200), 0.0,
+                  random_range(0, 8) * core_period + random_range(0, 99) / 100.0 * core_period);
+
+    // Mid-queue: a result waiting and more descriptors queued, nothing popped
+    start_traffic();
+    host_may_pop = 1'b0;
+    limit = $realtime + 400000.0;
+    while ($realtime < limit &&
+           !(last_status.result_level >= 1 && (last_status.desc_level >= 1 || desc_next >= plan_desc.size())))
+      host_round();
+    if (last_status.result_level == 0)
+      fail("no result waited in the queue before the mid-queue reset");
+    note($sformatf("mid-queue: %0d results and %0d descriptors waiting", last_status.result_level,
+                   last_status.desc_level));
+    serve_into_reset(core, smp, bus, random_range(80, 400), 0.0, random_range(0, 40));
+    host_may_pop = 1'b1;
+
+    // Fresh traffic after the last reset, compared in full
+    start_traffic();
+    run_to_completion(2000);
+  endtask
+
+  // Resets at the minimum length over successive cycles of the crossings
+  task automatic test_sweep();
+    logic [255:0] window_record;
+    logic [11:0] window_base;
+    int kind;
+    bit error;
+    realtime handover_time;
+    realtime result_latency;
+    build_mask();
+    split_cases();
+    load_case(case_names[0]);
+    if (burst_start_line.size() < 1 || case_results < 1 || result_line[0][10:8] != 0) begin
+      fail("the sweep needs a case whose first burst is captured");
+      finish_run();
+    end
+    window_base = 12'h800;
+    window_record = window_error_record(result_line[0]);
+
+    // Descriptor crossing: a reset from the DESC address phase on, one core cycle later each time
+    fresh_list = {window_base};
+    fresh_limit = 1;
+    for (int step = 0; step < 11; step++) begin
+      realtime fraction;
+      kind = step % 4;
+      fraction = random_range(0, 99) / 100.0 * core_period;
+      note($sformatf("sweep over the descriptor crossing, step %0d", step));
+      fork
+        begin
+          wait (ahb_busy && ahb_issue_index > 0);
+          @(posedge hclk);
+          #(step * core_period + fraction);
+          reset_episode(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2 || kind == 3, 80.0, 0.0, 0.0);
+        end
+        begin
+          ahb_write(ADDR_DESC, {20'd0, window_base}, error);
+        end
+      join
+      storm_after_reset();
+    end
+
+    // Measure how long the out-of-window result takes to show in STATUS after the burst's last sample
+    plan_first_burst(window_record, ~(field_mask(10) | field_mask(11) | field_mask(14)));
+    plan_desc = {};
+    start_traffic();
+    serve_until_line(burst_end_line[0] - 64);
+    edge_of_line(burst_end_line[0]);
+    handover_time = $realtime;
+    host_may_pop = 1'b0;
+    while (!last_status.result_ready && $realtime < handover_time + 20000.0)
+      host_round();
+    result_latency = $realtime - handover_time;
+    host_may_pop = 1'b1;
+    run_to_completion(100);
+    note($sformatf("the result shows in STATUS %0.1f ns after the burst's last sample", result_latency));
+    ahb_write(ADDR_DESC, {20'd0, window_base}, error);
+    if (error)
+      fail("DESC write after the measured burst got ERROR");
+
+    // Event handover, then result write and crossing: a reset one core cycle later each time
+    for (int step = 0; step < 16; step++) begin
+      realtime offset;
+      kind = (step + 1) % 4;
+      if (step < 8)
+        offset = step * core_period;
+      else
+        offset = result_latency - (15 - step) * core_period;
+      offset += random_range(0, 99) / 100.0 * core_period;
+      note($sformatf("sweep over the event handover and result crossing, step %0d, %0.1f ns after the last sample",
+                     step, offset));
+      plan_first_burst(window_record, ~(field_mask(10) | field_mask(11) | field_mask(14)));
+      plan_desc = {};
+      start_traffic();
+      serve_until_line(burst_end_line[0] - 64);
+      edge_of_line(burst_end_line[0]);
+      serve_into_reset(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2 || kind == 3, 80.0,
+                       kind == 3 ? random_range(0, 10) : 0.0, offset > 0.0 ? offset : 0.0);
+      if (step % 2 == 0)
+        storm_after_reset();
+    end
+
+    // The whole case after one more reset of all three inputs together
+    plan_segment(0);
+    reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+    start_traffic();
+    run_to_completion(2000);
+  endtask
+
+  // Starts on every sample edge right after a reset, while ENABLE is still clear, must be ignored
+  task automatic storm_after_reset();
+    storm_on = 1'b1;
+    smp_wait(16);
+    storm_on = 1'b0;
+  endtask
+
+  // AHB run helpers
+  // Run transfers and check each response against the expected one (1 ERROR, 0 OKAY)
+  bit       batch_pending = 1'b0;
+  string    batch_what;
+  request_t batch_requests[$];
+  bit       batch_wants[$];
+  reply_t   batch_replies[$];
+
+  task automatic expect_batch(string what, request_t requests[$], bit want_error[$], output reply_t replies[$]);
+    batch_what = what;
+    batch_requests = requests;
+    batch_wants = want_error;
+    batch_pending = 1'b1;
+    wait (!batch_pending);
+    replies = batch_replies;
+  endtask
+
+  initial forever begin : batch_server
+    wait (batch_pending);
+    expect_batch_body(batch_what, batch_requests, batch_wants, batch_replies);
+    batch_pending = 1'b0;
+  end
+
+  task automatic expect_batch_body(string what, request_t requests[$], bit want_error[$], output reply_t replies[$]);
+    ahb_run(requests, replies);
+    foreach (replies[index]) begin
+      if (replies[index].aborted)
+        continue;
+      if (replies[index].error != want_error[index])
+        fail($sformatf("%s: transfer %0d (%s 0x%03x, size %0d, htrans %0d) got %s, expected %s", what, index,
+                       requests[index].write ? "write" : "read", requests[index].address, requests[index].size,
+                       requests[index].trans, replies[index].error ? "ERROR" : "OKAY",
+                       want_error[index] ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic expect_quiet_state(string what, int desc_level, logic [31:0] control);
+    status_t status;
+    logic [31:0] value;
+    bit error;
+    read_status(status, value);
+    if (status.desc_level != desc_level || status.result_level != 0 || status.in_reset)
+      fail($sformatf("%s: STATUS 0x%08x, expected DESC_LEVEL %0d and no result", what, value, desc_level));
+    ahb_read(ADDR_CONTROL, value, error);
+    if (error || value != control)
+      fail($sformatf("%s: CONTROL 0x%08x, expected 0x%08x", what, value, control));
+  endtask
+
+  // AHB run: each step is one transfer with its expected response
+  typedef struct packed {
+    bit        want_error;
+    bit        other;
+    bit [2:0]  waits;
+    bit        cancel;
+    bit        write;
+    bit [2:0]  size;
+    bit [1:0]  trans;
+    bit [11:0] address;
+    bit [31:0] wdata;
+  } step_t;
+
+  function automatic step_t rd(bit [11:0] address, bit want_error);
+    return '{want_error, 1'b0, 3'd0, 1'b0, 1'b0, 3'd2, 2'b10, address, 32'd0};
+  endfunction
+
+  function automatic step_t wr(bit [11:0] address, bit [31:0] wdata, bit want_error);
+    return '{want_error, 1'b0, 3'd0, 1'b0, 1'b1, 3'd2, 2'b10, address, wdata};
+  endfunction
+
+  function automatic step_t sized_step(bit write, bit [11:0] address, bit [2:0] size);
+    return '{1'b1, 1'b0, 3'd0, 1'b0, write, size, 2'b10, address, 32'h3};
+  endfunction
+
+  function automatic step_t idle_step(bit write, bit [11:0] address, bit [1:0] trans);
+    return '{1'b0, 1'b0, 3'd0, 1'b0, write, 3'd2, trans, address, 32'h3};
+  endfunction
+
+  function automatic step_t other_step(bit [2:0] waits);
+    return '{1'b0, 1'b1, waits, 1'b0, 1'b0, 3'd2, 2'b10, 12'h0f0, 32'd0};
+  endfunction
+
+  bit       steps_pending = 1'b0;
+  string    steps_what;
+  step_t    steps_list[$];
+  reply_t   steps_replies[$];
+
+  task automatic run_steps(string what, step_t steps[$], output reply_t replies[$]);
+    steps_what = what;
+    steps_list = steps;
+    steps_pending = 1'b1;
+    wait (!steps_pending);
+    replies = steps_replies;
+  endtask
+
+  initial forever begin : steps_server
+    request_t requests[$];
+    bit wants[$];
+    wait (steps_pending);
+    requests = {};
+    wants = {};
+    foreach (steps_list[index]) begin
+      request_t request;
+      request = steps_list[index].other ? other_slave(int'(steps_list[index].waits)) :
+                plain(steps_list[index].write, steps_list[index].address, steps_list[index].wdata);
+      request.size = steps_list[index].size;
+      request.trans = steps_list[index].trans;
+      request.cancel_on_error = steps_list[index].cancel;
+      requests.push_back(request);
+      wants.push_back(steps_list[index].want_error);
+    end
+    expect_batch_body(steps_what, requests, wants, steps_replies);
+    steps_pending = 1'b0;
+  end
+
+  task automatic test_ahb();
+    step_t steps[$];
+    reply_t replies[$];
+    logic [255:0] record;
+    logic [255:0] window_record;
+    realtime limit;
+
+    // Register access back to back, each read right after the write before it
+    note("AHB: back-to-back register access");
+    steps = {wr(ADDR_CONTROL, 32'hffff_ffff, 0), rd(ADDR_CONTROL, 0), wr(ADDR_CONTROL, 32'h2, 0), rd(ADDR_CONTROL, 0),
+             wr(ADDR_CONTROL, 32'h0, 0), rd(ADDR_CONTROL, 0), rd(ADDR_ID, 0), rd(ADDR_STATUS, 0), rd(ADDR_ID, 0)};
+    run_steps("register access", steps, replies);
+    if (replies[1].rdata != 32'h3 || replies[3].rdata != 32'h2 || replies[5].rdata != 32'h0)
+      fail($sformatf("CONTROL read back 0x%08x, 0x%08x, 0x%08x after writes of 0xffffffff, 2 and 0",
+                     replies[1].rdata, replies[3].rdata, replies[5].rdata));
+    if (replies[6].rdata != ID_VALUE || replies[8].rdata != ID_VALUE)
+      fail($sformatf("ID reads 0x%08x", replies[6].rdata));
+    expect_quiet_state("register access", 0, 0);
+
+    // Sizes other than a word
+    note("AHB: byte, halfword and doubleword transfers");
+    steps = {sized_step(1, ADDR_CONTROL, 0), sized_step(0, ADDR_CONTROL, 0), sized_step(1, ADDR_CONTROL, 1),
+             sized_step(0, ADDR_STATUS, 1), sized_step(1, ADDR_DESC, 3), sized_step(0, ADDR_ID, 3),
+             sized_step(1, ADDR_DESC, 0), sized_step(1, ADDR_POP, 1)};
+    run_steps("size", steps, replies);
+    expect_quiet_state("size", 0, 0);
+
+    // Unaligned and unmapped addresses
+    note("AHB: unaligned and unmapped addresses");
+    steps = {rd(12'h005, 1), wr(12'h006, 32'h3, 1), wr(12'h011, 32'h1, 1), rd(12'h00b, 1), rd(12'h00c, 1),
+             wr(12'h00c, 32'h1, 1), rd(12'h018, 1), wr(12'h01c, 32'h1, 1), rd(12'h040, 1), wr(12'h044, 32'h3, 1),
+             rd(12'h100, 1), wr(12'hffc, 32'h3, 1), rd(12'h022, 1)};
+    run_steps("address", steps, replies);
+    expect_quiet_state("address", 0, 0);
+
+    // Writes to read-only and reads of write-only registers, result access with no result
+    note("AHB: access against the register's direction, and result access with no result");
+    steps = {wr(ADDR_ID, 32'h1, 1), wr(ADDR_RESULT0, 32'h1, 1), wr(ADDR_RESULT0 + 12'h1c, 32'h1, 1), rd(ADDR_DESC, 1),
+             rd(ADDR_POP, 1), rd(ADDR_RESULT0, 1), rd(ADDR_RESULT0 + 12'h0c, 1), rd(ADDR_RESULT0 + 12'h1c, 1),
+             wr(ADDR_POP, 32'h0, 1), rd(ADDR_ID, 0), wr(ADDR_ID, 32'h0, 1), rd(ADDR_STATUS, 0)};
+    run_steps("direction", steps, replies);
+    expect_quiet_state("direction", 0, 0);
+
+    // IDLE and BUSY transfers do nothing
+    note("AHB: IDLE and BUSY transfers");
+    steps = {idle_step(1, ADDR_DESC, 2'b00), idle_step(1, ADDR_DESC, 2'b01), idle_step(1, ADDR_CONTROL, 2'b00),
+             idle_step(1, ADDR_CONTROL, 2'b01), idle_step(1, 12'h00c, 2'b01), idle_step(0, ADDR_POP, 2'b00),
+             idle_step(1, ADDR_POP, 2'b01), rd(ADDR_STATUS, 0)};
+    run_steps("IDLE and BUSY", steps, replies);
+    expect_quiet_state("IDLE and BUSY", 0, 0);
+
+    // Another slave holds hready low while this slave's address phase waits
+    note("AHB: hready low from another slave");
+    steps = {other_step(3), wr(ADDR_DESC, 32'h011, 0), other_step(2), rd(ADDR_STATUS, 0), wr(ADDR_DESC, 32'h022, 0),
+             other_step(4), other_step(1), rd(ADDR_STATUS, 0), other_step(2), rd(12'h00c, 1), other_step(0),
+             rd(ADDR_ID, 0)};
+    run_steps("other slave", steps, replies);
+    if (decode_status(replies[3].rdata).desc_level != 1 || decode_status(replies[7].rdata).desc_level != 2)
+      fail($sformatf("DESC_LEVEL %0d then %0d around wait states of another slave, expected 1 then 2",
+                     decode_status(replies[3].rdata).desc_level, decode_status(replies[7].rdata).desc_level));
+    expect_quiet_state("other slave", 2, 0);
+
+    // Back-to-back DESC writes into a queue with room for two
+    note("AHB: DESC writes into a full queue");
+    steps = {wr(ADDR_DESC, 32'h033, 0), wr(ADDR_DESC, 32'h044, 0), wr(ADDR_DESC, 32'h055, 1), wr(ADDR_DESC, 32'h066, 1),
+             rd(ADDR_STATUS, 0)};
+    run_steps("full queue", steps, replies);
+    if (!decode_status(replies[4].rdata).desc_full)
+      fail("STATUS.DESC_FULL clear with four descriptors waiting");
+    expect_quiet_state("full queue", 4, 0);
+
+    // Errors back to back with OKAY transfers, and a transfer cancelled in an ERROR's first cycle
+    note("AHB: ERROR responses back to back");
+    steps = {rd(12'h00c, 1), rd(ADDR_ID, 0), wr(ADDR_ID, 32'h0, 1), wr(ADDR_DESC, 32'h1, 1), rd(ADDR_POP, 1),
+             wr(ADDR_CONTROL, 32'h2, 0), wr(12'h0c0, 32'h0, 1), wr(ADDR_CONTROL, 32'h0, 0), rd(ADDR_STATUS, 0)};
+    steps[7].cancel = 1'b1;
+    run_steps("ERROR sequence", steps, replies);
+    if (replies[1].rdata != ID_VALUE)
+      fail($sformatf("ID read right after an ERROR gave 0x%08x", replies[1].rdata));
+    if (!replies[7].aborted)
+      fail("the transfer after an ERROR was not cancelled by the bench");
+    expect_quiet_state("ERROR sequence", 4, 32'h2);
+    write_control(0);
+
+    // STATUS writes: only a 1 in RESET_SEEN clears it
+    note("AHB: STATUS write-one-to-clear");
+    reset_episode(1'b0, 1'b0, 1'b1, 120.0, 0.0, 0.0);
+    expect_quiet_state("after hresetn", 0, 0);
+    pulse_resets(1'b1, 1'b0, 1'b0, 100.0, 0.0);
+    hclk_wait(12);
+    steps = {rd(ADDR_STATUS, 0), wr(ADDR_STATUS, 32'hffff_fffd, 0), rd(ADDR_STATUS, 0), wr(ADDR_STATUS, 32'h0, 0),
+             rd(ADDR_STATUS, 0), wr(ADDR_STATUS, 32'h2, 0), rd(ADDR_STATUS, 0)};
+    run_steps("STATUS writes", steps, replies);
+    if (!replies[0].rdata[1] || !replies[2].rdata[1] || !replies[4].rdata[1] || replies[6].rdata[1])
+      fail($sformatf("RESET_SEEN reads %0d, %0d, %0d, %0d around writes of 0xfffffffd, 0 and 2",
+                     replies[0].rdata[1], replies[2].rdata[1], replies[4].rdata[1], replies[6].rdata[1]));
+    if (replies[2].rdata[10:2] != replies[0].rdata[10:2])
+      fail("a STATUS write changed a read-only field");
+
+    // One result: a burst whose descriptor puts the window outside the bank
+    split_cases();
+    load_case(case_names[0]);
+    if (burst_start_line.size() < 1 || case_results < 1 || result_line[0][10:8] != 0) begin
+      fail("the AHB run needs a case whose first burst is captured");
+      finish_run();
+    end
+    note("AHB: result access");
+    window_record = window_error_record(result_line[0]);
+    plan_first_burst(window_record, compare_mask);
+    plan_desc = {12'h7ff};
+    start_traffic();
+    host_may_pop = 1'b0;
+    limit = $realtime + plan_lines * smp_period + 100000.0;
+    while (!last_status.result_ready && $realtime < limit)
+      host_round();
+    host_may_pop = 1'b1;
+    if (!last_status.result_ready)
+      fail("no result for a burst with an out-of-window descriptor");
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with IRQ_ENABLE set and a result waiting");
+    write_control(32'h1);
+    hclk_wait(2);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high after IRQ_ENABLE was cleared");
+    write_control(CONTROL_RUN);
+    hclk_wait(2);
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low after IRQ_ENABLE was set again with a result waiting");
+
+    // Reads of the head do not pop it, then RESULT_POP empties the queue
+    steps = {};
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++)
+      for (int word = 0; word < 8; word++)
+        steps.push_back(rd(ADDR_RESULT0 + 12'(4 * word), 0));
+    steps = {steps, wr(ADDR_POP, 32'h0, 0), rd(ADDR_STATUS, 0), wr(ADDR_POP, 32'h0, 1), rd(ADDR_RESULT0 + 12'h0c, 1),
+             rd(ADDR_STATUS, 0)};
+    run_steps("result access", steps, replies);
+    for (int word = 0; word < 8; word++) begin
+      record[word * 32 +: 32] = replies[word].rdata;
+      if (replies[word + 8].rdata != replies[word].rdata)
+        fail($sformatf("RESULT%0d changed between reads without a pop", word));
+    end
+    check_result(record);
+    if (decode_status(replies[20].rdata).result_level != 0)
+      fail("RESULT_LEVEL not 0 after the only result was popped");
+    hclk_wait(2);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high with no result waiting");
+    run_to_completion(500);
+  endtask
+
+  // Watchdog
+  initial begin : watchdog
+    #2;
+    if (watchdog_us <= 0)
+      watchdog_us = 4000;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: the run took longer than %0d us of simulated time", watchdog_us));
+    finish_run();
+  end
+
+  // Main sequence
+  initial begin : main
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    random_state ^= 32'(seed) * 32'h9e37_79b1;
+    ready_state ^= 32'(seed) * 32'h85eb_ca6b;
+    if (random_state == 0)
+      random_state = 1;
+    if (ready_state == 0)
+      ready_state = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_list));
+    void'($value$plusargs("reset=%s", reset_kind));
+    void'($value$plusargs("ready=%s", ready_mode));
+    void'($value$plusargs("ready_pct=%d", ready_percent));
+    void'($value$plusargs("segment_reset=%s", segment_reset));
+    void'($value$plusargs("skip=%s", skip_list));
+    void'($value$plusargs("drift_ps=%d", drift_ps));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_phase = random_range(0, 999) / 1000.0 * core_period;
+    smp_phase = random_range(0, 999) / 1000.0 * smp_period;
+    hclk_phase = random_range(0, 999) / 1000.0 * hclk_period;
+    #1;
+    note($sformatf("run %s, case %s, seed %0d, clk_core %0.3f ns, clk_smp %0.3f ns (+%0d ps), hclk %0.1f ns, phases %0.3f %0.3f %0.3f ns",
+                   test_name, case_list, seed, core_period, smp_period, drift_ps, hclk_period,
+                   core_phase, smp_phase, hclk_phase));
+    bring_up(test_name == "sweep" ? 80.0 : 200.0);
+    case (test_name)
+      "workload": test_traffic(1'b1);
+      "case":     test_traffic(1'b0);
+      "reset":    test_reset();
+      "sweep":    test_sweep();
+      "ahb":      test_ahb();
+      default:    fail($sformatf("unknown +test=%s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
