@@ -571,6 +571,7 @@ module bdm #(
     .hclk(hclk),
     .hresetn(hresetn),
     .logic_rst_n(hclk_logic_rst_n),
+    .logic_request_n(hclk_from_core_n & hclk_from_smp_n),
     .bus_rst_n(hclk_bus_rst_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),

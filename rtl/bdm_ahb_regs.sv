@@ -6,6 +6,7 @@ module bdm_ahb_regs (
   input  logic         hresetn,
   // verilator lint_on UNUSEDSIGNAL
   input  logic         logic_rst_n,
+  input  logic         logic_request_n,
   input  logic         bus_rst_n,
   input  logic         hsel,
   input  logic [11:0]  haddr,
@@ -79,7 +80,9 @@ module bdm_ahb_regs (
   logic         result_ready;
 
   // Decode the address phase
-  assign in_reset = ~logic_rst_n;
+  // Count a peer reset as soon as it is synchronized, two edges ahead of
+  // the logic reset, because the far end's cleared pointers can arrive first.
+  assign in_reset = ~logic_rst_n | ~logic_request_n;
   assign take = hsel & hready & htrans[1];
   assign legal_form = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
   assign word = haddr[11:2];
@@ -118,10 +121,12 @@ module bdm_ahb_regs (
     end else if (hit_status) begin
       read_value[0] = in_reset;
       read_value[1] = reset_seen_next;
-      read_value[2] = ~desc_room;
-      read_value[3] = result_ready;
-      read_value[6:4] = desc_level;
-      read_value[10:8] = result_level;
+      if (!in_reset) begin
+        read_value[2] = ~desc_room;
+        read_value[3] = result_ready;
+        read_value[6:4] = desc_level;
+        read_value[10:8] = result_level;
+      end
     end else if (hit_result) begin
       read_value = result_head[32 * haddr[4:2] +: 32];
     end

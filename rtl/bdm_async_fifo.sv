@@ -115,8 +115,11 @@ module bdm_async_fifo #(
   assign read_data = storage[read_binary_q[INDEX_BITS-1:0]];
 
   // Cross the pointers
+  // Three stages keep a pointer cleared by the far end's reset behind
+  // that reset's own two-stage synchronizer.
   bdm_sync #(
-    .WIDTH (POINTER_BITS)
+    .WIDTH  (POINTER_BITS),
+    .STAGES (3)
   ) u_sync_read_pointer (
     .clk   (write_clk),
     .rst_n (write_rst_n),
@@ -125,7 +128,8 @@ module bdm_async_fifo #(
   );
 
   bdm_sync #(
-    .WIDTH (POINTER_BITS)
+    .WIDTH  (POINTER_BITS),
+    .STAGES (3)
   ) u_sync_write_pointer (
     .clk   (read_clk),
     .rst_n (read_rst_n),
