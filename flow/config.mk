@@ -1,0 +1,68 @@
+# Illinois-BDM flow settings
+
+export DESIGN_NAME     = bdm
+export DESIGN_NICKNAME = bdm
+export PLATFORM        = ihp-sg13g2
+
+BDM_ROOT  := $(abspath $(dir $(DESIGN_CONFIG))..)
+BDM_FLOW  := $(BDM_ROOT)/flow
+SRAM_NAME := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Synthesis
+# The source list is the one that design.json gives to sign-off.
+BDM_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(BDM_ROOT)/design.json'))['files']))")
+export VERILOG_FILES      ?= $(addprefix $(BDM_ROOT)/,$(BDM_SOURCES))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(BDM_FLOW)/clocks.sdc
+export BDM_FUNC_SDC        = $(BDM_ROOT)/constraints/bdm_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_AREA            = 1
+export REMOVE_ABC_BUFFERS  = 1
+# The sine tables (512 x 9 bits) are constant arrays, mapped to logic.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Libraries for both corners, macros included
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_HOME)/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_HOME)/$(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES  = $(PLATFORM_HOME)/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+# Map for the slow corner, where the design is timed.
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(BDM_FLOW)/floorplan.tcl
+export MAKE_TRACKS         = $(BDM_FLOW)/tracks.tcl
+export FASTROUTE_TCL       = $(BDM_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(BDM_FLOW)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(BDM_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BDM_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 40 40
+export TAPCELL_TCL         = $(BDM_FLOW)/rows.tcl
+export PDN_TCL             = $(BDM_FLOW)/pdn.tcl
+# Keep the netlist's one tie cell of each kind and let repair buffer its net. A
+# tie for every constant pin (mostly the macros' BIST and mask pins) costs
+# about 2,100 cells, which the cell ceiling can't spare.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(BDM_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(BDM_FLOW)/connect_supplies.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# Fill without decap
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,47 @@
+# Illinois-BDM physical flow, included from the top-level Makefile
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/bdm/$(FLOW_VARIANT)
+
+# The platform adds sg13g2_slgcp_1 to its dont-use list, but the RTL's clock
+# gates are that cell, so the list is given here without it.
+FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4 \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-report flow-clean
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan: flow-synth
+	$(ORFS) floorplan
+
+flow-place: flow-floorplan
+	$(ORFS) place
+	cp $(FLOW_RESULTS)/bdm_pin_order.txt $(FLOW_WORK)/bdm_pin_order.txt
+
+flow-check:
+	RESULTS_DIR=$(FLOW_RESULTS) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	openroad -no_init -exit -threads 4 tests/check_floorplan.tcl
+
+# The check must fail on a floorplan with one macro moved off its column.
+flow-check-bad:
+	PLACED_DB=$(FLOW_RESULTS)/3_place.odb BAD_DB=$(FLOW_WORK)/misplaced_macro.odb \
+	openroad -no_init -exit tests/misplace_macro.tcl
+	! RESULTS_DIR=$(FLOW_RESULTS) PLACED_DB=$(FLOW_WORK)/misplaced_macro.odb \
+	FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	openroad -no_init -exit -threads 4 tests/check_floorplan.tcl
+
+flow-report:
+	RESULTS_DIR=$(FLOW_RESULTS) BDM_ROOT=$(CURDIR) PICTURE=$(FLOW_WORK)/bdm_place_$(FLOW_VARIANT).png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 4 \
+		-log $(FLOW_WORK)/bdm_place_$(FLOW_VARIANT).rpt flow/report_place.tcl
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/bdm/$(FLOW_VARIANT)
