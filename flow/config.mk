@@ -66,3 +66,6 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Fill without decap
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Routing and finishing settings
+-include $(BDM_FLOW)/route.mk
