@@ -34,6 +34,17 @@ coverage:
 
 # Physical flow
 -include flow/flow.mk
+-include flow/signoff.mk
+
+# Constraints and taps on the placed design
+PLACED_DB ?= build/flow/results/ihp-sg13g2/bdm/$(FLOW_VARIANT)/3_place.odb
+
+early:
+	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) --early $(PLACED_DB) --out build/signoff-early
+
+# Checks of every landing
+ci: model-test check-cases four-state bench mutants coverage flow-place flow-check flow-check-bad early
+	@echo "ci: every check passed"
 
 clean:
 	rm -rf build/*

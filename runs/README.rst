@@ -1,0 +1,14 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures are
+at the slow corner (1.08 V, 125 C) unless a record says otherwise. WNS and TNS
+are for ``clk_core``, the binding clock. A dash means the stage was not
+reached.
+
+=====  ==========================  ===========  =========  =========  ========  ========  =====  =============  ====================================
+Run    Commit, variant             Stage        WNS (ns)   TNS (ns)   Hold      Overflow  DRC    Cell area      Record
+=====  ==========================  ===========  =========  =========  ========  ========  =====  =============  ====================================
+1      ``33a2cd1``, ``base``       synthesis    \-         \-         \-        \-        \-     812,819 um2    :doc:`r001-first-synthesis`
+2      ``33a2cd1``, ``base``       placement    -0.288     -1.559     \-        \-        \-     948,652 um2    :doc:`r002-first-placement`
+=====  ==========================  ===========  =========  =========  ========  ========  =====  =============  ====================================
