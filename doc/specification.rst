@@ -478,6 +478,79 @@ Clock gating
 Register banks with a common enable are clocked through ``bdm_clock_gate``
 (``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
 
+Floorplan
+---------
+
+The block is a rectangle of 2:1 with its long edge to the south. The outline
+follows from the starting utilization of 52%, taken as the standard cells
+after scan replacement plus the macros over the core area at the floorplan:
+
+==========================================  ==================
+Quantity                                    Value
+==========================================  ==================
+Standard cells after scan replacement       910,052 um2
+Eight macros (685.49 x 219.77 um each)      1,205,201 um2
+Core area at 52%                            4,067,600 um2
+Core (width x height, 2:1)                  2,850.24 x 1,425.06 um
+Die, with a margin for the supply ring      2,870.40 x 1,447.74 um
+==========================================  ==================
+
+Beam A's four macros form a column against the west edge and beam B's
+against the east edge, flush with the north edge, which faces the pad ring.
+In each column two pairs of macros face each other, their pins toward a
+shared channel of 120 um, and the backs of the pairs are 20 um apart. A
+column is 1,139 um high (four macros of 219.77 um, two channels and one gap),
+which leaves a band of 286 um along the south edge for the capture units,
+the AHB slave and the port registers. The correlator, peak search, aligner
+and combiner lie between the columns, so both beams' read data have the same
+short run. Each macro has a halo of 40 um, and the gap between the backs of
+a pair is a hard placement blockage.
+
+Every port is on the south edge, west to east and least significant bit
+first: ``smp_a_*``, ``clk_smp`` and ``rst_smp_n``, ``smp_b_*``, the scan
+ports with ``clk_core`` and ``rst_core_n`` at the middle of the edge,
+``hclk``, ``hresetn`` and ``ahb_*``, then ``dec_*``. Nothing is placed on
+the north and east edges. Signals route on Metal1 to Metal5.
+
+The power grid has Metal1 rails under the rows, TopMetal1 straps (the
+block's supply pins) and Metal5 stripes over the macros across their Metal4
+supply pins. There is no TopMetal2 in the block, because that layer belongs
+to the chip, whose TopMetal2 straps feed the block where they cross its
+TopMetal1 straps.
+
+Clock tree and skew schedule
+----------------------------
+
+At the slow corner the macro's clock-to-output is 6.56 to 6.70 ns (7.04 ns
+with the 5% derate), so with balanced clocks the read path keeps only about
+0.4 ns for the wire from the macro pin to its capture register. The macro's
+address and enable inputs have more than 4 ns to spare, and its input hold
+is large (1.0 ns on ``A_DIN`` at slow). The schedule therefore clocks the
+macros early and the capture registers late:
+
+================  ============================================  ========  ========  =========================================
+Group             Sinks                                         Slow      Fast      Reason
+================  ============================================  ========  ========  =========================================
+``sram_read``     ``B_CLK`` of the 8 macros (``clk_core``)      -0.60 ns  -0.29 ns  Read access, taken from address setup
+``read_capture``  The 208 read-capture registers                +0.25 ns  +0.12 ns  Read access, taken from the bank-mux stage
+``sram_write``    ``A_CLK`` of the 8 macros (``clk_smp``)       -0.60 ns  -0.29 ns  Macro input hold on the write pins
+unscheduled       Every other sink                              0         0         Includes the one-cycle loops
+================  ============================================  ========  ========  =========================================
+
+An offset is measured from the mean arrival at the unscheduled registers of
+the same clock at the same corner. The fast offset is the slow one times
+0.48, the ratio of a large buffer's delay at the two corners. Each group must
+lie within 150 ps of its offset at both corners. Synthesis keeps 208 of the
+256 capture bits, because the rounding to 12 bits never reads the three low
+bits of I and Q.
+
+The mean ``clk_core`` latency must lie between 1.8 ns, which the macro
+branch needs to reach across the die and still arrive 0.60 ns early, and
+2.4 ns, above which the capture group at +0.25 ns would break the 2.7 ns
+insertion-delay limit. Skew among unscheduled sinks of each clock is at most
+0.6 ns. Hold is repaired at the slow and the fast corner in both modes, and
+the hold buffers must stay within 8% of the standard-cell area.
+
 Parameters
 ----------
 
