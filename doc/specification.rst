@@ -485,15 +485,15 @@ The block is a rectangle of 2:1 with its long edge to the south. The outline
 follows from the starting utilization of 52%, taken as the standard cells
 after scan replacement plus the macros over the core area at the floorplan:
 
-==========================================  ==================
+==========================================  =======================
 Quantity                                    Value
-==========================================  ==================
+==========================================  =======================
 Standard cells after scan replacement       910,052 um2
 Eight macros (685.49 x 219.77 um each)      1,205,201 um2
-Core area at 52%                            4,067,600 um2
+Core area, the sum over 0.52 on the rows    4,061,763 um2 (52.1%)
 Core (width x height, 2:1)                  2,850.24 x 1,425.06 um
 Die, with a margin for the supply ring      2,870.40 x 1,447.74 um
-==========================================  ==================
+==========================================  =======================
 
 Beam A's four macros form a column against the west edge and beam B's
 against the east edge, flush with the north edge, which faces the pad ring.
