@@ -41,16 +41,16 @@ Number formats
 All arithmetic is on two's-complement integers. The following operators are
 used throughout, and the reference model implements exactly these.
 
-==================  ===============================================================
+==================  ================================================================
 Operator            Definition
-==================  ===============================================================
+==================  ================================================================
 ``rnd(x, k)``       ``(x + 2**(k-1)) >> k`` with an arithmetic shift (round half up)
 ``sat(x, w)``       ``x`` clipped to the signed ``w``-bit range
 ``usat(x, w)``      ``x`` clipped to ``[0, 2**w - 1]``
 ``x6``              ``sat(rnd(x16, 10), 6)`` for each of I and Q
 ``x12``             ``sat(rnd(x16, 4), 12)`` for each of I and Q
 ``|x|^2``           ``re*re + im*im`` of ``x12``, unsigned
-==================  ===============================================================
+==================  ================================================================
 
 Phases are unsigned 16-bit numbers, with 65,536 units to a full cycle. A
 phase increment is the same unit per sample.
@@ -61,12 +61,12 @@ Sine tables
 Two tables are used. Values are ``floor(A * cos(2*pi*i/N) + 0.5)`` and
 likewise for sine.
 
-=============  =====  =====  =============  ============================
-Table          N      A      Index          Used by
-=============  =====  =====  =============  ============================
-``TABLE8``     256    127    ``phase[15:8]`` rotator
-``TABLE10``    1024   511    ``phase[15:6]`` aligner (pilot and combine)
-=============  =====  =====  =============  ============================
+=============  =====  =====  ===============  ============================
+Table          N      A      Index            Used by
+=============  =====  =====  ===============  ============================
+``TABLE8``     256    127    ``phase[15:8]``  rotator
+``TABLE10``    1024   511    ``phase[15:6]``  aligner (pilot and combine)
+=============  =====  =====  ===============  ============================
 
 Frequency bins
 ~~~~~~~~~~~~~~
@@ -134,16 +134,16 @@ started.
 A burst ends when every beam that joined it has counted its 1,024 samples.
 The allocator then writes one event into the event queue to ``clk_core``:
 
-==============  =====  ======================================================
+==============  =====  =========================================================
 Field           Bits   Meaning
-==============  =====  ======================================================
+==============  =====  =========================================================
 ``number``      8      Burst number
 ``status``      2      0 captured, 1 dropped, 2 beam A missing, 3 beam B missing
 ``pair``        1      Bank pair (0 for a dropped burst)
 ``offset``      8      Start difference ``s``, signed (0 unless both joined)
 ``noise_a``     24     Beam A noise estimate at its start (0 if missing)
 ``noise_b``     24     Beam B noise estimate at its start (0 if missing)
-==============  =====  ======================================================
+==============  =====  =========================================================
 
 Events are written in burst-number order, because bursts do not overlap. A
 pair that was claimed stays claimed until ``clk_core`` releases it by a
@@ -365,7 +365,7 @@ Figure         Definition                                                       
 ``amp_b``      0 if ``amp_a`` is 0, else ``usat((|C| << 5) / amp_a, 16)``                16
 ``w_a``        ``usat((amp_a << 16) / max(N_A, 1), 24)``                                 24
 ``w_b``        ``usat((amp_b << 16) / max(N_B, 1), 24)``                                 24
-``weight_a``   32768 if ``w_a + w_b`` is 0, else ``((w_a << 15) / (w_a + w_b))``        16
+``weight_a``   32768 if ``w_a + w_b`` is 0, else ``((w_a << 15) / (w_a + w_b))``         16
 ``weight_b``   ``32768 - weight_a``                                                      16
 ``snr_a``      ``usat((amp_a * amp_a << 8) / max(N_A, 1), 16)``                          16
 ``snr_b``      ``usat((amp_b * amp_b << 8) / max(N_B, 1), 16)``                          16
@@ -528,14 +528,14 @@ address and enable inputs have more than 4 ns to spare, and its input hold
 is large (1.0 ns on ``A_DIN`` at slow). The schedule therefore clocks the
 macros early and the capture registers late:
 
-================  ============================================  ========  ========  =========================================
+================  ============================================  ========  ========  ==========================================
 Group             Sinks                                         Slow      Fast      Reason
-================  ============================================  ========  ========  =========================================
+================  ============================================  ========  ========  ==========================================
 ``sram_read``     ``B_CLK`` of the 8 macros (``clk_core``)      -0.60 ns  -0.29 ns  Read access, taken from address setup
 ``read_capture``  The 208 read-capture registers                +0.25 ns  +0.12 ns  Read access, taken from the bank-mux stage
 ``sram_write``    ``A_CLK`` of the 8 macros (``clk_smp``)       -0.60 ns  -0.29 ns  Macro input hold on the write pins
 unscheduled       Every other sink                              0         0         Includes the one-cycle loops
-================  ============================================  ========  ========  =========================================
+================  ============================================  ========  ========  ==========================================
 
 An offset is measured from the mean arrival at the unscheduled registers of
 the same clock at the same corner. The fast offset is the slow one times
