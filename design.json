@@ -39,7 +39,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=case +case=unequal_snr,start_offset",
-      "+test=case +case=edge_lags",
+      "+test=case +case=edge_lags,low_level",
       "+test=case +case=drops",
       "+test=case +case=freq_between_bins,window_error",
       "+test=case +case=reset_mid_burst,reset_mid_search",

@@ -607,8 +607,37 @@ def reset_mid_search_case(rng):
     return Case("reset_mid_search", summary, segments)
 
 
+def low_level_case(rng):
+    def plain(a_power, a_noise, b_power, b_noise, note):
+        delay = rng.randint(-30, 30)
+        offset = rng.randint(-10, 10)
+        return Burst(base=delay - 31, delay=delay, offset=offset, freq=rng.uniform(-0.005, 0.005),
+                     phase=rng.random(), a_power=a_power, a_noise=a_noise, b_power=b_power, b_noise=b_noise,
+                     note=note)
+
+    # Place mean_a two below a square, where the floor of the root shows every low bit of P_A. A noise-free
+    # QPSK burst at 16 * v on each component rounds to exactly v in 12 bits, so mean_a is 2 * v * v and N_A is 0.
+    def noise_free(component):
+        return 2.0 * (component / UNIT) ** 2
+
+    bursts = [
+        plain(0.02, 0.002, 0.8, 0.05, "beam A 16 dB down"),
+        plain(noise_free(16 * 41), 0.0, 0.8, 0.05, "beam A noise-free, mean_a 3,362"),
+        plain(0.8, 0.05, 0.01, 0.002, "beam B 19 dB down"),
+        plain(noise_free(16 * 239), 0.0, 0.6, 0.05, "beam A noise-free, mean_a 114,242"),
+        plain(0.005, 0.0005, 0.8, 0.05, "beam A 22 dB down"),
+    ]
+    summary = ["Low levels: beam A 16 dB and 22 dB below its usual power of 0.8, where its 6-bit search "
+               "samples are mostly 0 and +-1, and beam B 19 dB down in burst 2.",
+               "Bursts 1 and 3 have a noise-free beam A at 656 and 3,824 on each component, so N_A is 0 and the "
+               "divisors take max(N_A, 1), and mean_a is 3,362 and 114,242, two below 58 and 338 squared. Every "
+               "low bit of the unique-word power then shows in amp_a."]
+    return Case("low_level", summary, [Segment(bursts, lead=800)], spacing_hint=RATED_SPACING)
+
+
 CASES = [workload_case, unequal_snr_case, edge_lags_case, drops_case, freq_between_bins_case,
-         start_offset_case, window_error_case, reset_mid_burst_case, reset_mid_search_case]
+         start_offset_case, window_error_case, reset_mid_burst_case, reset_mid_search_case,
+         low_level_case]
 
 
 def main():
