@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4 \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-report flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-check flow-check-bad flow-report flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -25,6 +25,9 @@ flow-floorplan: flow-synth
 flow-place: flow-floorplan
 	$(ORFS) place
 	cp $(FLOW_RESULTS)/bdm_pin_order.txt $(FLOW_WORK)/bdm_pin_order.txt
+
+flow-cts: flow-place
+	$(ORFS) cts
 
 flow-check:
 	RESULTS_DIR=$(FLOW_RESULTS) FLOW_CONFIG=$(CURDIR)/flow/config.mk \

@@ -385,7 +385,7 @@ namespace eval scan_stitch {
             set capture [string map {read_capture clk_core} $group]
             set latch [new_instance $latch_master "scan_lockup_${launch}_to_${capture}_${k}_$latch_count" $location]
             set tie [new_instance $tie_master "scan_tie_${k}_$latch_count" $location]
-            set tie_net [new_net "scan_tie_${k}_$latch_count"]
+            set tie_net [new_net "scan_tie_net_${k}_$latch_count"]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
