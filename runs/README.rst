@@ -11,4 +11,5 @@ Run    Commit, variant             Stage        WNS (ns)   TNS (ns)   Hold      
 =====  ==========================  ===========  =========  =========  ========  ========  =====  =============  ====================================
 1      ``33a2cd1``, ``base``       synthesis    \-         \-         \-        \-        \-     812,819 um2    :doc:`r001-first-synthesis`
 2      ``33a2cd1``, ``base``       placement    -0.288     -1.559     \-        \-        \-     948,652 um2    :doc:`r002-first-placement`
+3      ``6b16c2e``, ``cts5``       clock tree   +0.060     0          +0.036    \-        \-     1,010,154 um2  :doc:`r003-clock-tree`
 =====  ==========================  ===========  =========  =========  ========  ========  =====  =============  ====================================
