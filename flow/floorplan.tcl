@@ -2,11 +2,11 @@
 
 # Derive the core from the planned utilization
 # Standard cells after scan replacement come from the synthesis of the full
-# RTL at LAGS = 8: 57,478 cells and 910,100 um2 without the synthesis buffers,
-# with the 6,635 registers counted as sg13g2_sdfrbpq_1. The macros are eight
+# RTL at LAGS = 8 with Booth multipliers: 53,184 cells and 873,543 um2 without
+# the synthesis buffers, with the registers counted as sg13g2_sdfrbpq_1. The macros are eight
 # RM_IHPSG13_2P_512x32_c2_bm_bist of 685.49 x 219.77 um. The core is a 2:1
 # rectangle whose area puts both at 52%, rounded to whole sites and rows.
-set cell_area_after_scan 910100.0
+set cell_area_after_scan 873543.0
 set macro_area [expr {8 * 685.49 * 219.77}]
 set utilization 0.52
 set core_area [expr {($cell_area_after_scan + $macro_area) / $utilization}]
