@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
 .PHONY: all ci cases check-cases model-test bench mutants coverage early signoff clean
 
@@ -43,11 +43,25 @@ early:
 	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) --early $(PLACED_DB) --out build/signoff-early
 
 # Checks of every landing
-ci: model-test check-cases four-state bench mutants coverage flow-place flow-check flow-check-bad early
+# The function checks and the flow run side by side, each in its own order.
+.PHONY: ci-function ci-flow
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	@echo "ci: every check passed"
 
-clean:
-	rm -rf build/*
+ci-function:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory check-cases
+	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory mutants
+	$(MAKE) --no-print-directory coverage
+
+ci-flow:
+	$(MAKE) --no-print-directory flow-place
+	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory flow-check-bad
+	$(MAKE) --no-print-directory early
 
 # Own checks
 .PHONY: four-state
