@@ -488,11 +488,11 @@ after scan replacement plus the macros over the core area at the floorplan:
 ==========================================  =======================
 Quantity                                    Value
 ==========================================  =======================
-Standard cells after scan replacement       910,052 um2
+Standard cells after scan replacement       873,543 um2
 Eight macros (685.49 x 219.77 um each)      1,205,201 um2
-Core area, the sum over 0.52 on the rows    4,061,763 um2 (52.1%)
-Core (width x height, 2:1)                  2,850.24 x 1,425.06 um
-Die, with a margin for the supply ring      2,870.40 x 1,447.74 um
+Core area, the sum over 0.52 on the rows    3,997,548 um2 (52.0%)
+Core (width x height, 2:1)                  2,827.68 x 1,413.72 um
+Die, with a margin of 10.08 x 11.34 um       2,847.84 x 1,436.40 um
 ==========================================  =======================
 
 Beam A's four macros form a column against the west edge and beam B's
@@ -500,7 +500,7 @@ against the east edge, flush with the north edge, which faces the pad ring.
 In each column two pairs of macros face each other, their pins toward a
 shared channel of 120 um, and the backs of the pairs are 20 um apart. A
 column is 1,139 um high (four macros of 219.77 um, two channels and one gap),
-which leaves a band of 286 um along the south edge for the capture units,
+which leaves a band of 275 um along the south edge for the capture units,
 the AHB slave and the port registers. The correlator, peak search, aligner
 and combiner lie between the columns, so both beams' read data have the same
 short run. Each macro has a halo of 40 um, and the gap between the backs of
