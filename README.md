@@ -22,7 +22,7 @@ routing and the whole sign-off run are open (see Status).
 | Line and branch coverage | 90% | pass | signoff coverage, `1a9e013` |
 | Synthesized logic cells | at most 96,000 (1.5 x 64,000) | 57,478 | run 1, `33a2cd1` |
 | Starting utilization | 52% | 52.1% | run 2, `33a2cd1` |
-| Outline, 2:1, long edge south | fixed at RTL freeze | 2,870.40 x 1,447.74 um die | run 2, `33a2cd1` |
+| Outline, 2:1, long edge south | fixed at RTL freeze | 2,847.84 x 1,436.40 um die | freeze floorplan |
 | Setup, clk_core, slow corner | 0 ns | -0.288 ns (placed, ideal clocks) | run 2, `33a2cd1` |
 | Setup and hold, every clock, both modes, slow and fast | 0 ns | not yet measured | open |
 | clk_core insertion delay | at most 2.7 ns | not yet built | open |
@@ -42,6 +42,23 @@ detailed placement on the designed floorplan with eight scan chains.
 Open: the clock tree with the skew schedule, timing repair and hold, routing,
 the GDS, and the whole sign-off run. Every open item is listed in
 `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit `1a9e013`; `rtl/` has not changed since. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
+| Item | Frozen value |
+|---|---|
+| `LAGS` | 8 |
+| Throughput | 5,521 core cycles per pair (workload run), search 4,165 cycles |
+| Core | 2,827.68 x 1,413.72 um, 3,997,548 um2, 52.0% starting utilization |
+| Die | 2,847.84 x 1,436.40 um, 4,090,637 um2 |
+
+The outline follows from the Booth-mapped synthesis (873,543 um2 of cells
+after scan, plus 1,205,201 um2 of macros, at 52%), as derived in the
+specification.
 
 ## Building and testing
 
