@@ -1,0 +1,4 @@
+# Routing and finishing
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/route_global.tcl
