@@ -9,7 +9,9 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/bdm/$(FLOW_VARIANT)
 # gates are that cell, so the list is given here without it.
 FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own makefile runs its steps one at a time: under a parallel
+# parent it asks for a floorplan SDC before the rule that writes it exists.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4 \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
