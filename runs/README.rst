@@ -6,10 +6,12 @@ at the slow corner (1.08 V, 125 C) unless a record says otherwise. WNS and TNS
 are for ``clk_core``, the binding clock. A dash means the stage was not
 reached.
 
-=====  ==========================  ===========  =========  =========  ========  ========  =====  =============  ====================================
-Run    Commit, variant             Stage        WNS (ns)   TNS (ns)   Hold      Overflow  DRC    Cell area      Record
-=====  ==========================  ===========  =========  =========  ========  ========  =====  =============  ====================================
-1      ``33a2cd1``, ``base``       synthesis    \-         \-         \-        \-        \-     812,819 um2    :doc:`r001-first-synthesis`
-2      ``33a2cd1``, ``base``       placement    -0.288     -1.559     \-        \-        \-     948,652 um2    :doc:`r002-first-placement`
-3      ``6b16c2e``, ``cts5``       clock tree   +0.060     0          +0.036    \-        \-     1,010,154 um2  :doc:`r003-clock-tree`
-=====  ==========================  ===========  =========  =========  ========  ========  =====  =============  ====================================
+=====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
+Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Hold      Overflow  DRC    Cell area                 Record
+=====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
+1      ``33a2cd1``, ``base``               synthesis    \-         \-         \-        \-        \-     812,819 um2               :doc:`r001-first-synthesis`
+2      ``33a2cd1``, ``base``               placement    -0.288     -1.559     \-        \-        \-     948,652 um2               :doc:`r002-first-placement`
+3      ``6b16c2e``, ``cts5``               clock tree   +0.060     0          +0.036    \-        \-     1,010,154 um2             :doc:`r003-clock-tree`
+4      ``6b16c2e``, ``boothroute``         routed       -0.464     \-         -0.090    0         0      \-                        :doc:`r004-trial-routes`
+5      ``6b16c2e``, ``cts5route``          routed       -0.572     -26.09     -0.121    0         0      1,021,023 um2             :doc:`r005-routed-schedule`
+=====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
