@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Figures are
 at the slow corner (1.08 V, 125 C) unless a record says otherwise. WNS and TNS
-are for ``clk_core``, the binding clock. A dash means the stage was not
-reached.
+are for ``clk_core``, the binding clock. DRC is the router's count of
+markers; the kit's deck is reported in the records. A dash means the
+figure was not measured at that stage.
 
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
 Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Hold      Overflow  DRC    Cell area                 Record
