@@ -20,13 +20,14 @@ parasitics, power and IR drop are still open, as listed in
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Bench on RTL, every run | pass | pass, 12 of 12 | signoff bench, commit `514196a` |
-| Bench on the synthesized and final netlists | pass | pass | run 5 |
+| Bench on the synthesized and final netlists | pass | pass | run 4 |
 | Throughput, core cycles per pair | at most 9,500 | 5,521 | workload run |
 | Line and branch coverage | 90% | pass | run 5 |
 | Mutants caught, all / control | 85% / 70% | 83% (25 of 30) / pass | open, see `signoff/pending` |
 | Synthesized logic cells | at most 96,000 (1.5 x 64,000) | 53,184 | run 3 |
 | Starting utilization | 52% | 52.0% on the frozen outline | freeze floorplan |
-| Equivalence, RTL comparison, crossings, LVS | pass | pass | run 5 |
+| Equivalence, crossings, LVS | pass | pass | runs 4 and 5 |
+| RTL comparison of the final netlist | pass | pass | run 4 |
 | Setup, slow corner, both modes | 0 ns | -0.572 ns (80 endpoints) | run 5 |
 | Hold, slow, typical and fast, both modes | 0 ns | -0.121 / -0.044 / -0.015 ns | run 5 |
 | clk_core insertion delay | at most 2.7 ns | 2.551 ns | run 3 |
