@@ -7,6 +7,60 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# Split each tie net into groups of eight loads
+# The netlist keeps one tie cell of each kind, whose nets reach about 2,000
+# pins (mostly the macros' BIST inputs and masks) and gave 13 ns of slew. A
+# tie cell for every pin would move placed cells after the tree is built, so
+# each group of eight neighbouring pins gets a tie cell of its own.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set tie_count 0
+foreach tie [$block getInsts] {
+  if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+    continue
+  }
+  set output [output_pin $tie]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] <= 9} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list $iterm [expr {$y / (10 * $dbu)}] $x $y]
+    }
+  }
+  set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+  for {set first 8} {$first < [llength $loads]} {incr first 8} {
+    set name [$tie getName]_$first
+    set split [odb::dbInst_create $block [$tie getMaster] $name]
+    set split_net [odb::dbNet_create $block ${name}_net]
+    lassign [lindex $loads $first] iterm row x y
+    $split setLocation $x $y
+    $split setPlacementStatus PLACED
+    [output_pin $split] connect $split_net
+    foreach load [lrange $loads $first [expr {$first + 7}]] {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $split_net
+    }
+    incr tie_count
+  }
+}
+global_connect
+utl::info FLW 9601 "Added $tie_count tie cells, one for each group of eight constant pins"
+
 # Buffer the scan enable
 # The functional constraints hold scan_en and test_mode by case analysis, so
 # the earlier repairs left the scan enable as one net to every scan flop.
@@ -20,13 +74,31 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement
 
+# Rename cells named after a bus bit
+# The parasitics written for a cell such as scan_in[1]_input_buffer are not
+# read back onto its pins, so its nets would go untimed at sign-off.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^[A-Za-z_0-9]+\[\d+\]_} $name]} {
+    $inst rename [string map {[ _ ] {}} $name]
+  }
+}
+
 # Rename nets that share the name of a cell
 # Cells added by script can give a cell and its output net one name, and a
 # Verilog reader then refuses the written netlist.
-set block [ord::get_db_block]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$block findInst $name] ne "NULL"} {
     $net rename ${name}_net
   }
 }
+
+# Repair after global routing with margins
+# Global-route parasitics read the long read-data and bank-select nets about a
+# third below extraction at the slow corner, and setup about 0.5 ns better
+# than sign-off, so the repair that follows works to these margins.
+set ::env(CAP_MARGIN) 40
+set ::env(SLEW_MARGIN) 30
+set ::env(SETUP_SLACK_MARGIN) 0.3
+set ::env(HOLD_SLACK_MARGIN) 0.2
