@@ -5,7 +5,8 @@ Each run that decided something has a record beside this table. Figures are
 at the slow corner (1.08 V, 125 C) unless a record says otherwise. WNS and TNS
 are for ``clk_core``, the binding clock. DRC is the router's count of
 markers; the kit's deck is reported in the records. A dash means the
-figure was not measured at that stage.
+figure was not measured at that stage. Run 6 gives the flow's own final
+report, as its sign-off had not finished.
 
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
 Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Hold      Overflow  DRC    Cell area                 Record
@@ -15,4 +16,5 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 3      ``6b16c2e``, ``cts5``               clock tree   +0.060     0          +0.036    \-        \-     1,010,154 um2             :doc:`r003-clock-tree`
 4      ``6b16c2e``, ``boothroute``         routed       -0.464     \-         -0.090    0         0      \-                        :doc:`r004-trial-routes`
 5      ``6b16c2e``, ``cts5route``          routed       -0.572     -26.09     -0.121    0         0      1,021,023 um2             :doc:`r005-routed-schedule`
+6      ``4504b3a``, ``freeze``             routed       -1.59      -131.5     \-        0         0      1,016,510 um2             :doc:`r006-frozen-outline`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
