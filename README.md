@@ -56,8 +56,12 @@ Open: setup and hold with extracted parasitics, the slew of the SRAMs'
 constant inputs, the SPEF names of the scan port buffers (which stop power
 and IR drop), the IR drop itself, the kit's DRC deck, the mutants draw, and a
 whole `make signoff` from a clean checkout. The global-routing hook already
-carries the fixes for the first three; those routes had not finished when
-these figures were taken. Every open item is listed in `signoff/pending`.
+carries the fixes for the tie nets, the port-buffer names and the repair
+margins; no route had finished with it when these figures were taken. Run 6,
+the whole flow on the frozen outline, showed the remaining setup miss to be
+structural: the bank-mux stage of beam B carries the mux, the rounding and a
+long wire (-2.41 ns there), so the next change registers the bank-mux output
+in each sample buffer. Every open item is listed in `signoff/pending`.
 
 ## RTL freeze
 
