@@ -17,4 +17,5 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 4      ``6b16c2e``, ``boothroute``         routed       -0.464     \-         -0.090    0         0      \-                        :doc:`r004-trial-routes`
 5      ``6b16c2e``, ``cts5route``          routed       -0.572     -26.09     -0.121    0         0      1,021,023 um2             :doc:`r005-routed-schedule`
 6      ``4504b3a``, ``freeze``             routed       -1.59      -131.5     \-        0         0      1,016,510 um2             :doc:`r006-frozen-outline`
+7      ``7634a8c``, ``route2``             routed       +0.056     0          -0.144    0         0      1,076,217 um2             :doc:`r007-route-with-margins`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================

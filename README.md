@@ -8,11 +8,12 @@ It is one hardened block, `bdm`, in IHP SG13G2 with eight two-port 512x32
 SRAMs, clocked at 120 MHz, handed to chip integration as GDS, LEF, Liberty,
 netlist, SPEF and the SDC of both modes.
 
-![Routed layout, run 5](doc/layout.png)
+![Routed layout, run 7](doc/layout.png)
 
 The design is **not signed off**. It is routed at full size with the skew
-schedule (run 5), and the whole sign-off has run on it; setup, hold, slew,
-parasitics, power and IR drop are still open, as listed in
+schedule, and sign-off has run on the routed layouts. In the best run
+(run 7) setup, parasitics, power and IR drop pass; hold at the SRAM write
+pins, slew on a few pins and the DRC deck are still open, as listed in
 `signoff/pending`. Figures below name the run in `runs/` that made them.
 
 ## Targets and results
@@ -25,23 +26,25 @@ parasitics, power and IR drop are still open, as listed in
 | Line and branch coverage | 90% | pass | run 5 |
 | Mutants caught, all / control | 85% / 70% | 83% (25 of 30) / pass | open, see `signoff/pending` |
 | Synthesized logic cells | at most 96,000 (1.5 x 64,000) | 53,184 | run 3 |
-| Starting utilization | 52% | 52.0% on the frozen outline | freeze floorplan |
-| Equivalence, crossings, LVS | pass | pass | runs 4 and 5 |
+| Starting utilization | 52% | 52.0% on the frozen outline | run 6 |
+| Equivalence, crossings, LVS | pass | pass | runs 4, 5 and 6 |
 | RTL comparison of the final netlist | pass | pass | run 4 |
-| Setup, slow corner, both modes | 0 ns | -0.572 ns (80 endpoints) | run 5 |
-| Hold, slow, typical and fast, both modes | 0 ns | -0.121 / -0.044 / -0.015 ns | run 5 |
-| clk_core insertion delay | at most 2.7 ns | 2.551 ns | run 3 |
-| Mean clk_core latency | 1.8 to 2.4 ns | 2.268 ns | run 3 |
-| Skew among unscheduled sinks | at most 0.6 ns | 0.496 ns worst (clk_smp, slow) | run 3 |
-| Scheduled groups within their offsets | 150 ps | 30 ps worst, both corners | run 3 |
-| Hold buffers | at most 8% of cell area | 1.37% | run 5 |
-| Slew and capacitance | Liberty's | 2,111 and 38 pins over | run 5 |
-| Static IR drop per rail | at most 2.5% | not measured by sign-off yet; the flow's estimate is 106 mV on VSS | run 5 |
+| Setup, slow corner, both modes | 0 ns | +0.056 ns | run 7 |
+| Hold, slow, typical and fast, both modes | 0 ns | -0.144 / -0.042 / -0.006 ns (SRAM write pins) | run 7 |
+| clk_core insertion delay | at most 2.7 ns | 2.452 ns | run 6 |
+| Mean clk_core latency | 1.8 to 2.4 ns | 2.065 ns | run 6 |
+| Skew among unscheduled sinks | at most 0.6 ns | 0.360 ns worst (clk_core, slow) | run 6 |
+| Scheduled groups within their offsets | 150 ps | pass, 113 ps worst | run 7 (63 ps in run 6, 30 ps in run 3) |
+| Hold buffers | at most 8% of cell area | 6.02% | run 7 |
+| Slew, capacitance and fanout | Liberty's and 8 | 25, 1 and 4 pins over | run 7 |
+| Clock-pin slew at typical | 150 ps | 426 ps on 84 lockup-latch pins | run 7 |
+| Static IR drop per rail | at most 2.5% | 0.15%, fed along the TopMetal1 straps | run 7 |
+| Power, workload | \- | 63.4 mW | run 7 |
 | TopMetal2 | none | none | run 5 |
-| DRC | clean | router 0 markers; the kit's deck not yet finished | run 5 |
+| DRC | clean | router 0 markers; the kit's deck not finished | runs 4 to 7 |
 
-Runs 3 and 5 use placement and extracted parasitics respectively; the
-clock figures of run 3 rest on placement parasitics.
+Run 6 figures come from the flow's own parasitics; runs 5 and 7 from
+sign-off's extraction.
 
 ## Status
 
@@ -50,18 +53,18 @@ cases, the RTL at full size (`LAGS` = 8, frozen), the testbench (12 runs,
 passing on RTL, the synthesized and the final netlist), coverage, the
 four-state reset check, the scan shift simulation through all eight chains,
 both SDCs, the floorplan, the power grid, the clock trees with the skew
-schedule, and a clean detailed route.
+schedule, a clean detailed route, and setup, parasitics, power and IR drop
+in run 7.
 
-Open: setup and hold with extracted parasitics, the slew of the SRAMs'
-constant inputs, the SPEF names of the scan port buffers (which stop power
-and IR drop), the IR drop itself, the kit's DRC deck, the mutants draw, and a
-whole `make signoff` from a clean checkout. The global-routing hook already
-carries the fixes for the tie nets, the port-buffer names and the repair
-margins; no route had finished with it when these figures were taken. Run 6,
-the whole flow on the frozen outline, showed the remaining setup miss to be
-structural: the bank-mux stage of beam B carries the mux, the rounding and a
-long wire (-2.41 ns there), so the next change registers the bank-mux output
-in each sample buffer. Every open item is listed in `signoff/pending`.
+Open: hold at the SRAM write pins after extraction (an ECO on the routed
+database is the next step), the remaining slew and fanout pins, the
+lockup-latch clock slew, the kit's DRC deck, the mutants draw, IR drop with
+the chip's real feed points, and a whole `make signoff` from a clean
+checkout. Run 6 put the whole flow on the frozen outline without the
+global-route margins and missed setup by 2.41 ns in the bank-mux stage of
+beam B, which carries the mux, the rounding and a long wire, so the next RTL
+change registers the bank-mux output in each sample buffer. Every open item
+is listed in `signoff/pending`.
 
 ## RTL freeze
 
