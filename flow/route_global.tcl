@@ -11,7 +11,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # The netlist keeps one tie cell of each kind, whose nets reach about 2,000
 # pins (mostly the macros' BIST inputs and masks) and gave 13 ns of slew. A
 # tie cell for every pin would move placed cells after the tree is built, so
-# each group of eight neighbouring pins gets a tie cell of its own.
+# each group of eight neighbouring pins of one macro, or of the cells in one
+# area of 100 by 10 um, gets a tie cell of its own.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc output_pin {inst} {
@@ -32,30 +33,49 @@ foreach tie [$block getInsts] {
   if {$net eq "NULL" || [llength [$net getITerms]] <= 9} {
     continue
   }
-  set loads {}
+
+  # Sort the loads into macros and small areas, each along x
+  set groups [dict create]
   foreach iterm [$net getITerms] {
-    if {$iterm ne $output} {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      lappend loads [list $iterm [expr {$y / (10 * $dbu)}] $x $y]
+    if {$iterm eq $output} {
+      continue
     }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set key [$inst getName]
+    } else {
+      set key "band [expr {$y / (10 * $dbu)}] [expr {$x / (100 * $dbu)}]"
+    }
+    dict lappend groups $key [list $iterm $x $y]
   }
-  set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
-  for {set first 8} {$first < [llength $loads]} {incr first 8} {
-    set name [$tie getName]_$first
-    set split [odb::dbInst_create $block [$tie getMaster] $name]
-    set split_net [odb::dbNet_create $block ${name}_net]
-    lassign [lindex $loads $first] iterm row x y
-    $split setLocation $x $y
-    $split setPlacementStatus PLACED
-    [output_pin $split] connect $split_net
-    foreach load [lrange $loads $first [expr {$first + 7}]] {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $split_net
+
+  # Move the tie to its first eight loads and give each further eight a new one
+  set kept 0
+  dict for {key loads} $groups {
+    set loads [lsort -integer -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      lassign [lindex $loads $first] iterm x y
+      if {!$kept} {
+        $tie setLocation $x $y
+        set kept 1
+        continue
+      }
+      set name [$tie getName]_$tie_count
+      set split [odb::dbInst_create $block [$tie getMaster] $name]
+      set split_net [odb::dbNet_create $block ${name}_net]
+      $split setLocation $x $y
+      $split setPlacementStatus PLACED
+      [output_pin $split] connect $split_net
+      foreach load [lrange $loads $first [expr {$first + 7}]] {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $split_net
+      }
+      incr tie_count
     }
-    incr tie_count
   }
 }
 global_connect

@@ -10,7 +10,7 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 HANDOFF     ?= build/handoff/$(FLOW_VARIANT)
 OWN_CHECKS   = skew-schedule clock-targets hold-buffers topmetal2 four-state flow-check scan-shift
 
-.PHONY: flow-route flow-final flow-gds signoff own-checks handoff $(OWN_CHECKS)
+.PHONY: flow-route flow-final flow-gds signoff own-checks handoff handoff-views $(OWN_CHECKS)
 
 # Clock tree, global and detailed route, fill
 flow-route: flow-cts
@@ -24,12 +24,13 @@ flow-gds: flow-final
 
 # Sign-off of the routed design, then the project's own checks and views
 # Every step runs even when an earlier one fails, so that one run lists
-# every open item.
+# every open item. The later steps take the layout as built, so that an
+# edit made while sign-off runs does not start the flow again.
 signoff: flow-final
 	@status=0; \
 	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FLOW_RESULTS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
 	echo "signoff: PASS"
 
@@ -74,6 +75,9 @@ scan-shift:
 
 # Hand-off views, each corner's Liberty in a session of its own
 handoff: flow-final
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/bdm.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/bdm.v
