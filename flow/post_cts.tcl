@@ -2,7 +2,8 @@
 
 # The flow sources this file inside a procedure, so the state that the
 # procedures below share is global.
-global block db dbu macro_master capture_pattern tuning_candidates macro_offset macro_branches
+global block db dbu macro_master capture_pattern tuning_candidates driver_candidates driver_cells \
+  macro_offset macro_branches
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,6 +17,14 @@ set repeater_spacing 650.0
 set tuning_candidates {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set capture_cluster_size 8
+
+# A cell that drives clock pins is always a buffer. Delay cells driving the
+# macros' clock pins gave 0.24 ns of slew at A_CLK, which raised the macros'
+# hold time, and 0.42 ns on the lockup latches; their delay also came out
+# 0.25 ns later after routing than the placement estimate gave. Delay cells
+# only drive the next cell of a branch.
+set driver_candidates {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set driver_cells [dict create]
 
 # Planned offsets at the slow corner, from the mean of the unscheduled sinks
 set macro_offset -0.60
@@ -93,7 +102,11 @@ proc tune_cells {cells pins target} {
   for {set pass 0} {$pass < 2} {incr pass} {
     foreach cell $cells {
       set best ""
-      foreach master $::tuning_candidates {
+      set candidates $::tuning_candidates
+      if {[dict exists $::driver_cells [$cell getName]]} {
+        set candidates $::driver_candidates
+      }
+      foreach master $candidates {
         swap_cell $cell $master
         set error [expr {[mean_arrival $pins] - $target}]
         if {$best eq "" || abs($error) < abs([lindex $best 1])} {
@@ -222,6 +235,7 @@ foreach {clock stages} {clk_core 1 clk_smp 2 hclk 3} {
     set net [[$cell findITerm X] getNet]
   }
   dict set root_delays $clock $cells
+  dict set driver_cells [[lindex $cells end] getName] 1
 }
 estimate_parasitics -placement
 
@@ -300,15 +314,17 @@ foreach clock {clk_core clk_smp} {
         }
       }
 
-      # End the branch with a trim cell and a driver, which set its arrival
+      # End the branch with two trim cells and a driver, which set its arrival
       set trim [add_stage $repeater_master ${label}_trim $x $y $net]
-      set driver [add_stage $repeater_master ${label}_driver $x $y [[$trim findITerm X] getNet]]
+      set second_trim [add_stage $repeater_master ${label}_second_trim $x $y [[$trim findITerm X] getNet]]
+      set driver [add_stage $repeater_master ${label}_driver $x $y [[$second_trim findITerm X] getNet]]
+      dict set driver_cells [$driver getName] 1
       [lindex $lower 0] connect [[$driver findITerm X] getNet]
       [lindex $upper 0] connect [[$driver findITerm X] getNet]
       set pins [lmap member [list $lower $upper] {
         get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]
       }]
-      dict set macro_branches $label [list [list $trim $driver] $clock $pins]
+      dict set macro_branches $label [list [list $trim $second_trim $driver] $clock $pins]
       if {$clock eq "clk_core"} {
         dict set channel_points $label [list $x $y $net]
       }
@@ -321,8 +337,8 @@ utl::info FLW 9502 "Built [dict size $macro_branches] macro clock branches"
 # Each channel's capture registers hang on the clk_core branch of that
 # channel, ahead of its macro cells, through two trim cells and a strong
 # buffer that drives the length of the channel. Clusters of up to eight
-# registers then get a driver each, so every leaf net holds capture
-# registers alone.
+# registers then get a trim cell and a driver each, so every leaf net holds
+# capture registers alone.
 set capture_pins [get_pins -of_objects [get_cells -hierarchical $capture_pattern] -filter "name == CLK"]
 set capture_by_channel {}
 foreach pin $capture_pins {
@@ -355,14 +371,16 @@ dict for {label pins} $capture_by_channel {
       set cx [expr {$cx + $px / double($dbu) / [llength $cluster]}]
       set cy [expr {$cy + $py / double($dbu) / [llength $cluster]}]
     }
-    set driver [add_stage sg13g2_buf_4 ${label}_capture_$index $cx $cy $channel_net]
+    set leaf_trim [add_stage sg13g2_buf_4 ${label}_leaf_trim_$index $cx $cy $channel_net]
+    set driver [add_stage sg13g2_buf_4 ${label}_capture_$index $cx $cy [[$leaf_trim findITerm X] getNet]]
+    dict set driver_cells [$driver getName] 1
     foreach pin $cluster {
       set iterm [sta::sta_to_db_pin $pin]
       dict set emptied_nets [$iterm getNet] 1
       $iterm disconnect
       $iterm connect [[$driver findITerm X] getNet]
     }
-    lappend leaves [list $driver $cluster]
+    lappend leaves [list [list $leaf_trim $driver] $cluster]
     incr index
   }
   lappend capture_channels [list [list $channel_trim $second_trim] $pins $leaves]
@@ -404,6 +422,7 @@ foreach channel $capture_channels {
     [[$trim findITerm X] getNet]]
   set driver [add_stage sg13g2_buf_4 ${label}_lockup [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
     [[$second_trim findITerm X] getNet]]
+  dict set driver_cells [$driver getName] 1
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     dict set emptied_nets [$iterm getNet] 1
@@ -450,7 +469,30 @@ foreach clock {clk_smp hclk} {
   dict set reference $clock [mean_arrival $pins]
   puts [format "schedule: %s root delay %s, mean %.3f ns" $clock $masters [dict get $reference $clock]]
 }
-puts [format "schedule: clk_smp latest branch %+.3f ns from target at its fastest" [branch_lateness clk_smp]]
+
+# A clk_smp branch that can't arrive early enough at its fastest would keep
+# the write pins' hold short, so clk_smp's tree is delayed further until it
+# can, at the cost of arriving after the clk_core mean.
+set lateness [branch_lateness clk_smp]
+set smp_delays [dict get $root_delays clk_smp]
+while {$lateness > 0.0} {
+  set slowed 0
+  foreach cell [lrange $smp_delays 0 end-1] {
+    set index [lsearch $tuning_candidates [[$cell getMaster] getName]]
+    if {$index >= 0 && $index < [llength $tuning_candidates] - 1} {
+      swap_cell $cell [lindex $tuning_candidates [expr {$index + 1}]]
+      set slowed 1
+      break
+    }
+  }
+  if {!$slowed} {
+    break
+  }
+  set lateness [branch_lateness clk_smp]
+}
+dict set reference clk_smp [mean_arrival [unscheduled_pins clk_smp]]
+puts [format "schedule: clk_smp root delay %s, mean %.3f ns, latest branch %+.3f ns from target at its fastest" \
+  [lmap cell $smp_delays {[$cell getMaster] getName}] [dict get $reference clk_smp] $lateness]
 
 # Tune every scheduled group, legalize, and tune again
 # Legalizing moves the new cells a little, so the second round settles the
@@ -469,19 +511,20 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach channel $capture_channels {
     lassign $channel channel_trims pins leaves
 
-    # Center the channel on the target with its leaf drivers at a middle
-    # delay, so that each driver can then move its leaf either way.
+    # Center the channel on the target with its leaf trims at a middle
+    # delay, so that each leaf can then move either way.
     foreach leaf $leaves {
-      swap_cell [lindex $leaf 0] sg13g2_dlygate4sd1_1
+      swap_cell [lindex $leaf 0 0] sg13g2_dlygate4sd1_1
+      swap_cell [lindex $leaf 0 1] sg13g2_buf_4
     }
     lassign [tune_cells $channel_trims $pins $capture_target] masters error
     puts [format "schedule: round %d %-24s %s, %d sinks, %+.3f ns from target" \
       $round [[lindex $channel_trims 0] getName] $masters [llength $pins] $error]
     foreach leaf $leaves {
-      lassign $leaf driver cluster
-      lassign [tune_cells [list $driver] $cluster $capture_target] masters error
+      lassign $leaf cells cluster
+      lassign [tune_cells $cells $cluster $capture_target] masters error
       puts [format "schedule: round %d %-24s %s, %d sinks, %+.3f ns from target" \
-        $round [$driver getName] $masters [llength $cluster] $error]
+        $round [[lindex $cells end] getName] $masters [llength $cluster] $error]
     }
   }
   foreach entry $lockup_drivers {

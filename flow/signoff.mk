@@ -7,6 +7,8 @@ FINAL_ODB    = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS    = $(FLOW_RESULTS)/6_final.gds
 SIGNOFF_OUT ?= build/signoff/bdm-$(FLOW_VARIANT)
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+# The hand-off run writes its figures to runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
+SIGNOFF_RECORD ?=
 HANDOFF     ?= build/handoff/$(FLOW_VARIANT)
 OWN_CHECKS   = skew-schedule clock-targets hold-buffers topmetal2 four-state flow-check scan-shift
 
@@ -28,7 +30,7 @@ flow-gds: flow-final
 # edit made while sign-off runs does not start the flow again.
 signoff: flow-final
 	@status=0; \
-	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FLOW_RESULTS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FLOW_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
