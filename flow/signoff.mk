@@ -3,8 +3,7 @@
 ROUTE_CORES ?= 4
 ORFS_ROUTE   = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/bdm/$(FLOW_VARIANT)
-FINAL_ODB    = $(FLOW_RESULTS)/6_final.odb
-FINAL_GDS    = $(FLOW_RESULTS)/6_final.gds
+ROUTED_ODB   = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff/bdm-$(FLOW_VARIANT)
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 # The hand-off run writes its figures to runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
@@ -12,7 +11,7 @@ SIGNOFF_RECORD ?=
 HANDOFF     ?= build/handoff/$(FLOW_VARIANT)
 OWN_CHECKS   = skew-schedule clock-targets hold-buffers topmetal2 four-state flow-check scan-shift
 
-.PHONY: flow-route flow-final flow-gds signoff own-checks handoff handoff-views $(OWN_CHECKS)
+.PHONY: flow-route flow-final flow-gds flow-eco signoff own-checks handoff handoff-views $(OWN_CHECKS)
 
 # Clock tree, global and detailed route, fill
 flow-route: flow-cts
@@ -24,13 +23,61 @@ flow-final: flow-route
 
 flow-gds: flow-final
 
+# ECO on the routed database
+# The routed layout is extracted by sign-off, and the ECO mends the last
+# hold and slew misses on those parasitics. The result is a variant of its
+# own, whose final report and GDS the flow then writes.
+ECO_VARIANT  = $(FLOW_VARIANT)_eco
+ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/bdm/$(ECO_VARIANT)
+ECO_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/bdm/$(ECO_VARIANT)
+ECO_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/bdm/$(ECO_VARIANT)
+ECO_EXTRACT  = build/signoff/bdm-$(FLOW_VARIANT)-extracted
+ECO_THREADS ?= 8
+ORFS_ECO     = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIB     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+
+flow-eco: flow-final
+	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(ROUTED_ODB) ]; then \
+	  echo "flow-eco: $(ECO_RESULTS)/6_final.gds is newer than the routed database"; \
+	else \
+	  $(MAKE) --no-print-directory eco-run; \
+	fi
+
+.PHONY: eco-run
+eco-run:
+	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FLOW_RESULTS) --only parasitics --out $(ECO_EXTRACT)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cd $(FLOW_RESULTS) && cp 1_2_yosys.v bdm_pin_order.txt bdm_scan_chains.txt $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	ECO_SOURCE_ODB=$(ROUTED_ODB) ECO_RESULT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	ECO_SPEF_DIR=$(ECO_EXTRACT)/parasitics ECO_THREADS=$(ECO_THREADS) \
+	ECO_FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_REPORTS) ECO_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	ECO_SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
+	ECO_FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib" \
+	BDM_FUNC_SDC=$(CURDIR)/constraints/bdm_func.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/6_0_eco.log flow/eco.tcl
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
+
+# The database that sign-off and the hand-off take
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_ODB     = $(FINAL_RESULTS)/6_final.odb
+FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
+
 # Sign-off of the routed design, then the project's own checks and views
 # Every step runs even when an earlier one fails, so that one run lists
 # every open item. The later steps take the layout as built, so that an
 # edit made while sign-off runs does not start the flow again.
-signoff: flow-final
+signoff: flow-eco
 	@status=0; \
-	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FLOW_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FINAL_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
@@ -60,7 +107,7 @@ clock-targets:
 
 # Hold buffers on the routed database, from the steps that repair hold
 hold-buffers:
-	BDM_ODB=$(FINAL_ODB) BDM_HOLD_LOGS="$(FLOW_LOGS)/4_1_cts.log $(FLOW_LOGS)/5_1_grt.log" \
+	BDM_ODB=$(FINAL_ODB) BDM_HOLD_LOGS="$(FLOW_LOGS)/4_1_cts.log $(FLOW_LOGS)/5_1_grt.log $(ECO_LOGS)/6_0_eco.log" \
 	openroad -no_init -exit -threads 4 scripts/hold_buffers.tcl
 
 topmetal2:
@@ -73,20 +120,26 @@ scan-shift:
 	@if [ ! -f tests/scan_shift/run.sh ]; then \
 	  echo "scan-shift: FAIL no scan shift simulation (tests/scan_shift/run.sh)"; exit 1; \
 	fi
-	bash tests/scan_shift/run.sh
+	SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v bash tests/scan_shift/run.sh
+
+# Supply feed points for sign-off's IR drop, from the floorplan's grid
+.PHONY: feed-points
+feed-points:
+	BDM_ODB=$(FLOW_RESULTS)/2_floorplan.odb BDM_FEED_POINTS=signoff/feed_points.toml \
+	openroad -no_init -exit -threads 2 scripts/feed_points.tcl
 
 # Hand-off views, each corner's Liberty in a session of its own
-handoff: flow-final
+handoff: flow-eco
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/bdm.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/bdm.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/bdm.spef
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/bdm.v
+	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/bdm.spef
 	cp $(FLOW_RESULTS)/bdm_pin_order.txt $(HANDOFF)/bdm_pin_order.txt
 	for view in abstract func shift slow typ fast; do \
-	  BDM_VIEW=$$view BDM_RESULTS=$(FLOW_RESULTS) BDM_HANDOFF=$(HANDOFF) \
+	  BDM_VIEW=$$view BDM_RESULTS=$(FINAL_RESULTS) BDM_HANDOFF=$(HANDOFF) \
 	  openroad -no_init -exit -threads 4 -log $(HANDOFF)/views_$$view.log flow/route_views.tcl || exit 1; \
 	done
 	test -f $(HANDOFF)/skew_schedule.csv || $(MAKE) --no-print-directory skew-schedule

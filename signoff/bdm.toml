@@ -1,4 +1,4 @@
-include = "signoff/bdm.limits.toml"
+include = ["signoff/bdm.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,114 @@
+# Hold and electrical ECO on the routed database
+
+# Libraries by corner
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(ECO_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_SOURCE_ODB)
+set block [ord::get_db_block]
+set_thread_count $::env(ECO_THREADS)
+
+# Functional constraints with sign-off's parasitics
+# Repair at global route saw the SRAM clock branches and a few long nets
+# more kindly than extraction does, so the last misses are mended here on
+# the extracted wires, with a small margin.
+set ::clock_tree_built 1
+read_sdc $::env(BDM_FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Report the state before the ECO
+puts "eco: before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Note every cell and its pins, to find the nets that the ECO touches
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+
+# Open the routing for new cells
+source $::env(ECO_FLOW_DIR)/fastroute.tcl
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# Repair slew and capacitance, then hold
+# Nets that the repair changes are estimated from global routing, while the
+# rest keep their extracted values.
+source $::env(ECO_SET_RC)
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Reroute the nets whose pins were added, moved or resized
+set after [net_signatures]
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+utl::info FLW 9701 "ECO touched $touched nets"
+global_route -end_incremental -allow_congestion
+set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas on the rerouted nets
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(ECO_RESULT_ODB)
