@@ -47,7 +47,7 @@ proc net_signatures {} {
 set before [net_signatures]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] 1
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Open the routing for new cells
@@ -58,17 +58,59 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# Repair slew and capacitance, then hold
-# Nets that the repair changes are estimated from global routing, while the
-# rest keep their extracted values.
+# Strengthen the drivers of nets over their slew or capacitance limit
+# These are long nets to the macros' pins, whose routes run further than the
+# estimates at global route gave. repair_design would split them with weak
+# repeaters placed from estimates again, so each driver that is a buffer or
+# an inverter is resized to the strongest of its kind, and any other driver
+# gets a strong buffer beside it.
 source $::env(ECO_SET_RC)
-repair_design -slew_margin 10 -cap_margin 10
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set drivers [dict create]
+foreach line [split $violations "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line match pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name $driver] $net
+  }
+}
+set resized 0
+set buffered 0
+dict for {driver_name net} $drivers {
+  set cell [get_cells -of_objects [get_pins $driver_name]]
+  set master [get_property $cell ref_name]
+  if {[regexp {^sg13g2_(buf|inv)_\d+$} $master match kind]} {
+    if {$master ne "sg13g2_${kind}_16"} {
+      replace_cell $cell sg13g2_${kind}_16
+      incr resized
+    }
+  } else {
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_16 \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name eco_slew -net_name eco_slew
+    incr buffered
+  }
+}
+utl::info FLW 9702 "Resized $resized drivers and buffered $buffered nets over their slew or capacitance limit"
+
+# Repair hold
 repair_timing -hold -hold_margin 0.05
 
 # Legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
