@@ -18,4 +18,5 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 5      ``6b16c2e``, ``cts5route``          routed       -0.572     -26.09     -0.121    0         0      1,021,023 um2             :doc:`r005-routed-schedule`
 6      ``4504b3a``, ``freeze``             routed       -1.59      -131.5     \-        0         0      1,016,510 um2             :doc:`r006-frozen-outline`
 7      ``7634a8c``, ``route2``             routed       +0.056     0          -0.144    0         0      1,076,217 um2             :doc:`r007-route-with-margins`
+8      ``a1680ad``, ``route3``             routed, ECO  +0.130     0          +0.018    0         0      1,076,228 um2             :doc:`r008-route3-and-eco`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
