@@ -44,7 +44,7 @@ the bench case or run, or the flow run or script, that covers it.
    * - DR-6
      - Hold at the macro data and address pins fails at the slow corner even with early macro clocks.
      - high
-     - Hold is repaired at the slow and fast corners in both modes, with one delay cell budgeted for each macro input.
+     - Hold is repaired at the slow and fast corners in both modes, with one delay cell budgeted for each macro input. Misses left after extraction are repaired by the ECO on the routed database, and the macro clock pins are driven by buffers, whose low slew keeps the macro's hold time down.
      - routed timing, hold-buffer area script
    * - DR-7
      - Loading the opening window for every pass made LAGS = 4 miss the throughput.

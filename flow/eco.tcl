@@ -1,4 +1,4 @@
-# Hold and electrical ECO on the routed database
+# Timing and electrical ECO on the routed database
 
 # Libraries by corner
 define_corners slow fast
@@ -11,22 +11,15 @@ read_db $::env(ECO_SOURCE_ODB)
 set block [ord::get_db_block]
 set_thread_count $::env(ECO_THREADS)
 
-# Functional constraints with sign-off's parasitics
+# Sign-off's parasitics
 # Repair at global route saw the SRAM clock branches and a few long nets
 # more kindly than extraction does, so the last misses are mended here on
 # the extracted wires, with a small margin.
-set ::clock_tree_built 1
-read_sdc $::env(BDM_FUNC_SDC)
-set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Report the state before the ECO
-puts "eco: before"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+source $::env(ECO_SET_RC)
+set ::clock_tree_built 1
 
 # Note every cell and its pins, to find the nets that the ECO touches
 proc net_signatures {} {
@@ -58,13 +51,30 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 remove_fillers
 global_route -start_incremental -allow_congestion
 
+# Repair hold in the shift mode
+# The shift constraints go first, because OpenSTA can't remove an input
+# delay once it has a reference pin. The functional constraints then
+# replace every clock, case and port delay of the shift mode.
+read_sdc $::env(BDM_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+puts "eco: shift mode before"
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin 0.05
+
+# Functional constraints
+read_sdc $::env(BDM_FUNC_SDC)
+set_propagated_clock [all_clocks]
+puts "eco: functional mode before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
 # Strengthen the drivers of nets over their slew or capacitance limit
 # These are long nets to the macros' pins, whose routes run further than the
 # estimates at global route gave. repair_design would split them with weak
 # repeaters placed from estimates again, so each driver that is a buffer or
 # an inverter is resized to the strongest of its kind, and any other driver
 # gets a strong buffer beside it.
-source $::env(ECO_SET_RC)
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violations [sta::redirect_string_end]
@@ -96,13 +106,14 @@ dict for {driver_name net} $drivers {
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_16 \
       -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-      -buffer_name eco_slew -net_name eco_slew
+      -buffer_name eco_slew_buffer -net_name eco_slew_net
     incr buffered
   }
 }
 utl::info FLW 9702 "Resized $resized drivers and buffered $buffered nets over their slew or capacitance limit"
 
-# Repair hold
+# Repair setup, then hold
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
 # Legalize the new and resized cells only

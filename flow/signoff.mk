@@ -60,7 +60,7 @@ eco-run:
 	ECO_FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_REPORTS) ECO_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
 	ECO_SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
 	ECO_FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib" \
-	BDM_FUNC_SDC=$(CURDIR)/constraints/bdm_func.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	BDM_FUNC_SDC=$(CURDIR)/constraints/bdm_func.sdc BDM_SHIFT_SDC=$(CURDIR)/constraints/bdm_shift.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/6_0_eco.log flow/eco.tcl
 	$(ORFS_ECO) do-6_report
