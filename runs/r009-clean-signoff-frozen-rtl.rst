@@ -57,10 +57,24 @@ Repair at global route had left this stage at +0.143 ns with its 0.3 ns
 margin, so the global-route estimates read these nets far lighter than
 extraction does. Two changes follow: the bank-mux output is registered in
 each sample buffer (run 10), and the ECO stage now repairs setup as well,
-on sign-off's parasitics. Tried on this run's database
-(``build/eco-testA``), the ECO's setup repair resized two drivers and
-estimated +0.060 ns; that figure is the repair's own estimate and was not
-confirmed by sign-off.
+on sign-off's parasitics. The ECO of commit ``95dc798`` was tried on this
+run's database (``build/eco-testA``, 3 threads, 60 minutes with three
+detailed routes). It resized 9 drivers, buffered 2 nets, resized two cells
+for setup and added 25 hold buffers. Sign-off's timing checks on the result
+(``--only slack,electrical``, out ``build/signoff/eco-testA``) then found
+no miss:
+
+==========================================  ==============  ==============
+Figure                                      Run 9           Run 9 with ECO
+==========================================  ==============  ==============
+Setup WNS, slow, func                       -0.557 ns       +0.111 ns
+Hold WNS, func, slow / typical / fast       -0.088 / -0.039 +0.096 / +0.064
+                                            / -0.017 ns     / +0.049 ns
+Hold WNS, shift, fast                       -0.008 ns       +0.059 ns
+Pins over slew or capacitance               3               0
+==========================================  ==============  ==============
+
+The other checks were not run on that database.
 
 The hold misses are the write-data pins of beam A, now with clean
 ``A_CLK`` edges (0.05 ns of slew, hold time 0.94 ns). The path
