@@ -158,10 +158,12 @@ to 1,023). Port A writes on ``clk_smp`` and port B reads on ``clk_core``.
 
 The read port takes a request (``rd_en``, ``rd_pair``, ``rd_index``) on a
 ``clk_core`` edge and returns the 32-bit sample on ``rd_data`` with
-``rd_valid`` exactly three cycles later. In between, the request is held in
+``rd_valid`` exactly four cycles later. In between, the request is held in
 the buffer's address register, the macro is clocked, and the macro's output
 is captured at once in the ``read_capture`` register of that macro. The bank
-mux follows in the third stage. Only the addressed macro is enabled.
+mux follows in the third stage and is registered, so the wire from the buffer
+to its readers has the fourth stage to itself. Only the addressed macro is
+enabled.
 
 The wrapper ``bdm_sram_2p`` ties ``A_DLY`` and ``B_DLY`` to 1, the BIST inputs
 inactive and the bit masks to all ones, and holds both memory enables low while

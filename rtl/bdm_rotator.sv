@@ -20,9 +20,9 @@ module bdm_rotator (
 
   logic [1:0]         request_bin;
   logic               request_first;
-  logic [2:0]         arrive_enable;
-  logic [1:0]         arrive_first;
-  logic [1:0]         arrive_bin [2];
+  logic [3:0]         arrive_enable;
+  logic [2:0]         arrive_first;
+  logic [1:0]         arrive_bin [3];
   logic [15:0]        bin_increment;
   logic [15:0]        increment;
   logic [15:0]        phase;
@@ -172,17 +172,19 @@ module bdm_rotator (
       arrive_first <= '0;
       arrive_bin[0] <= '0;
       arrive_bin[1] <= '0;
+      arrive_bin[2] <= '0;
     end else begin
-      arrive_enable <= {arrive_enable[1:0], a_read_en};
-      arrive_first <= {arrive_first[0], a_read_en && request_first};
+      arrive_enable <= {arrive_enable[2:0], a_read_en};
+      arrive_first <= {arrive_first[1:0], a_read_en && request_first};
       arrive_bin[0] <= request_bin;
       arrive_bin[1] <= arrive_bin[0];
+      arrive_bin[2] <= arrive_bin[1];
     end
   end
 
   // Phase increment (2 * k - 3) * 128 of bin k
   always_comb begin
-    case (arrive_bin[1])
+    case (arrive_bin[2])
       2'd0: bin_increment = 16'hfe80;
       2'd1: bin_increment = 16'hff80;
       2'd2: bin_increment = 16'h0080;
@@ -195,10 +197,10 @@ module bdm_rotator (
     if (!rst_n) begin
       increment <= '0;
       phase <= '0;
-    end else if (arrive_first[1]) begin
+    end else if (arrive_first[2]) begin
       increment <= bin_increment;
       phase <= '0;
-    end else if (arrive_enable[1]) begin
+    end else if (arrive_enable[2]) begin
       phase <= phase + increment;
     end
   end
@@ -266,7 +268,7 @@ module bdm_rotator (
       a_power_valid <= 1'b0;
       a_power <= '0;
     end else begin
-      sample_valid <= {sample_valid[0], a_read_valid && arrive_enable[2]};
+      sample_valid <= {sample_valid[0], a_read_valid && arrive_enable[3]};
       ref_valid <= sample_valid[1];
       a_power_valid <= sample_valid[1];
       ref_re <= 8'(rotated_re >>> 7);

@@ -27,6 +27,7 @@ module bdm_sample_buffer (
   logic [3:0]  capture_select_q;
   logic [31:0] macro_data [4];
   logic [31:0] read_capture_q [4];
+  logic [31:0] selected_data;
 
   // Register the writes once more beside each pair of macros
   for (genvar p = 0; p < 2; p++) begin : g_write
@@ -133,12 +134,22 @@ module bdm_sample_buffer (
 
   // Select the addressed macro
   always_comb begin
-    read_data = '0;
+    selected_data = '0;
     for (int m = 0; m < 4; m++) begin
-      read_data = read_data | (read_capture_q[m] & {32{capture_select_q[m]}});
+      selected_data = selected_data | (read_capture_q[m] & {32{capture_select_q[m]}});
     end
   end
 
-  assign read_valid = |capture_select_q;
+  // Register the bank-mux output
+  // The mux and the long wire to the readers then fall in separate cycles.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_data <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      read_data <= selected_data;
+      read_valid <= |capture_select_q;
+    end
+  end
 
 endmodule
