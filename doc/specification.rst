@@ -551,7 +551,15 @@ branch needs to reach across the die and still arrive 0.60 ns early, and
 2.4 ns, above which the capture group at +0.25 ns would break the 2.7 ns
 insertion-delay limit. Skew among unscheduled sinks of each clock is at most
 0.6 ns. Hold is repaired at the slow and the fast corner in both modes, and
-the hold buffers must stay within 8% of the standard-cell area.
+the hold buffers must stay within 8% of the standard-cell area. Every cell
+that drives clock pins is a buffer, because a delay cell driving the macros'
+clock pins gives a slow edge there and raises the macro's hold time.
+
+The last repair is an ECO on the routed database, on the parasitics that
+sign-off extracts. It repairs hold in the shift mode, then setup and hold in
+the functional mode, each with a 0.05 ns margin, and resizes the drivers of
+nets over their slew or capacitance limit. Only the new and resized cells
+are legalized, and only the nets that they touch are routed again.
 
 Parameters
 ----------

@@ -20,4 +20,5 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 7      ``7634a8c``, ``route2``             routed       +0.056     0          -0.144    0         0      1,076,217 um2             :doc:`r007-route-with-margins`
 8      ``a1680ad``, ``route3``             routed, ECO  +0.130     0          +0.018    0         0      1,076,228 um2             :doc:`r008-route3-and-eco`
 9      ``111c15a``, ``base``               sign-off     -0.557     -30.4      -0.088    0         0      1,080,836 um2             :doc:`r009-clean-signoff-frozen-rtl`
+10     ``dfa0b3a``, ``base_eco``           sign-off     +0.732     0          +0.052    0         0      1,087,468 um2             :doc:`r010-clean-signoff-registered-mux`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
