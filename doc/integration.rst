@@ -38,8 +38,12 @@ The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``). The
 block has no TopMetal2, so that layer is free for the chip's grid. The block
 was checked for static IR drop with the chip's TopMetal2 straps assumed to
 alternate ``VDD`` and ``VSS`` at a pitch of 150 um, crossing the block's
-TopMetal1 straps. The specification allows 2.5% drop per rail in total, so
-the chip's own share must be added to the block's figure. When you place
+TopMetal1 straps. The block is fed only at those crossings, with the first
+``VDD`` strap 75 um and the first ``VSS`` strap 150 um above the die's lower
+edge, each repeating every 150 um (``signoff/feed_points.toml``). The drop
+was 0.11% on ``VSS`` and 0.09% on ``VDD`` at the workload's 64.4 mW (run
+10). The specification allows 2.5% drop per rail in total, so the chip's own
+share must be added to the block's figure. When you place
 TopMetal2 straps wider than 5 um side by side for over 50 um, keep them 5 um
 apart (the kit's TM2.bR).
 
