@@ -8,74 +8,89 @@ It is one hardened block, `bdm`, in IHP SG13G2 with eight two-port 512x32
 SRAMs, clocked at 120 MHz, handed to chip integration as GDS, LEF, Liberty,
 netlist, SPEF and the SDC of both modes.
 
-![Routed layout, run 7](doc/layout.png)
+![Routed layout, run 10](doc/layout.png)
 
-The design is **not signed off**. It is routed at full size with the skew
-schedule, and sign-off has run on the routed layouts. In the best run
-(run 7) setup, parasitics, power and IR drop pass; hold at the SRAM write
-pins, slew on a few pins and the DRC deck are still open, as listed in
-`signoff/pending`. Figures below name the run in `runs/` that made them.
+Sign-off gives **SIGNOFF PASS** on the hand-off layout (run 11, on the
+layout that run 10 built with `make signoff` from a clean checkout), and
+every one of the project's own checks passed on that layout in run 10.
+Run 10's own invocation of `make signoff` ended in FAIL, only because its
+pending list still held rows that no longer failed and `runs/signoff.csv`
+had no row yet. A single `make signoff` from a clean checkout of the
+current commit that prints `signoff: PASS` has not been run, so that
+repeat is the one step left before the block is handed off as signed off.
+Figures below name the run in `runs/` that made them.
 
 ## Targets and results
 
+Figures come from run 10 (`make signoff` from a clean checkout, commit
+`dfa0b3a`, layout variant `base_eco`) and its repeat sign-off, run 11,
+unless the row says otherwise. Timing figures rest on sign-off's extracted
+parasitics.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Bench on RTL, every run | pass | pass, 12 of 12 | signoff bench, commit `514196a` |
-| Bench on the synthesized and final netlists | pass | pass | run 4 |
-| Throughput, core cycles per pair | at most 9,500 | 5,521 | workload run |
-| Line and branch coverage | 90% | pass | run 5 |
-| Mutants caught, all / control | 85% / 70% | 83% (25 of 30) / pass | open, see `signoff/pending` |
-| Synthesized logic cells | at most 96,000 (1.5 x 64,000) | 53,184 | run 3 |
-| Starting utilization | 52% | 52.0% on the frozen outline | run 6 |
-| Equivalence, crossings, LVS | pass | pass | runs 4, 5 and 6 |
-| RTL comparison of the final netlist | pass | pass | run 4 |
-| Setup, slow corner, both modes | 0 ns | +0.056 ns | run 7 |
-| Hold, slow, typical and fast, both modes | 0 ns | -0.144 / -0.042 / -0.006 ns (SRAM write pins) | run 7 |
-| clk_core insertion delay | at most 2.7 ns | 2.452 ns | run 6 |
-| Mean clk_core latency | 1.8 to 2.4 ns | 2.065 ns | run 6 |
-| Skew among unscheduled sinks | at most 0.6 ns | 0.360 ns worst (clk_core, slow) | run 6 |
-| Scheduled groups within their offsets | 150 ps | pass, 113 ps worst | run 7 (63 ps in run 6, 30 ps in run 3) |
-| Hold buffers | at most 8% of cell area | 6.02% | run 7 |
-| Slew, capacitance and fanout | Liberty's and 8 | 25, 1 and 4 pins over | run 7 |
-| Clock-pin slew at typical | 150 ps | 426 ps on 84 lockup-latch pins | run 7 |
-| Static IR drop per rail | at most 2.5% | 0.15%, fed along the TopMetal1 straps | run 7 |
-| Power, workload | \- | 63.4 mW | run 7 |
-| TopMetal2 | none | none | run 5 |
-| DRC | clean | router 0 markers; the kit's deck not finished | runs 4 to 7 |
-
-Run 6 figures come from the flow's own parasitics; runs 5 and 7 from
-sign-off's extraction.
+| Bench on RTL, synthesized and final netlists | pass | pass, 12 runs | 10 |
+| Throughput, core cycles per pair | at most 9,500 | 5,523 | 10 |
+| Line and branch coverage | 90% | 99.4%, 97.9% | 10 |
+| Mutants caught, all / control | 85% / 70% | 86.7% (26 of 30) / 85% | 10 |
+| Synthesized logic cells | at most 96,000 (1.5 x 64,000) | 52,918 | 10 |
+| Starting utilization | 52% | 52.0% on the frozen outline | 6 |
+| Equivalence, crossings, LVS, RTL comparison | pass | pass | 10 |
+| Setup, slow corner, both modes | 0 ns | +0.732 ns (func), +16.3 ns (shift) | 10 |
+| Hold, slow, typical and fast, both modes | 0 ns | +0.052 / +0.063 / +0.054 ns (func), +0.060 ns worst (shift) | 10 |
+| clk_core insertion delay | at most 2.7 ns | 2.439 ns | 10 |
+| Mean clk_core latency | 1.8 to 2.4 ns | 2.126 ns | 10 |
+| Skew among unscheduled sinks | at most 0.6 ns | 0.355 ns worst (clk_smp, slow) | 10 |
+| Scheduled groups within their offsets | 150 ps | 58 ps worst (`read_capture`, fast) | 10 |
+| Hold buffers | at most 8% of cell area | 6.67% | 10 |
+| Slew, capacitance and fanout | Liberty's and 8 | none over | 10 |
+| Clock-pin slew at typical | 150 ps | 134.8 ps | 10 |
+| Static IR drop per rail, at the chip's feed points | at most 2.5% | 0.108% (VSS), 0.087% (VDD) | 10 |
+| Power, workload | \- | 64.4 mW | 10 |
+| TopMetal2 | none | none | 10 |
+| DRC (the kit's main rules), antennas, routing | clean | clean | 10 |
 
 ## Status
 
 Closed: the specification and review table, the reference model and its ten
-cases, the RTL at full size (`LAGS` = 8, frozen), the testbench (12 runs,
-passing on RTL, the synthesized and the final netlist), coverage, the
+cases, the RTL at full size (`LAGS` = 8), the testbench, coverage, the
 four-state reset check, the scan shift simulation through all eight chains,
 both SDCs, the floorplan, the power grid, the clock trees with the skew
-schedule, a clean detailed route, and setup, parasitics, power and IR drop
-in run 7.
+schedule, routing, the ECO on the routed database, every timing, electrical
+and physical check in run 10, and the hand-off views, which
+`make signoff` writes to `build/handoff/base`.
 
-Open: hold at the SRAM write pins after extraction (an ECO on the routed
-database is the next step), the remaining slew and fanout pins, the
-lockup-latch clock slew, the kit's DRC deck, the mutants draw, IR drop with
-the chip's real feed points, and a whole `make signoff` from a clean
-checkout. Run 6 put the whole flow on the frozen outline without the
-global-route margins and missed setup by 2.41 ns in the bank-mux stage of
-beam B, which carries the mux, the rounding and a long wire, so the next RTL
-change registers the bank-mux output in each sample buffer. Every open item
-is listed in `signoff/pending`.
+Open: the repeat of `make signoff` from a clean checkout of the current
+commit, described above. `signoff/pending` is empty. These weaknesses are
+known and not covered by a check. The mutants draw changed with the RTL at
+`dfa0b3a`, so the rise from 25 to 26 of 30 caught does not show stronger
+tests, and the five survivors of the earlier draw still change no output.
+The ECO repairs setup and hold on sign-off's parasitics, but the cells it
+adds are timed on estimates until the next extraction, so its result
+stands only once sign-off has run on it, as in runs 10 and 11. The kit's
+extra DRC rules were not run on the hand-off layout (`extra_rules = false`,
+as a release of over 10,000 cells runs them); four of the six extra decks
+were clean on an earlier layout, and two did not finish in two hours. The
+layout holds 66,706 placed cells, 4,443 of them hold delay cells, which is
+above the 64,000 that the limits' comment names as the ceiling; sign-off's
+size check judges the 52,918 synthesized logic cells and passes.
+
+Run 9 (the frozen RTL, clean checkout, no ECO stage yet) missed setup by
+0.557 ns in the bank-mux stage of beam B, as run 6 had by 2.41 ns, so the
+bank-mux output is now registered (commit `dfa0b3a`). The same ECO on run 9's
+database also met setup (+0.111 ns) and hold, as its record shows.
 
 ## RTL freeze
 
-The RTL is frozen at commit `1a9e013`; `rtl/` has not changed since. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+The RTL was frozen at commit `1a9e013`. It has changed once since, at
+`dfa0b3a`, to register the bank-mux output in each sample buffer, with runs
+6 and 9 as the reason. Any further change needs a reason from a report, a
+review or a failing test, named in its commit.
 
-| Item | Frozen value |
+| Item | Value |
 |---|---|
 | `LAGS` | 8 |
-| Throughput | 5,521 core cycles per pair (workload run), search 4,165 cycles |
+| Throughput | 5,523 core cycles per pair (workload run; 5,521 before `dfa0b3a`) |
 | Core | 2,827.68 x 1,413.72 um, 3,997,548 um2, 52.0% starting utilization |
 | Die | 2,847.84 x 1,436.40 um, 4,090,637 um2 |
 
@@ -97,7 +112,9 @@ the IHP SG13G2 PDK (`PDK_ROOT`).
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make flow-place` | Synthesis, floorplan and placement under `build/flow` |
-| `make signoff` | Rebuilds to GDS and runs the whole sign-off, the project's own scripts and the hand-off views |
+| `make signoff` | Rebuilds to GDS, runs the ECO on the routed database, then the whole sign-off, the project's own scripts and the hand-off views; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
+| `make flow-eco` | The flow to GDS and the ECO alone, into the variant `base_eco` |
+| `make feed-points` | Regenerates `signoff/feed_points.toml`, the supply feed points for IR drop, from the floorplan |
 
 `build/` may be a link to a folder elsewhere. A run of `make` rebuilds every
 result from the committed files.
