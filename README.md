@@ -73,7 +73,10 @@ as a release of over 10,000 cells runs them); four of the six extra decks
 were clean on an earlier layout, and two did not finish in two hours. The
 layout holds 66,706 placed cells, 4,443 of them hold delay cells, which is
 above the 64,000 that the limits' comment names as the ceiling; sign-off's
-size check judges the 52,918 synthesized logic cells and passes.
+size check judges the 52,918 synthesized logic cells and passes. The
+hold-buffer script counts 4,443 cells named as hold buffers in the database
+(the figure it judges) but only 1,722 in the repair steps' log lines; the
+difference was not traced.
 
 Run 9 (the frozen RTL, clean checkout, no ECO stage yet) missed setup by
 0.557 ns in the bank-mux stage of beam B, as run 6 had by 2.41 ns, so the
