@@ -22,4 +22,5 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 9      ``111c15a``, ``base``               sign-off     -0.557     -30.4      -0.088    0         0      1,080,836 um2             :doc:`r009-clean-signoff-frozen-rtl`
 10     ``dfa0b3a``, ``base_eco``           sign-off     +0.732     0          +0.052    0         0      1,087,468 um2             :doc:`r010-clean-signoff-registered-mux`
 11     ``264da8c``, ``base_eco``           sign-off     +0.732     0          +0.052    0         0      1,087,468 um2             :doc:`r011-record-signoff`
+12     ``f8e26e5``, ``base_eco``           sign-off     +0.732     0          +0.052    0         0      1,087,468 um2             :doc:`r012-make-signoff-pass`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================

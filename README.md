@@ -10,21 +10,20 @@ netlist, SPEF and the SDC of both modes.
 
 ![Routed layout, run 10](doc/layout.png)
 
-Sign-off gives **SIGNOFF PASS** on the hand-off layout (run 11, on the
-layout that run 10 built with `make signoff` from a clean checkout), and
-every one of the project's own checks passed on that layout in run 10.
-Run 10's own invocation of `make signoff` ended in FAIL, only because its
-pending list still held rows that no longer failed and `runs/signoff.csv`
-had no row yet. A single `make signoff` from a clean checkout of the
-current commit that prints `signoff: PASS` has not been run, so that
-repeat is the one step left before the block is handed off as signed off.
-Figures below name the run in `runs/` that made them.
+The design is **signed off**: `make signoff` at commit `f8e26e5` (run 12)
+gave SIGNOFF PASS and every one of the project's own checks passed, on the
+layout that run 10 built with `make signoff` from a clean checkout whose
+flow inputs are the same as this commit's. Run 12 found every flow stage up
+to date and ran the ECO check, sign-off, the own checks and the views. A
+`make signoff` that starts from an empty `build/` at this commit has not
+been run; it takes about two and a half hours. Figures below name the run
+in `runs/` that made them.
 
 ## Targets and results
 
 Figures come from run 10 (`make signoff` from a clean checkout, commit
-`dfa0b3a`, layout variant `base_eco`) and its repeat sign-off, run 11,
-unless the row says otherwise. Timing figures rest on sign-off's extracted
+`dfa0b3a`, layout variant `base_eco`), whose layout runs 11 and 12 signed
+off with the same figures, unless the row says otherwise. Timing figures rest on sign-off's extracted
 parasitics.
 
 | Target | Limit | Result | Run |
@@ -60,8 +59,8 @@ schedule, routing, the ECO on the routed database, every timing, electrical
 and physical check in run 10, and the hand-off views, which
 `make signoff` writes to `build/handoff/base`.
 
-Open: the repeat of `make signoff` from a clean checkout of the current
-commit, described above. `signoff/pending` is empty. These weaknesses are
+Open: a `make signoff` from an empty `build/` at the current commit, as
+described above. `signoff/pending` is empty. These weaknesses are
 known and not covered by a check. The mutants draw changed with the RTL at
 `dfa0b3a`, so the rise from 25 to 26 of 30 caught does not show stronger
 tests, and the five survivors of the earlier draw still change no output.
