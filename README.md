@@ -14,9 +14,9 @@ The design is **signed off**: `make signoff` at commit `f8e26e5` (run 12)
 gave SIGNOFF PASS and every one of the project's own checks passed, on the
 layout that run 10 built with `make signoff` from a clean checkout whose
 flow inputs are the same as this commit's. Run 12 found every flow stage up
-to date and ran the ECO check, sign-off, the own checks and the views. A
-`make signoff` that starts from an empty `build/` at this commit has not
-been run; it takes about two and a half hours. Figures below name the run
+to date, kept the ECO result, and ran sign-off, the own checks and the
+views. A `make signoff` that starts from an empty `build/` at this commit
+has not been run; it takes about two and a half hours. Figures below name the run
 in `runs/` that made them.
 
 ## Targets and results
@@ -63,10 +63,11 @@ Open: a `make signoff` from an empty `build/` at the current commit, as
 described above. `signoff/pending` is empty. These weaknesses are
 known and not covered by a check. The mutants draw changed with the RTL at
 `dfa0b3a`, so the rise from 25 to 26 of 30 caught does not show stronger
-tests, and the five survivors of the earlier draw still change no output.
+tests; the five survivors of the earlier draw were shown to change no
+output.
 The ECO repairs setup and hold on sign-off's parasitics, but the cells it
 adds are timed on estimates until the next extraction, so its result
-stands only once sign-off has run on it, as in runs 10 and 11. The kit's
+stands only once sign-off has run on it, as in runs 10 to 12. The kit's
 extra DRC rules were not run on the hand-off layout (`extra_rules = false`,
 as a release of over 10,000 cells runs them); four of the six extra decks
 were clean on an earlier layout, and two did not finish in two hours. The
