@@ -72,6 +72,28 @@ shift through all eight chains on the final netlist. The views (GDS, LEF,
 Liberty for each corner in a session of its own, netlist, SPEF, both SDCs,
 pin order, skew schedule) were written to ``build/handoff/base``.
 
+Global routing ended without overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          257726        113821           44.16%             0 /  0 /  0
+   Metal3          447592        156834           35.04%             0 /  0 /  0
+   Metal4          634649         73035           11.51%             0 /  0 /  0
+   Metal5          781008         46481            5.95%             0 /  0 /  0
+
+The worst setup path at slow is now a correlator multiplier, from the
+reference register behind the lane clock gate to a product register:
+
+.. code-block:: text
+
+   Startpoint: u_correlator.ref_im_q[1]$_DFF_PN0_
+   Endpoint: u_correlator.product_re[89]$_DFF_PN0_
+   u_correlator.ref_im_q[1]/Q (sg13g2_sdfrbpq_2)      76.1 fF  0.226  0.537   2.676
+   place16069/X (sg13g2_buf_1)                        60.3 fF  0.385  0.370   3.131
+   ...
+   slack (MET)                                                           0.732
+
 With the bank mux registered, the stage that failed in runs 6 and 9 keeps
 0.73 ns at slow on sign-off's parasitics before any ECO; the read-data
 register now launches the long wire to the readers. The ECO found no setup
