@@ -95,7 +95,7 @@ reference register behind the lane clock gate to a product register:
    slack (MET)                                                           0.732
 
 With the bank mux registered, the stage that failed in runs 6 and 9 keeps
-0.73 ns at slow on sign-off's parasitics before any ECO; the read-data
+more than 0.73 ns at slow on sign-off's parasitics before any ECO; the read-data
 register now launches the long wire to the readers. The ECO found no setup
 miss, resized 9 drivers and buffered 6 nets whose slew reached 0.83 ns at
 the SRAM address pins (and 2.9 ns on one logic net), and added 37 hold
