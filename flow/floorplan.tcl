@@ -16,8 +16,11 @@ set core_height [expr {$row_height * round(sqrt($core_area / 2.0) / $row_height)
 set core_width [expr {$site_width * round(2.0 * $core_height / $site_width)}]
 
 # Keep the margin on the site and track grids
-set margin_x [expr {21 * $site_width}]
+# The die, not only the core, is 2:1, since chip integration reserves a 2:1
+# slot. With three rows above and below, 47 sites either side give exactly
+# twice the height.
 set margin_y [expr {3 * $row_height}]
+set margin_x [expr {47 * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \

@@ -3,7 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 32,000 placed cells, ceiling at twice that
+# planned size for the synthesized-size check, judged at 1.5 times; the
+# first synthesis at 8 lags per pass gave 57,478 logic cells against an
+# early estimate of about 32,000 placed cells, mostly in multipliers
 cells = 64000
 
 [[corner]]
@@ -84,7 +86,15 @@ modes = ["func"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 
-# core cycles per burst pair, from the workload run
+# core cycles per burst pair, from the workload run: about 5,400 planned
+# at 8 lags per pass, and pairs arrive every 6,144 cycles when bursts fill
+# a third of each beam's sample stream
 [[goal]]
 figure = "bench_cycles_per_pair"
-max = 9500
+max = 5600
+
+# outline fixed at RTL freeze: the 2:1 die around the core that 52%
+# starting utilization gives (2,827.68 x 1,413.72 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4126500

@@ -46,7 +46,9 @@ proc box_area {box} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 puts [format "check: core %.2f x %.2f um" [um [$core dx]] [um [$core dy]]]
+puts [format "check: die %.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
 expect {abs([$core dx] / double([$core dy]) - 2.0) < 0.01} "core is a 2:1 rectangle with its long edge south"
+expect {[$die dx] == 2 * [$die dy]} "die is exactly twice as wide as it is high"
 
 # Utilization: cells and macros over the core
 proc utilization {target_block} {
