@@ -3,7 +3,8 @@ Integration notes
 
 These notes are for you if you place ``bdm`` in the receiver chip. The chip
 carries four copies, one per pair of overlapping beams. Each copy is a
-hardened block of 2,847.84 x 1,436.40 um with every port on its south edge.
+hardened block of 2,872.80 x 1,436.40 um, exactly 2:1, with every port on
+its south edge.
 
 Views
 -----

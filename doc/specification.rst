@@ -494,8 +494,15 @@ Standard cells after scan replacement       873,543 um2
 Eight macros (685.49 x 219.77 um each)      1,205,201 um2
 Core area, the sum over 0.52 on the rows    3,997,548 um2 (52.0%)
 Core (width x height, 2:1)                  2,827.68 x 1,413.72 um
-Die, with a margin of 10.08 x 11.34 um       2,847.84 x 1,436.40 um
+Die, with a margin of 22.56 x 11.34 um      2,872.80 x 1,436.40 um
+Die area                                    4,126,490 um2
 ==========================================  =======================
+
+The die is exactly 2:1 as well, because chip integration reserves a 2:1
+slot. The margin is three rows (11.34 um) above and below the core and 47
+sites (22.56 um) either side, which keeps the core on the site and row grids
+and makes the die's width exactly twice its height. The floorplan check
+asserts both ratios.
 
 Beam A's four macros form a column against the west edge and beam B's
 against the east edge, flush with the north edge, which faces the pad ring.
