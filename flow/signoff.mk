@@ -11,7 +11,7 @@ SIGNOFF_RECORD ?=
 HANDOFF     ?= build/handoff/$(FLOW_VARIANT)
 OWN_CHECKS   = skew-schedule clock-targets hold-buffers topmetal2 four-state flow-check scan-shift
 
-.PHONY: flow-route flow-final flow-gds flow-eco signoff own-checks handoff handoff-views $(OWN_CHECKS)
+.PHONY: flow-route flow-final flow-gds flow-eco signoff own-checks handoff handoff-views stamps $(OWN_CHECKS)
 
 # Clock tree, global and detailed route, fill
 flow-route: flow-cts
@@ -39,18 +39,36 @@ ORFS_ECO     = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIB     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+ECO_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
+ECO_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
+
+# Stages redone by content
+# The ECO, the own checks and the views run again when a file that they read
+# differs from the hash in their stamp, and never because of a date alone.
+# The makefiles count as inputs, since their recipes set what a stage does.
+# Remove build/stamps to redo them all.
+STAMP  = $(PYTHON) scripts/stamp.py
+STAMPS = build/stamps/$(FLOW_VARIANT)
+LIBERTY_FILES = $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
+	$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
+
+# Inputs of the ECO
+# Sign-off's extraction reads bdm.toml, every file that it includes and the
+# design file, so every TOML file in signoff/ counts.
+ECO_INPUTS = flow/eco.tcl flow/fastroute.tcl flow/config.mk flow/route.mk flow/flow.mk flow/signoff.mk \
+	constraints/bdm_func.sdc constraints/bdm_shift.sdc $(wildcard signoff/*.toml) design.json \
+	$(ROUTED_ODB) $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 6_final.sdc bdm_pin_order.txt bdm_scan_chains.txt) \
+	$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(PLATFORM_DIR)/setRC.tcl
+ECO_STAMP  = $(STAMPS)/flow-eco.sha256 $(ECO_INPUTS) \
+	$(addprefix --output $(ECO_RESULTS)/,6_final.odb 6_final.gds 6_final.v)
 
 flow-eco: flow-final
-	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(ROUTED_ODB) ]; then \
-	  echo "flow-eco: $(ECO_RESULTS)/6_final.gds is newer than the routed database"; \
-	else \
-	  $(MAKE) --no-print-directory eco-run; \
-	fi
+	@$(STAMP) flow-eco $(ECO_STAMP) -- $(MAKE) --no-print-directory eco-run
 
 .PHONY: eco-run
 eco-run:
 	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FLOW_RESULTS) --only parasitics --out $(ECO_EXTRACT)
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(STAMPS)/flow-eco.sha256
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cd $(FLOW_RESULTS) && cp 1_2_yosys.v bdm_pin_order.txt bdm_scan_chains.txt $(ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -58,8 +76,7 @@ eco-run:
 	ECO_SOURCE_ODB=$(ROUTED_ODB) ECO_RESULT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	ECO_SPEF_DIR=$(ECO_EXTRACT)/parasitics ECO_THREADS=$(ECO_THREADS) \
 	ECO_FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_REPORTS) ECO_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
-	ECO_SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
-	ECO_FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib" \
+	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
 	BDM_FUNC_SDC=$(CURDIR)/constraints/bdm_func.sdc BDM_SHIFT_SDC=$(CURDIR)/constraints/bdm_shift.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/6_0_eco.log flow/eco.tcl
@@ -79,15 +96,26 @@ signoff: flow-eco
 	@status=0; \
 	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FINAL_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff-views || status=1; \
+	$(STAMP) handoff-views $(VIEW_STAMP) -- $(MAKE) --no-print-directory handoff-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
 	echo "signoff: PASS"
+
+# Inputs of the own checks
+# The checks share one list, so that an edited script or a new layout redoes
+# them all, while a check that failed is redone alone.
+OWN_CHECK_INPUTS = Makefile flow/flow.mk flow/signoff.mk flow/config.mk flow/route.mk \
+	scripts tests/check_floorplan.tcl tests/four_state tests/scan_shift rtl design.json \
+	constraints $(wildcard signoff/*.toml) $(LIBERTY_FILES) \
+	$(FINAL_ODB) $(FINAL_GDS) $(addprefix $(FINAL_RESULTS)/,6_final.v bdm_scan_chains.txt) \
+	$(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 3_place.odb) $(FLOW_LOGS) $(ECO_LOGS) \
+	$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef
 
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(STAMP) $$check $(STAMPS)/$$check.sha256 $(OWN_CHECK_INPUTS) -- \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
@@ -129,8 +157,15 @@ feed-points:
 	openroad -no_init -exit -threads 2 scripts/feed_points.tcl
 
 # Hand-off views, each corner's Liberty in a session of its own
+VIEW_INPUTS = flow/signoff.mk flow/route_views.tcl constraints $(LIBERTY_FILES) \
+	$(FINAL_ODB) $(FINAL_GDS) $(addprefix $(FINAL_RESULTS)/,6_final.v 6_final.spef) \
+	$(FLOW_RESULTS)/bdm_pin_order.txt
+VIEW_STAMP  = $(STAMPS)/handoff-views.sha256 $(VIEW_INPUTS) \
+	$(addprefix --output $(HANDOFF)/,bdm.gds bdm.v bdm.spef bdm.lef bdm_slow.lib bdm_typ.lib bdm_fast.lib \
+	bdm_func.sdc bdm_shift.sdc skew_schedule.csv)
+
 handoff: flow-eco
-	$(MAKE) --no-print-directory handoff-views
+	@$(STAMP) handoff-views $(VIEW_STAMP) -- $(MAKE) --no-print-directory handoff-views
 
 handoff-views:
 	mkdir -p $(HANDOFF)
@@ -143,3 +178,11 @@ handoff-views:
 	  openroad -no_init -exit -threads 4 -log $(HANDOFF)/views_$$view.log flow/route_views.tcl || exit 1; \
 	done
 	test -f $(HANDOFF)/skew_schedule.csv || $(MAKE) --no-print-directory skew-schedule
+
+# Print which stamped stages make signoff would redo, running nothing
+stamps:
+	@$(STAMP) --check flow-eco $(ECO_STAMP)
+	@for check in $(OWN_CHECKS); do \
+	  $(STAMP) --check $$check $(STAMPS)/$$check.sha256 $(OWN_CHECK_INPUTS) || exit 1; \
+	done
+	@$(STAMP) --check handoff-views $(VIEW_STAMP)
