@@ -105,10 +105,24 @@ skew-schedule:
 clock-targets:
 	$(CLOCK_SESSION) openroad -no_init -exit -threads 4 scripts/clock_targets.tcl
 
-# Hold buffers on the routed database, from the steps that repair hold
+# Hold buffers on the routed database, traced through every stage database
+# and the logs of the steps that repair hold
+HOLD_SESSION = BDM_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb BDM_TREE_ODB=$(FLOW_RESULTS)/4_cts.odb \
+	BDM_GLOBAL_ROUTE_ODB=$(FLOW_RESULTS)/5_1_grt.odb BDM_ROUTED_ODB=$(ROUTED_ODB) BDM_ODB=$(FINAL_ODB) \
+	BDM_TREE_LOG=$(FLOW_LOGS)/4_1_cts.log BDM_GLOBAL_ROUTE_LOG=$(FLOW_LOGS)/5_1_grt.log \
+	BDM_ECO_LOG=$(ECO_LOGS)/6_0_eco.log
+HOLD_BAD_ODB ?= $(FLOW_WORK)/extra_hold_buffer.odb
+
 hold-buffers:
-	BDM_ODB=$(FINAL_ODB) BDM_HOLD_LOGS="$(FLOW_LOGS)/4_1_cts.log $(FLOW_LOGS)/5_1_grt.log $(ECO_LOGS)/6_0_eco.log" \
-	openroad -no_init -exit -threads 4 scripts/hold_buffers.tcl
+	$(HOLD_SESSION) openroad -no_init -exit -threads 4 scripts/hold_buffers.tcl
+
+# The check must fail on a layout with one hold cell that no log reports.
+.PHONY: hold-buffers-bad
+hold-buffers-bad:
+	BDM_ODB=$(FINAL_ODB) BAD_DB=$(HOLD_BAD_ODB) openroad -no_init -exit tests/extra_hold_buffer.tcl
+	set -o pipefail; ! $(HOLD_SESSION) BDM_ODB=$(HOLD_BAD_ODB) \
+	openroad -no_init -exit -threads 4 scripts/hold_buffers.tcl | tee $(HOLD_BAD_ODB:.odb=.log)
+	grep "that no repair in its log reports" $(HOLD_BAD_ODB:.odb=.log)
 
 topmetal2:
 	$(PYTHON) scripts/topmetal2.py $(FINAL_GDS)
