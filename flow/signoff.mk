@@ -107,7 +107,8 @@ OWN_CHECK_INPUTS = Makefile flow/flow.mk flow/signoff.mk flow/config.mk flow/rou
 	scripts tests/check_floorplan.tcl tests/four_state tests/scan_shift rtl design.json \
 	constraints $(wildcard signoff/*.toml) $(LIBERTY_FILES) \
 	$(FINAL_ODB) $(FINAL_GDS) $(addprefix $(FINAL_RESULTS)/,6_final.v bdm_scan_chains.txt) \
-	$(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 3_place.odb) $(FLOW_LOGS) $(ECO_LOGS) \
+	$(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb) \
+	$(FLOW_LOGS) $(ECO_LOGS) \
 	$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef
 
 own-checks:
