@@ -76,6 +76,8 @@ set_output_delay {*}[at_mean_arrival clk_core] -max 3.3 $decoder_outputs
 # A reset is asserted asynchronously and only its release is timed. Its
 # source outside the block is a register of the same clock, given a fifth of
 # the period, which leaves the other domains' synchronizers their bound.
+# hresetn also releases the AHB response registers directly, so its budget
+# is their recovery and removal path as well.
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}[at_mean_arrival clk_core] -max 1.667 [get_ports rst_core_n]
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 [get_ports rst_smp_n]

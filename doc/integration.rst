@@ -61,7 +61,10 @@ Each reset input (``rst_core_n``, ``rst_smp_n``, ``hresetn``) is asserted
 asynchronously and must be held low for at least 80 ns. A reset on any one
 of them resets the logic of all three domains, so the chip may reset the
 clock domains independently. The AHB bus interface follows ``hresetn``
-alone and answers ERROR while the rest is in reset.
+alone and answers ERROR while the rest is in reset. Its registers are
+released by ``hresetn`` directly, so you must release ``hresetn`` from a
+register on ``hclk``, within 4 ns of the rising edge, as the AHB protocol
+and the functional constraints expect.
 
 Test
 ----

@@ -183,4 +183,5 @@ A descriptor and an event arriving in the same cycle         Order is free, the 
 A result written and popped in the same cycle                Order is free, the level counts both
 Any reset input low during a transfer                        Logic reset, queues emptied, see the specification
 A transfer while the logic is in reset                       ERROR, except reads of ``ID`` and ``STATUS``
+A transfer on the first edge after ``hresetn`` rises         Answered as in reset, with ``IN_RESET`` and ``RESET_SEEN`` set
 ===========================================================  ===========================================================

@@ -458,11 +458,15 @@ interface, because every crossing has state at both ends:
 3. Every domain releases its logic reset two edges after all three reset
    inputs are high and synchronized.
 
-The AHB bus interface has a reset synchronizer of its own that follows
-``hresetn`` alone. While the block's logic is in reset, that interface
-answers every transfer to the queues with an ERROR response, so no transfer is
-accepted while the logic behind it is in reset. In ``test_mode`` every reset
-synchronizer passes its own reset input through.
+The AHB bus interface (the response registers and ``STATUS.RESET_SEEN``)
+follows ``hresetn`` alone and is reset by it directly, without a
+synchronizer. The AHB protocol releases ``hresetn`` just after a rising edge
+of ``hclk``, and the functional constraints time that release, so the
+interface answers a transfer sampled on the first ``hclk`` edge after it.
+While the block's logic is in reset, that interface answers every transfer
+to the queues with an ERROR response, so no transfer is accepted while the
+logic behind it is in reset. In ``test_mode`` every reset synchronizer passes
+its own reset input through.
 
 A reset of any domain therefore drops the pair in flight, empties all three
 queues, frees both pairs and restarts the burst numbers at 0. The sample ports

@@ -59,7 +59,6 @@ module bdm #(
   logic               core_rst_n;
   logic               smp_rst_n;
   logic               hclk_logic_rst_n;
-  logic               hclk_bus_rst_n;
 
   // Capture and bank control
   logic               a_start_seen;
@@ -252,15 +251,6 @@ module bdm #(
     .request_n(hclk_from_core_n & hclk_from_smp_n),
     .test_mode(test_mode),
     .rst_out_n(hclk_logic_rst_n)
-  );
-
-  // Keep the bus interface out of the other domains' resets
-  bdm_reset_sync u_reset_hclk_bus (
-    .clk(hclk),
-    .rst_n(hresetn),
-    .request_n(1'b1),
-    .test_mode(test_mode),
-    .rst_out_n(hclk_bus_rst_n)
   );
 
   // Sample capture
@@ -572,7 +562,6 @@ module bdm #(
     .hresetn(hresetn),
     .logic_rst_n(hclk_logic_rst_n),
     .logic_request_n(hclk_from_core_n & hclk_from_smp_n),
-    .bus_rst_n(hclk_bus_rst_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),

@@ -2,12 +2,9 @@
 
 module bdm_ahb_regs (
   input  logic         hclk,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic         hresetn,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic         logic_rst_n,
   input  logic         logic_request_n,
-  input  logic         bus_rst_n,
   input  logic         hsel,
   input  logic [11:0]  haddr,
   // verilator lint_off UNUSEDSIGNAL
@@ -133,8 +130,11 @@ module bdm_ahb_regs (
   end
 
   // Drive the response
-  always_ff @(posedge hclk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
+  // Clear these on hresetn itself, with no synchronizer, so that a transfer in
+  // the first hclk cycle after reset is answered. AHB releases hresetn just
+  // after an hclk edge, and the release is timed as a recovery path.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       error_first_q <= 1'b0;
       hresp_q <= 1'b0;
       hreadyout_q <= 1'b1;
@@ -154,8 +154,8 @@ module bdm_ahb_regs (
   end
 
   // Keep the sticky reset flag on the bus reset
-  always_ff @(posedge hclk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       reset_seen_q <= 1'b1;
     end else begin
       reset_seen_q <= reset_seen_next;

@@ -105,10 +105,21 @@ reason = "queue words are written a whole pointer synchronization before the rea
 # pair is read only after its event has crossed the event queue.
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = [
+  "u_ahb_regs.hreadyout*", "u_ahb_regs.hresp*", "u_ahb_regs.hrdata*", "u_ahb_regs.error_first_q*",
+  "u_ahb_regs.desc_write_q*", "u_ahb_regs.control_write_q*", "u_ahb_regs.status_write_q*",
+  "u_ahb_regs.reset_seen_q*",
+]
+modes = ["func"]
+reason = "hresetn clears the AHB response registers and RESET_SEEN directly, so that a transfer on the first hclk edge after reset is answered; AHB releases hresetn just after an hclk edge, and the functional SDC times that release against hclk (input delay 0 to 4 ns) as recovery and removal on these registers"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "hresetn"]
 modes = ["func"]
-reason = "each raw reset clears its own domain's synchronizers and is released through its bdm_reset_sync, and enters the other two domains as data of a two-stage bdm_sync"
+reason = "each raw reset clears its own domain's synchronizers and is released through its bdm_reset_sync, and enters the other two domains as data of a two-stage bdm_sync; the AHB response registers on hresetn are the entry above"
 
 [[crossing]]
 scheme = "other"
