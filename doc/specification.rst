@@ -468,6 +468,17 @@ to the queues with an ERROR response, so no transfer is accepted while the
 logic behind it is in reset. In ``test_mode`` every reset synchronizer passes
 its own reset input through.
 
+A fall of ``rst_core_n`` or ``rst_smp_n`` reaches the AHB side through a
+two-stage synchronizer, so the interface goes on answering as before for a
+short window. Counting from the first rising ``hclk`` edge after the fall, a
+transfer sampled on edges 1 and 2 is answered as before the reset, one on
+edge 3 is answered either way, and from edge 4 on ``IN_RESET`` is set and
+the queues answer ERROR. A descriptor or pop accepted in the window is lost
+with the queues, and ``STATUS.RESET_SEEN`` tells the host so. ``ahb_irq``
+falls on the first ``hclk`` edge after ``IN_RESET`` rises and stays low
+while the logic is in reset, so it never rises for a result that the reset
+has cleared.
+
 A reset of any domain therefore drops the pair in flight, empties all three
 queues, frees both pairs and restarts the burst numbers at 0. The sample ports
 ignore samples, and the decoder port holds ``dec_valid`` low, while their

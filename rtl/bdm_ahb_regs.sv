@@ -75,6 +75,7 @@ module bdm_ahb_regs (
   logic [2:0]   result_level;
   logic [255:0] result_head;
   logic         result_ready;
+  logic         result_left;
 
   // Decode the address phase
   // Count a peer reset as soon as it is synchronized, two edges ahead of
@@ -103,6 +104,11 @@ module bdm_ahb_regs (
 
   // Pop in the address phase, since the pop carries no data
   assign result_pop = accept_ok & hwrite & hit_pop;
+
+  // Raise the interrupt only for a result that outlasts this cycle's pop
+  // Keep it low while in_reset is set, because the pointer that a reset far
+  // end clears can show a stale count from the edge at which in_reset rises.
+  assign result_left = result_ready & ~(result_pop & (result_level == 3'd1));
 
   // Forward writes that end in this cycle
   assign control_value = control_write_q ? hwdata[1:0] : control_q;
@@ -169,7 +175,7 @@ module bdm_ahb_regs (
       irq_q <= 1'b0;
     end else begin
       control_q <= control_value;
-      irq_q <= control_q[1] & result_ready;
+      irq_q <= control_q[1] & result_left & ~in_reset;
     end
   end
 
