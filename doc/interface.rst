@@ -72,6 +72,15 @@ with ``dec_first`` and the last with ``dec_last``. Bursts follow each other
 in burst-number order, and a burst whose result status is not OK sends no
 symbols. ``dec_valid`` is low while the logic is in reset.
 
+A reset of any domain ends the burst on this port, even if the symbol shown
+has not been taken. ``dec_valid`` falls at once when ``rst_core_n`` falls,
+and on a later ``clk_core`` edge when ``rst_smp_n`` or ``hresetn`` falls.
+The symbols taken before that are the first symbols of the burst, in order,
+and the rest of the burst and its result are never sent. The first symbol
+after the reset carries ``dec_first``. Your decoder must therefore start a
+new burst on every ``dec_first`` and drop a burst that ends without
+``dec_last``.
+
 AHB-Lite slave
 --------------
 
