@@ -66,6 +66,12 @@ released by ``hresetn`` directly, so you must release ``hresetn`` from a
 register on ``hclk``, within 4 ns of the rising edge, as the AHB protocol
 and the functional constraints expect.
 
+Keep all three clocks running while any reset input is low and for at least
+5 cycles of each clock after the last reset input rises. The resets cross
+between the domains through synchronizers, so a domain whose clock is
+stopped misses a reset of another domain, and its queues and bank
+ownership are then stale when its clock restarts.
+
 Test
 ----
 

@@ -486,8 +486,14 @@ logic is in reset.
 
 Each reset input must be held low for at least 80 ns, four cycles of
 ``hclk``, the slowest clock, so that every other domain's synchronizer sees it.
-After the last reset input rises, the logic leaves reset within 5 cycles of
-each clock.
+All three clocks must run while any reset input is low and for at least 5
+cycles of each clock after the last reset input rises, and the logic leaves
+reset within those 5 cycles. A reset reaches another domain only on that
+domain's own edges: two for the stages of the peer synchronizer, one more
+when its first stage goes metastable, and two for the reset synchronizer. A
+domain whose clock is stopped misses a reset of another domain, and its end
+of each crossing then delivers stale pointers and toggles when its clock
+restarts.
 
 Clock gating
 ------------
