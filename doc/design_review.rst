@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second reading of the plan against the
 requirements found six more cases (R2-1 to R2-6). Every case below held
-against the plan, and the plan was changed as stated. The last column names
+against the plan, and the plan was changed as stated. A review of the routed
+design found R3-6 to R3-10 in its reset and bus logic, and each was fixed in
+the design or the bench or stated in the documents. The last column names
 the bench case or run, or the flow run or script, that covers it.
 
 .. list-table::
@@ -101,3 +103,28 @@ the bench case or run, or the flow run or script, that covers it.
      - medium
      - The start difference crosses with the event. The search base and the reported delay are true beam-to-beam delays.
      - ``start_offset``
+   * - R3-6
+     - A ``DESC`` write sampled on the first or second ``hclk`` edge after ``hresetn`` rose was answered OKAY and not queued, and ``STATUS`` read 0, because a reset synchronizer of its own held the AHB response registers in reset for two more edges.
+     - high
+     - The response registers and ``RESET_SEEN`` are reset by ``hresetn`` directly. AHB releases ``hresetn`` just after an ``hclk`` edge, and the release is timed as a recovery path on ``hclk``.
+     - the first-cycle access test after ``hresetn`` (``ID``, ``STATUS`` and ``DESC`` on the first and second edges)
+   * - R3-7
+     - A reset of ``clk_smp`` or ``hclk`` alone also reset the decoder port, so ``dec_valid`` fell with a symbol not taken and the burst ended without ``dec_last``, while the interface promised 1,024 symbols held until taken.
+     - medium
+     - No design change. The interface states that a reset ends the burst, that the symbols taken are its first ones in order, and that a decoder restarts on ``dec_first``. Keeping the port alive would take its skid buffer out of the core reset and still leave the burst short.
+     - the mid-stream reset test (``hresetn`` alone and ``rst_smp_n`` alone at symbol 500 with ``dec_ready`` low)
+   * - R3-8
+     - The reset sweep was one run with one reset kind per step, no clock drift and no random start state. It left out the cycles before a result arrives and the result pop, descriptor pop, release toggle and ``CONTROL.ENABLE`` crossings.
+     - high
+     - No design change. The sweep is anchored on each crossing's own pointer or toggle change and steps one receiving-clock cycle at a time until the far side has acted, with each reset alone and all together at every step, clock drift and randomized registers. It fails where a crossing's swept range has a gap.
+     - the reset sweep runs
+   * - R3-9
+     - A reset pulsed while another clock was stopped never reached that domain, which later delivered stale pointers and toggles.
+     - medium
+     - No design change. The specification and the integration notes require all three clocks to run while any reset input is low and for 5 cycles of each clock after the last one rises, the depth of the peer and reset synchronizers. Acknowledging each request would also need a release handshake across the three domains.
+     - the reset test with the clocks stopped 5 cycles after the last reset input rises
+   * - R3-10
+     - After ``rst_core_n`` or ``rst_smp_n`` fell, the AHB side still accepted transfers for up to three ``hclk`` edges, and ``ahb_irq`` could pulse as the cleared result pointer arrived, with no result waiting.
+     - medium
+     - ``ahb_irq`` is held low while ``IN_RESET`` is set and falls on the edge that pops the last result. The specification states the window in which a transfer is still accepted. Closing it would put an unsynchronized reset into the address decode.
+     - the peer-reset interrupt test (five results popped, then ``rst_core_n`` and ``rst_smp_n`` at eight phases of ``hclk``)
