@@ -458,11 +458,26 @@ interface, because every crossing has state at both ends:
 3. Every domain releases its logic reset two edges after all three reset
    inputs are high and synchronized.
 
-The AHB bus interface has a reset synchronizer of its own that follows
-``hresetn`` alone. While the block's logic is in reset, that interface
-answers every transfer to the queues with an ERROR response, so no transfer is
-accepted while the logic behind it is in reset. In ``test_mode`` every reset
-synchronizer passes its own reset input through.
+The AHB bus interface (the response registers and ``STATUS.RESET_SEEN``)
+follows ``hresetn`` alone and is reset by it directly, without a
+synchronizer. The AHB protocol releases ``hresetn`` just after a rising edge
+of ``hclk``, and the functional constraints time that release, so the
+interface answers a transfer sampled on the first ``hclk`` edge after it.
+While the block's logic is in reset, that interface answers every transfer
+to the queues with an ERROR response, so no transfer is accepted while the
+logic behind it is in reset. In ``test_mode`` every reset synchronizer passes
+its own reset input through.
+
+A fall of ``rst_core_n`` or ``rst_smp_n`` reaches the AHB side through a
+two-stage synchronizer, so the interface goes on answering as before for a
+short window. Counting from the first rising ``hclk`` edge after the fall, a
+transfer sampled on edges 1 and 2 is answered as before the reset, one on
+edge 3 is answered either way, and from edge 4 on ``IN_RESET`` is set and
+the queues answer ERROR. A descriptor or pop accepted in the window is lost
+with the queues, and ``STATUS.RESET_SEEN`` tells the host so. ``ahb_irq``
+falls on the first ``hclk`` edge after ``IN_RESET`` rises and stays low
+while the logic is in reset, so it never rises for a result that the reset
+has cleared.
 
 A reset of any domain therefore drops the pair in flight, empties all three
 queues, frees both pairs and restarts the burst numbers at 0. The sample ports
@@ -471,8 +486,14 @@ logic is in reset.
 
 Each reset input must be held low for at least 80 ns, four cycles of
 ``hclk``, the slowest clock, so that every other domain's synchronizer sees it.
-After the last reset input rises, the logic leaves reset within 5 cycles of
-each clock.
+All three clocks must run while any reset input is low and for at least 5
+cycles of each clock after the last reset input rises, and the logic leaves
+reset within those 5 cycles. A reset reaches another domain only on that
+domain's own edges: two for the stages of the peer synchronizer, one more
+when its first stage goes metastable, and two for the reset synchronizer. A
+domain whose clock is stopped misses a reset of another domain, and its end
+of each crossing then delivers stale pointers and toggles when its clock
+restarts.
 
 Clock gating
 ------------

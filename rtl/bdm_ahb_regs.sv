@@ -2,12 +2,9 @@
 
 module bdm_ahb_regs (
   input  logic         hclk,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic         hresetn,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic         logic_rst_n,
   input  logic         logic_request_n,
-  input  logic         bus_rst_n,
   input  logic         hsel,
   input  logic [11:0]  haddr,
   // verilator lint_off UNUSEDSIGNAL
@@ -78,6 +75,7 @@ module bdm_ahb_regs (
   logic [2:0]   result_level;
   logic [255:0] result_head;
   logic         result_ready;
+  logic         result_left;
 
   // Decode the address phase
   // Count a peer reset as soon as it is synchronized, two edges ahead of
@@ -107,6 +105,11 @@ module bdm_ahb_regs (
   // Pop in the address phase, since the pop carries no data
   assign result_pop = accept_ok & hwrite & hit_pop;
 
+  // Raise the interrupt only for a result that outlasts this cycle's pop
+  // Keep it low while in_reset is set, because the pointer that a reset far
+  // end clears can show a stale count from the edge at which in_reset rises.
+  assign result_left = result_ready & ~(result_pop & (result_level == 3'd1));
+
   // Forward writes that end in this cycle
   assign control_value = control_write_q ? hwdata[1:0] : control_q;
   assign reset_seen_next = in_reset | (reset_seen_q & ~(status_write_q & hwdata[1]));
@@ -133,8 +136,11 @@ module bdm_ahb_regs (
   end
 
   // Drive the response
-  always_ff @(posedge hclk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
+  // Clear these on hresetn itself, with no synchronizer, so that a transfer in
+  // the first hclk cycle after reset is answered. AHB releases hresetn just
+  // after an hclk edge, and the release is timed as a recovery path.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       error_first_q <= 1'b0;
       hresp_q <= 1'b0;
       hreadyout_q <= 1'b1;
@@ -154,8 +160,8 @@ module bdm_ahb_regs (
   end
 
   // Keep the sticky reset flag on the bus reset
-  always_ff @(posedge hclk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       reset_seen_q <= 1'b1;
     end else begin
       reset_seen_q <= reset_seen_next;
@@ -169,7 +175,7 @@ module bdm_ahb_regs (
       irq_q <= 1'b0;
     end else begin
       control_q <= control_value;
-      irq_q <= control_q[1] & result_ready;
+      irq_q <= control_q[1] & result_left & ~in_reset;
     end
   end
 
