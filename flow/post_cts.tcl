@@ -562,7 +562,22 @@ repair_timing_helper -hold
 # Repair setup, then hold, in the functional mode
 read_sdc $::env(BDM_FUNC_SDC)
 repair_timing_helper -setup
+
+# Add hold margin on the SRAM clock pins for the repair
+# Placement parasitics put the write pins' hold about 0.2 ns and the read
+# pins' 0.1 ns above extraction at the fast corner (median, run 10), and
+# registers within 0.03 ns. The pins' uncertainty replaces the clock's
+# 0.05 ns until the repair is done.
+set sram_hold_pins [dict create \
+  0.20 [get_pins -hierarchical -filter "name == A_CLK" *] \
+  0.15 [get_pins -hierarchical -filter "name == B_CLK" *]]
+dict for {uncertainty pins} $sram_hold_pins {
+  set_clock_uncertainty -hold $uncertainty $pins
+}
 repair_timing_helper -hold
+dict for {uncertainty pins} $sram_hold_pins {
+  unset_clock_uncertainty -hold $pins
+}
 
 # Legalize and connect the supplies of new cells
 detailed_placement

@@ -121,4 +121,20 @@ foreach net [$block getNets] {
 set ::env(CAP_MARGIN) 40
 set ::env(SLEW_MARGIN) 30
 set ::env(SETUP_SLACK_MARGIN) 0.3
-set ::env(HOLD_SLACK_MARGIN) 0.2
+
+# Set hold margins by class of endpoint
+# Global-route hold slack reads optimistic against extraction. On run 10 the
+# error's 95th percentile was under 0.08 ns on registers, scan and ports, but
+# 0.28 ns on the SRAM write pins and 0.15 ns on the read pins and the event
+# queue's words. The base margin covers the first, and a larger hold
+# uncertainty on the clock pins of the others, taken off again after the
+# repair, covers the rest. It replaces the clock's 0.05 ns.
+set ::env(HOLD_SLACK_MARGIN) 0.08
+set ::hold_margin_pins [dict create \
+  0.27 [get_pins -hierarchical -filter "name == A_CLK" *] \
+  0.12 [concat [get_pins -hierarchical -filter "name == B_CLK" *] \
+    [get_pins -of_objects [get_cells u_event_fifo.g_word*.word_q*] -filter "name == CLK"]]]
+dict for {uncertainty pins} $::hold_margin_pins {
+  set_clock_uncertainty -hold $uncertainty $pins
+  utl::info FLW 9602 "Hold uncertainty [format %.2f $uncertainty] ns on [llength $pins] clock pins for the repair"
+}
