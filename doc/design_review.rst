@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second reading of the plan against the
 requirements found six more cases (R2-1 to R2-6). Every case below held
 against the plan, and the plan was changed as stated. A review of the routed
-design found R3-6 to R3-10 in its reset and bus logic, and each was fixed in
-the design or the bench or stated in the documents. The last column names
+design found R3-1 to R3-5 in the outline, the flow and the checks, and R3-6
+to R3-10 in its reset and bus logic. Each was fixed in the design, the flow
+or the bench, or stated in the documents. The last column names
 the bench case or run, or the flow run or script, that covers it.
 
 .. list-table::
@@ -103,6 +104,31 @@ the bench case or run, or the flow run or script, that covers it.
      - medium
      - The start difference crosses with the event. The search base and the reported delay are true beam-to-beam delays.
      - ``start_offset``
+   * - R3-1
+     - The die was 2,847.84 x 1,436.40 um (1.983:1). Only the core was 2:1, while chip integration reserves a 2:1 slot.
+     - high
+     - The x margin is 47 sites (22.56 um), so the die is 2,872.80 x 1,436.40 um around the same core.
+     - floorplan check (die width equal to twice its height), seen failing on run 10's outline
+   * - R3-2
+     - Run 10 carried 4,443 hold cells (6.67% of the cell area) against a plan of about 1.4%, mostly from a flat 0.2 ns margin after global routing on every endpoint.
+     - medium
+     - Margins are set by class of endpoint from the error of each stage's estimate against extraction, measured on run 10. Registers and scan paths take 0.05 and 0.08 ns, the SRAM pins more.
+     - run 13 (measurement), hold-buffer check on the sign-off run
+   * - R3-3
+     - The hold-buffer check read 1,722 buffers in the repair logs and 4,443 in the database, and the difference was not explained.
+     - medium
+     - The resizer's count restarts when it backs out a buffer. The check counts the cells of each stage database by step and class and fails where a step adds cells that no log reports.
+     - hold-buffer check, seen failing on a database with one unreported hold cell
+   * - R3-4
+     - The ECO was skipped whenever its GDS was newer than the routed database, so an edited ECO script or SDC kept a stale layout.
+     - medium
+     - The ECO, the own checks and the views are redone when the hash of an input differs from their stamp, and kept when only dates differ.
+     - ``make stamps``, and the run record of the stamp demonstration
+   * - R3-5
+     - Four of the 30 mutants of the current draw survived, three of them among the 20 in control logic, and none had been analysed.
+     - medium
+     - Each survivor gets a test that kills it, or an argument that it changes no output.
+     - mutants check
    * - R3-6
      - A ``DESC`` write sampled on the first or second ``hclk`` edge after ``hresetn`` rose was answered OKAY and not queued, and ``STATUS`` read 0, because a reset synchronizer of its own held the AHB response registers in reset for two more edges.
      - high
