@@ -679,6 +679,9 @@ module bdm_tb;
     ahb_complete_count++;
   endfunction
 
+  // Let a run issue in the first cycle after a reset ends
+  bit          issue_at_release = 1'b0;
+
   // Drive the bus at each falling edge from what the last rising edge sampled
   always @(negedge hclk) begin : ahb_engine
     if (!hresetn || !snap_hresetn) begin
@@ -722,8 +725,8 @@ module bdm_tb;
       end
     end
 
-    // Next address phase; none in the two cycles that the bus interface's reset synchronizer takes
-    if (hresetn && addr_slot < 0 && bus_up_edges >= 2 && ahb_issue_index < ahb_queue.size()) begin
+    // Next address phase; none in the two cycles that the bus interface's reset synchronizer takes, unless asked
+    if (hresetn && addr_slot < 0 && (bus_up_edges >= 2 || issue_at_release) && ahb_issue_index < ahb_queue.size()) begin
       addr_slot = ahb_issue_index;
       ahb_issue_index++;
       if (ahb_queue[addr_slot].kind == KIND_DESC_FRESH &&
@@ -2078,6 +2081,120 @@ module bdm_tb;
     if (ahb_irq !== 1'b0)
       fail("ahb_irq high with no result waiting");
     run_to_completion(500);
+
+    // First transfers after each reset ends
+    access_after_each_release();
+  endtask
+
+  function automatic string response_name(bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  // Transfers on the first hclk edges after a reset ends
+  // The reset rises just after an hclk edge, as a master's own reset would, so that the first address phase is
+  // driven with hresetn already high.
+  task automatic access_at_release(int kind, int order);
+    request_t requests[$];
+    reply_t replies[$];
+    logic [11:0] addresses[3];
+    string names[3];
+    status_t status;
+    logic [31:0] value;
+    longint release_edge;
+    int desc_taken;
+    int polls;
+    bit error;
+    names = '{"hresetn", "rst_core_n", "rst_smp_n"};
+    case (order)
+      0:       addresses = '{ADDR_ID, ADDR_STATUS, ADDR_DESC};
+      1:       addresses = '{ADDR_STATUS, ADDR_ID, ADDR_DESC};
+      2:       addresses = '{ADDR_ID, ADDR_DESC, ADDR_STATUS};
+      default: addresses = '{ADDR_DESC, ADDR_STATUS, ADDR_ID};
+    endcase
+    foreach (addresses[index])
+      requests.push_back(plain(addresses[index] == ADDR_DESC, addresses[index],
+                               addresses[index] == ADDR_DESC ? 32'h0000_0123 : 32'd0));
+
+    // Clear RESET_SEEN, so that the pulse must set it again
+    ahb_write(ADDR_STATUS, 32'h0000_0002, error);
+    reset_guard = 1'b1;
+
+    // Pulse the reset and release it just after an hclk edge
+    case (kind)
+      0:       hresetn = 1'b0;
+      1:       rst_core_n = 1'b0;
+      default: rst_smp_n = 1'b0;
+    endcase
+    #(random_range(80, 160));
+    @(posedge hclk);
+    #(kind == 0 ? random_range(5, 35) / 10.0 : random_range(5, 85) / 10.0);
+    case (kind)
+      0:       hresetn = 1'b1;
+      1:       rst_core_n = 1'b1;
+      default: rst_smp_n = 1'b1;
+    endcase
+    release_edge = hclk_edges;
+    issue_at_release = 1'b1;
+    ahb_run(requests, replies);
+    issue_at_release = 1'b0;
+
+    // Judge the transfers on the first two edges as in reset
+    desc_taken = 0;
+    foreach (replies[index]) begin
+      reply_t reply;
+      longint address_edge;
+      string what;
+      reply = replies[index];
+      if (!reply.issued || reply.aborted) begin
+        fail($sformatf("transfer %0d after %s rose was not completed", index, names[kind]));
+        continue;
+      end
+      address_edge = reply.finish_edge - 1 - reply.waits - release_edge;
+      what = $sformatf("%s 0x%03x on hclk edge %0d after %s rose", reply.write ? string'("write to") : string'("read of"),
+                       reply.address, address_edge, names[kind]);
+      note($sformatf("%s: %s, data 0x%08x", what, response_name(reply.error), reply.write ? reply.wdata : reply.rdata));
+      if (reply.write && !reply.error)
+        desc_taken++;
+      if (address_edge > 2)
+        continue;
+      case (reply.address)
+        ADDR_ID:
+          if (reply.error || reply.rdata != ID_VALUE)
+            fail($sformatf("%s: %s with 0x%08x, expected OKAY with 0x%08x", what, response_name(reply.error),
+                           reply.rdata, ID_VALUE));
+        ADDR_STATUS:
+          if (reply.error || !reply.rdata[0] || !reply.rdata[1])
+            fail($sformatf("%s: %s with 0x%08x, expected OKAY with IN_RESET and RESET_SEEN set", what,
+                           response_name(reply.error), reply.rdata));
+        default:
+          if (!reply.error)
+            fail($sformatf("%s: OKAY, expected ERROR while the logic is in reset", what));
+      endcase
+    end
+
+    // Check that every DESC answered OKAY was queued
+    polls = 0;
+    do begin
+      read_status(status, value);
+      polls++;
+    end while (status.in_reset && polls < 20);
+    if (status.in_reset)
+      fail($sformatf("STATUS.IN_RESET still set 20 reads after %s rose", names[kind]));
+    if (!status.reset_seen)
+      fail($sformatf("STATUS.RESET_SEEN clear after %s", names[kind]));
+    if (status.desc_level != desc_taken)
+      fail($sformatf("DESC_LEVEL %0d after %s, but %0d DESC writes were answered OKAY", status.desc_level,
+                     names[kind], desc_taken));
+    ahb_write(ADDR_STATUS, 32'h0000_0002, error);
+    irq_enabled = 1'b0;
+  endtask
+
+  task automatic access_after_each_release();
+    for (int kind = 0; kind < 3; kind++)
+      for (int order = 0; order < 4; order++) begin
+        note($sformatf("AHB: first transfers after a reset ends, reset %0d, order %0d", kind, order));
+        access_at_release(kind, order);
+      end
   endtask
 
   // Watchdog
