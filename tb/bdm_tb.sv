@@ -1722,6 +1722,10 @@ module bdm_tb;
     // Fresh traffic after the last reset, compared in full
     start_traffic();
     run_to_completion(2000);
+
+    // Resets with results popped past the queue depth
+    if (core || smp)
+      reset_after_pops(core, smp);
   endtask
 
   // Resets at the minimum length over successive cycles of the crossings
@@ -2195,6 +2199,167 @@ module bdm_tb;
         note($sformatf("AHB: first transfers after a reset ends, reset %0d, order %0d", kind, order));
         access_at_release(kind, order);
       end
+  endtask
+
+  // Out-of-window bursts, each popped as its result comes
+  task automatic pop_window_results(int count);
+    logic [255:0] record;
+    for (int index = 0; index < count; index++) begin
+      record = window_error_record(result_line[0]);
+      record[7:0] = 8'(index);
+      plan_first_burst(record, compare_mask & ~(field_mask(10) | field_mask(11)));
+      plan_first_line = burst_start_line[0] > 16 ? burst_start_line[0] - 16 : 0;
+      plan_desc = {12'h800};
+      desc_next = 0;
+      start_traffic();
+      run_to_completion(20);
+    end
+  endtask
+
+  // ahb_irq must not rise while the bench knows that no result waits
+  bit      irq_idle_watch = 1'b0;
+  string   pulse_name = "";
+  longint  pulse_fall_edge = 0;
+  realtime irq_rise_time = 0;
+
+  always @(posedge ahb_irq)
+    if (irq_idle_watch) begin
+      irq_rise_time = $realtime;
+      fail($sformatf("ahb_irq rose %0d hclk edges after %s fell, with no result waiting", hclk_edges - pulse_fall_edge,
+                     pulse_name));
+    end
+
+  always @(negedge ahb_irq)
+    if (irq_idle_watch)
+      note($sformatf("ahb_irq fell again after %0.3f ns", $realtime - irq_rise_time));
+
+  // Pulse rst_core_n or rst_smp_n after five results were popped, at eight phases of hclk
+  // After five pops a cleared write pointer reads as three results waiting. After one to three it would read as
+  // an overrun, which the queue shows as empty.
+  task automatic reset_after_pops(bit core, bit smp);
+    string name;
+    name = core ? "rst_core_n" : "rst_smp_n";
+    for (int phase = 0; phase < 8; phase++) begin
+      request_t requests[$];
+      reply_t replies[$];
+      status_t status;
+      logic [31:0] value;
+      realtime offset;
+      longint fall_edge;
+      longint rise_edge;
+      int desc_before;
+      int desc_after;
+      int polls;
+
+      note($sformatf("reset after pops: five results, then %s at phase %0d of 8 of hclk", name, phase));
+      requests = {};
+      pulse_and_settle(core, smp, 1'b0);
+      pop_window_results(5);
+      if (ahb_irq !== 1'b0)
+        fail("ahb_irq high with every result popped");
+
+      // DESC writes and STATUS reads back to back across the pulse
+      for (int index = 0; index < 28; index++)
+        requests.push_back(index % 2 == 0 ? plain(1'b1, ADDR_DESC, 32'h0000_0800) : plain(1'b0, ADDR_STATUS, 0));
+      offset = (phase + 0.5) * hclk_period / 8.0;
+      irq_idle_watch = 1'b1;
+      reset_guard = 1'b1;
+      fork
+        begin
+          wait (ahb_busy && ahb_issue_index > 0);
+          @(posedge hclk);
+          @(posedge hclk);
+          #(offset);
+          fall_edge = hclk_edges;
+          pulse_fall_edge = fall_edge;
+          pulse_name = name;
+          if (core)
+            rst_core_n = 1'b0;
+          else
+            rst_smp_n = 1'b0;
+          #(random_range(80, 120));
+          if (core)
+            rst_core_n = 1'b1;
+          else
+            rst_smp_n = 1'b1;
+          rise_edge = hclk_edges;
+        end
+        ahb_run(requests, replies);
+      join
+
+      // OKAY only before the reset is through the two-stage synchronizer, or once the logic has left reset
+      desc_before = 0;
+      desc_after = 0;
+      foreach (replies[index]) begin
+        reply_t reply;
+        longint address_edge;
+        int after_fall;
+        int after_rise;
+        string what;
+        reply = replies[index];
+        if (!reply.issued || reply.aborted) begin
+          fail($sformatf("transfer %0d around %s was not completed", index, name));
+          continue;
+        end
+        address_edge = reply.finish_edge - 1 - reply.waits;
+        after_fall = int'(address_edge - fall_edge);
+        after_rise = int'(address_edge - rise_edge);
+        what = $sformatf("%s on hclk edge %0d after %s fell, %0d after it rose",
+                         reply.write ? string'("DESC write") : string'("STATUS read"), after_fall, name, after_rise);
+        if (reply.write) begin
+          if (!reply.error) begin
+            if (after_fall > 2 && after_rise < 5)
+              fail($sformatf("%s: OKAY while the logic is in reset", what));
+            if (after_rise > 0)
+              desc_after++;
+            else
+              desc_before++;
+          end else if (after_fall <= 0 && desc_before < 4)
+            fail($sformatf("%s: ERROR before the reset, with room in the queue", what));
+          else if (after_rise >= 6 && desc_after < 4)
+            fail($sformatf("%s: ERROR after the logic left reset, with room in the queue", what));
+        end else begin
+          if (reply.error)
+            fail($sformatf("%s: ERROR", what));
+          else if (reply.rdata[3] || reply.rdata[10:8] != 0)
+            fail($sformatf("%s: 0x%08x shows a result waiting", what, reply.rdata));
+          else if (after_fall > 2 && after_rise < 5 && !(reply.rdata[0] && reply.rdata[1]))
+            fail($sformatf("%s: 0x%08x, expected IN_RESET and RESET_SEEN set", what, reply.rdata));
+        end
+      end
+      note($sformatf("%s at %0.2f ns after an hclk edge: %0d DESC writes answered OKAY before it, %0d after",
+                     name, offset, desc_before, desc_after));
+
+      // Only the descriptors taken after the release are queued
+      polls = 0;
+      do begin
+        read_status(status, value);
+        polls++;
+      end while (status.in_reset && polls < 20);
+      if (status.in_reset || !status.reset_seen || status.result_level != 0 || status.desc_level != desc_after)
+        fail($sformatf("STATUS 0x%08x after %s, expected RESET_SEEN, no result and DESC_LEVEL %0d", value, name,
+                       desc_after));
+      irq_idle_watch = 1'b0;
+      irq_enabled = 1'b0;
+    end
+  endtask
+
+  // Pulse resets with the bus idle, wait for the logic to leave reset, and clear RESET_SEEN
+  // This also empties the descriptor queue that earlier probes filled.
+  task automatic pulse_and_settle(bit core, bit smp, bit bus);
+    status_t status;
+    logic [31:0] value;
+    int polls;
+    bit error;
+    pulse_resets(core, smp, bus, 80.0, 0.0);
+    polls = 0;
+    do begin
+      read_status(status, value);
+      polls++;
+    end while (status.in_reset && polls < 20);
+    if (status.in_reset || status.desc_level != 0 || status.result_level != 0)
+      fail($sformatf("STATUS 0x%08x after a reset with the bus idle", value));
+    ahb_write(ADDR_STATUS, 32'h0000_0002, error);
   endtask
 
   // Watchdog
