@@ -922,8 +922,13 @@ module bdm_tb;
   bit     ready_ever_low = 1'b0;
   bit     hold_armed = 1'b0;
 
+  // Symbol line from which a run holds dec_ready low
+  int     hold_from_symbol = -1;
+
   // dec_ready: random where the run asks, else held low where the case says
   function automatic bit ready_now();
+    if (hold_from_symbol >= 0 && symbol_next >= hold_from_symbol)
+      return 1'b0;
     if (ready_mode == "random")
       return int'(next_random(ready_state) % 100) < ready_percent;
     return !(hold_armed && line_index <= case_hold_line);
@@ -1723,7 +1728,8 @@ module bdm_tb;
     start_traffic();
     run_to_completion(2000);
 
-    // Resets with results popped past the queue depth
+    // Mid-stream, then resets with results popped past the queue depth
+    cut_symbol_stream(core, smp, bus);
     if (core || smp)
       reset_after_pops(core, smp);
   endtask
@@ -2199,6 +2205,86 @@ module bdm_tb;
         note($sformatf("AHB: first transfers after a reset ends, reset %0d, order %0d", kind, order));
         access_at_release(kind, order);
       end
+  endtask
+
+  // Symbols of a burst that a reset cuts short
+  bit cut_watch = 1'b0;
+  int cut_base = 0;
+  int cut_taken = 0;
+
+  always @(posedge clk_core) begin : cut_burst_monitor
+    logic [51:0] got;
+    if (cut_watch && dec_valid === 1'b1 && dec_ready) begin
+      got = {2'b00, dec_first, dec_last, dec_snr, dec_data};
+      if (dec_first) begin
+        if (got != symbol_line[plan_first_symbol])
+          fail($sformatf("first symbol after the cut burst: data 0x%08x snr 0x%04x last %0d, expected symbol line %0d",
+                         dec_data, dec_snr, dec_last, plan_first_symbol));
+        else
+          note($sformatf("the burst after the cut one starts with dec_first and the model's first symbol"));
+        cut_watch = 1'b0;
+      end else if (cut_taken >= BURST || got != symbol_line[cut_base + cut_taken]) begin
+        fail($sformatf("symbol taken after symbol %0d of the cut burst is not the model's next one (data 0x%08x first %0d last %0d)",
+                       cut_taken, dec_data, dec_first, dec_last));
+        cut_watch = 1'b0;
+      end else
+        cut_taken++;
+    end
+  end
+
+  // A reset of one input while the decoder holds off symbol 500 of a burst
+  task automatic cut_symbol_stream(bit core, bit smp, bit bus);
+    realtime limit;
+    string kinds;
+    kinds = {core ? "rst_core_n " : "", smp ? "rst_smp_n " : "", bus ? "hresetn " : ""};
+    if (case_symbols < BURST) begin
+      fail("cutting a symbol stream needs a case with a combined burst");
+      return;
+    end
+    note($sformatf("mid-stream: %sat symbol 500 with dec_ready low", kinds));
+
+    // Restart the burst numbers, then run to symbol 500
+    plan_segment(0);
+    reset_episode(core, smp, bus, 80.0, 0.0, 0.0);
+    start_traffic();
+    hold_from_symbol = plan_first_symbol + 500;
+    limit = $realtime + 400000.0;
+    while (symbol_next < hold_from_symbol && $realtime < limit)
+      host_round();
+    if (symbol_next < hold_from_symbol) begin
+      fail($sformatf("symbol 500 never came: %s", progress_text()));
+      hold_from_symbol = -1;
+      return;
+    end
+    core_wait(random_range(2, 20));
+    if (dec_valid !== 1'b1)
+      fail("dec_valid low with symbol 500 not yet taken");
+
+    // Reset with the symbol waiting, and take whatever comes once the logic is in reset
+    cut_base = plan_first_symbol;
+    cut_taken = symbol_next - plan_first_symbol;
+    cut_watch = 1'b1;
+    fork
+      begin
+        #(100.0);
+        hold_from_symbol = -1;
+      end
+    join_none
+    reset_episode(core, smp, bus, random_range(80, 300), 0.0, 0.0);
+    if (!cut_watch)
+      return;
+    note($sformatf("cut burst: %0d of 1,024 symbols taken, each the model's", cut_taken));
+
+    // The next burst must open with dec_first
+    start_traffic();
+    limit = $realtime + 400000.0;
+    while (cut_watch && $realtime < limit)
+      host_round();
+    if (cut_watch) begin
+      fail($sformatf("no burst followed the cut one: %s", progress_text()));
+      cut_watch = 1'b0;
+    end
+    reset_episode(core, smp, bus, 80.0, 0.0, 0.0);
   endtask
 
   // Out-of-window bursts, each popped as its result comes
