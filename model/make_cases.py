@@ -463,22 +463,28 @@ def unequal_snr_case(rng):
 
 def edge_lags_case(rng):
     # delay = L + s, base = lag_low + s
+    # A fixed frequency replaces the drawn one after the draw, so that the other bursts keep their values
     layout = [
-        (-40, -40, 10, "lowest lag, negative"),
-        (63, 0, -3, "highest lag, positive, beam B leaves the bank at the end"),
-        (20, 20, 0, "lowest lag, positive"),
-        (-1, -64, 7, "highest lag, negative, lowest window"),
-        (-64, -64, -5, "lowest lag of the lowest window"),
-        (895, 832, 2, "highest lag of the highest window"),
+        (-40, -40, 10, None, "lowest lag, negative"),
+        (63, 0, -3, 3, "highest lag, positive, in bin 3, beam B leaves the bank at the end"),
+        (20, 20, 0, None, "lowest lag, positive"),
+        (-1, -64, 7, None, "highest lag, negative, lowest window"),
+        (-64, -64, -5, None, "lowest lag of the lowest window"),
+        (895, 832, 2, None, "highest lag of the highest window"),
     ]
     bursts = []
-    for lag, lag_low, offset, note in layout:
+    for lag, lag_low, offset, fixed_freq, note in layout:
+        freq = rng.choice((-3, -1, 1, 3)) / 512.0
+        if fixed_freq is not None:
+            freq = fixed_freq / 512.0
         bursts.append(Burst(base=lag_low + offset, delay=lag + offset, offset=offset,
-                            freq=rng.choice((-3, -1, 1, 3)) / 512.0, phase=rng.random(),
+                            freq=freq, phase=rng.random(),
                             a_power=0.8, b_power=0.6, a_noise=0.04, b_noise=0.04, note=note))
     summary = ["Peaks at the window edges: the lowest and highest lag of the window with both signs of lag, "
                "the lowest (-64) and highest (832) bank lag of a window, and lags at which n + L leaves "
-               "the bank during the combine stream, so beam A alone is sent there."]
+               "the bank during the combine stream, so beam A alone is sent there.",
+               "Burst 1 peaks at the highest lag in bin 3, the last lane of the last pass that the peak "
+               "search scans."]
     return Case("edge_lags", summary, [Segment(bursts, lead=768)], spacing_hint=RATED_SPACING)
 
 
