@@ -679,6 +679,9 @@ module bdm_tb;
     ahb_complete_count++;
   endfunction
 
+  // Let a run issue in the first cycle after a reset ends
+  bit          issue_at_release = 1'b0;
+
   // Drive the bus at each falling edge from what the last rising edge sampled
   always @(negedge hclk) begin : ahb_engine
     if (!hresetn || !snap_hresetn) begin
@@ -722,8 +725,8 @@ module bdm_tb;
       end
     end
 
-    // Next address phase; none in the two cycles that the bus interface's reset synchronizer takes
-    if (hresetn && addr_slot < 0 && bus_up_edges >= 2 && ahb_issue_index < ahb_queue.size()) begin
+    // Next address phase; none in the two cycles that the bus interface's reset synchronizer takes, unless asked
+    if (hresetn && addr_slot < 0 && (bus_up_edges >= 2 || issue_at_release) && ahb_issue_index < ahb_queue.size()) begin
       addr_slot = ahb_issue_index;
       ahb_issue_index++;
       if (ahb_queue[addr_slot].kind == KIND_DESC_FRESH &&
@@ -919,8 +922,13 @@ module bdm_tb;
   bit     ready_ever_low = 1'b0;
   bit     hold_armed = 1'b0;
 
+  // Symbol line from which a run holds dec_ready low
+  int     hold_from_symbol = -1;
+
   // dec_ready: random where the run asks, else held low where the case says
   function automatic bit ready_now();
+    if (hold_from_symbol >= 0 && symbol_next >= hold_from_symbol)
+      return 1'b0;
     if (ready_mode == "random")
       return int'(next_random(ready_state) % 100) < ready_percent;
     return !(hold_armed && line_index <= case_hold_line);
@@ -1719,6 +1727,11 @@ module bdm_tb;
     // Fresh traffic after the last reset, compared in full
     start_traffic();
     run_to_completion(2000);
+
+    // Mid-stream, then resets with results popped past the queue depth
+    cut_symbol_stream(core, smp, bus);
+    if (core || smp)
+      reset_after_pops(core, smp);
   endtask
 
   // Resets at the minimum length over successive cycles of the crossings
@@ -2078,6 +2091,361 @@ module bdm_tb;
     if (ahb_irq !== 1'b0)
       fail("ahb_irq high with no result waiting");
     run_to_completion(500);
+
+    // First transfers after each reset ends
+    access_after_each_release();
+  endtask
+
+  function automatic string response_name(bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  // Transfers on the first hclk edges after a reset ends
+  // The reset rises just after an hclk edge, as a master's own reset would, so that the first address phase is
+  // driven with hresetn already high.
+  task automatic access_at_release(int kind, int order);
+    request_t requests[$];
+    reply_t replies[$];
+    logic [11:0] addresses[3];
+    string names[3];
+    status_t status;
+    logic [31:0] value;
+    longint release_edge;
+    int desc_taken;
+    int polls;
+    bit error;
+    names = '{"hresetn", "rst_core_n", "rst_smp_n"};
+    case (order)
+      0:       addresses = '{ADDR_ID, ADDR_STATUS, ADDR_DESC};
+      1:       addresses = '{ADDR_STATUS, ADDR_ID, ADDR_DESC};
+      2:       addresses = '{ADDR_ID, ADDR_DESC, ADDR_STATUS};
+      default: addresses = '{ADDR_DESC, ADDR_STATUS, ADDR_ID};
+    endcase
+    foreach (addresses[index])
+      requests.push_back(plain(addresses[index] == ADDR_DESC, addresses[index],
+                               addresses[index] == ADDR_DESC ? 32'h0000_0123 : 32'd0));
+
+    // Clear RESET_SEEN, so that the pulse must set it again
+    ahb_write(ADDR_STATUS, 32'h0000_0002, error);
+    reset_guard = 1'b1;
+
+    // Pulse the reset and release it just after an hclk edge
+    case (kind)
+      0:       hresetn = 1'b0;
+      1:       rst_core_n = 1'b0;
+      default: rst_smp_n = 1'b0;
+    endcase
+    #(random_range(80, 160));
+    @(posedge hclk);
+    #(kind == 0 ? random_range(5, 35) / 10.0 : random_range(5, 85) / 10.0);
+    case (kind)
+      0:       hresetn = 1'b1;
+      1:       rst_core_n = 1'b1;
+      default: rst_smp_n = 1'b1;
+    endcase
+    release_edge = hclk_edges;
+    issue_at_release = 1'b1;
+    ahb_run(requests, replies);
+    issue_at_release = 1'b0;
+
+    // Judge the transfers on the first two edges as in reset
+    desc_taken = 0;
+    foreach (replies[index]) begin
+      reply_t reply;
+      longint address_edge;
+      string what;
+      reply = replies[index];
+      if (!reply.issued || reply.aborted) begin
+        fail($sformatf("transfer %0d after %s rose was not completed", index, names[kind]));
+        continue;
+      end
+      address_edge = reply.finish_edge - 1 - reply.waits - release_edge;
+      what = $sformatf("%s 0x%03x on hclk edge %0d after %s rose", reply.write ? string'("write to") : string'("read of"),
+                       reply.address, address_edge, names[kind]);
+      note($sformatf("%s: %s, data 0x%08x", what, response_name(reply.error), reply.write ? reply.wdata : reply.rdata));
+      if (reply.write && !reply.error)
+        desc_taken++;
+      if (address_edge > 2)
+        continue;
+      case (reply.address)
+        ADDR_ID:
+          if (reply.error || reply.rdata != ID_VALUE)
+            fail($sformatf("%s: %s with 0x%08x, expected OKAY with 0x%08x", what, response_name(reply.error),
+                           reply.rdata, ID_VALUE));
+        ADDR_STATUS:
+          if (reply.error || !reply.rdata[0] || !reply.rdata[1])
+            fail($sformatf("%s: %s with 0x%08x, expected OKAY with IN_RESET and RESET_SEEN set", what,
+                           response_name(reply.error), reply.rdata));
+        default:
+          if (!reply.error)
+            fail($sformatf("%s: OKAY, expected ERROR while the logic is in reset", what));
+      endcase
+    end
+
+    // Check that every DESC answered OKAY was queued
+    polls = 0;
+    do begin
+      read_status(status, value);
+      polls++;
+    end while (status.in_reset && polls < 20);
+    if (status.in_reset)
+      fail($sformatf("STATUS.IN_RESET still set 20 reads after %s rose", names[kind]));
+    if (!status.reset_seen)
+      fail($sformatf("STATUS.RESET_SEEN clear after %s", names[kind]));
+    if (status.desc_level != desc_taken)
+      fail($sformatf("DESC_LEVEL %0d after %s, but %0d DESC writes were answered OKAY", status.desc_level,
+                     names[kind], desc_taken));
+    ahb_write(ADDR_STATUS, 32'h0000_0002, error);
+    irq_enabled = 1'b0;
+  endtask
+
+  task automatic access_after_each_release();
+    for (int kind = 0; kind < 3; kind++)
+      for (int order = 0; order < 4; order++) begin
+        note($sformatf("AHB: first transfers after a reset ends, reset %0d, order %0d", kind, order));
+        access_at_release(kind, order);
+      end
+  endtask
+
+  // Symbols of a burst that a reset cuts short
+  bit cut_watch = 1'b0;
+  int cut_base = 0;
+  int cut_taken = 0;
+
+  always @(posedge clk_core) begin : cut_burst_monitor
+    logic [51:0] got;
+    if (cut_watch && dec_valid === 1'b1 && dec_ready) begin
+      got = {2'b00, dec_first, dec_last, dec_snr, dec_data};
+      if (dec_first) begin
+        if (got != symbol_line[plan_first_symbol])
+          fail($sformatf("first symbol after the cut burst: data 0x%08x snr 0x%04x last %0d, expected symbol line %0d",
+                         dec_data, dec_snr, dec_last, plan_first_symbol));
+        else
+          note($sformatf("the burst after the cut one starts with dec_first and the model's first symbol"));
+        cut_watch = 1'b0;
+      end else if (cut_taken >= BURST || got != symbol_line[cut_base + cut_taken]) begin
+        fail($sformatf("symbol taken after symbol %0d of the cut burst is not the model's next one (data 0x%08x first %0d last %0d)",
+                       cut_taken, dec_data, dec_first, dec_last));
+        cut_watch = 1'b0;
+      end else
+        cut_taken++;
+    end
+  end
+
+  // A reset of one input while the decoder holds off symbol 500 of a burst
+  task automatic cut_symbol_stream(bit core, bit smp, bit bus);
+    realtime limit;
+    string kinds;
+    kinds = {core ? "rst_core_n " : "", smp ? "rst_smp_n " : "", bus ? "hresetn " : ""};
+    if (case_symbols < BURST) begin
+      fail("cutting a symbol stream needs a case with a combined burst");
+      return;
+    end
+    note($sformatf("mid-stream: %sat symbol 500 with dec_ready low", kinds));
+
+    // Restart the burst numbers, then run to symbol 500
+    plan_segment(0);
+    reset_episode(core, smp, bus, 80.0, 0.0, 0.0);
+    start_traffic();
+    hold_from_symbol = plan_first_symbol + 500;
+    limit = $realtime + 400000.0;
+    while (symbol_next < hold_from_symbol && $realtime < limit)
+      host_round();
+    if (symbol_next < hold_from_symbol) begin
+      fail($sformatf("symbol 500 never came: %s", progress_text()));
+      hold_from_symbol = -1;
+      return;
+    end
+    core_wait(random_range(2, 20));
+    if (dec_valid !== 1'b1)
+      fail("dec_valid low with symbol 500 not yet taken");
+
+    // Reset with the symbol waiting, and take whatever comes once the logic is in reset
+    cut_base = plan_first_symbol;
+    cut_taken = symbol_next - plan_first_symbol;
+    cut_watch = 1'b1;
+    fork
+      begin
+        #(100.0);
+        hold_from_symbol = -1;
+      end
+    join_none
+    reset_episode(core, smp, bus, random_range(80, 300), 0.0, 0.0);
+    if (!cut_watch)
+      return;
+    note($sformatf("cut burst: %0d of 1,024 symbols taken, each the model's", cut_taken));
+
+    // The next burst must open with dec_first
+    start_traffic();
+    limit = $realtime + 400000.0;
+    while (cut_watch && $realtime < limit)
+      host_round();
+    if (cut_watch) begin
+      fail($sformatf("no burst followed the cut one: %s", progress_text()));
+      cut_watch = 1'b0;
+    end
+    reset_episode(core, smp, bus, 80.0, 0.0, 0.0);
+  endtask
+
+  // Out-of-window bursts, each popped as its result comes
+  task automatic pop_window_results(int count);
+    logic [255:0] record;
+    for (int index = 0; index < count; index++) begin
+      record = window_error_record(result_line[0]);
+      record[7:0] = 8'(index);
+      plan_first_burst(record, compare_mask & ~(field_mask(10) | field_mask(11)));
+      plan_first_line = burst_start_line[0] > 16 ? burst_start_line[0] - 16 : 0;
+      plan_desc = {12'h800};
+      desc_next = 0;
+      start_traffic();
+      run_to_completion(20);
+    end
+  endtask
+
+  // ahb_irq must not rise while the bench knows that no result waits
+  bit      irq_idle_watch = 1'b0;
+  string   pulse_name = "";
+  longint  pulse_fall_edge = 0;
+  realtime irq_rise_time = 0;
+
+  always @(posedge ahb_irq)
+    if (irq_idle_watch) begin
+      irq_rise_time = $realtime;
+      fail($sformatf("ahb_irq rose %0d hclk edges after %s fell, with no result waiting", hclk_edges - pulse_fall_edge,
+                     pulse_name));
+    end
+
+  always @(negedge ahb_irq)
+    if (irq_idle_watch)
+      note($sformatf("ahb_irq fell again after %0.3f ns", $realtime - irq_rise_time));
+
+  // Pulse rst_core_n or rst_smp_n after five results were popped, at eight phases of hclk
+  // After five pops a cleared write pointer reads as three results waiting. After one to three it would read as
+  // an overrun, which the queue shows as empty.
+  task automatic reset_after_pops(bit core, bit smp);
+    string name;
+    name = core ? "rst_core_n" : "rst_smp_n";
+    for (int phase = 0; phase < 8; phase++) begin
+      request_t requests[$];
+      reply_t replies[$];
+      status_t status;
+      logic [31:0] value;
+      realtime offset;
+      longint fall_edge;
+      longint rise_edge;
+      int desc_before;
+      int desc_after;
+      int polls;
+
+      note($sformatf("reset after pops: five results, then %s at phase %0d of 8 of hclk", name, phase));
+      requests = {};
+      pulse_and_settle(core, smp, 1'b0);
+      pop_window_results(5);
+      if (ahb_irq !== 1'b0)
+        fail("ahb_irq high with every result popped");
+
+      // DESC writes and STATUS reads back to back across the pulse
+      for (int index = 0; index < 28; index++)
+        requests.push_back(index % 2 == 0 ? plain(1'b1, ADDR_DESC, 32'h0000_0800) : plain(1'b0, ADDR_STATUS, 0));
+      offset = (phase + 0.5) * hclk_period / 8.0;
+      irq_idle_watch = 1'b1;
+      reset_guard = 1'b1;
+      fork
+        begin
+          wait (ahb_busy && ahb_issue_index > 0);
+          @(posedge hclk);
+          @(posedge hclk);
+          #(offset);
+          fall_edge = hclk_edges;
+          pulse_fall_edge = fall_edge;
+          pulse_name = name;
+          if (core)
+            rst_core_n = 1'b0;
+          else
+            rst_smp_n = 1'b0;
+          #(random_range(80, 120));
+          if (core)
+            rst_core_n = 1'b1;
+          else
+            rst_smp_n = 1'b1;
+          rise_edge = hclk_edges;
+        end
+        ahb_run(requests, replies);
+      join
+
+      // OKAY only before the reset is through the two-stage synchronizer, or once the logic has left reset
+      desc_before = 0;
+      desc_after = 0;
+      foreach (replies[index]) begin
+        reply_t reply;
+        longint address_edge;
+        int after_fall;
+        int after_rise;
+        string what;
+        reply = replies[index];
+        if (!reply.issued || reply.aborted) begin
+          fail($sformatf("transfer %0d around %s was not completed", index, name));
+          continue;
+        end
+        address_edge = reply.finish_edge - 1 - reply.waits;
+        after_fall = int'(address_edge - fall_edge);
+        after_rise = int'(address_edge - rise_edge);
+        what = $sformatf("%s on hclk edge %0d after %s fell, %0d after it rose",
+                         reply.write ? string'("DESC write") : string'("STATUS read"), after_fall, name, after_rise);
+        if (reply.write) begin
+          if (!reply.error) begin
+            if (after_fall > 2 && after_rise < 5)
+              fail($sformatf("%s: OKAY while the logic is in reset", what));
+            if (after_rise > 0)
+              desc_after++;
+            else
+              desc_before++;
+          end else if (after_fall <= 0 && desc_before < 4)
+            fail($sformatf("%s: ERROR before the reset, with room in the queue", what));
+          else if (after_rise >= 6 && desc_after < 4)
+            fail($sformatf("%s: ERROR after the logic left reset, with room in the queue", what));
+        end else begin
+          if (reply.error)
+            fail($sformatf("%s: ERROR", what));
+          else if (reply.rdata[3] || reply.rdata[10:8] != 0)
+            fail($sformatf("%s: 0x%08x shows a result waiting", what, reply.rdata));
+          else if (after_fall > 2 && after_rise < 5 && !(reply.rdata[0] && reply.rdata[1]))
+            fail($sformatf("%s: 0x%08x, expected IN_RESET and RESET_SEEN set", what, reply.rdata));
+        end
+      end
+      note($sformatf("%s at %0.2f ns after an hclk edge: %0d DESC writes answered OKAY before it, %0d after",
+                     name, offset, desc_before, desc_after));
+
+      // Only the descriptors taken after the release are queued
+      polls = 0;
+      do begin
+        read_status(status, value);
+        polls++;
+      end while (status.in_reset && polls < 20);
+      if (status.in_reset || !status.reset_seen || status.result_level != 0 || status.desc_level != desc_after)
+        fail($sformatf("STATUS 0x%08x after %s, expected RESET_SEEN, no result and DESC_LEVEL %0d", value, name,
+                       desc_after));
+      irq_idle_watch = 1'b0;
+      irq_enabled = 1'b0;
+    end
+  endtask
+
+  // Pulse resets with the bus idle, wait for the logic to leave reset, and clear RESET_SEEN
+  // This also empties the descriptor queue that earlier probes filled.
+  task automatic pulse_and_settle(bit core, bit smp, bit bus);
+    status_t status;
+    logic [31:0] value;
+    int polls;
+    bit error;
+    pulse_resets(core, smp, bus, 80.0, 0.0);
+    polls = 0;
+    do begin
+      read_status(status, value);
+      polls++;
+    end while (status.in_reset && polls < 20);
+    if (status.in_reset || status.desc_level != 0 || status.result_level != 0)
+      fail($sformatf("STATUS 0x%08x after a reset with the bus idle", value));
+    ahb_write(ADDR_STATUS, 32'h0000_0002, error);
   endtask
 
   // Watchdog
