@@ -127,8 +127,8 @@ the bench case or run, or the flow run or script, that covers it.
    * - R3-5
      - Four of the 30 mutants of the current draw survived, three of them among the 20 in control logic, and none had been analysed.
      - medium
-     - Each survivor gets a test that kills it, or an argument that it changes no output.
-     - mutants check
+     - The ``edge_lags`` case now puts its highest-lag burst in bin 3, on the last lane of the last pass, which kills the inverted ``lane == LAST_LANE`` (peak search). The others change no output. ``pilot_seen`` left set (sequencer) is read only with ``pilot_done``, and the pilot (188 cycles) always ends before the estimate (at least 221). The inverted increment bit of the aligner's CORDIC still reaches the last scale step on the ninth cycle, and that instance's magnitude is unused. ``triple`` loaded every cycle equals three times ``x_value`` whenever it is read. ``im_square_q``, ``dump_bin`` and ``index_4`` without reset are read only behind valid flags that are reset and rise on the edge that loads them.
+     - mutants check, ``edge_lags``
    * - R3-6
      - A ``DESC`` write sampled on the first or second ``hclk`` edge after ``hresetn`` rose was answered OKAY and not queued, and ``STATUS`` read 0, because a reset synchronizer of its own held the AHB response registers in reset for two more edges.
      - high
