@@ -26,21 +26,54 @@ if {$view eq "abstract"} {
   exit 0
 }
 
-# Read the mode's constraints on the built tree
-set mode [expr {$view in {func shift} ? $view : "func"}]
-set ::clock_tree_built 1
-source constraints/bdm_$mode.sdc
-
 # Write the resolved constraints of each mode
+set ::clock_tree_built 1
 if {$view in {func shift}} {
-  write_sdc -no_timestamp $handoff/bdm_$mode.sdc
-  puts "views: wrote $handoff/bdm_$mode.sdc"
+  source constraints/bdm_$view.sdc
+  write_sdc -no_timestamp $handoff/bdm_$view.sdc
+  puts "views: wrote $handoff/bdm_$view.sdc"
   exit 0
 }
 
-# Time the corner on the extracted parasitics
-read_spef $handoff/bdm.spef
+# Derive the view constraints without port drivers
+# write_timing_model adds a port's driving cell into every arc from that
+# port, and a clock port's into every arc of its clock (about 55 ps at slow).
+# The chip times its own drivers up to the block's pins, so the driving cell
+# is dropped on every input, not only on the clocks.
+set view_sdc $::env(BDM_VIEW_SDC)
+set channel [open constraints/bdm_func.sdc]
+set constraints [read $channel]
+close $channel
+set dropped [regsub -all -line {^set_driving_cell\s.*$} $constraints {} constraints]
+file mkdir [file dirname $view_sdc]
+set channel [open $view_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+puts "views: $view_sdc has the functional constraints less $dropped set_driving_cell line(s)"
+
+# Read them on the built tree
+source $view_sdc
+
+# Check that no port keeps a driving cell
+set resolved $view_sdc.resolved
+write_sdc -no_timestamp $resolved
+set channel [open $resolved]
+set written [read $channel]
+close $channel
+if {[regexp -line {^set_driving_cell\s.*$} $written line]} {
+  puts "views: FAIL a driving cell is left in the view constraints: $line"
+  exit 1
+}
+
+# Time the corner on its own extracted parasitics
+set spef $::env(BDM_SPEF)
+if {![file exists $spef]} {
+  puts "views: FAIL no parasitics $spef"
+  exit 1
+}
+read_spef $spef
 set_propagated_clock [all_clocks]
+puts "views: $corner timed on $spef"
 
 # Drop the source latency, which write_timing_model would add to every arc
 set_clock_latency -source 0 [all_clocks]

@@ -132,14 +132,39 @@ feed-points:
 handoff: flow-eco
 	$(MAKE) --no-print-directory handoff-views
 
+# Liberty corners and sign-off's extraction of each
+LIBERTY_CORNERS = slow typ fast
+EXTRACTED_slow  = slow_1p08V_125C
+EXTRACTED_typ   = typ_1p20V_25C
+EXTRACTED_fast  = fast_1p32V_m40C
+CELL_LIBS_slow  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
+CELL_LIBS_typ   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
+CELL_LIBS_fast  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
+VIEW_SPEFS      = $(foreach corner,$(LIBERTY_CORNERS),$(corner):$(SIGNOFF_SPEF)/$(EXTRACTED_$(corner)).spef)
+VIEW_WORK      ?= $(HANDOFF)-work
+VIEW_SDC        = $(VIEW_WORK)/bdm_func_views.sdc
+
 handoff-views:
+	@missing=0; \
+	for pair in $(VIEW_SPEFS); do \
+	  if [ ! -f $${pair#*:} ]; then echo "handoff-views: FAIL no $${pair#*:} from sign-off's extraction"; missing=1; fi; \
+	done; \
+	exit $$missing
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/bdm.gds
 	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/bdm.v
-	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/bdm.spef
+	rm -f $(HANDOFF)/bdm.spef
+	for pair in $(VIEW_SPEFS); do \
+	  cp $${pair#*:} $(HANDOFF)/bdm_$${pair%%:*}.spef || exit 1; \
+	done
 	cp $(FLOW_RESULTS)/bdm_pin_order.txt $(HANDOFF)/bdm_pin_order.txt
-	for view in abstract func shift slow typ fast; do \
+	for view in abstract func shift; do \
 	  BDM_VIEW=$$view BDM_RESULTS=$(FINAL_RESULTS) BDM_HANDOFF=$(HANDOFF) \
 	  openroad -no_init -exit -threads 4 -log $(HANDOFF)/views_$$view.log flow/route_views.tcl || exit 1; \
+	done
+	for corner in $(LIBERTY_CORNERS); do \
+	  BDM_VIEW=$$corner BDM_RESULTS=$(FINAL_RESULTS) BDM_HANDOFF=$(HANDOFF) \
+	  BDM_SPEF=$(HANDOFF)/bdm_$$corner.spef BDM_VIEW_SDC=$(VIEW_SDC) \
+	  openroad -no_init -exit -threads 4 -log $(HANDOFF)/views_$$corner.log flow/route_views.tcl || exit 1; \
 	done
 	test -f $(HANDOFF)/skew_schedule.csv || $(MAKE) --no-print-directory skew-schedule
