@@ -168,3 +168,16 @@ handoff-views:
 	  openroad -no_init -exit -threads 4 -log $(HANDOFF)/views_$$corner.log flow/route_views.tcl || exit 1; \
 	done
 	test -f $(HANDOFF)/skew_schedule.csv || $(MAKE) --no-print-directory skew-schedule
+	$(MAKE) --no-print-directory check-liberty
+
+# Each Liberty view against flat timing of the hand-off netlist and SPEF
+.PHONY: check-liberty
+check-liberty:
+	@failed=""; \
+	$(foreach corner,$(LIBERTY_CORNERS),\
+	BDM_CORNER=$(corner) BDM_LIBS="$(CELL_LIBS_$(corner))" BDM_VIEW_LIB=$(HANDOFF)/bdm_$(corner).lib \
+	BDM_NETLIST=$(HANDOFF)/bdm.v BDM_SPEF=$(HANDOFF)/bdm_$(corner).spef BDM_VIEW_SDC=$(VIEW_SDC) \
+	BDM_CHECK_WORK=$(VIEW_WORK) sta -no_init -no_splash -threads 4 -exit scripts/check_liberty.tcl \
+	|| failed="$$failed $(corner)"; ) \
+	if [ -n "$$failed" ]; then echo "check-liberty: FAIL$$failed"; exit 1; fi; \
+	echo "check-liberty: PASS $(LIBERTY_CORNERS)"
