@@ -1732,6 +1732,9 @@ module bdm_tb;
     cut_symbol_stream(core, smp, bus);
     if (core || smp)
       reset_after_pops(core, smp);
+
+    // Clocks stopped at the earliest moment after a reset
+    stop_clocks_after_reset(core, smp, bus);
   endtask
 
   // Resets at the minimum length over successive cycles of the crossings
@@ -2446,6 +2449,166 @@ module bdm_tb;
     if (status.in_reset || status.desc_level != 0 || status.result_level != 0)
       fail($sformatf("STATUS 0x%08x after a reset with the bus idle", value));
     ahb_write(ADDR_STATUS, 32'h0000_0002, error);
+  endtask
+
+  // Clocks stopped after a reset
+  string clock_names[3] = '{"clk_core", "clk_smp", "hclk"};
+  bit    clock_stopped = 1'b0;
+
+  // Stop a clock low after exactly five rising edges, and restart it after a while
+  // Forcing the bench's own clock variable leaves the generator running underneath. After the release the clock
+  // stays low until the generator's next assignment, so the restart has no short pulse.
+  task automatic hold_clock(int clock, realtime stopped_for);
+    case (clock)
+      0: begin
+        repeat (5) @(posedge clk_core);
+        @(negedge clk_core);
+        force clk_core = 1'b0;
+      end
+      1: begin
+        repeat (5) @(posedge clk_smp);
+        @(negedge clk_smp);
+        force clk_smp = 1'b0;
+      end
+      default: begin
+        repeat (5) @(posedge hclk);
+        @(negedge hclk);
+        force hclk = 1'b0;
+      end
+    endcase
+    clock_stopped = 1'b1;
+    note($sformatf("%s stopped after five cycles, %0.1f ns after the release, for %0.1f ns", clock_names[clock],
+                   $realtime - reset_release_time, stopped_for));
+    #(stopped_for);
+    case (clock)
+      0:       release clk_core;
+      1:       release clk_smp;
+      default: release hclk;
+    endcase
+    clock_stopped = 1'b0;
+    note($sformatf("%s restarted", clock_names[clock]));
+  endtask
+
+  // Check STATUS after a reset that every domain has seen, with no result and a known number of descriptors
+  task automatic expect_clean_status(string when, int desc_level);
+    status_t status;
+    logic [31:0] value;
+    read_status(status, value);
+    if (status.in_reset || !status.reset_seen || status.result_level != 0 || status.desc_level != desc_level)
+      fail($sformatf("STATUS 0x%08x %s, expected IN_RESET clear, RESET_SEEN set, no result and DESC_LEVEL %0d",
+                     value, when, desc_level));
+  endtask
+
+  // Reset at the minimum length in mid-traffic with every clock running, then stop one clock as early as allowed
+  task automatic reset_then_stop_clock(bit core, bit smp, bit bus, int clock);
+    logic [255:0] first_result;
+    realtime stopped_for;
+    string kinds;
+    string when;
+    bit desc_written;
+    bit error;
+    kinds = {core ? "rst_core_n " : "", smp ? "rst_smp_n " : "", bus ? "hresetn " : ""};
+    note($sformatf("clock stop: %sfor 80 ns, then %s stopped five of its cycles after the release", kinds,
+                   clock_names[clock]));
+
+    // Start from an empty block with RESET_SEEN clear
+    pulse_and_settle(1'b1, 1'b1, 1'b1);
+    irq_enabled = 1'b0;
+    desc_next = 0;
+
+    // Run to a random line from the second burst's first sample to a burst's length past its last, with nothing
+    // popped, so that a capture, a search, a result or descriptors are in flight
+    plan_segment(0);
+    start_traffic();
+    host_may_pop = 1'b0;
+    serve_until_line(random_range(burst_start_line[1], burst_end_line[1] + BURST));
+    host_may_pop = 1'b1;
+    note($sformatf("state before the reset: sample line %0d, %0d results and %0d descriptors waiting", line_index,
+                   last_status.result_level, last_status.desc_level));
+
+    // Pulse the resets with every clock running, released just after an hclk edge as hresetn must be
+    episode_count++;
+    in_episode = 1'b1;
+    reset_guard = 1'b1;
+    @(posedge hclk);
+    #(random_range(5, 35) / 10.0);
+    irq_enabled = 1'b0;
+    irq_settle = 6;
+    fork
+      begin
+        #(100.0);
+        symbols_forbidden = 1'b1;
+      end
+    join_none
+    pulse_resets(core, smp, bus, 80.0, 0.0);
+    reset_release_time = $realtime;
+    traffic_on = 1'b0;
+
+    // Stop the clock, and use the bus meanwhile once the running clocks have had their five cycles
+    stopped_for = random_range(2000, 6000);
+    desc_written = 1'b0;
+    fork
+      hold_clock(clock, stopped_for);
+      if (clock != 2) begin
+        fork
+          if (clock != 0)
+            repeat (5) @(posedge clk_core);
+          if (clock != 1)
+            repeat (5) @(posedge clk_smp);
+          repeat (5) @(posedge hclk);
+        join
+        wait (clock_stopped);
+        when = $sformatf("with %s stopped", clock_names[clock]);
+        expect_clean_status(when, 0);
+        ahb_write(ADDR_DESC, {20'd0, descriptor_line[0]}, error);
+        if (error)
+          fail($sformatf("DESC write %s got ERROR", when));
+        else
+          desc_written = 1'b1;
+        while (clock_stopped) begin
+          expect_clean_status(when, desc_written);
+          hclk_wait(25);
+        end
+      end
+    join
+
+    // Give the restarted clock five cycles, then check the restart
+    case (clock)
+      0:       repeat (5) @(posedge clk_core);
+      1:       repeat (5) @(posedge clk_smp);
+      default: repeat (5) @(posedge hclk);
+    endcase
+    if (!desc_written) begin
+      ahb_write(ADDR_DESC, {20'd0, descriptor_line[0]}, error);
+      if (error)
+        fail($sformatf("DESC write after %s restarted got ERROR", clock_names[clock]));
+    end
+    fresh_accepted = 1;
+    after_reset_checks();
+    in_episode = 1'b0;
+
+    // Send the case's first burst alone and compare its result and symbols with the model
+    first_result = result_line[0];
+    plan_first_line = 0;
+    plan_lines = burst_end_line[0] + 16;
+    plan_desc = {descriptor_line[0]};
+    plan_desc_gate = -1;
+    plan_result = {first_result};
+    plan_mask = {compare_mask};
+    plan_first_symbol = 0;
+    plan_symbols = first_result[10:8] == 0 ? BURST : 0;
+    start_traffic();
+    run_to_completion(1000);
+  endtask
+
+  // Each other clock stopped after a reset of this run's input, and this run's clock after all three
+  task automatic stop_clocks_after_reset(bit core, bit smp, bit bus);
+    int own;
+    own = core ? 0 : smp ? 1 : 2;
+    for (int clock = 0; clock < 3; clock++)
+      if (clock != own)
+        reset_then_stop_clock(core, smp, bus, clock);
+    reset_then_stop_clock(1'b1, 1'b1, 1'b1, own);
   endtask
 
   // Watchdog
