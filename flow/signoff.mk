@@ -142,4 +142,32 @@ handoff-views:
 	  BDM_VIEW=$$view BDM_RESULTS=$(FINAL_RESULTS) BDM_HANDOFF=$(HANDOFF) \
 	  openroad -no_init -exit -threads 4 -log $(HANDOFF)/views_$$view.log flow/route_views.tcl || exit 1; \
 	done
+	$(MAKE) --no-print-directory lef-pins
 	test -f $(HANDOFF)/skew_schedule.csv || $(MAKE) --no-print-directory skew-schedule
+	$(MAKE) --no-print-directory view-checks
+
+# Abstract pins
+# The abstract gets the antenna areas of its pins and its TopMetal1 straps opened.
+CELL_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+VIEW_CHECKS = check-lef
+
+.PHONY: lef-pins view-checks $(VIEW_CHECKS)
+
+lef-pins:
+	BDM_ODB=$(FINAL_ODB) BDM_LEF=$(HANDOFF)/bdm.lef BDM_CELL_LEFS="$(CELL_LEFS)" \
+	openroad -no_init -exit -threads 4 scripts/lef_pins.tcl
+
+# Checks of the views
+view-checks:
+	@failed=""; \
+	for check in $(VIEW_CHECKS); do \
+	  echo "view-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "view-checks: FAIL$$failed"; exit 1; fi; \
+	echo "view-checks: PASS"
+
+check-lef:
+	BDM_ODB=$(FINAL_ODB) BDM_LEF=$(HANDOFF)/bdm.lef \
+	openroad -no_init -exit -threads 4 scripts/check_lef.tcl
