@@ -31,13 +31,6 @@ set mode [expr {$view in {func shift} ? $view : "func"}]
 set ::clock_tree_built 1
 source constraints/bdm_$mode.sdc
 
-# Write the resolved constraints of each mode
-if {$view in {func shift}} {
-  write_sdc -no_timestamp $handoff/bdm_$mode.sdc
-  puts "views: wrote $handoff/bdm_$mode.sdc"
-  exit 0
-}
-
 # Time the corner on the extracted parasitics
 read_spef $handoff/bdm.spef
 set_propagated_clock [all_clocks]

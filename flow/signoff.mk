@@ -135,28 +135,43 @@ handoff: flow-eco
 handoff-views:
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/bdm.gds
-	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/bdm.v
 	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/bdm.spef
 	cp $(FLOW_RESULTS)/bdm_pin_order.txt $(HANDOFF)/bdm_pin_order.txt
-	for view in abstract func shift slow typ fast; do \
+	for view in abstract slow typ fast; do \
 	  BDM_VIEW=$$view BDM_RESULTS=$(FINAL_RESULTS) BDM_HANDOFF=$(HANDOFF) \
 	  openroad -no_init -exit -threads 4 -log $(HANDOFF)/views_$$view.log flow/route_views.tcl || exit 1; \
 	done
+	$(MAKE) --no-print-directory netlist-view
 	$(MAKE) --no-print-directory lef-pins
+	$(MAKE) --no-print-directory sdc-views
 	test -f $(HANDOFF)/skew_schedule.csv || $(MAKE) --no-print-directory skew-schedule
 	$(MAKE) --no-print-directory view-checks
 
-# Abstract pins
-# The abstract gets the antenna areas of its pins and its TopMetal1 straps opened.
+# Netlist, constraints and abstract pins
+# The netlist keeps the antenna diodes, which the SPEF names. The constraints
+# are resolved on sign-off's parasitics, and the abstract gets the antenna
+# areas of its pins and its TopMetal1 straps opened.
+VIEW_WORK ?= build/view-work/$(FLOW_VARIANT)
 CELL_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-VIEW_CHECKS = check-lef
+VIEW_CHECKS = check-lef check-sdc-views scan-enable-arrival
 
-.PHONY: lef-pins view-checks $(VIEW_CHECKS)
+.PHONY: netlist-view lef-pins sdc-views view-checks $(VIEW_CHECKS)
+
+netlist-view:
+	mkdir -p $(HANDOFF)
+	BDM_ODB=$(FINAL_ODB) BDM_NETLIST=$(HANDOFF)/bdm.v \
+	openroad -no_init -exit -threads 4 scripts/netlist_view.tcl
 
 lef-pins:
 	BDM_ODB=$(FINAL_ODB) BDM_LEF=$(HANDOFF)/bdm.lef BDM_CELL_LEFS="$(CELL_LEFS)" \
 	openroad -no_init -exit -threads 4 scripts/lef_pins.tcl
+
+sdc-views:
+	mkdir -p $(HANDOFF)
+	BDM_ODB=$(FINAL_ODB) BDM_SPEF_DIR=$(SIGNOFF_SPEF) BDM_SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing \
+	BDM_HANDOFF=$(HANDOFF) BDM_SDC_WORK=$(VIEW_WORK)/sdc_views \
+	openroad -no_init -exit -threads 4 scripts/sdc_views.tcl
 
 # Checks of the views
 view-checks:
@@ -171,3 +186,13 @@ view-checks:
 check-lef:
 	BDM_ODB=$(FINAL_ODB) BDM_LEF=$(HANDOFF)/bdm.lef \
 	openroad -no_init -exit -threads 4 scripts/check_lef.tcl
+
+# The constraint views in a plain timer, with only the kit's libraries
+check-sdc-views:
+	BDM_VIEWS=$(HANDOFF) BDM_SPEF_DIR=$(SIGNOFF_SPEF) BDM_SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing \
+	BDM_CHECK_WORK=$(VIEW_WORK)/check_sdc_views \
+	sta -no_init -no_splash -threads 4 -exit scripts/check_sdc_views.tcl
+
+scan-enable-arrival:
+	$(CLOCK_SESSION) BDM_SCAN_ENABLE_TABLE=$(HANDOFF)/scan_enable_arrival.csv \
+	openroad -no_init -exit -threads 4 scripts/scan_enable_arrival.tcl
