@@ -530,21 +530,24 @@ address and enable inputs have more than 4 ns to spare, and its input hold
 is large (1.0 ns on ``A_DIN`` at slow). The schedule therefore clocks the
 macros early and the capture registers late:
 
-================  ============================================  ========  ========  ==========================================
-Group             Sinks                                         Slow      Fast      Reason
-================  ============================================  ========  ========  ==========================================
-``sram_read``     ``B_CLK`` of the 8 macros (``clk_core``)      -0.60 ns  -0.29 ns  Read access, taken from address setup
-``read_capture``  The 208 read-capture registers                +0.25 ns  +0.12 ns  Read access, taken from the bank-mux stage
-``sram_write``    ``A_CLK`` of the 8 macros (``clk_smp``)       -0.60 ns  -0.29 ns  Macro input hold on the write pins
-unscheduled       Every other sink                              0         0         Includes the one-cycle loops
-================  ============================================  ========  ========  ==========================================
+================  =============================================  ========  ========  =============================================  ============================================
+Group             Sinks                                          Slow      Fast      Gains the time                                 Gives it up
+================  =============================================  ========  ========  =============================================  ============================================
+``sram_read``     ``B_CLK`` of the 8 macros (``clk_core``)       -0.60 ns  -0.29 ns  Read path from ``B_CLK`` to ``read_capture``   Setup of ``B_ADDR``, ``B_MEN`` and ``B_REN``
+``read_capture``  The 208 read-capture registers (``clk_core``)  +0.25 ns  +0.12 ns  Read path from ``B_DOUT`` to ``read_capture``  Bank-mux stage after ``read_capture``
+``sram_write``    ``A_CLK`` of the 8 macros (``clk_smp``)        -0.60 ns  -0.29 ns  Hold at ``A_DIN``, ``A_ADDR`` and the enables  Setup of the write paths (16.7 ns period)
+================  =============================================  ========  ========  =============================================  ============================================
 
-An offset is measured from the mean arrival at the unscheduled registers of
-the same clock at the same corner. The fast offset is the slow one times
-0.48, the ratio of a large buffer's delay at the two corners. Each group must
-lie within 150 ps of its offset at both corners. Synthesis keeps 208 of the
-256 capture bits, because the rounding to 12 bits never reads the three low
-bits of I and Q.
+Every other sink is unscheduled. That includes the one-cycle loops (the
+correlator accumulators and the NCO phases), which can't lend time, and
+every port register. An offset is measured from the mean arrival at the
+unscheduled registers of the same clock at the same corner. The offsets
+come from buffer delay in the macro branches and the capture leaves, so the
+fast offset is the slow one times 0.48, the ratio of ``sg13g2_buf_8``'s
+delay at the two corners (0.168 ns at fast and 0.344 ns at slow, at 0.17 ns
+input slew and 0.31 pF). Each group must lie within 150 ps of its offset at
+both corners. Synthesis keeps 208 of the 256 capture bits, because the
+rounding to 12 bits never reads the three low bits of I and Q.
 
 The mean ``clk_core`` latency must lie between 1.8 ns, which the macro
 branch needs to reach across the die and still arrive 0.60 ns early, and
@@ -560,6 +563,42 @@ sign-off extracts. It repairs hold in the shift mode, then setup and hold in
 the functional mode, each with a 0.05 ns margin, and resizes the drivers of
 nets over their slew or capacitance limit. Only the new and resized cells
 are legalized, and only the nets that they touch are routed again.
+
+Schedule as built in run 10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are run 10's, measured on its hand-off layout with the
+parasitics that sign-off extracted. The release run replaces them.
+``make skew-schedule`` measures them and writes the same table as the
+hand-off view ``skew_schedule.csv``. A latency is the late arrival of the
+rising clock edge at a sink, with the 5% derate of the constraints.
+
+================  ============  =====  ======  ========  ================  =========  ========
+Group             Clock         Sinks  Corner  Latency   Unscheduled mean  Offset     Planned
+================  ============  =====  ======  ========  ================  =========  ========
+``sram_read``     ``clk_core``  8      slow    1.486 ns  2.126 ns          -0.639 ns  -0.60 ns
+\                                      fast    0.648 ns  0.955 ns          -0.307 ns  -0.29 ns
+``read_capture``  ``clk_core``  208    slow    2.347 ns  2.126 ns          +0.221 ns  +0.25 ns
+\                                      fast    1.017 ns  0.955 ns          +0.062 ns  +0.12 ns
+``sram_write``    ``clk_smp``   8      slow    1.530 ns  2.090 ns          -0.560 ns  -0.60 ns
+\                                      fast    0.675 ns  0.924 ns          -0.249 ns  -0.29 ns
+================  ============  =====  ======  ========  ================  =========  ========
+
+Every group lies within 150 ps of its offset at both corners. The farthest
+is ``read_capture`` at fast, 58 ps short of +0.12 ns.
+
+Each clock's insertion delay is its latest arrival at any sink, scheduled
+groups included. Mean latency and skew are taken over its unscheduled
+sinks.
+
+============  =================  ==================  ==================  ==================
+Clock         Unscheduled sinks  Insertion delay     Mean latency        Skew
+                                 (slow, fast)        (slow, fast)        (slow, fast)
+============  =================  ==================  ==================  ==================
+``clk_core``  5,324              2.438, 1.051 ns     2.126, 0.955 ns     0.317, 0.134 ns
+``clk_smp``   1,077              2.299, 1.072 ns     2.090, 0.924 ns     0.354, 0.216 ns
+``hclk``      134                2.428, 1.038 ns     2.283, 0.986 ns     0.226, 0.088 ns
+============  =================  ==================  ==================  ==================
 
 Parameters
 ----------
