@@ -8,20 +8,22 @@ hardened block of 2,847.84 x 1,436.40 um with every port on its south edge.
 Views
 -----
 
-``make signoff`` writes the hand-off views under ``build/handoff``:
+``make signoff`` writes the hand-off views under ``build/handoff`` and then
+checks them (``make view-checks``):
 
-=================  ==============================================================
-View               Content
-=================  ==============================================================
-GDS                The block with fill, top cell ``bdm``
-LEF                Abstract with pins, obstructions on Metal1 to Metal5 and TopMetal1
-Liberty            One file per corner (slow, typical, fast), each written alone
-Netlist            The final Verilog netlist, scan included
-SPEF               Extracted parasitics, one file per corner
-SDC                ``bdm_func.sdc`` and ``bdm_shift.sdc``
-Pin order          One line per port: index, name, edge, position, layer
-Skew schedule      Each scheduled group with its planned and achieved latency
-=================  ==============================================================
+===================  ===============================================================================
+View                 Content
+===================  ===============================================================================
+GDS                  The block with fill, top cell ``bdm``
+LEF                  Abstract with antenna areas on its pins and TopMetal1 open at the supply straps
+Liberty              One file per corner (slow, typical, fast), each written alone
+Netlist              The final Verilog netlist, scan and the antenna diodes included
+SPEF                 Extracted parasitics, one file per corner
+SDC                  ``bdm_func.sdc`` (functional mode) and ``bdm_shift.sdc`` (scan shift)
+Pin order            One line per port: index, name, edge, position, layer
+Skew schedule        Each scheduled group and each clock, planned and achieved at slow and fast
+``scan_en`` arrival  Earliest and latest arrival of ``scan_en`` at the scan flops and clock gates
+===================  ===============================================================================
 
 Each Liberty view is written in a session of its own with one corner
 loaded, because a session with several corners gives every view the slow
@@ -47,6 +49,49 @@ share must be added to the block's figure. When you place
 TopMetal2 straps wider than 5 um side by side for over 50 um, keep them 5 um
 apart (the kit's TM2.bR).
 
+Abstract
+--------
+
+Each signal pin of the abstract carries the antenna area that the block
+puts on the pin's net, so that your antenna check counts it when a chip net
+runs into the pin. An input carries ``ANTENNAGATEAREA``, the sum of the gate
+areas on its net inside the block, and an output carries
+``ANTENNADIFFAREA``, the diffusion area of its driver. Where the flow placed
+an antenna diode on an input's net, its diffusion is listed too. The areas
+are taken from the kit's cell LEFs on the routed database, and no diode was
+added for them, so the layout is the one that sign-off checked. The block's
+own metal on these nets is not listed. In run 10's layout the pins carry
+these areas:
+
+===================================  =====================================  ===============================
+Pins                                 Antenna area                           Cell on the net
+===================================  =====================================  ===============================
+``clk_core``, ``clk_smp``, ``hclk``  Gate 1.4508 um2                        ``sg13g2_buf_16``
+88 other inputs                      Gate 0.1092 um2                        ``sg13g2_dlygate4sd3_1``
+18 inputs                            Gate 0.1807 um2                        ``sg13g2_buf_1``
+4 inputs                             Gate 0.3146 um2                        ``sg13g2_buf_4``
+``ahb_hwdata[3]``, ``[4]``, ``[8]``  Gate 0.1092 um2, diffusion 2.0154 um2  ``sg13g2_dlygate4sd3_1``, diode
+86 outputs                           Diffusion 0.7086 um2                   ``sg13g2_buf_1``
+``scan_out[7:0]``                    Diffusion 1.4136 um2                   ``sg13g2_buf_4``
+===================================  =====================================  ===============================
+
+The 28 unused inputs (``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+``ahb_htrans[0]`` and ``ahb_hwdata[31:12]``) reach no gate inside the block
+and carry no area.
+
+The supply pins are the 75 TopMetal1 straps (37 ``VDD``, 38 ``VSS``), each
+2.2 um wide and running the height of the core. The abstract obstructs the rest
+of TopMetal1 over the block and leaves every strap open with 1.64 um, the
+layer's spacing, around it, so that a TopVia2 from your TopMetal2 can land
+anywhere on a strap. Route none of your own TopMetal1 across the block.
+
+``make check-lef`` holds the abstract to the routed database. It fails
+unless every TopMetal1 strap is a ``VDD`` or ``VSS`` pin shape with no
+TopMetal1 obstruction within 1.64 um, and unless every signal pin whose net
+reaches a gate or a driver inside the block carries its area. The abstract
+as ``write_abstract_lef`` writes it fails on every strap, because it
+obstructs the whole of TopMetal1.
+
 Clocks and resets
 -----------------
 
@@ -57,11 +102,56 @@ block. In scan shift all three clocks come from the one test clock at
 latencies of the block's own trees, so balance the chip's trees to the
 clock pins of the views.
 
+The specification's section on the clock tree and skew schedule gives each
+clock's insertion delay, mean latency and skew at slow and fast, and the
+planned and achieved offset of each scheduled group. The skew schedule view
+holds the same table for the layout that it was written from.
+
 Each reset input (``rst_core_n``, ``rst_smp_n``, ``hresetn``) is asserted
 asynchronously and must be held low for at least 80 ns. A reset on any one
 of them resets the logic of all three domains, so the chip may reset the
 clock domains independently. The AHB bus interface follows ``hresetn``
 alone and answers ERROR while the rest is in reset.
+
+Constraints
+-----------
+
+=================  ==========  ===========  =============  ==============================================================
+File               Mode        ``scan_en``  ``test_mode``  Clocks
+=================  ==========  ===========  =============  ==============================================================
+``bdm_func.sdc``   Functional  0            0              ``clk_core`` 8.333 ns, ``clk_smp`` 16.666 ns, ``hclk`` 20.0 ns
+``bdm_shift.sdc``  Scan shift  1            1              All three 40.0 ns, from the one test clock
+=================  ==========  ===========  =============  ==============================================================
+
+Each file holds ``scan_en`` and ``test_mode`` at its mode's values by case
+analysis, so the chip must hold both low in functional operation and both
+high while shifting. The capture cycles of a scan test
+(``test_mode`` high, ``scan_en`` low) have no file of their own and are not
+timed.
+
+The files are the sign-off constraints as resolved on the block: clocks and
+their uncertainty, the 5% derate, the case analysis, the crossing exceptions
+and the port delays. Each port delay counts from the clock pin of one named
+register (``-reference_pin``), which stands for the mean clock arrival at
+the registers. Sign-off picks that register anew at each corner, and the
+files name, for each clock, the register whose arrival lies within 4.6 ps of
+sign-off's choice at every corner. Every input is driven by an
+``sg13g2_buf_4`` and every port loaded with 10 fF, as the block was timed.
+Replace these with your own environment.
+
+Read a file in a plain OpenSTA session with only the kit's libraries of one
+corner (the standard cells' and the SRAM's, whose fast view is at -55 C),
+the netlist view and that corner's SPEF. The netlist keeps the antenna
+diodes, because the SPEF names their pins, and a netlist without them
+breaks the RC trees of their nets when the SPEF is read.
+
+``make check-sdc-views`` does exactly that in a fresh session for each mode
+and corner, and times the worst paths that sign-off reports (five per path
+group, setup and hold). It fails when a path's arrival, required time or
+slack, or a worst slack, differs from sign-off's by more than 2% or 5 ps,
+whichever is larger. The 5 ps allows for the reference register above, which
+is more than 2% of a hold slack near zero. In run 10 all 255 paths agreed,
+the largest slack difference being 4.6 ps.
 
 Test
 ----
@@ -70,3 +160,27 @@ There are eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted
 with ``scan_en`` and ``test_mode`` high. In ``test_mode`` every reset
 synchronizer passes its reset input through, and the SRAMs are disabled. In
 functional mode both ``scan_en`` and ``test_mode`` must be held low.
+
+Both constraint files hold ``scan_en`` by case analysis, so neither times
+its tree. The table gives its arrival at the ``SCE`` pins of the 6,711 scan
+flops and 15 clock gates, counted from the block's ``scan_en`` pin on the
+extracted parasitics of run 10, with the 5% derate and the pin driven by an
+``sg13g2_buf_4`` (``make scan-enable-arrival``, which writes the
+``scan_en`` arrival view):
+
+======  ===========  ========  ========
+Corner  ``scan_en``  Earliest  Latest
+======  ===========  ========  ========
+slow    rising       2.342 ns  8.102 ns
+slow    falling      2.034 ns  7.021 ns
+fast    rising       0.811 ns  2.757 ns
+fast    falling      0.702 ns  2.350 ns
+======  ===========  ========  ========
+
+A change of ``scan_en`` must reach every ``SCE`` pin after the hold window
+of the clock edge before it closes, and before the setup window of the edge
+after it opens. The clocks reach the flops 0.86 to 2.44 ns after the
+block's clock pins. If you change ``scan_en`` at the falling edge of the
+25 MHz test clock, it reaches every ``SCE`` pin between 20.7 and 28.1 ns
+after the rising edge before, which leaves more than 10 ns on both sides.
+Add the chip's own delays from the tester to the block's pins.
