@@ -86,6 +86,9 @@ proc signoff_paths {report side} {
   set path {}
   foreach line $lines {
     if {[regexp {^Startpoint: (\S+)( \((input|inout) port)?} $line -> start port]} {
+      if {[dict size $path]} {
+        give_up "$report: the path from [dict get $path start] has no slack"
+      }
       set path [dict create start $start start_is_port [expr {$port ne ""}] side $side]
     } elseif {[regexp {^Endpoint: (\S+)} $line -> end]} {
       dict set path end $end
@@ -108,6 +111,9 @@ proc signoff_paths {report side} {
       lappend paths $path
       set path {}
     }
+  }
+  if {[dict size $path]} {
+    give_up "$report: the path from [dict get $path start] has no slack"
   }
   if {[llength $paths] == 0} {
     give_up "$report holds no path"
