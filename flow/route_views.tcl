@@ -26,14 +26,7 @@ if {$view eq "abstract"} {
   exit 0
 }
 
-# Write the resolved constraints of each mode
 set ::clock_tree_built 1
-if {$view in {func shift}} {
-  source constraints/bdm_$view.sdc
-  write_sdc -no_timestamp $handoff/bdm_$view.sdc
-  puts "views: wrote $handoff/bdm_$view.sdc"
-  exit 0
-}
 
 # Derive the view constraints without port drivers
 # write_timing_model adds a port's driving cell into every arc from that

@@ -172,13 +172,13 @@ feed-points:
 	openroad -no_init -exit -threads 2 scripts/feed_points.tcl
 
 # Hand-off views, each corner's Liberty in a session of its own
-VIEW_INPUTS = flow/signoff.mk flow/route_views.tcl scripts/check_liberty.tcl constraints $(LIBERTY_FILES) \
+VIEW_INPUTS = flow/signoff.mk flow/route_views.tcl scripts constraints $(LIBERTY_FILES) $(SIGNOFF_OUT)/timing \
 	$(FINAL_ODB) $(FINAL_GDS) $(FINAL_RESULTS)/6_final.v \
 	$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/typ_1p20V_25C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 	$(FLOW_RESULTS)/bdm_pin_order.txt
 VIEW_STAMP  = $(STAMPS)/handoff-views.sha256 $(VIEW_INPUTS) \
 	$(addprefix --output $(HANDOFF)/,bdm.gds bdm.v bdm_slow.spef bdm_typ.spef bdm_fast.spef bdm.lef \
-	bdm_slow.lib bdm_typ.lib bdm_fast.lib bdm_func.sdc bdm_shift.sdc skew_schedule.csv)
+	bdm_slow.lib bdm_typ.lib bdm_fast.lib bdm_func.sdc bdm_shift.sdc skew_schedule.csv scan_enable_arrival.csv)
 
 handoff: flow-eco
 	@$(STAMP) handoff-views $(VIEW_STAMP) -- $(MAKE) --no-print-directory handoff-views
@@ -203,23 +203,24 @@ handoff-views:
 	exit $$missing
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/bdm.gds
-	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/bdm.v
 	rm -f $(HANDOFF)/bdm.spef
 	for pair in $(VIEW_SPEFS); do \
 	  cp $${pair#*:} $(HANDOFF)/bdm_$${pair%%:*}.spef || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/bdm_pin_order.txt $(HANDOFF)/bdm_pin_order.txt
-	for view in abstract func shift; do \
-	  BDM_VIEW=$$view BDM_RESULTS=$(FINAL_RESULTS) BDM_HANDOFF=$(HANDOFF) \
-	  openroad -no_init -exit -threads 4 -log $(HANDOFF)/views_$$view.log flow/route_views.tcl || exit 1; \
-	done
+	BDM_VIEW=abstract BDM_RESULTS=$(FINAL_RESULTS) BDM_HANDOFF=$(HANDOFF) \
+	openroad -no_init -exit -threads 4 -log $(HANDOFF)/views_abstract.log flow/route_views.tcl
 	for corner in $(LIBERTY_CORNERS); do \
 	  BDM_VIEW=$$corner BDM_RESULTS=$(FINAL_RESULTS) BDM_HANDOFF=$(HANDOFF) \
 	  BDM_SPEF=$(HANDOFF)/bdm_$$corner.spef BDM_VIEW_SDC=$(VIEW_SDC) \
 	  openroad -no_init -exit -threads 4 -log $(HANDOFF)/views_$$corner.log flow/route_views.tcl || exit 1; \
 	done
+	$(MAKE) --no-print-directory netlist-view
+	$(MAKE) --no-print-directory lef-pins
+	$(MAKE) --no-print-directory sdc-views
 	test -f $(HANDOFF)/skew_schedule.csv || $(MAKE) --no-print-directory skew-schedule
 	$(MAKE) --no-print-directory check-liberty
+	$(MAKE) --no-print-directory view-checks
 
 # Each Liberty view against flat timing of the hand-off netlist and SPEF
 .PHONY: check-liberty
@@ -240,3 +241,52 @@ stamps:
 	  $(STAMP) --check $$check $(STAMPS)/$$check.sha256 $(OWN_CHECK_INPUTS) || exit 1; \
 	done
 	@$(STAMP) --check handoff-views $(VIEW_STAMP)
+
+# Netlist, constraints and abstract pins
+# The netlist keeps the antenna diodes, which the SPEF names. The constraints
+# are resolved on sign-off's parasitics, and the abstract gets the antenna
+# areas of its pins and its TopMetal1 straps opened.
+CELL_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+VIEW_CHECKS = check-lef check-sdc-views scan-enable-arrival
+
+.PHONY: netlist-view lef-pins sdc-views view-checks $(VIEW_CHECKS)
+
+netlist-view:
+	mkdir -p $(HANDOFF)
+	BDM_ODB=$(FINAL_ODB) BDM_NETLIST=$(HANDOFF)/bdm.v \
+	openroad -no_init -exit -threads 4 scripts/netlist_view.tcl
+
+lef-pins:
+	BDM_ODB=$(FINAL_ODB) BDM_LEF=$(HANDOFF)/bdm.lef BDM_CELL_LEFS="$(CELL_LEFS)" \
+	openroad -no_init -exit -threads 4 scripts/lef_pins.tcl
+
+sdc-views:
+	mkdir -p $(HANDOFF)
+	BDM_ODB=$(FINAL_ODB) BDM_SPEF_DIR=$(SIGNOFF_SPEF) BDM_SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing \
+	BDM_HANDOFF=$(HANDOFF) BDM_SDC_WORK=$(VIEW_WORK)/sdc_views \
+	openroad -no_init -exit -threads 4 scripts/sdc_views.tcl
+
+# Checks of the views
+view-checks:
+	@failed=""; \
+	for check in $(VIEW_CHECKS); do \
+	  echo "view-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "view-checks: FAIL$$failed"; exit 1; fi; \
+	echo "view-checks: PASS"
+
+check-lef:
+	BDM_ODB=$(FINAL_ODB) BDM_LEF=$(HANDOFF)/bdm.lef \
+	openroad -no_init -exit -threads 4 scripts/check_lef.tcl
+
+# The constraint views in a plain timer, with only the kit's libraries
+check-sdc-views:
+	BDM_VIEWS=$(HANDOFF) BDM_SPEF_DIR=$(SIGNOFF_SPEF) BDM_SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing \
+	BDM_CHECK_WORK=$(VIEW_WORK)/check_sdc_views \
+	sta -no_init -no_splash -threads 4 -exit scripts/check_sdc_views.tcl
+
+scan-enable-arrival:
+	$(CLOCK_SESSION) BDM_SCAN_ENABLE_TABLE=$(HANDOFF)/scan_enable_arrival.csv \
+	openroad -no_init -exit -threads 4 scripts/scan_enable_arrival.tcl
