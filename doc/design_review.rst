@@ -6,8 +6,9 @@ working concrete cases through it. A second reading of the plan against the
 requirements found six more cases (R2-1 to R2-6). Every case below held
 against the plan, and the plan was changed as stated. A review of the routed
 design found R3-1 to R3-5 in the outline, the flow and the checks, and R3-6
-to R3-10 in its reset and bus logic. Each was fixed in the design, the flow
-or the bench, or stated in the documents. The last column names
+to R3-10 in its reset and bus logic, and a review of the hand-off views
+found R4-1 to R4-7. Each was fixed in the design, the flow, the bench or the
+views, or stated in the documents. The last column names
 the bench case or run, or the flow run or script, that covers it.
 
 .. list-table::
@@ -154,3 +155,38 @@ the bench case or run, or the flow run or script, that covers it.
      - medium
      - ``ahb_irq`` is held low while ``IN_RESET`` is set and falls on the edge that pops the last result. The specification states the window in which a transfer is still accepted. Closing it would put an unsynchronized reset into the address decode.
      - the peer-reset interrupt test (five results popped, then ``rst_core_n`` and ``rst_smp_n`` at eight phases of ``hclk``)
+   * - R4-1
+     - The skew schedule was a deliverable, but no document gave each group's members, offsets at both corners, reason and achieved latency, and no view carried it.
+     - medium
+     - The specification tabulates each group and each clock at slow and fast, and ``make signoff`` writes the same table as the ``skew_schedule.csv`` view.
+     - skew-schedule check
+   * - R4-2
+     - The hold-buffer figure was neither traced nor stated for chip integration.
+     - medium
+     - The README and the integration notes give the traced count, area and share by step and class, from the release run, and the budget left for a later ECO.
+     - hold-buffer check
+   * - R4-3
+     - Each corner's Liberty was timed on the flow's single SPEF, so the fast view carried the parasitics of another corner.
+     - high
+     - Each view is timed on sign-off's extraction of its own corner, in a session of its own, and one SPEF per corner is handed off.
+     - Liberty view check
+   * - R4-4
+     - ``write_timing_model`` counted the driving cell that the functional constraints put on every input into every arc, 54 to 59 ps on the clock ports at slow.
+     - medium
+     - The views are written from the functional constraints less ``set_driving_cell``. The script fails if a driving cell is left.
+     - Liberty view check, seen failing on run 10's views
+   * - R4-5
+     - No check compared the Liberty views with the block's own timing.
+     - medium
+     - Each view's setup and hold at sampled inputs of every interface and its clock-to-output at sampled outputs are compared with flat timing of the netlist on the same parasitics, within 2% or 5 ps.
+     - Liberty view check (``make check-liberty``)
+   * - R4-6
+     - The abstract had no antenna figures on its pins, and its TopMetal1 obstruction covered the supply straps.
+     - high
+     - The abstract gets gate and diffusion areas on every signal pin that reaches a cell, and TopMetal1 is open over each strap. A check fails on a strap that is no pin shape or is covered.
+     - LEF check, seen failing on run 10's abstract
+   * - R4-7
+     - The SDC views had not been read without the project's files, and their port delays counted from registers up to 130 ps from sign-off's. The netlist view lacked the antenna diodes that the SPEF names.
+     - medium
+     - The SDC views are resolved on sign-off's parasitics and read in a plain timer with the kit's libraries, the netlist and SPEF views alone. The netlist view keeps the diodes. ``scan_en`` arrival at the scan flops and clock gates is given to the tester.
+     - SDC view check, seen failing on run 10's views
