@@ -72,6 +72,7 @@ module bdm_tb;
   int          ready_percent = 50;
   string       segment_reset = "";
   int          drift_ps = 0;
+  int          hclk_drift_ps = 0;
   int          watchdog_us = 0;
   real         core_period = 8.333;
   real         smp_period = 16.666;
@@ -166,7 +167,7 @@ module bdm_tb;
       hclk = 1'b1;
       #(hclk_period / 2.0);
       hclk = 1'b0;
-      #(hclk_period / 2.0);
+      #(hclk_period / 2.0 + hclk_drift_ps / 1000.0);
     end
   end
 
@@ -1723,83 +1724,24 @@ module bdm_tb;
 
   // Resets at the minimum length over successive cycles of the crossings
   task automatic test_sweep();
-    logic [255:0] window_record;
-    logic [11:0] window_base;
-    int kind;
-    bit error;
-    realtime handover_time;
-    realtime result_latency;
     build_mask();
     split_cases();
     load_case(case_names[0]);
-    if (burst_start_line.size() < 1 || case_results < 1 || result_line[0][10:8] != 0) begin
-      fail("the sweep needs a case whose first burst is captured");
+    if (case_segment.size() != 1 || case_hold_symbol >= 0) begin
+      fail("the sweep needs a case of one segment with dec_ready high");
       finish_run();
     end
-    window_base = 12'h800;
-    window_record = window_error_record(result_line[0]);
+    note($sformatf("sweep: clk_smp %0.3f ns and hclk %0.3f ns, drifting against clk_core",
+                   clock_period(CLOCK_SMP), clock_period(CLOCK_HCLK)));
 
-    // Descriptor crossing: a reset from the DESC address phase on, one core cycle later each time
-    fresh_list = {window_base};
-    fresh_limit = 1;
-    for (int step = 0; step < 11; step++) begin
-      realtime fraction;
-      kind = step % 4;
-      fraction = random_range(0, 99) / 100.0 * core_period;
-      note($sformatf("sweep over the descriptor crossing, step %0d", step));
-      fork
-        begin
-          wait (ahb_busy && ahb_issue_index > 0);
-          @(posedge hclk);
-          #(step * core_period + fraction);
-          reset_episode(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2 || kind == 3, 80.0, 0.0, 0.0);
-        end
-        begin
-          ahb_write(ADDR_DESC, {20'd0, window_base}, error);
-        end
-      join
-      storm_after_reset();
-    end
+    // Anchors that the ports show
+    sweep_calibrate(1'b0);
+    sweep_calibrate(1'b1);
+    sweep_calibrate_release();
 
-    // Measure how long the out-of-window result takes to show in STATUS after the burst's last sample
-    plan_first_burst(window_record, ~(field_mask(10) | field_mask(11) | field_mask(14)));
-    plan_desc = {};
-    start_traffic();
-    serve_until_line(burst_end_line[0] - 64);
-    edge_of_line(burst_end_line[0]);
-    handover_time = $realtime;
-    host_may_pop = 1'b0;
-    while (!last_status.result_ready && $realtime < handover_time + 20000.0)
-      host_round();
-    result_latency = $realtime - handover_time;
-    host_may_pop = 1'b1;
-    run_to_completion(100);
-    note($sformatf("the result shows in STATUS %0.1f ns after the burst's last sample", result_latency));
-    ahb_write(ADDR_DESC, {20'd0, window_base}, error);
-    if (error)
-      fail("DESC write after the measured burst got ERROR");
-
-    // Event handover, then result write and crossing: a reset one core cycle later each time
-    for (int step = 0; step < 16; step++) begin
-      realtime offset;
-      kind = (step + 1) % 4;
-      if (step < 8)
-        offset = step * core_period;
-      else
-        offset = result_latency - (15 - step) * core_period;
-      offset += random_range(0, 99) / 100.0 * core_period;
-      note($sformatf("sweep over the event handover and result crossing, step %0d, %0.1f ns after the last sample",
-                     step, offset));
-      plan_first_burst(window_record, ~(field_mask(10) | field_mask(11) | field_mask(14)));
-      plan_desc = {};
-      start_traffic();
-      serve_until_line(burst_end_line[0] - 64);
-      edge_of_line(burst_end_line[0]);
-      serve_into_reset(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2 || kind == 3, 80.0,
-                       kind == 3 ? random_range(0, 10) : 0.0, offset > 0.0 ? offset : 0.0);
-      if (step % 2 == 0)
-        storm_after_reset();
-    end
+    // Every crossing, cycle by cycle
+    sweep_crossings();
+    sweep_report();
 
     // The whole case after one more reset of all three inputs together
     plan_segment(0);
@@ -1813,6 +1755,603 @@ module bdm_tb;
     storm_on = 1'b1;
     smp_wait(16);
     storm_on = 1'b0;
+  endtask
+
+  // Clock edges kept for anchors derived from port timing
+  localparam int CLOCK_CORE = 0;
+  localparam int CLOCK_SMP = 1;
+  localparam int CLOCK_HCLK = 2;
+  localparam int EDGE_HISTORY = 1024;
+  localparam realtime EDGE_TOLERANCE = 0.0005;
+
+  realtime edge_time [3][EDGE_HISTORY];
+  longint  edge_total [3] = '{0, 0, 0};
+  string   clock_name [3] = '{"clk_core", "clk_smp", "hclk"};
+
+  function automatic void record_edge(int clock);
+    edge_time[clock][int'(edge_total[clock] % EDGE_HISTORY)] = $realtime;
+    edge_total[clock]++;
+  endfunction
+
+  always @(posedge clk_core) record_edge(CLOCK_CORE);
+  always @(posedge clk_smp) record_edge(CLOCK_SMP);
+  always @(posedge hclk) record_edge(CLOCK_HCLK);
+
+  function automatic realtime clock_period(int clock);
+    case (clock)
+      CLOCK_CORE: return core_period;
+      CLOCK_SMP:  return smp_period + drift_ps / 1000.0;
+      default:    return hclk_period + hclk_drift_ps / 1000.0;
+    endcase
+  endfunction
+
+  function automatic realtime kept_edge(int clock, longint index);
+    return edge_time[clock][int'(index % EDGE_HISTORY)];
+  endfunction
+
+  // Time of the count-th rising edge after a time, from the kept edges and, past the last of them, the period
+  function automatic realtime edge_after(int clock, realtime after, int count);
+    longint index;
+    longint oldest;
+    longint last;
+    last = edge_total[clock] - 1;
+    if (last < 0)
+      return after + count * clock_period(clock);
+    oldest = edge_total[clock] > EDGE_HISTORY ? edge_total[clock] - EDGE_HISTORY : 0;
+    index = last;
+    while (index > oldest && kept_edge(clock, index - 1) > after + EDGE_TOLERANCE)
+      index--;
+    if (index == oldest && oldest > 0 && kept_edge(clock, index) > after + EDGE_TOLERANCE)
+      fail($sformatf("an edge of %s before %0.3f ns is no longer kept", clock_name[clock], after));
+    if (kept_edge(clock, index) <= after + EDGE_TOLERANCE)
+      index += longint'($floor((after + EDGE_TOLERANCE - kept_edge(clock, index)) / clock_period(clock))) + 1;
+    index += count - 1;
+    if (index <= last)
+      return kept_edge(clock, index);
+    return kept_edge(clock, last) + (index - last) * clock_period(clock);
+  endfunction
+
+  // Rising edges in (from, to], from the kept edges only
+  function automatic int edges_between(int clock, realtime from, realtime to);
+    int count;
+    count = 0;
+    for (longint index = edge_total[clock] - 1; index >= 0 && index >= edge_total[clock] - EDGE_HISTORY; index--) begin
+      if (kept_edge(clock, index) <= from + EDGE_TOLERANCE)
+        return count;
+      if (kept_edge(clock, index) <= to + EDGE_TOLERANCE)
+        count++;
+    end
+    return -100;
+  endfunction
+
+  // Crossings of the reset sweep
+  typedef struct {
+    string name;
+    int    from_clock;
+    int    to_clock;
+    int    act_edges;
+  } crossing_t;
+
+  localparam int CROSS_EVENT_WRITE = 0;
+  localparam int CROSS_EVENT_READ = 1;
+  localparam int CROSS_DESC_WRITE = 2;
+  localparam int CROSS_DESC_READ = 3;
+  localparam int CROSS_RESULT_WRITE = 4;
+  localparam int CROSS_RESULT_READ = 5;
+  localparam int CROSS_RELEASE = 6;
+  localparam int CROSS_ENABLE_SET = 7;
+  localparam int CROSS_ENABLE_CLEAR = 8;
+  localparam int CROSSINGS = 9;
+  localparam int SWEEP_KINDS = 4;
+  localparam int SWEEP_LINE = 1 << 17;
+  localparam logic [11:0] SWEEP_BASE = 12'h800;
+
+  // Receiving edges from each change until the far side has acted on it
+  // A queue pointer passes three synchronizer stages, and then the sequencer takes the event or descriptor, the
+  // result sets ahb_irq, or the writing side sees the room. The release toggle and CONTROL.ENABLE pass two stages,
+  // then the allocator frees the pair, or a start taken on the second edge sees the new enable.
+  crossing_t crossing [CROSSINGS] = '{
+    '{"event queue write pointer", CLOCK_SMP, CLOCK_CORE, 4},
+    '{"event queue read pointer", CLOCK_CORE, CLOCK_SMP, 3},
+    '{"descriptor queue write pointer", CLOCK_HCLK, CLOCK_CORE, 4},
+    '{"descriptor queue read pointer", CLOCK_CORE, CLOCK_HCLK, 3},
+    '{"result queue write pointer", CLOCK_CORE, CLOCK_HCLK, 4},
+    '{"result queue read pointer", CLOCK_HCLK, CLOCK_CORE, 3},
+    '{"bank release toggle", CLOCK_CORE, CLOCK_SMP, 3},
+    '{"CONTROL.ENABLE set", CLOCK_HCLK, CLOCK_SMP, 2},
+    '{"CONTROL.ENABLE clear", CLOCK_HCLK, CLOCK_SMP, 2}
+  };
+
+  string   sweep_kind_name [SWEEP_KINDS] = '{"rst_core_n alone", "rst_smp_n alone", "hresetn alone", "all three"};
+  bit      swept [CROSSINGS][SWEEP_KINDS][8];
+  realtime sweep_anchor [CROSSINGS];
+  bit      sweep_ready = 1'b0;
+  bit      sweep_unverified = 1'b0;
+  int      sweep_steps = 0;
+  int      sweep_burst_end[$];
+  int      sweep_burst_offset[$];
+  int      sweep_stream_end = 0;
+
+  // Bursts with every line valid, beam B offset lines after beam A (before it when negative), then random lines
+  task automatic sweep_build_stream(int bursts, int tail_lines, bit same_line);
+    int line;
+    line = SWEEP_LINE;
+    sweep_burst_end = {};
+    sweep_burst_offset = {};
+    for (int burst = 0; burst < bursts; burst++) begin
+      int offset;
+      int a_first;
+      int b_first;
+      int length;
+      offset = same_line ? 0 : random_range(-40, 40);
+      a_first = offset < 0 ? -offset : 0;
+      b_first = offset > 0 ? offset : 0;
+      length = BURST + a_first + b_first;
+      for (int step = 0; step < length; step++) begin
+        bit a_valid;
+        bit b_valid;
+        a_valid = step >= a_first && step < a_first + BURST;
+        b_valid = step >= b_first && step < b_first + BURST;
+        sample_line[line] = {a_valid && step == a_first, a_valid, b_valid && step == b_first, b_valid,
+                             next_random(random_state), next_random(random_state)};
+        line++;
+      end
+      sweep_burst_end.push_back(line - 1);
+      sweep_burst_offset.push_back(offset);
+      repeat (random_range(2, 6)) begin
+        sample_line[line] = {4'b0000, next_random(random_state), next_random(random_state)};
+        line++;
+      end
+    end
+
+    // Random valid and start bits after the bursts, so that a burst may be open at the reset
+    repeat (tail_lines) begin
+      sample_line[line] = {4'(next_random(random_state)), next_random(random_state), next_random(random_state)};
+      line++;
+    end
+    sweep_stream_end = line;
+  endtask
+
+  // Result of a sweep burst: its descriptor puts the window outside the bank, and fewer than 256 samples have
+  // arrived outside a burst since the reset, so both noise estimates are 0
+  function automatic logic [255:0] sweep_record(int number, int offset, int status = 4);
+    logic [255:0] record;
+    record = '0;
+    record[7:0] = 8'(number);
+    record[10:8] = 3'(status);
+    record[55:48] = 8'(offset);
+    return record;
+  endfunction
+
+  // Plan the stream with a number of descriptors, those past the bursts with other out-of-window bases
+  task automatic sweep_plan(int descriptors);
+    plan_first_line = SWEEP_LINE;
+    plan_lines = sweep_stream_end;
+    plan_desc_gate = -1;
+    plan_desc = {};
+    for (int index = 0; index < descriptors; index++)
+      plan_desc.push_back(index < sweep_burst_end.size() ? SWEEP_BASE : SWEEP_BASE + 12'(random_range(1, 255)));
+    plan_result = {};
+    plan_mask = {};
+    foreach (sweep_burst_offset[burst]) begin
+      plan_result.push_back(sweep_record(burst, sweep_burst_offset[burst]));
+      plan_mask.push_back(compare_mask);
+    end
+    plan_first_symbol = 0;
+    plan_symbols = 0;
+    fresh_list = {SWEEP_BASE};
+    fresh_limit = 1;
+  endtask
+
+  // Lines taken by the sample port, on the rising edge after the falling edge that drives them
+  int      port_line_seen = -1;
+  int      port_taken_line = -1;
+
+  always @(posedge clk_smp) begin : port_line_monitor
+    if (line_index == port_line_seen + 1) begin
+      port_taken_line = line_index - 1;
+    end
+    port_line_seen = line_index;
+  end
+
+  // Serve the host to the port edge that takes a burst's last sample, every earlier result checked on the way
+  task automatic sweep_run_to_last_sample(int burst);
+    start_traffic();
+    serve_until_line(sweep_burst_end[burst] - 64);
+    sweep_ready = result_done >= burst;
+    if (!sweep_ready)
+      fail($sformatf("sweep: %0d of %0d results came back before the last burst ended", result_done, burst));
+    else if (burst > 0)
+      sweep_unverified = 1'b0;
+    wait (port_taken_line == sweep_burst_end[burst]);
+  endtask
+
+  function automatic void sweep_clear_anchors();
+    foreach (sweep_anchor[target])
+      sweep_anchor[target] = -1.0;
+  endfunction
+
+  // A random time inside the chosen receiving cycle, or inside the last sending cycle before the change for -1
+  function automatic realtime sweep_fire_time(int target, int index);
+    realtime low;
+    realtime high;
+    if (index < 0) begin
+      low = sweep_anchor[target] - clock_period(crossing[target].from_clock);
+      high = sweep_anchor[target];
+    end else begin
+      low = index == 0 ? sweep_anchor[target] : edge_after(crossing[target].to_clock, sweep_anchor[target], index);
+      high = edge_after(crossing[target].to_clock, sweep_anchor[target], index + 1);
+    end
+    return low + random_range(10, 90) / 100.0 * (high - low);
+  endfunction
+
+  // Mark the receiving cycle that the reset fell in, for every crossing that this step set in motion
+  function automatic void sweep_credit(int kind, realtime fall);
+    for (int target = 0; target < CROSSINGS; target++) begin
+      int index;
+      if (sweep_anchor[target] < 0.0)
+        continue;
+      if (fall > sweep_anchor[target])
+        index = edges_between(crossing[target].to_clock, sweep_anchor[target], fall);
+      else if (fall > sweep_anchor[target] - clock_period(crossing[target].from_clock))
+        index = -1;
+      else
+        continue;
+      if (index < -1)
+        fail($sformatf("sweep: the edges of %s before the reset are no longer kept", clock_name[crossing[target].to_clock]));
+      else if (index <= crossing[target].act_edges)
+        swept[target][kind][index + 1] = 1'b1;
+    end
+  endfunction
+
+  // Pulse one kind of reset at its minimum length in the chosen cycle, beside the timed write that starts the crossing
+  task automatic sweep_fire(int target, int kind, int index, bit with_write, logic [11:0] address, logic [31:0] data);
+    realtime fire;
+    realtime write_end;
+    bit error;
+    fire = sweep_fire_time(target, index);
+    write_end = edge_after(CLOCK_HCLK, $realtime, 2);
+    sweep_steps++;
+    if (fire < $realtime + 0.01) begin
+      fail($sformatf("sweep: the reset time for %s, cycle %0d, has already passed", crossing[target].name, index));
+      fire = $realtime + 1.0;
+      sweep_ready = 1'b0;
+    end
+    error = 1'b0;
+    fork
+      if (with_write)
+        ahb_write(address, data, error);
+      begin
+        #0.001;
+        reset_episode(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2 || kind == 3, 80.0, 0.0,
+                      fire - $realtime);
+      end
+      begin
+        #(fire - $realtime + 0.5);
+        if (sweep_ready)
+          sweep_credit(kind, fire);
+      end
+      begin
+        #(fire - $realtime + 80.0);
+        storm_on = 1'b0;
+      end
+    join
+    // The master retires a data phase on the falling edge after it ends, and hresetn before then aborts it
+    if (with_write && error && !((kind == 2 || kind == 3) && fire < write_end + clock_period(CLOCK_HCLK) / 2.0))
+      fail($sformatf("sweep: the timed write to 0x%03x got ERROR before %s reached the bus", address,
+                     sweep_kind_name[kind]));
+    storm_after_reset();
+  endtask
+
+  // Two bursts: the first comes back in full and checks the restart, the second starts the crossings
+  // The event pointer moves on the third clk_smp edge after the port takes the burst's last sample (port register,
+  // burst end, event register). The sequencer takes the event on the fourth clk_core edge after the later of the
+  // event and descriptor pointers, moves both read pointers on the next edge, and for an out-of-window burst moves
+  // the result pointer and the release toggle on the third edge after taking it.
+  task automatic sweep_chain_step(int target, int kind, int index, bit desc_last);
+    realtime pointer_edge;
+    realtime take_edge;
+    sweep_build_stream(2, desc_last ? 0 : random_range(0, 48), 1'b0);
+    sweep_plan(desc_last ? 1 : 2 + random_range(0, 2));
+    host_may_pop = 1'b1;
+    sweep_run_to_last_sample(1);
+    sweep_clear_anchors();
+    pointer_edge = edge_after(CLOCK_SMP, $realtime, 3);
+    if (desc_last) begin
+      // Write the descriptor once the event waits in the core, so that its pointer is the later one
+      #(edge_after(CLOCK_CORE, pointer_edge, 6) - $realtime);
+      @(posedge hclk);
+      sweep_anchor[CROSS_DESC_WRITE] = edge_after(CLOCK_HCLK, $realtime, 2);
+      take_edge = edge_after(CLOCK_CORE, sweep_anchor[CROSS_DESC_WRITE], 4);
+    end else begin
+      sweep_anchor[CROSS_EVENT_WRITE] = pointer_edge;
+      take_edge = edge_after(CLOCK_CORE, pointer_edge, 4);
+    end
+    sweep_anchor[CROSS_EVENT_READ] = edge_after(CLOCK_CORE, take_edge, 1);
+    sweep_anchor[CROSS_DESC_READ] = sweep_anchor[CROSS_EVENT_READ];
+    sweep_anchor[CROSS_RESULT_WRITE] = edge_after(CLOCK_CORE, take_edge, 3);
+    sweep_anchor[CROSS_RELEASE] = sweep_anchor[CROSS_RESULT_WRITE];
+    sweep_fire(target, kind, index, desc_last, ADDR_DESC, {20'd0, SWEEP_BASE});
+  endtask
+
+  // One burst whose result is read in full, then popped
+  // The pop moves the read pointer on the hclk edge that takes its address phase.
+  task automatic sweep_pop_step(int kind, int index);
+    request_t requests[$];
+    reply_t replies[$];
+    logic [255:0] record;
+    realtime limit;
+    sweep_build_stream(1, random_range(0, 48), 1'b0);
+    sweep_plan(1 + random_range(0, 2));
+    host_may_pop = 1'b0;
+    sweep_run_to_last_sample(0);
+    limit = $realtime + 5000.0;
+    while (!last_status.result_ready && $realtime < limit)
+      host_round();
+    sweep_ready = last_status.result_ready;
+    if (!sweep_ready)
+      fail("sweep: no result came back for the pop");
+    else begin
+      for (int word = 0; word < 8; word++)
+        requests.push_back(plain(1'b0, ADDR_RESULT0 + 12'(4 * word), 0));
+      ahb_run(requests, replies);
+      record = '0;
+      foreach (replies[word]) begin
+        record[word * 32 +: 32] = replies[word].rdata;
+        if (replies[word].error || replies[word].aborted) begin
+          fail($sformatf("sweep: RESULT%0d read got ERROR with a result waiting", word));
+          sweep_ready = 1'b0;
+        end
+      end
+      check_result(record);
+      sweep_unverified = 1'b0;
+    end
+    sweep_clear_anchors();
+    @(posedge hclk);
+    sweep_anchor[CROSS_RESULT_READ] = edge_after(CLOCK_HCLK, $realtime, 1);
+    sweep_fire(CROSS_RESULT_READ, kind, index, 1'b1, ADDR_POP, 32'd0);
+    host_may_pop = 1'b1;
+  endtask
+
+  // One burst in full after a reset that nothing has checked yet
+  task automatic sweep_verify();
+    sweep_build_stream(1, 0, 1'b0);
+    sweep_plan(1);
+    host_may_pop = 1'b1;
+    start_traffic();
+    run_to_completion(100);
+    sweep_unverified = 1'b0;
+  endtask
+
+  // A CONTROL write that sets or clears ENABLE, with starts on every clk_smp edge while it crosses to set it
+  // CONTROL changes on the hclk edge that ends the write's data phase.
+  task automatic sweep_enable_step(bit set, int kind, int index);
+    int target;
+    target = set ? CROSS_ENABLE_SET : CROSS_ENABLE_CLEAR;
+    if (sweep_unverified)
+      sweep_verify();
+    write_control(set ? 32'h2 : CONTROL_RUN);
+    smp_wait(6);
+    sweep_ready = 1'b1;
+    sweep_clear_anchors();
+    @(posedge hclk);
+    sweep_anchor[target] = edge_after(CLOCK_HCLK, $realtime, 2);
+    storm_on = set;
+    sweep_fire(target, kind, index, 1'b1, ADDR_CONTROL, set ? CONTROL_RUN : 32'h2);
+    sweep_unverified = 1'b1;
+  endtask
+
+  // Sweep every crossing in each receiving cycle from the change to the far side's act, with each reset kind
+  // A step also counts for the other crossings that it set in motion, so only cycles still open get a step.
+  task automatic sweep_crossings();
+    foreach (swept[target, kind, index])
+      swept[target][kind][index] = 1'b0;
+    sweep_steps = 0;
+    sweep_unverified = 1'b0;
+    fresh_list = {SWEEP_BASE};
+    fresh_limit = 1;
+    reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+    for (int pass = 0; pass < 2; pass++)
+      for (int index = -1; index <= 4; index++)
+        for (int kind = 0; kind < SWEEP_KINDS; kind++)
+          for (int target = 0; target < CROSSINGS; target++)
+            if (index <= crossing[target].act_edges && !swept[target][kind][index + 1]) begin
+              note($sformatf("sweep step %0d: %s, %s, %s cycle %0d", sweep_steps, crossing[target].name,
+                             sweep_kind_name[kind], clock_name[crossing[target].to_clock], index));
+              case (target)
+                CROSS_EVENT_WRITE:  sweep_chain_step(target, kind, index, 1'b0);
+                CROSS_DESC_WRITE:   sweep_chain_step(target, kind, index, 1'b1);
+                CROSS_RESULT_READ:  sweep_pop_step(kind, index);
+                CROSS_ENABLE_SET:   sweep_enable_step(1'b1, kind, index);
+                CROSS_ENABLE_CLEAR: sweep_enable_step(1'b0, kind, index);
+                default:            sweep_chain_step(target, kind, index, 1'(random_range(0, 1)));
+              endcase
+            end
+    sweep_verify();
+  endtask
+
+  // Fail on any receiving cycle that a reset kind never reached
+  task automatic sweep_report();
+    note($sformatf("sweep: %0d steps", sweep_steps));
+    for (int target = 0; target < CROSSINGS; target++) begin
+      string missing;
+      missing = "";
+      for (int kind = 0; kind < SWEEP_KINDS; kind++)
+        for (int index = -1; index <= crossing[target].act_edges; index++)
+          if (!swept[target][kind][index + 1])
+            missing = {missing, $sformatf(" %s in cycle %0d;", sweep_kind_name[kind], index)};
+      if (missing != "")
+        fail($sformatf("sweep: %s (%s to %s) has gaps:%s", crossing[target].name,
+                       clock_name[crossing[target].from_clock], clock_name[crossing[target].to_clock], missing));
+      else
+        note($sformatf("sweep: %s (%s to %s) reset in every %s cycle from -1 to %0d, by each input alone and all three",
+                       crossing[target].name, clock_name[crossing[target].from_clock],
+                       clock_name[crossing[target].to_clock], clock_name[crossing[target].to_clock],
+                       crossing[target].act_edges));
+    end
+  endtask
+
+  // Check the derived anchors where the ports show them: the pop in DESC_LEVEL, the result in RESULT_READY and
+  // ahb_irq, each from the fourth hclk edge after its pointer moves
+  task automatic sweep_calibrate(bit desc_last);
+    request_t requests[$];
+    reply_t replies[$];
+    realtime pointer_edge;
+    realtime call_time;
+    realtime take_edge;
+    realtime pop_seen;
+    realtime result_seen;
+    logic irq_before;
+    logic irq_after;
+    int first_read;
+    int mismatches;
+    note($sformatf("sweep: anchors against the ports, descriptor %s the event", string'(desc_last ? "after" : "ahead of")));
+    sweep_build_stream(2, 0, 1'b0);
+    sweep_plan(desc_last ? 1 : 2);
+    host_may_pop = 1'b1;
+    sweep_run_to_last_sample(1);
+    pointer_edge = edge_after(CLOCK_SMP, $realtime, 3);
+    if (desc_last) begin
+      #(edge_after(CLOCK_CORE, pointer_edge, 6) - $realtime);
+      requests.push_back(plain(1'b1, ADDR_DESC, {20'd0, SWEEP_BASE}));
+    end
+    first_read = requests.size();
+    repeat (16)
+      requests.push_back(plain(1'b0, ADDR_STATUS, 0));
+
+    // Read STATUS on every hclk edge across the pop and the result
+    @(posedge hclk);
+    call_time = $realtime;
+    take_edge = edge_after(CLOCK_CORE, desc_last ? edge_after(CLOCK_HCLK, call_time, 2) : pointer_edge, 4);
+    pop_seen = edge_after(CLOCK_HCLK, edge_after(CLOCK_CORE, take_edge, 1), 4);
+    result_seen = edge_after(CLOCK_HCLK, edge_after(CLOCK_CORE, take_edge, 3), 4);
+    fork
+      ahb_run(requests, replies);
+      begin
+        #(result_seen - $realtime - clock_period(CLOCK_HCLK) / 2.0);
+        irq_before = ahb_irq;
+        #(clock_period(CLOCK_HCLK));
+        irq_after = ahb_irq;
+      end
+    join
+
+    // Transfer k takes its address phase on the (k+1)-th hclk edge after the call
+    mismatches = 0;
+    for (int read = first_read; read < replies.size(); read++) begin
+      realtime address_edge;
+      status_t status;
+      int level;
+      bit ready;
+      address_edge = edge_after(CLOCK_HCLK, call_time, read + 1);
+      status = decode_status(replies[read].rdata);
+      level = address_edge > pop_seen - EDGE_TOLERANCE ? 0 : 1;
+      ready = address_edge > result_seen - EDGE_TOLERANCE;
+      if (replies[read].error || status.desc_level != level || status.result_ready != ready) begin
+        mismatches++;
+        fail($sformatf("sweep anchors: STATUS 0x%08x read on the hclk edge at %0.3f ns, expected DESC_LEVEL %0d and RESULT_READY %0d from a pop shown at %0.3f ns and a result at %0.3f ns",
+                       replies[read].rdata, address_edge, level, ready, pop_seen, result_seen));
+      end
+    end
+    if (irq_before !== 1'b0 || irq_after !== 1'b1) begin
+      mismatches++;
+      fail($sformatf("sweep anchors: ahb_irq %b then %b around the hclk edge at %0.3f ns, where the result should raise it",
+                     irq_before, irq_after, result_seen));
+    end
+    if (mismatches == 0)
+      note($sformatf("sweep anchors: the pop shows at %0.3f ns and the result at %0.3f ns, as derived", pop_seen,
+                     result_seen));
+    run_to_completion(100);
+    reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+  endtask
+
+  // Check the release anchor where the allocator shows it: with both pairs claimed, a start taken on the derived
+  // free edge is captured and one taken on the edge before is dropped
+  task automatic sweep_calibrate_release();
+    fresh_limit = 0;
+    reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+    for (int early = 1; early >= 0; early--) begin
+      logic [255:0] record;
+      logic [255:0] expected;
+      status_t status;
+      logic [31:0] value;
+      realtime pointer_edge;
+      realtime call_time;
+      realtime free_edge;
+      realtime start_edge;
+      realtime limit;
+      int third_first;
+      int popped;
+      bit error;
+      bit ok;
+      bit dropped;
+
+      // Two bursts without descriptors hold both pairs
+      sweep_build_stream(3, 0, 1'b1);
+      sweep_plan(0);
+      fresh_limit = 0;
+      third_first = sweep_burst_end[2] - BURST + 1;
+      plan_lines = third_first;
+      host_may_pop = 1'b0;
+      start_traffic();
+      serve_until_line(sweep_burst_end[1] - 64);
+      wait (port_taken_line == sweep_burst_end[1]);
+      pointer_edge = edge_after(CLOCK_SMP, $realtime, 3);
+      #(edge_after(CLOCK_CORE, pointer_edge, 6) - $realtime);
+
+      // Release pair 0 with one descriptor, and start the third burst on the derived free edge or the one before
+      @(posedge hclk);
+      call_time = $realtime;
+      free_edge = edge_after(CLOCK_SMP, edge_after(CLOCK_CORE, edge_after(CLOCK_CORE,
+                             edge_after(CLOCK_HCLK, call_time, 2), 4), 3), 3);
+      start_edge = early ? free_edge - clock_period(CLOCK_SMP) : free_edge;
+      fork
+        begin
+          ahb_write(ADDR_DESC, {20'd0, SWEEP_BASE}, error);
+          if (error)
+            fail("release anchor: DESC write got ERROR");
+        end
+        begin
+          #(start_edge - clock_period(CLOCK_SMP) - $realtime + 0.1);
+          line_index = third_first;
+          line_stop = sweep_stream_end;
+          @(posedge clk_smp);
+          if ($realtime > start_edge + EDGE_TOLERANCE || $realtime < start_edge - EDGE_TOLERANCE)
+            fail($sformatf("release anchor: the start was taken at %0.3f ns, not %0.3f ns", $realtime, start_edge));
+        end
+      join
+
+      // Descriptors for the other two bursts, then every result
+      for (int burst = 1; burst < 3; burst++) begin
+        ahb_write(ADDR_DESC, {20'd0, SWEEP_BASE}, error);
+        if (error)
+          fail("release anchor: DESC write got ERROR");
+      end
+      popped = 0;
+      dropped = 1'b0;
+      limit = $realtime + (BURST + 64) * clock_period(CLOCK_SMP) + 3000.0;
+      while (popped < 3 && $realtime < limit) begin
+        read_status(status, value);
+        if (!status.result_ready)
+          continue;
+        pop_result(record, ok, episode_count);
+        expected = sweep_record(popped, 0, popped == 2 && early ? 1 : 4);
+        if (popped == 2)
+          dropped = field_value(record, 1) == 1;
+        if (!ok || ((record ^ expected) & compare_mask) != 0)
+          fail($sformatf("release anchor: result %0d is burst %0d status %0d, expected burst %0d status %0d, with the third start on the clk_smp edge %s the derived free edge",
+                         popped, field_value(record, 0), field_value(record, 1), popped, field_value(expected, 1),
+                         string'(early ? "before" : "at")));
+        popped++;
+      end
+      if (popped < 3)
+        fail($sformatf("release anchor: %0d of 3 results came back", popped));
+      else
+        note($sformatf("release anchor: a start taken on the clk_smp edge %s pair 0 comes free is %s",
+                       string'(early ? "before" : "on which"), string'(dropped ? "dropped" : "captured")));
+      traffic_on = 1'b0;
+      host_may_pop = 1'b1;
+      reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+    end
   endtask
 
   // AHB run helpers
@@ -2110,6 +2649,14 @@ module bdm_tb;
     void'($value$plusargs("drift_ps=%d", drift_ps));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($value$plusargs("period_ns=%f", core_period));
+
+    // Let the sweep's clocks drift apart, hclk faster so that 80 ns still spans four of its cycles
+    if (test_name == "sweep" && !$test$plusargs("drift_ps=")) begin
+      drift_ps = 7;
+      hclk_drift_ps = -11;
+    end
+    if (test_name == "sweep" && watchdog_us <= 0)
+      watchdog_us = 12000;
     core_phase = random_range(0, 999) / 1000.0 * core_period;
     smp_phase = random_range(0, 999) / 1000.0 * smp_period;
     hclk_phase = random_range(0, 999) / 1000.0 * hclk_period;
