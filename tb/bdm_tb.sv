@@ -1739,6 +1739,11 @@ module bdm_tb;
     sweep_calibrate(1'b1);
     sweep_calibrate_release();
 
+    // Requests that meet a reset or an enable
+    reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+    test_reset_seen_clear();
+    test_start_near_enable();
+
     // Every crossing, cycle by cycle
     sweep_crossings();
     sweep_report();
@@ -2352,6 +2357,140 @@ module bdm_tb;
       host_may_pop = 1'b1;
       reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
     end
+  endtask
+
+  // A write of 1 to RESET_SEEN ending on each hclk edge around the logic entering reset must leave RESET_SEEN set
+  // Edge 3 after a peer reset falls is the first on which IN_RESET is already set, so there the clear meets the set.
+  task automatic test_reset_seen_clear();
+    string names[2] = '{"rst_core_n", "rst_smp_n"};
+    for (int kind = 0; kind < 2; kind++)
+      for (int end_edge = 0; end_edge <= 4; end_edge++) begin
+        status_t status;
+        logic [31:0] value;
+        realtime fall;
+        bit error;
+        bit clear_error;
+        int polls;
+        ahb_write(ADDR_STATUS, 32'h0000_0002, error);
+        read_status(status, value);
+        if (error || status.reset_seen)
+          fail("RESET_SEEN did not clear before the trial");
+
+        // The reset falls inside the third hclk cycle, the write ends on the chosen edge after it
+        @(posedge hclk);
+        fall = $realtime + (2.0 + random_range(10, 90) / 100.0) * clock_period(CLOCK_HCLK);
+        clear_error = 1'b0;
+        fork
+          begin
+            repeat (end_edge)
+              @(posedge hclk);
+            ahb_write(ADDR_STATUS, 32'h0000_0002, clear_error);
+          end
+          begin
+            #(fall - $realtime);
+            pulse_resets(kind == 0, kind == 1, 1'b0, 80.0, 0.0);
+          end
+        join
+        polls = 0;
+        do begin
+          read_status(status, value);
+          polls++;
+        end while (status.in_reset && polls < 20);
+        if (!status.reset_seen)
+          fail($sformatf("RESET_SEEN clear after a write of 1 ending on hclk edge %0d after %s fell", end_edge,
+                         names[kind]));
+        else if (end_edge == 4 && !clear_error)
+          fail($sformatf("a STATUS write in reset, on hclk edge 4 after %s fell, got OKAY", names[kind]));
+        else
+          note($sformatf("RESET_SEEN set after a write of 1 ending on hclk edge %0d after %s fell (%s)", end_edge,
+                         names[kind], string'(clear_error ? "ERROR" : "OKAY")));
+      end
+  endtask
+
+  // A start taken on each clk_smp edge around a CONTROL.ENABLE write
+  // Before the write ends the old value holds, and from the third edge after it the new one must. The design's own
+  // synchronizer acts on the second edge, which the sweep's anchors assume.
+  task automatic test_start_near_enable();
+    int taken;
+    taken = 0;
+    for (int set = 1; set >= 0; set--)
+      for (int cycle = 0; cycle <= 3; cycle++) begin
+        status_t status;
+        logic [31:0] value;
+        logic [255:0] record;
+        logic [255:0] mask;
+        realtime call_time;
+        realtime write_end;
+        realtime start_edge;
+        realtime limit;
+        bit error;
+        bit ok;
+        bit admitted;
+
+        // One descriptor waiting, ENABLE at its old value
+        read_status(status, value);
+        if (status.desc_level == 0) begin
+          ahb_write(ADDR_DESC, {20'd0, SWEEP_BASE}, error);
+          if (error)
+            fail("DESC write before an enable trial got ERROR");
+        end
+        write_control(set ? 32'h2 : CONTROL_RUN);
+        smp_wait(6);
+        sweep_build_stream(1, 0, 1'b1);
+        line_index = SWEEP_LINE;
+        line_stop = sweep_stream_end;
+
+        // Time the write, then the start on the chosen clk_smp edge: 0 is the last at or before the write's end
+        call_time = edge_after(CLOCK_HCLK, $realtime + 4.0 * clock_period(CLOCK_SMP), 1);
+        write_end = edge_after(CLOCK_HCLK, call_time, 2);
+        start_edge = cycle == 0 ? edge_after(CLOCK_SMP, write_end - clock_period(CLOCK_SMP), 1) :
+                                  edge_after(CLOCK_SMP, write_end, cycle);
+        fork
+          begin
+            #(call_time - $realtime - 0.1);
+            @(posedge hclk);
+            ahb_write(ADDR_CONTROL, set ? CONTROL_RUN : 32'h2, error);
+            if (error)
+              fail("CONTROL write of an enable trial got ERROR");
+          end
+          begin
+            #(start_edge - clock_period(CLOCK_SMP) - $realtime + 0.1);
+            traffic_on = 1'b1;
+            @(posedge clk_smp);
+            if ($realtime > start_edge + EDGE_TOLERANCE || $realtime < start_edge - EDGE_TOLERANCE)
+              fail($sformatf("enable trial: the start was taken at %0.3f ns, not %0.3f ns", $realtime, start_edge));
+          end
+        join
+
+        // Wait for the burst and its result
+        limit = $realtime + (BURST + 16) * clock_period(CLOCK_SMP) + 2000.0;
+        do
+          read_status(status, value);
+        while (!status.result_ready && $realtime < limit);
+        traffic_on = 1'b0;
+        admitted = status.result_ready;
+        if (admitted) begin
+          pop_result(record, ok, episode_count);
+          mask = compare_mask & ~(field_mask(10) | field_mask(11));
+          if (!ok || ((record ^ sweep_record(taken, 0)) & mask) != 0)
+            fail($sformatf("enable trial: result 0x%064x, expected burst %0d out of its window", record, taken));
+          taken++;
+        end
+        if (set ? cycle == 0 : cycle == 3) begin
+          if (admitted)
+            fail($sformatf("a start on clk_smp edge %0d after a write %s ENABLE was taken", cycle,
+                           string'(set ? "setting" : "clearing")));
+        end else if (set ? cycle == 3 : cycle == 0) begin
+          if (!admitted)
+            fail($sformatf("a start on clk_smp edge %0d after a write %s ENABLE was ignored", cycle,
+                           string'(set ? "setting" : "clearing")));
+        end
+        if (admitted != (set ? cycle >= 2 : cycle <= 1))
+          fail($sformatf("the ENABLE crossing acts on another clk_smp edge than the sweep assumes (start on edge %0d after the write %s)",
+                         cycle, string'(admitted ? "taken" : "ignored")));
+        note($sformatf("a start on clk_smp edge %0d after a write %s ENABLE is %s", cycle,
+                       string'(set ? "setting" : "clearing"), string'(admitted ? "taken" : "ignored")));
+      end
   endtask
 
   // AHB run helpers
