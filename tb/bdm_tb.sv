@@ -1647,6 +1647,7 @@ module bdm_tb;
       if (ready_ever_low)
         fail("the workload's figure needs dec_ready held high");
       $display("FIGURE cycles_per_pair %0d", worst_cycles);
+      report_throughput();
     end
   endtask
 
@@ -1955,6 +1956,7 @@ module bdm_tb;
   always @(posedge clk_smp) begin : port_line_monitor
     if (line_index == port_line_seen + 1) begin
       port_taken_line = line_index - 1;
+      throughput_line_taken(port_taken_line);
     end
     port_line_seen = line_index;
   end
@@ -2491,6 +2493,116 @@ module bdm_tb;
         note($sformatf("a start on clk_smp edge %0d after a write %s ENABLE is %s", cycle,
                        string'(set ? "setting" : "clearing"), string'(admitted ? "taken" : "ignored")));
       end
+  endtask
+
+  // Throughput measured at the ports
+  // A burst's event is taken on the fourth clk_core edge after its pointer moves, or on the edge after the last
+  // pair's release if that is later. A combined pair is released on the third clk_core edge after its last symbol
+  // is taken (stream done, result written, toggle).
+  realtime pair_take_edge [$];
+  realtime pair_release_edge [$];
+  bit      pair_take_clean [$];
+  bit      pair_release_clean [$];
+  int      pair_counter [int];
+  int      irq_rises_checked = 0;
+  int      port_burst_seen = 0;
+
+  function automatic void throughput_line_taken(int line);
+    if (test_name != "workload" || port_burst_seen >= burst_end_line.size() || line != burst_end_line[port_burst_seen])
+      return;
+    pair_take_edge.push_back(edge_after(CLOCK_CORE, edge_after(CLOCK_SMP, $realtime, 3), 4));
+    pair_take_clean.push_back(desc_next > port_burst_seen);
+    port_burst_seen++;
+  endfunction
+
+  task automatic throughput_release(realtime release_edge);
+    if (test_name != "workload")
+      return;
+    pair_release_clean.push_back(pair_release_edge.size() - result_done <= 2);
+    if (irq_enabled && ahb_irq === 1'b0 && result_done == pair_release_edge.size())
+      check_irq_rise(edge_after(CLOCK_HCLK, release_edge, 4));
+    pair_release_edge.push_back(release_edge);
+  endtask
+
+  // Symbols taken by the decoder
+  always @(posedge clk_core) begin : decoder_port_monitor
+    if (dec_valid === 1'b1 && dec_ready) begin
+      if (dec_last === 1'b1) begin
+        throughput_release(edge_after(CLOCK_CORE, $realtime, 3));
+      end
+    end
+  end
+
+  // ahb_irq rises on the fourth hclk edge after the result pointer moves
+  task automatic check_irq_rise(realtime rise);
+    fork
+      begin
+        #(rise - $realtime - clock_period(CLOCK_HCLK) / 2.0);
+        if (ahb_irq !== 1'b0)
+          fail($sformatf("ahb_irq high before the hclk edge at %0.3f ns, the fourth after the derived release", rise));
+        #(clock_period(CLOCK_HCLK));
+        if (ahb_irq !== 1'b1)
+          fail($sformatf("ahb_irq low after the hclk edge at %0.3f ns, the fourth after the derived release", rise));
+        else
+          irq_rises_checked++;
+      end
+    join_none
+  endtask
+
+  // Result word 7 of each burst number, read off the bus
+  bit          snoop_read = 1'b0;
+  logic [11:0] snoop_address = '0;
+  int          snoop_number = -1;
+
+  always @(posedge hclk) begin : result_snoop
+    if (snoop_read && ahb_hready && !ahb_hresp) begin
+      if (snoop_address == ADDR_RESULT0)
+        snoop_number = int'(ahb_hrdata[7:0]);
+      else if (snoop_address == ADDR_RESULT0 + 12'h01c && snoop_number >= 0)
+        pair_counter[snoop_number] = int'(ahb_hrdata[15:0]);
+    end
+    if (ahb_hready) begin
+      snoop_read = ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+      snoop_address = ahb_haddr;
+    end
+  end
+
+  // Compare the bench's own count, from taking the event to releasing the pair, with the result's
+  task automatic report_throughput();
+    int measured;
+    int differ;
+    int bench_worst;
+    measured = 0;
+    differ = 0;
+    bench_worst = 0;
+    for (int pair = 0; pair < pair_take_edge.size() && pair < pair_release_edge.size(); pair++) begin
+      realtime taken;
+      int bench_cycles;
+      taken = pair_take_edge[pair];
+      if (pair > 0 && pair_release_edge[pair - 1] + core_period > taken + EDGE_TOLERANCE)
+        taken = pair_release_edge[pair - 1] + core_period;
+      if (!pair_take_clean[pair] || !pair_release_clean[pair] || !pair_counter.exists(pair)) begin
+        note($sformatf("pair %0d not measured: its descriptor, result room or count was not known", pair));
+        continue;
+      end
+      bench_cycles = int'((pair_release_edge[pair] - taken) / core_period);
+      measured++;
+      if (bench_cycles > bench_worst)
+        bench_worst = bench_cycles;
+      if (bench_cycles != pair_counter[pair])
+        differ++;
+      note($sformatf("pair %0d: %0d core cycles from taking the event to releasing the pair at the ports, %0d in its result",
+                     pair, bench_cycles, pair_counter[pair]));
+    end
+    note($sformatf("throughput: %0d core cycles per pair measured by the bench, %0d counted by the design (FIGURE), %0d releases confirmed by ahb_irq",
+                   bench_worst, worst_cycles, irq_rises_checked));
+    if (measured == 0)
+      fail("throughput: no pair could be measured at the ports");
+    if (irq_rises_checked == 0)
+      fail("throughput: no ahb_irq rise confirmed the derived release edge");
+    if (differ > 0)
+      fail($sformatf("throughput: the result's cycle count differs from the bench's own in %0d of %0d pairs",
+                     differ, measured));
   endtask
 
   // AHB run helpers
