@@ -1957,6 +1957,7 @@ module bdm_tb;
     if (line_index == port_line_seen + 1) begin
       port_taken_line = line_index - 1;
       throughput_line_taken(port_taken_line);
+      dr3_line_taken(port_taken_line);
     end
     port_line_seen = line_index;
   end
@@ -2527,8 +2528,10 @@ module bdm_tb;
   // Symbols taken by the decoder
   always @(posedge clk_core) begin : decoder_port_monitor
     if (dec_valid === 1'b1 && dec_ready) begin
+      dr2_symbol_taken();
       if (dec_last === 1'b1) begin
         throughput_release(edge_after(CLOCK_CORE, $realtime, 3));
+        dr3_release(edge_after(CLOCK_CORE, $realtime, 3));
       end
     end
   end
@@ -2604,6 +2607,153 @@ module bdm_tb;
       fail($sformatf("throughput: the result's cycle count differs from the bench's own in %0d of %0d pairs",
                      differ, measured));
   endtask
+
+  // DR-2 in edge_lags: where n + L leaves the bank the symbol is beam A alone, from the bench's own samples
+  logic [31:0] dr2_alone [BURST];
+  int          dr2_lag = 0;
+  int          dr2_outside = 0;
+  int          dr2_expected = 0;
+  int          dr2_last_ordinal = -1;
+  int          dr2_bursts_outside = 0;
+
+  function automatic logic [15:0] beam_a_alone(logic [15:0] value);
+    int rounded;
+    rounded = (int'($signed(value)) + 8) >>> 4;
+    if (rounded > 2047)
+      rounded = 2047;
+    if (rounded < -2048)
+      rounded = -2048;
+    return 16'(rounded * 16);
+  endfunction
+
+  function automatic void dr2_prepare(int ordinal);
+    int seen;
+    int number;
+    int line;
+    int count;
+    seen = 0;
+    number = -1;
+    foreach (plan_result[index])
+      if (field_value(plan_result[index], 1) == 0) begin
+        if (seen == ordinal) begin
+          number = field_value(plan_result[index], 0);
+          dr2_lag = int'($signed(12'(field_value(plan_result[index], 3)))) -
+                    int'($signed(8'(field_value(plan_result[index], 5))));
+          dr2_expected = field_value(plan_result[index], 13);
+        end
+        seen++;
+      end
+    dr2_last_ordinal = seen - 1;
+    dr2_outside = 0;
+    if (number < 0 || burst_start_line.size() != case_results || number >= burst_start_line.size()) begin
+      fail($sformatf("DR-2: combined burst %0d cannot be matched to its samples", ordinal));
+      dr2_lag = 0;
+      return;
+    end
+    line = burst_start_line[number];
+    count = 0;
+    while (count < BURST && line < case_lines) begin
+      if (sample_line[line][66]) begin
+        dr2_alone[count] = {beam_a_alone(sample_line[line][31:16]), beam_a_alone(sample_line[line][15:0])};
+        count++;
+      end
+      line++;
+    end
+  endfunction
+
+  function automatic void dr2_symbol_taken();
+    int position;
+    int index;
+    int ordinal;
+    if (test_name != "case" || load_case_name != "edge_lags")
+      return;
+    position = symbol_next - 1 - plan_first_symbol;
+    index = position % BURST;
+    ordinal = position / BURST;
+    if (index == 0)
+      dr2_prepare(ordinal);
+    if (index + dr2_lag < 0 || index + dr2_lag > BURST - 1) begin
+      dr2_outside++;
+      if (dec_data !== dr2_alone[index])
+        fail($sformatf("DR-2: symbol %0d of combined burst %0d reads past its bank (lag %0d) but is 0x%08x, not beam A alone 0x%08x",
+                       index, ordinal, dr2_lag, dec_data, dr2_alone[index]));
+    end
+    if (index == BURST - 1) begin
+      if (dr2_outside != dr2_expected)
+        fail($sformatf("DR-2: combined burst %0d has %0d symbols past its bank, its result counts %0d", ordinal,
+                       dr2_outside, dr2_expected));
+      if (dr2_outside > 0) begin
+        dr2_bursts_outside++;
+        note($sformatf("DR-2: combined burst %0d (lag %0d) sent %0d symbols as beam A alone", ordinal, dr2_lag,
+                       dr2_outside));
+      end
+      if (ordinal == dr2_last_ordinal && dr2_bursts_outside == 0)
+        fail("DR-2: no burst of edge_lags reads past its bank");
+    end
+  endfunction
+
+  // DR-3 in drops: burst 5's pair must come free between the two starts of burst 7, the last burst of the case
+  // The release toggle passes two clk_smp stages, and the allocator frees the pair on the third edge.
+  int      dr3_a_line = -1;
+  int      dr3_b_line = -1;
+  realtime dr3_a_edge = -1.0;
+  realtime dr3_free_edge = -1.0;
+  bit      dr3_room = 1'b0;
+  bit      dr3_judged = 1'b0;
+
+  function automatic void dr3_line_taken(int line);
+    if (test_name != "case" || load_case_name != "drops" || dr3_judged)
+      return;
+    if (dr3_a_line < 0) begin
+      for (int scan = 0; scan < case_lines; scan++) begin
+        if (sample_line[scan][67] && sample_line[scan][66])
+          dr3_a_line = scan;
+        if (sample_line[scan][65] && sample_line[scan][64])
+          dr3_b_line = scan;
+      end
+      if (dr3_a_line < 0 || dr3_b_line <= dr3_a_line) begin
+        fail("DR-3: the last burst of drops does not start in beam A before beam B");
+        dr3_judged = 1'b1;
+        return;
+      end
+    end
+    if (line == dr3_a_line)
+      dr3_a_edge = $realtime;
+    if (line != dr3_b_line)
+      return;
+    dr3_judged = 1'b1;
+    if (dr3_free_edge < 0.0)
+      fail("DR-3 not hit: no pair is released between the starts of burst 7 in beam A and beam B");
+    else if (!dr3_room)
+      fail("DR-3: the result queue may have been full at burst 5's release, so its edge is not known");
+    else if (dr3_free_edge <= dr3_a_edge + EDGE_TOLERANCE || dr3_free_edge > $realtime + EDGE_TOLERANCE)
+      fail($sformatf("DR-3 not hit: burst 5's pair comes free at %0.3f ns, outside the starts of burst 7 at %0.3f and %0.3f ns",
+                     dr3_free_edge, dr3_a_edge, $realtime));
+    else
+      note($sformatf("DR-3 hit: burst 5's pair comes free at %0.3f ns, between burst 7's starts at %0.3f and %0.3f ns",
+                     dr3_free_edge, dr3_a_edge, $realtime));
+  endfunction
+
+  function automatic void dr3_release(realtime release_edge);
+    int ordinal;
+    int ahead;
+    int seen;
+    if (test_name != "case" || load_case_name != "drops" || dr3_a_edge < 0.0 || dr3_free_edge >= 0.0)
+      return;
+    dr3_free_edge = edge_after(CLOCK_SMP, release_edge, 3);
+
+    // Results ahead of this pair's in the queue, so that it has room at once
+    ordinal = (symbol_next - 1 - plan_first_symbol) / BURST;
+    ahead = -1;
+    seen = 0;
+    foreach (plan_result[index])
+      if (field_value(plan_result[index], 1) == 0) begin
+        if (seen == ordinal)
+          ahead = index;
+        seen++;
+      end
+    dr3_room = ahead >= 0 && ahead - result_done <= 2;
+  endfunction
 
   // AHB run helpers
   // Run transfers and check each response against the expected one (1 ERROR, 0 OKAY)
