@@ -1736,14 +1736,13 @@ module bdm_tb;
                    clock_period(CLOCK_SMP), clock_period(CLOCK_HCLK)));
 
     // Anchors that the ports show
-    sweep_calibrate(1'b0);
-    sweep_calibrate(1'b1);
-    sweep_calibrate_release();
+    sweep_part(SWEEP_PART_CALIBRATE);
+    sweep_part(SWEEP_PART_RELEASE);
 
     // Requests that meet a reset or an enable
     reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
-    test_reset_seen_clear();
-    test_start_near_enable();
+    sweep_part(SWEEP_PART_RESET_SEEN);
+    sweep_part(SWEEP_PART_ENABLE);
 
     // Every crossing, cycle by cycle
     sweep_crossings();
@@ -1962,6 +1961,67 @@ module bdm_tb;
     port_line_seen = line_index;
   end
 
+  // Each part of the sweep run has a process of its own, which keeps every one of them small for the simulator
+  localparam int SWEEP_PART_CALIBRATE = 0;
+  localparam int SWEEP_PART_RELEASE = 1;
+  localparam int SWEEP_PART_RESET_SEEN = 2;
+  localparam int SWEEP_PART_ENABLE = 3;
+
+  bit sweep_part_pending [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  task automatic sweep_part(int part);
+    sweep_part_pending[part] = 1'b1;
+    wait (!sweep_part_pending[part]);
+  endtask
+
+  initial forever begin : sweep_calibrate_server
+    wait (sweep_part_pending[SWEEP_PART_CALIBRATE]);
+    for (int order = 0; order < 2; order++)
+      sweep_calibrate(order == 1);
+    sweep_part_pending[SWEEP_PART_CALIBRATE] = 1'b0;
+  end
+
+  initial forever begin : sweep_release_server
+    wait (sweep_part_pending[SWEEP_PART_RELEASE]);
+    sweep_calibrate_release();
+    sweep_part_pending[SWEEP_PART_RELEASE] = 1'b0;
+  end
+
+  initial forever begin : reset_seen_server
+    wait (sweep_part_pending[SWEEP_PART_RESET_SEEN]);
+    test_reset_seen_clear();
+    sweep_part_pending[SWEEP_PART_RESET_SEEN] = 1'b0;
+  end
+
+  initial forever begin : enable_start_server
+    wait (sweep_part_pending[SWEEP_PART_ENABLE]);
+    test_start_near_enable();
+    sweep_part_pending[SWEEP_PART_ENABLE] = 1'b0;
+  end
+
+  // One process builds and plans every sweep stream, so that the simulator builds it once
+  bit sweep_prepare_pending = 1'b0;
+  int sweep_prepare_bursts = 0;
+  int sweep_prepare_tail = 0;
+  bit sweep_prepare_same = 1'b0;
+  int sweep_prepare_descriptors = 0;
+
+  task automatic sweep_prepare(int bursts, int tail_lines, bit same_line, int descriptors);
+    sweep_prepare_bursts = bursts;
+    sweep_prepare_tail = tail_lines;
+    sweep_prepare_same = same_line;
+    sweep_prepare_descriptors = descriptors;
+    sweep_prepare_pending = 1'b1;
+    wait (!sweep_prepare_pending);
+  endtask
+
+  initial forever begin : sweep_prepare_server
+    wait (sweep_prepare_pending);
+    sweep_build_stream(sweep_prepare_bursts, sweep_prepare_tail, sweep_prepare_same);
+    sweep_plan(sweep_prepare_descriptors);
+    sweep_prepare_pending = 1'b0;
+  end
+
   // Serve the host to the port edge that takes a burst's last sample, every earlier result checked on the way
   task automatic sweep_run_to_last_sample(int burst);
     start_traffic();
@@ -2012,8 +2072,36 @@ module bdm_tb;
     end
   endfunction
 
-  // Pulse one kind of reset at its minimum length in the chosen cycle, beside the timed write that starts the crossing
+  // One process fires every step
+  bit          sweep_fire_pending = 1'b0;
+  int          sweep_fire_target = 0;
+  int          sweep_fire_kind = 0;
+  int          sweep_fire_index = 0;
+  bit          sweep_fire_write = 1'b0;
+  logic [11:0] sweep_fire_address = '0;
+  logic [31:0] sweep_fire_data = '0;
+
   task automatic sweep_fire(int target, int kind, int index, bit with_write, logic [11:0] address, logic [31:0] data);
+    sweep_fire_target = target;
+    sweep_fire_kind = kind;
+    sweep_fire_index = index;
+    sweep_fire_write = with_write;
+    sweep_fire_address = address;
+    sweep_fire_data = data;
+    sweep_fire_pending = 1'b1;
+    wait (!sweep_fire_pending);
+  endtask
+
+  initial forever begin : sweep_fire_server
+    wait (sweep_fire_pending);
+    sweep_fire_body(sweep_fire_target, sweep_fire_kind, sweep_fire_index, sweep_fire_write, sweep_fire_address,
+                    sweep_fire_data);
+    sweep_fire_pending = 1'b0;
+  end
+
+  // Pulse one kind of reset at its minimum length in the chosen cycle, beside the timed write that starts the crossing
+  task automatic sweep_fire_body(int target, int kind, int index, bit with_write, logic [11:0] address,
+                                 logic [31:0] data);
     realtime fire;
     realtime write_end;
     bit error;
@@ -2059,8 +2147,7 @@ module bdm_tb;
   task automatic sweep_chain_step(int target, int kind, int index, bit desc_last);
     realtime pointer_edge;
     realtime take_edge;
-    sweep_build_stream(2, desc_last ? 0 : random_range(0, 48), 1'b0);
-    sweep_plan(desc_last ? 1 : 2 + random_range(0, 2));
+    sweep_prepare(2, desc_last ? 0 : random_range(0, 48), 1'b0, desc_last ? 1 : 2 + random_range(0, 2));
     host_may_pop = 1'b1;
     sweep_run_to_last_sample(1);
     sweep_clear_anchors();
@@ -2089,8 +2176,7 @@ module bdm_tb;
     reply_t replies[$];
     logic [255:0] record;
     realtime limit;
-    sweep_build_stream(1, random_range(0, 48), 1'b0);
-    sweep_plan(1 + random_range(0, 2));
+    sweep_prepare(1, random_range(0, 48), 1'b0, 1 + random_range(0, 2));
     host_may_pop = 1'b0;
     sweep_run_to_last_sample(0);
     limit = $realtime + 5000.0;
@@ -2123,8 +2209,7 @@ module bdm_tb;
 
   // One burst in full after a reset that nothing has checked yet
   task automatic sweep_verify();
-    sweep_build_stream(1, 0, 1'b0);
-    sweep_plan(1);
+    sweep_prepare(1, 0, 1'b0, 1);
     host_may_pop = 1'b1;
     start_traffic();
     run_to_completion(100);
@@ -2149,6 +2234,36 @@ module bdm_tb;
     sweep_unverified = 1'b1;
   endtask
 
+  // One process runs every step
+  bit sweep_step_pending = 1'b0;
+  int sweep_step_target = 0;
+  int sweep_step_kind = 0;
+  int sweep_step_index = 0;
+
+  task automatic sweep_step(int target, int kind, int index);
+    sweep_step_target = target;
+    sweep_step_kind = kind;
+    sweep_step_index = index;
+    sweep_step_pending = 1'b1;
+    wait (!sweep_step_pending);
+  endtask
+
+  // The crossings after the pop start from either order of event and descriptor
+  initial forever begin : sweep_step_server
+    wait (sweep_step_pending);
+    case (sweep_step_target)
+      CROSS_RESULT_READ:
+        sweep_pop_step(sweep_step_kind, sweep_step_index);
+      CROSS_ENABLE_SET, CROSS_ENABLE_CLEAR:
+        sweep_enable_step(sweep_step_target == CROSS_ENABLE_SET, sweep_step_kind, sweep_step_index);
+      default:
+        sweep_chain_step(sweep_step_target, sweep_step_kind, sweep_step_index,
+                         sweep_step_target == CROSS_DESC_WRITE ||
+                         (sweep_step_target != CROSS_EVENT_WRITE && random_range(0, 1) == 1));
+    endcase
+    sweep_step_pending = 1'b0;
+  end
+
   // Sweep every crossing in each receiving cycle from the change to the far side's act, with each reset kind
   // A step also counts for the other crossings that it set in motion, so only cycles still open get a step.
   task automatic sweep_crossings();
@@ -2166,14 +2281,7 @@ module bdm_tb;
             if (index <= crossing[target].act_edges && !swept[target][kind][index + 1]) begin
               note($sformatf("sweep step %0d: %s, %s, %s cycle %0d", sweep_steps, crossing[target].name,
                              sweep_kind_name[kind], clock_name[crossing[target].to_clock], index));
-              case (target)
-                CROSS_EVENT_WRITE:  sweep_chain_step(target, kind, index, 1'b0);
-                CROSS_DESC_WRITE:   sweep_chain_step(target, kind, index, 1'b1);
-                CROSS_RESULT_READ:  sweep_pop_step(kind, index);
-                CROSS_ENABLE_SET:   sweep_enable_step(1'b1, kind, index);
-                CROSS_ENABLE_CLEAR: sweep_enable_step(1'b0, kind, index);
-                default:            sweep_chain_step(target, kind, index, 1'(random_range(0, 1)));
-              endcase
+              sweep_step(target, kind, index);
             end
     sweep_verify();
   endtask
@@ -2214,8 +2322,7 @@ module bdm_tb;
     int first_read;
     int mismatches;
     note($sformatf("sweep: anchors against the ports, descriptor %s the event", string'(desc_last ? "after" : "ahead of")));
-    sweep_build_stream(2, 0, 1'b0);
-    sweep_plan(desc_last ? 1 : 2);
+    sweep_prepare(2, 0, 1'b0, desc_last ? 1 : 2);
     host_may_pop = 1'b1;
     sweep_run_to_last_sample(1);
     pointer_edge = edge_after(CLOCK_SMP, $realtime, 3);
@@ -2294,8 +2401,7 @@ module bdm_tb;
       bit dropped;
 
       // Two bursts without descriptors hold both pairs
-      sweep_build_stream(3, 0, 1'b1);
-      sweep_plan(0);
+      sweep_prepare(3, 0, 1'b1, 0);
       fresh_limit = 0;
       third_first = sweep_burst_end[2] - BURST + 1;
       plan_lines = third_first;
@@ -2439,7 +2545,7 @@ module bdm_tb;
         end
         write_control(set ? 32'h2 : CONTROL_RUN);
         smp_wait(6);
-        sweep_build_stream(1, 0, 1'b1);
+        sweep_prepare(1, 0, 1'b1, 0);
         line_index = SWEEP_LINE;
         line_stop = sweep_stream_end;
 
