@@ -72,6 +72,7 @@ module bdm_tb;
   int          ready_percent = 50;
   string       segment_reset = "";
   int          drift_ps = 0;
+  int          hclk_drift_ps = 0;
   int          watchdog_us = 0;
   real         core_period = 8.333;
   real         smp_period = 16.666;
@@ -166,7 +167,7 @@ module bdm_tb;
       hclk = 1'b1;
       #(hclk_period / 2.0);
       hclk = 1'b0;
-      #(hclk_period / 2.0);
+      #(hclk_period / 2.0 + hclk_drift_ps / 1000.0);
     end
   end
 
@@ -1654,6 +1655,7 @@ module bdm_tb;
       if (ready_ever_low)
         fail("the workload's figure needs dec_ready held high");
       $display("FIGURE cycles_per_pair %0d", worst_cycles);
+      report_throughput();
     end
   endtask
 
@@ -1739,83 +1741,28 @@ module bdm_tb;
 
   // Resets at the minimum length over successive cycles of the crossings
   task automatic test_sweep();
-    logic [255:0] window_record;
-    logic [11:0] window_base;
-    int kind;
-    bit error;
-    realtime handover_time;
-    realtime result_latency;
     build_mask();
     split_cases();
     load_case(case_names[0]);
-    if (burst_start_line.size() < 1 || case_results < 1 || result_line[0][10:8] != 0) begin
-      fail("the sweep needs a case whose first burst is captured");
+    if (case_segment.size() != 1 || case_hold_symbol >= 0) begin
+      fail("the sweep needs a case of one segment with dec_ready high");
       finish_run();
     end
-    window_base = 12'h800;
-    window_record = window_error_record(result_line[0]);
+    note($sformatf("sweep: clk_smp %0.3f ns and hclk %0.3f ns, drifting against clk_core",
+                   clock_period(CLOCK_SMP), clock_period(CLOCK_HCLK)));
 
-    // Descriptor crossing: a reset from the DESC address phase on, one core cycle later each time
-    fresh_list = {window_base};
-    fresh_limit = 1;
-    for (int step = 0; step < 11; step++) begin
-      realtime fraction;
-      kind = step % 4;
-      fraction = random_range(0, 99) / 100.0 * core_period;
-      note($sformatf("sweep over the descriptor crossing, step %0d", step));
-      fork
-        begin
-          wait (ahb_busy && ahb_issue_index > 0);
-          @(posedge hclk);
-          #(step * core_period + fraction);
-          reset_episode(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2 || kind == 3, 80.0, 0.0, 0.0);
-        end
-        begin
-          ahb_write(ADDR_DESC, {20'd0, window_base}, error);
-        end
-      join
-      storm_after_reset();
-    end
+    // Anchors that the ports show
+    sweep_part(SWEEP_PART_CALIBRATE);
+    sweep_part(SWEEP_PART_RELEASE);
 
-    // Measure how long the out-of-window result takes to show in STATUS after the burst's last sample
-    plan_first_burst(window_record, ~(field_mask(10) | field_mask(11) | field_mask(14)));
-    plan_desc = {};
-    start_traffic();
-    serve_until_line(burst_end_line[0] - 64);
-    edge_of_line(burst_end_line[0]);
-    handover_time = $realtime;
-    host_may_pop = 1'b0;
-    while (!last_status.result_ready && $realtime < handover_time + 20000.0)
-      host_round();
-    result_latency = $realtime - handover_time;
-    host_may_pop = 1'b1;
-    run_to_completion(100);
-    note($sformatf("the result shows in STATUS %0.1f ns after the burst's last sample", result_latency));
-    ahb_write(ADDR_DESC, {20'd0, window_base}, error);
-    if (error)
-      fail("DESC write after the measured burst got ERROR");
+    // Requests that meet a reset or an enable
+    reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+    sweep_part(SWEEP_PART_RESET_SEEN);
+    sweep_part(SWEEP_PART_ENABLE);
 
-    // Event handover, then result write and crossing: a reset one core cycle later each time
-    for (int step = 0; step < 16; step++) begin
-      realtime offset;
-      kind = (step + 1) % 4;
-      if (step < 8)
-        offset = step * core_period;
-      else
-        offset = result_latency - (15 - step) * core_period;
-      offset += random_range(0, 99) / 100.0 * core_period;
-      note($sformatf("sweep over the event handover and result crossing, step %0d, %0.1f ns after the last sample",
-                     step, offset));
-      plan_first_burst(window_record, ~(field_mask(10) | field_mask(11) | field_mask(14)));
-      plan_desc = {};
-      start_traffic();
-      serve_until_line(burst_end_line[0] - 64);
-      edge_of_line(burst_end_line[0]);
-      serve_into_reset(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2 || kind == 3, 80.0,
-                       kind == 3 ? random_range(0, 10) : 0.0, offset > 0.0 ? offset : 0.0);
-      if (step % 2 == 0)
-        storm_after_reset();
-    end
+    // Every crossing, cycle by cycle
+    sweep_crossings();
+    sweep_report();
 
     // The whole case after one more reset of all three inputs together
     plan_segment(0);
@@ -1830,6 +1777,1105 @@ module bdm_tb;
     smp_wait(16);
     storm_on = 1'b0;
   endtask
+
+  // Clock edges kept for anchors derived from port timing
+  localparam int CLOCK_CORE = 0;
+  localparam int CLOCK_SMP = 1;
+  localparam int CLOCK_HCLK = 2;
+  localparam int EDGE_HISTORY = 1024;
+  localparam realtime EDGE_TOLERANCE = 0.0005;
+
+  realtime edge_time [3][EDGE_HISTORY];
+  longint  edge_total [3] = '{0, 0, 0};
+  string   clock_name [3] = '{"clk_core", "clk_smp", "hclk"};
+
+  function automatic void record_edge(int clock);
+    edge_time[clock][int'(edge_total[clock] % EDGE_HISTORY)] = $realtime;
+    edge_total[clock]++;
+  endfunction
+
+  always @(posedge clk_core) record_edge(CLOCK_CORE);
+  always @(posedge clk_smp) record_edge(CLOCK_SMP);
+  always @(posedge hclk) record_edge(CLOCK_HCLK);
+
+  function automatic realtime clock_period(int clock);
+    case (clock)
+      CLOCK_CORE: return core_period;
+      CLOCK_SMP:  return smp_period + drift_ps / 1000.0;
+      default:    return hclk_period + hclk_drift_ps / 1000.0;
+    endcase
+  endfunction
+
+  function automatic realtime kept_edge(int clock, longint index);
+    return edge_time[clock][int'(index % EDGE_HISTORY)];
+  endfunction
+
+  // Time of the count-th rising edge after a time, from the kept edges and, past the last of them, the period
+  function automatic realtime edge_after(int clock, realtime after, int count);
+    longint index;
+    longint oldest;
+    longint last;
+    last = edge_total[clock] - 1;
+    if (last < 0)
+      return after + count * clock_period(clock);
+    oldest = edge_total[clock] > EDGE_HISTORY ? edge_total[clock] - EDGE_HISTORY : 0;
+    index = last;
+    while (index > oldest && kept_edge(clock, index - 1) > after + EDGE_TOLERANCE)
+      index--;
+    if (index == oldest && oldest > 0 && kept_edge(clock, index) > after + EDGE_TOLERANCE)
+      fail($sformatf("an edge of %s before %0.3f ns is no longer kept", clock_name[clock], after));
+    if (kept_edge(clock, index) <= after + EDGE_TOLERANCE)
+      index += longint'($floor((after + EDGE_TOLERANCE - kept_edge(clock, index)) / clock_period(clock))) + 1;
+    index += count - 1;
+    if (index <= last)
+      return kept_edge(clock, index);
+    return kept_edge(clock, last) + (index - last) * clock_period(clock);
+  endfunction
+
+  // Rising edges in (from, to], from the kept edges only
+  function automatic int edges_between(int clock, realtime from, realtime to);
+    int count;
+    count = 0;
+    for (longint index = edge_total[clock] - 1; index >= 0 && index >= edge_total[clock] - EDGE_HISTORY; index--) begin
+      if (kept_edge(clock, index) <= from + EDGE_TOLERANCE)
+        return count;
+      if (kept_edge(clock, index) <= to + EDGE_TOLERANCE)
+        count++;
+    end
+    return -100;
+  endfunction
+
+  // Crossings of the reset sweep
+  typedef struct {
+    string name;
+    int    from_clock;
+    int    to_clock;
+    int    act_edges;
+  } crossing_t;
+
+  localparam int CROSS_EVENT_WRITE = 0;
+  localparam int CROSS_EVENT_READ = 1;
+  localparam int CROSS_DESC_WRITE = 2;
+  localparam int CROSS_DESC_READ = 3;
+  localparam int CROSS_RESULT_WRITE = 4;
+  localparam int CROSS_RESULT_READ = 5;
+  localparam int CROSS_RELEASE = 6;
+  localparam int CROSS_ENABLE_SET = 7;
+  localparam int CROSS_ENABLE_CLEAR = 8;
+  localparam int CROSSINGS = 9;
+  localparam int SWEEP_KINDS = 4;
+  localparam int SWEEP_LINE = 1 << 17;
+  localparam logic [11:0] SWEEP_BASE = 12'h800;
+
+  // Receiving edges from each change until the far side has acted on it
+  // A queue pointer passes three synchronizer stages, and then the sequencer takes the event or descriptor, the
+  // result sets ahb_irq, or the writing side sees the room. The release toggle and CONTROL.ENABLE pass two stages,
+  // then the allocator frees the pair, or a start taken on the second edge sees the new enable.
+  crossing_t crossing [CROSSINGS] = '{
+    '{"event queue write pointer", CLOCK_SMP, CLOCK_CORE, 4},
+    '{"event queue read pointer", CLOCK_CORE, CLOCK_SMP, 3},
+    '{"descriptor queue write pointer", CLOCK_HCLK, CLOCK_CORE, 4},
+    '{"descriptor queue read pointer", CLOCK_CORE, CLOCK_HCLK, 3},
+    '{"result queue write pointer", CLOCK_CORE, CLOCK_HCLK, 4},
+    '{"result queue read pointer", CLOCK_HCLK, CLOCK_CORE, 3},
+    '{"bank release toggle", CLOCK_CORE, CLOCK_SMP, 3},
+    '{"CONTROL.ENABLE set", CLOCK_HCLK, CLOCK_SMP, 2},
+    '{"CONTROL.ENABLE clear", CLOCK_HCLK, CLOCK_SMP, 2}
+  };
+
+  string   sweep_kind_name [SWEEP_KINDS] = '{"rst_core_n alone", "rst_smp_n alone", "hresetn alone", "all three"};
+  bit      swept [CROSSINGS][SWEEP_KINDS][8];
+  realtime sweep_anchor [CROSSINGS];
+  bit      sweep_ready = 1'b0;
+  bit      sweep_unverified = 1'b0;
+  int      sweep_steps = 0;
+  int      sweep_burst_end[$];
+  int      sweep_burst_offset[$];
+  int      sweep_stream_end = 0;
+
+  // Bursts with every line valid, beam B offset lines after beam A (before it when negative), then random lines
+  task automatic sweep_build_stream(int bursts, int tail_lines, bit same_line);
+    int line;
+    line = SWEEP_LINE;
+    sweep_burst_end = {};
+    sweep_burst_offset = {};
+    for (int burst = 0; burst < bursts; burst++) begin
+      int offset;
+      int a_first;
+      int b_first;
+      int length;
+      offset = same_line ? 0 : random_range(-40, 40);
+      a_first = offset < 0 ? -offset : 0;
+      b_first = offset > 0 ? offset : 0;
+      length = BURST + a_first + b_first;
+      for (int step = 0; step < length; step++) begin
+        bit a_valid;
+        bit b_valid;
+        a_valid = step >= a_first && step < a_first + BURST;
+        b_valid = step >= b_first && step < b_first + BURST;
+        sample_line[line] = {a_valid && step == a_first, a_valid, b_valid && step == b_first, b_valid,
+                             next_random(random_state), next_random(random_state)};
+        line++;
+      end
+      sweep_burst_end.push_back(line - 1);
+      sweep_burst_offset.push_back(offset);
+      repeat (random_range(2, 6)) begin
+        sample_line[line] = {4'b0000, next_random(random_state), next_random(random_state)};
+        line++;
+      end
+    end
+
+    // Random valid and start bits after the bursts, so that a burst may be open at the reset
+    repeat (tail_lines) begin
+      sample_line[line] = {4'(next_random(random_state)), next_random(random_state), next_random(random_state)};
+      line++;
+    end
+    sweep_stream_end = line;
+  endtask
+
+  // Result of a sweep burst: its descriptor puts the window outside the bank, and fewer than 256 samples have
+  // arrived outside a burst since the reset, so both noise estimates are 0
+  function automatic logic [255:0] sweep_record(int number, int offset, int status = 4);
+    logic [255:0] record;
+    record = '0;
+    record[7:0] = 8'(number);
+    record[10:8] = 3'(status);
+    record[55:48] = 8'(offset);
+    return record;
+  endfunction
+
+  // Plan the stream with a number of descriptors, those past the bursts with other out-of-window bases
+  task automatic sweep_plan(int descriptors);
+    plan_first_line = SWEEP_LINE;
+    plan_lines = sweep_stream_end;
+    plan_desc_gate = -1;
+    plan_desc = {};
+    for (int index = 0; index < descriptors; index++)
+      plan_desc.push_back(index < sweep_burst_end.size() ? SWEEP_BASE : SWEEP_BASE + 12'(random_range(1, 255)));
+    plan_result = {};
+    plan_mask = {};
+    foreach (sweep_burst_offset[burst]) begin
+      plan_result.push_back(sweep_record(burst, sweep_burst_offset[burst]));
+      plan_mask.push_back(compare_mask);
+    end
+    plan_first_symbol = 0;
+    plan_symbols = 0;
+    fresh_list = {SWEEP_BASE};
+    fresh_limit = 1;
+  endtask
+
+  // Lines taken by the sample port, on the rising edge after the falling edge that drives them
+  int      port_line_seen = -1;
+  int      port_taken_line = -1;
+
+  always @(posedge clk_smp) begin : port_line_monitor
+    if (line_index == port_line_seen + 1) begin
+      port_taken_line = line_index - 1;
+      throughput_line_taken(port_taken_line);
+      dr3_line_taken(port_taken_line);
+    end
+    port_line_seen = line_index;
+  end
+
+  // Each part of the sweep run has a process of its own, which keeps every one of them small for the simulator
+  localparam int SWEEP_PART_CALIBRATE = 0;
+  localparam int SWEEP_PART_RELEASE = 1;
+  localparam int SWEEP_PART_RESET_SEEN = 2;
+  localparam int SWEEP_PART_ENABLE = 3;
+
+  bit sweep_part_pending [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  task automatic sweep_part(int part);
+    sweep_part_pending[part] = 1'b1;
+    wait (!sweep_part_pending[part]);
+  endtask
+
+  initial forever begin : sweep_calibrate_server
+    wait (sweep_part_pending[SWEEP_PART_CALIBRATE]);
+    for (int order = 0; order < 2; order++)
+      sweep_calibrate(order == 1);
+    sweep_part_pending[SWEEP_PART_CALIBRATE] = 1'b0;
+  end
+
+  initial forever begin : sweep_release_server
+    wait (sweep_part_pending[SWEEP_PART_RELEASE]);
+    sweep_calibrate_release();
+    sweep_part_pending[SWEEP_PART_RELEASE] = 1'b0;
+  end
+
+  initial forever begin : reset_seen_server
+    wait (sweep_part_pending[SWEEP_PART_RESET_SEEN]);
+    test_reset_seen_clear();
+    sweep_part_pending[SWEEP_PART_RESET_SEEN] = 1'b0;
+  end
+
+  initial forever begin : enable_start_server
+    wait (sweep_part_pending[SWEEP_PART_ENABLE]);
+    test_start_near_enable();
+    sweep_part_pending[SWEEP_PART_ENABLE] = 1'b0;
+  end
+
+  // One process builds and plans every sweep stream, so that the simulator builds it once
+  bit sweep_prepare_pending = 1'b0;
+  int sweep_prepare_bursts = 0;
+  int sweep_prepare_tail = 0;
+  bit sweep_prepare_same = 1'b0;
+  int sweep_prepare_descriptors = 0;
+
+  task automatic sweep_prepare(int bursts, int tail_lines, bit same_line, int descriptors);
+    sweep_prepare_bursts = bursts;
+    sweep_prepare_tail = tail_lines;
+    sweep_prepare_same = same_line;
+    sweep_prepare_descriptors = descriptors;
+    sweep_prepare_pending = 1'b1;
+    wait (!sweep_prepare_pending);
+  endtask
+
+  initial forever begin : sweep_prepare_server
+    wait (sweep_prepare_pending);
+    sweep_build_stream(sweep_prepare_bursts, sweep_prepare_tail, sweep_prepare_same);
+    sweep_plan(sweep_prepare_descriptors);
+    sweep_prepare_pending = 1'b0;
+  end
+
+  // Serve the host to the port edge that takes a burst's last sample, every earlier result checked on the way
+  task automatic sweep_run_to_last_sample(int burst);
+    start_traffic();
+    serve_until_line(sweep_burst_end[burst] - 64);
+    sweep_ready = result_done >= burst;
+    if (!sweep_ready)
+      fail($sformatf("sweep: %0d of %0d results came back before the last burst ended", result_done, burst));
+    else if (burst > 0)
+      sweep_unverified = 1'b0;
+    wait (port_taken_line == sweep_burst_end[burst]);
+  endtask
+
+  function automatic void sweep_clear_anchors();
+    foreach (sweep_anchor[target])
+      sweep_anchor[target] = -1.0;
+  endfunction
+
+  // A random time inside the chosen receiving cycle, or inside the last sending cycle before the change for -1
+  function automatic realtime sweep_fire_time(int target, int index);
+    realtime low;
+    realtime high;
+    if (index < 0) begin
+      low = sweep_anchor[target] - clock_period(crossing[target].from_clock);
+      high = sweep_anchor[target];
+    end else begin
+      low = index == 0 ? sweep_anchor[target] : edge_after(crossing[target].to_clock, sweep_anchor[target], index);
+      high = edge_after(crossing[target].to_clock, sweep_anchor[target], index + 1);
+    end
+    return low + random_range(10, 90) / 100.0 * (high - low);
+  endfunction
+
+  // Mark the receiving cycle that the reset fell in, for every crossing that this step set in motion
+  function automatic void sweep_credit(int kind, realtime fall);
+    for (int target = 0; target < CROSSINGS; target++) begin
+      int index;
+      if (sweep_anchor[target] < 0.0)
+        continue;
+      if (fall > sweep_anchor[target])
+        index = edges_between(crossing[target].to_clock, sweep_anchor[target], fall);
+      else if (fall > sweep_anchor[target] - clock_period(crossing[target].from_clock))
+        index = -1;
+      else
+        continue;
+      if (index < -1)
+        fail($sformatf("sweep: the edges of %s before the reset are no longer kept", clock_name[crossing[target].to_clock]));
+      else if (index <= crossing[target].act_edges)
+        swept[target][kind][index + 1] = 1'b1;
+    end
+  endfunction
+
+  // One process fires every step
+  bit          sweep_fire_pending = 1'b0;
+  int          sweep_fire_target = 0;
+  int          sweep_fire_kind = 0;
+  int          sweep_fire_index = 0;
+  bit          sweep_fire_write = 1'b0;
+  logic [11:0] sweep_fire_address = '0;
+  logic [31:0] sweep_fire_data = '0;
+
+  task automatic sweep_fire(int target, int kind, int index, bit with_write, logic [11:0] address, logic [31:0] data);
+    sweep_fire_target = target;
+    sweep_fire_kind = kind;
+    sweep_fire_index = index;
+    sweep_fire_write = with_write;
+    sweep_fire_address = address;
+    sweep_fire_data = data;
+    sweep_fire_pending = 1'b1;
+    wait (!sweep_fire_pending);
+  endtask
+
+  initial forever begin : sweep_fire_server
+    wait (sweep_fire_pending);
+    sweep_fire_body(sweep_fire_target, sweep_fire_kind, sweep_fire_index, sweep_fire_write, sweep_fire_address,
+                    sweep_fire_data);
+    sweep_fire_pending = 1'b0;
+  end
+
+  // Pulse one kind of reset at its minimum length in the chosen cycle, beside the timed write that starts the crossing
+  task automatic sweep_fire_body(int target, int kind, int index, bit with_write, logic [11:0] address,
+                                 logic [31:0] data);
+    realtime fire;
+    realtime write_end;
+    bit error;
+    fire = sweep_fire_time(target, index);
+    write_end = edge_after(CLOCK_HCLK, $realtime, 2);
+    sweep_steps++;
+    if (fire < $realtime + 0.01) begin
+      fail($sformatf("sweep: the reset time for %s, cycle %0d, has already passed", crossing[target].name, index));
+      fire = $realtime + 1.0;
+      sweep_ready = 1'b0;
+    end
+    error = 1'b0;
+    fork
+      if (with_write)
+        ahb_write(address, data, error);
+      begin
+        #0.001;
+        reset_episode(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2 || kind == 3, 80.0, 0.0,
+                      fire - $realtime);
+      end
+      begin
+        #(fire - $realtime + 0.5);
+        if (sweep_ready)
+          sweep_credit(kind, fire);
+      end
+      begin
+        #(fire - $realtime + 80.0);
+        storm_on = 1'b0;
+      end
+    join
+    // The master retires a data phase on the falling edge after it ends, and hresetn before then aborts it
+    if (with_write && error && !((kind == 2 || kind == 3) && fire < write_end + clock_period(CLOCK_HCLK) / 2.0))
+      fail($sformatf("sweep: the timed write to 0x%03x got ERROR before %s reached the bus", address,
+                     sweep_kind_name[kind]));
+    storm_after_reset();
+  endtask
+
+  // Two bursts: the first comes back in full and checks the restart, the second starts the crossings
+  // The event pointer moves on the third clk_smp edge after the port takes the burst's last sample (port register,
+  // burst end, event register). The sequencer takes the event on the fourth clk_core edge after the later of the
+  // event and descriptor pointers, moves both read pointers on the next edge, and for an out-of-window burst moves
+  // the result pointer and the release toggle on the third edge after taking it.
+  task automatic sweep_chain_step(int target, int kind, int index, bit desc_last);
+    realtime pointer_edge;
+    realtime take_edge;
+    sweep_prepare(2, desc_last ? 0 : random_range(0, 48), 1'b0, desc_last ? 1 : 2 + random_range(0, 2));
+    host_may_pop = 1'b1;
+    sweep_run_to_last_sample(1);
+    sweep_clear_anchors();
+    pointer_edge = edge_after(CLOCK_SMP, $realtime, 3);
+    if (desc_last) begin
+      // Write the descriptor once the event waits in the core, so that its pointer is the later one
+      #(edge_after(CLOCK_CORE, pointer_edge, 6) - $realtime);
+      @(posedge hclk);
+      sweep_anchor[CROSS_DESC_WRITE] = edge_after(CLOCK_HCLK, $realtime, 2);
+      take_edge = edge_after(CLOCK_CORE, sweep_anchor[CROSS_DESC_WRITE], 4);
+    end else begin
+      sweep_anchor[CROSS_EVENT_WRITE] = pointer_edge;
+      take_edge = edge_after(CLOCK_CORE, pointer_edge, 4);
+    end
+    sweep_anchor[CROSS_EVENT_READ] = edge_after(CLOCK_CORE, take_edge, 1);
+    sweep_anchor[CROSS_DESC_READ] = sweep_anchor[CROSS_EVENT_READ];
+    sweep_anchor[CROSS_RESULT_WRITE] = edge_after(CLOCK_CORE, take_edge, 3);
+    sweep_anchor[CROSS_RELEASE] = sweep_anchor[CROSS_RESULT_WRITE];
+    sweep_fire(target, kind, index, desc_last, ADDR_DESC, {20'd0, SWEEP_BASE});
+  endtask
+
+  // One burst whose result is read in full, then popped
+  // The pop moves the read pointer on the hclk edge that takes its address phase.
+  task automatic sweep_pop_step(int kind, int index);
+    request_t requests[$];
+    reply_t replies[$];
+    logic [255:0] record;
+    realtime limit;
+    sweep_prepare(1, random_range(0, 48), 1'b0, 1 + random_range(0, 2));
+    host_may_pop = 1'b0;
+    sweep_run_to_last_sample(0);
+    limit = $realtime + 5000.0;
+    while (!last_status.result_ready && $realtime < limit)
+      host_round();
+    sweep_ready = last_status.result_ready;
+    if (!sweep_ready)
+      fail("sweep: no result came back for the pop");
+    else begin
+      for (int word = 0; word < 8; word++)
+        requests.push_back(plain(1'b0, ADDR_RESULT0 + 12'(4 * word), 0));
+      ahb_run(requests, replies);
+      record = '0;
+      foreach (replies[word]) begin
+        record[word * 32 +: 32] = replies[word].rdata;
+        if (replies[word].error || replies[word].aborted) begin
+          fail($sformatf("sweep: RESULT%0d read got ERROR with a result waiting", word));
+          sweep_ready = 1'b0;
+        end
+      end
+      check_result(record);
+      sweep_unverified = 1'b0;
+    end
+    sweep_clear_anchors();
+    @(posedge hclk);
+    sweep_anchor[CROSS_RESULT_READ] = edge_after(CLOCK_HCLK, $realtime, 1);
+    sweep_fire(CROSS_RESULT_READ, kind, index, 1'b1, ADDR_POP, 32'd0);
+    host_may_pop = 1'b1;
+  endtask
+
+  // One burst in full after a reset that nothing has checked yet
+  task automatic sweep_verify();
+    sweep_prepare(1, 0, 1'b0, 1);
+    host_may_pop = 1'b1;
+    start_traffic();
+    run_to_completion(100);
+    sweep_unverified = 1'b0;
+  endtask
+
+  // A CONTROL write that sets or clears ENABLE, with starts on every clk_smp edge while it crosses to set it
+  // CONTROL changes on the hclk edge that ends the write's data phase.
+  task automatic sweep_enable_step(bit set, int kind, int index);
+    int target;
+    target = set ? CROSS_ENABLE_SET : CROSS_ENABLE_CLEAR;
+    if (sweep_unverified)
+      sweep_verify();
+    write_control(set ? 32'h2 : CONTROL_RUN);
+    smp_wait(6);
+    sweep_ready = 1'b1;
+    sweep_clear_anchors();
+    @(posedge hclk);
+    sweep_anchor[target] = edge_after(CLOCK_HCLK, $realtime, 2);
+    storm_on = set;
+    sweep_fire(target, kind, index, 1'b1, ADDR_CONTROL, set ? CONTROL_RUN : 32'h2);
+    sweep_unverified = 1'b1;
+  endtask
+
+  // One process runs every step
+  bit sweep_step_pending = 1'b0;
+  int sweep_step_target = 0;
+  int sweep_step_kind = 0;
+  int sweep_step_index = 0;
+
+  task automatic sweep_step(int target, int kind, int index);
+    sweep_step_target = target;
+    sweep_step_kind = kind;
+    sweep_step_index = index;
+    sweep_step_pending = 1'b1;
+    wait (!sweep_step_pending);
+  endtask
+
+  // The crossings after the pop start from either order of event and descriptor
+  initial forever begin : sweep_step_server
+    wait (sweep_step_pending);
+    case (sweep_step_target)
+      CROSS_RESULT_READ:
+        sweep_pop_step(sweep_step_kind, sweep_step_index);
+      CROSS_ENABLE_SET, CROSS_ENABLE_CLEAR:
+        sweep_enable_step(sweep_step_target == CROSS_ENABLE_SET, sweep_step_kind, sweep_step_index);
+      default:
+        sweep_chain_step(sweep_step_target, sweep_step_kind, sweep_step_index,
+                         sweep_step_target == CROSS_DESC_WRITE ||
+                         (sweep_step_target != CROSS_EVENT_WRITE && random_range(0, 1) == 1));
+    endcase
+    sweep_step_pending = 1'b0;
+  end
+
+  // Sweep every crossing in each receiving cycle from the change to the far side's act, with each reset kind
+  // A step also counts for the other crossings that it set in motion, so only cycles still open get a step.
+  task automatic sweep_crossings();
+    foreach (swept[target, kind, index])
+      swept[target][kind][index] = 1'b0;
+    sweep_steps = 0;
+    sweep_unverified = 1'b0;
+    fresh_list = {SWEEP_BASE};
+    fresh_limit = 1;
+    reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+    for (int pass = 0; pass < 2; pass++)
+      for (int index = -1; index <= 4; index++)
+        for (int kind = 0; kind < SWEEP_KINDS; kind++)
+          for (int target = 0; target < CROSSINGS; target++)
+            if (index <= crossing[target].act_edges && !swept[target][kind][index + 1]) begin
+              note($sformatf("sweep step %0d: %s, %s, %s cycle %0d", sweep_steps, crossing[target].name,
+                             sweep_kind_name[kind], clock_name[crossing[target].to_clock], index));
+              sweep_step(target, kind, index);
+            end
+    sweep_verify();
+  endtask
+
+  // Fail on any receiving cycle that a reset kind never reached
+  task automatic sweep_report();
+    note($sformatf("sweep: %0d steps", sweep_steps));
+    for (int target = 0; target < CROSSINGS; target++) begin
+      string missing;
+      missing = "";
+      for (int kind = 0; kind < SWEEP_KINDS; kind++)
+        for (int index = -1; index <= crossing[target].act_edges; index++)
+          if (!swept[target][kind][index + 1])
+            missing = {missing, $sformatf(" %s in cycle %0d;", sweep_kind_name[kind], index)};
+      if (missing != "")
+        fail($sformatf("sweep: %s (%s to %s) has gaps:%s", crossing[target].name,
+                       clock_name[crossing[target].from_clock], clock_name[crossing[target].to_clock], missing));
+      else
+        note($sformatf("sweep: %s (%s to %s) reset in every %s cycle from -1 to %0d, by each input alone and all three",
+                       crossing[target].name, clock_name[crossing[target].from_clock],
+                       clock_name[crossing[target].to_clock], clock_name[crossing[target].to_clock],
+                       crossing[target].act_edges));
+    end
+  endtask
+
+  // Check the derived anchors where the ports show them: the pop in DESC_LEVEL, the result in RESULT_READY and
+  // ahb_irq, each from the fourth hclk edge after its pointer moves
+  task automatic sweep_calibrate(bit desc_last);
+    request_t requests[$];
+    reply_t replies[$];
+    realtime pointer_edge;
+    realtime call_time;
+    realtime take_edge;
+    realtime pop_seen;
+    realtime result_seen;
+    logic irq_before;
+    logic irq_after;
+    int first_read;
+    int mismatches;
+    note($sformatf("sweep: anchors against the ports, descriptor %s the event", string'(desc_last ? "after" : "ahead of")));
+    sweep_prepare(2, 0, 1'b0, desc_last ? 1 : 2);
+    host_may_pop = 1'b1;
+    sweep_run_to_last_sample(1);
+    pointer_edge = edge_after(CLOCK_SMP, $realtime, 3);
+    if (desc_last) begin
+      #(edge_after(CLOCK_CORE, pointer_edge, 6) - $realtime);
+      requests.push_back(plain(1'b1, ADDR_DESC, {20'd0, SWEEP_BASE}));
+    end
+    first_read = requests.size();
+    repeat (16)
+      requests.push_back(plain(1'b0, ADDR_STATUS, 0));
+
+    // Read STATUS on every hclk edge across the pop and the result
+    @(posedge hclk);
+    call_time = $realtime;
+    take_edge = edge_after(CLOCK_CORE, desc_last ? edge_after(CLOCK_HCLK, call_time, 2) : pointer_edge, 4);
+    pop_seen = edge_after(CLOCK_HCLK, edge_after(CLOCK_CORE, take_edge, 1), 4);
+    result_seen = edge_after(CLOCK_HCLK, edge_after(CLOCK_CORE, take_edge, 3), 4);
+    fork
+      ahb_run(requests, replies);
+      begin
+        #(result_seen - $realtime - clock_period(CLOCK_HCLK) / 2.0);
+        irq_before = ahb_irq;
+        #(clock_period(CLOCK_HCLK));
+        irq_after = ahb_irq;
+      end
+    join
+
+    // Transfer k takes its address phase on the (k+1)-th hclk edge after the call
+    mismatches = 0;
+    for (int read = first_read; read < replies.size(); read++) begin
+      realtime address_edge;
+      status_t status;
+      int level;
+      bit ready;
+      address_edge = edge_after(CLOCK_HCLK, call_time, read + 1);
+      status = decode_status(replies[read].rdata);
+      level = address_edge > pop_seen - EDGE_TOLERANCE ? 0 : 1;
+      ready = address_edge > result_seen - EDGE_TOLERANCE;
+      if (replies[read].error || status.desc_level != level || status.result_ready != ready) begin
+        mismatches++;
+        fail($sformatf("sweep anchors: STATUS 0x%08x read on the hclk edge at %0.3f ns, expected DESC_LEVEL %0d and RESULT_READY %0d from a pop shown at %0.3f ns and a result at %0.3f ns",
+                       replies[read].rdata, address_edge, level, ready, pop_seen, result_seen));
+      end
+    end
+    if (irq_before !== 1'b0 || irq_after !== 1'b1) begin
+      mismatches++;
+      fail($sformatf("sweep anchors: ahb_irq %b then %b around the hclk edge at %0.3f ns, where the result should raise it",
+                     irq_before, irq_after, result_seen));
+    end
+    if (mismatches == 0)
+      note($sformatf("sweep anchors: the pop shows at %0.3f ns and the result at %0.3f ns, as derived", pop_seen,
+                     result_seen));
+    run_to_completion(100);
+    reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+  endtask
+
+  // Check the release anchor where the allocator shows it: with both pairs claimed, a start taken on the derived
+  // free edge is captured and one taken on the edge before is dropped
+  task automatic sweep_calibrate_release();
+    fresh_limit = 0;
+    reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+    for (int early = 1; early >= 0; early--) begin
+      logic [255:0] record;
+      logic [255:0] expected;
+      status_t status;
+      logic [31:0] value;
+      realtime pointer_edge;
+      realtime call_time;
+      realtime free_edge;
+      realtime start_edge;
+      realtime limit;
+      int third_first;
+      int popped;
+      bit error;
+      bit ok;
+      bit dropped;
+
+      // Two bursts without descriptors hold both pairs
+      sweep_prepare(3, 0, 1'b1, 0);
+      fresh_limit = 0;
+      third_first = sweep_burst_end[2] - BURST + 1;
+      plan_lines = third_first;
+      host_may_pop = 1'b0;
+      start_traffic();
+      serve_until_line(sweep_burst_end[1] - 64);
+      wait (port_taken_line == sweep_burst_end[1]);
+      pointer_edge = edge_after(CLOCK_SMP, $realtime, 3);
+      #(edge_after(CLOCK_CORE, pointer_edge, 6) - $realtime);
+
+      // Release pair 0 with one descriptor, and start the third burst on the derived free edge or the one before
+      @(posedge hclk);
+      call_time = $realtime;
+      free_edge = edge_after(CLOCK_SMP, edge_after(CLOCK_CORE, edge_after(CLOCK_CORE,
+                             edge_after(CLOCK_HCLK, call_time, 2), 4), 3), 3);
+      start_edge = early ? free_edge - clock_period(CLOCK_SMP) : free_edge;
+      fork
+        begin
+          ahb_write(ADDR_DESC, {20'd0, SWEEP_BASE}, error);
+          if (error)
+            fail("release anchor: DESC write got ERROR");
+        end
+        begin
+          #(start_edge - clock_period(CLOCK_SMP) - $realtime + 0.1);
+          line_index = third_first;
+          line_stop = sweep_stream_end;
+          @(posedge clk_smp);
+          if ($realtime > start_edge + EDGE_TOLERANCE || $realtime < start_edge - EDGE_TOLERANCE)
+            fail($sformatf("release anchor: the start was taken at %0.3f ns, not %0.3f ns", $realtime, start_edge));
+        end
+      join
+
+      // Descriptors for the other two bursts, then every result
+      for (int burst = 1; burst < 3; burst++) begin
+        ahb_write(ADDR_DESC, {20'd0, SWEEP_BASE}, error);
+        if (error)
+          fail("release anchor: DESC write got ERROR");
+      end
+      popped = 0;
+      dropped = 1'b0;
+      limit = $realtime + (BURST + 64) * clock_period(CLOCK_SMP) + 3000.0;
+      while (popped < 3 && $realtime < limit) begin
+        read_status(status, value);
+        if (!status.result_ready)
+          continue;
+        pop_result(record, ok, episode_count);
+        expected = sweep_record(popped, 0, popped == 2 && early ? 1 : 4);
+        if (popped == 2)
+          dropped = field_value(record, 1) == 1;
+        if (!ok || ((record ^ expected) & compare_mask) != 0)
+          fail($sformatf("release anchor: result %0d is burst %0d status %0d, expected burst %0d status %0d, with the third start on the clk_smp edge %s the derived free edge",
+                         popped, field_value(record, 0), field_value(record, 1), popped, field_value(expected, 1),
+                         string'(early ? "before" : "at")));
+        popped++;
+      end
+      if (popped < 3)
+        fail($sformatf("release anchor: %0d of 3 results came back", popped));
+      else
+        note($sformatf("release anchor: a start taken on the clk_smp edge %s pair 0 comes free is %s",
+                       string'(early ? "before" : "on which"), string'(dropped ? "dropped" : "captured")));
+      traffic_on = 1'b0;
+      host_may_pop = 1'b1;
+      reset_episode(1'b1, 1'b1, 1'b1, 80.0, 0.0, 0.0);
+    end
+  endtask
+
+  // A write of 1 to RESET_SEEN ending on each hclk edge around the logic entering reset must leave RESET_SEEN set
+  // Edge 3 after a peer reset falls is the first on which IN_RESET is already set, so there the clear meets the set.
+  task automatic test_reset_seen_clear();
+    string names[2] = '{"rst_core_n", "rst_smp_n"};
+    for (int kind = 0; kind < 2; kind++)
+      for (int end_edge = 0; end_edge <= 4; end_edge++) begin
+        status_t status;
+        logic [31:0] value;
+        realtime fall;
+        bit error;
+        bit clear_error;
+        int polls;
+        ahb_write(ADDR_STATUS, 32'h0000_0002, error);
+        read_status(status, value);
+        if (error || status.reset_seen)
+          fail("RESET_SEEN did not clear before the trial");
+
+        // The reset falls inside the third hclk cycle, the write ends on the chosen edge after it
+        @(posedge hclk);
+        fall = $realtime + (2.0 + random_range(10, 90) / 100.0) * clock_period(CLOCK_HCLK);
+        clear_error = 1'b0;
+        fork
+          begin
+            repeat (end_edge)
+              @(posedge hclk);
+            ahb_write(ADDR_STATUS, 32'h0000_0002, clear_error);
+          end
+          begin
+            #(fall - $realtime);
+            pulse_resets(kind == 0, kind == 1, 1'b0, 80.0, 0.0);
+          end
+        join
+        polls = 0;
+        do begin
+          read_status(status, value);
+          polls++;
+        end while (status.in_reset && polls < 20);
+        if (!status.reset_seen)
+          fail($sformatf("RESET_SEEN clear after a write of 1 ending on hclk edge %0d after %s fell", end_edge,
+                         names[kind]));
+        else if (end_edge == 4 && !clear_error)
+          fail($sformatf("a STATUS write in reset, on hclk edge 4 after %s fell, got OKAY", names[kind]));
+        else
+          note($sformatf("RESET_SEEN set after a write of 1 ending on hclk edge %0d after %s fell (%s)", end_edge,
+                         names[kind], string'(clear_error ? "ERROR" : "OKAY")));
+      end
+  endtask
+
+  // A start taken on each clk_smp edge around a CONTROL.ENABLE write
+  // Before the write ends the old value holds, and from the third edge after it the new one must. The design's own
+  // synchronizer acts on the second edge, which the sweep's anchors assume.
+  task automatic test_start_near_enable();
+    int taken;
+    taken = 0;
+    for (int set = 1; set >= 0; set--)
+      for (int cycle = 0; cycle <= 3; cycle++) begin
+        status_t status;
+        logic [31:0] value;
+        logic [255:0] record;
+        logic [255:0] mask;
+        realtime call_time;
+        realtime write_end;
+        realtime start_edge;
+        realtime limit;
+        bit error;
+        bit ok;
+        bit admitted;
+
+        // One descriptor waiting, ENABLE at its old value
+        read_status(status, value);
+        if (status.desc_level == 0) begin
+          ahb_write(ADDR_DESC, {20'd0, SWEEP_BASE}, error);
+          if (error)
+            fail("DESC write before an enable trial got ERROR");
+        end
+        write_control(set ? 32'h2 : CONTROL_RUN);
+        smp_wait(6);
+        sweep_prepare(1, 0, 1'b1, 0);
+        line_index = SWEEP_LINE;
+        line_stop = sweep_stream_end;
+
+        // Time the write, then the start on the chosen clk_smp edge: 0 is the last at or before the write's end
+        call_time = edge_after(CLOCK_HCLK, $realtime + 4.0 * clock_period(CLOCK_SMP), 1);
+        write_end = edge_after(CLOCK_HCLK, call_time, 2);
+        start_edge = cycle == 0 ? edge_after(CLOCK_SMP, write_end - clock_period(CLOCK_SMP), 1) :
+                                  edge_after(CLOCK_SMP, write_end, cycle);
+        fork
+          begin
+            #(call_time - $realtime - 0.1);
+            @(posedge hclk);
+            ahb_write(ADDR_CONTROL, set ? CONTROL_RUN : 32'h2, error);
+            if (error)
+              fail("CONTROL write of an enable trial got ERROR");
+          end
+          begin
+            #(start_edge - clock_period(CLOCK_SMP) - $realtime + 0.1);
+            traffic_on = 1'b1;
+            @(posedge clk_smp);
+            if ($realtime > start_edge + EDGE_TOLERANCE || $realtime < start_edge - EDGE_TOLERANCE)
+              fail($sformatf("enable trial: the start was taken at %0.3f ns, not %0.3f ns", $realtime, start_edge));
+          end
+        join
+
+        // Wait for the burst and its result
+        limit = $realtime + (BURST + 16) * clock_period(CLOCK_SMP) + 2000.0;
+        do
+          read_status(status, value);
+        while (!status.result_ready && $realtime < limit);
+        traffic_on = 1'b0;
+        admitted = status.result_ready;
+        if (admitted) begin
+          pop_result(record, ok, episode_count);
+          mask = compare_mask & ~(field_mask(10) | field_mask(11));
+          if (!ok || ((record ^ sweep_record(taken, 0)) & mask) != 0)
+            fail($sformatf("enable trial: result 0x%064x, expected burst %0d out of its window", record, taken));
+          taken++;
+        end
+        if (set ? cycle == 0 : cycle == 3) begin
+          if (admitted)
+            fail($sformatf("a start on clk_smp edge %0d after a write %s ENABLE was taken", cycle,
+                           string'(set ? "setting" : "clearing")));
+        end else if (set ? cycle == 3 : cycle == 0) begin
+          if (!admitted)
+            fail($sformatf("a start on clk_smp edge %0d after a write %s ENABLE was ignored", cycle,
+                           string'(set ? "setting" : "clearing")));
+        end
+        if (admitted != (set ? cycle >= 2 : cycle <= 1))
+          fail($sformatf("the ENABLE crossing acts on another clk_smp edge than the sweep assumes (start on edge %0d after the write %s)",
+                         cycle, string'(admitted ? "taken" : "ignored")));
+        note($sformatf("a start on clk_smp edge %0d after a write %s ENABLE is %s", cycle,
+                       string'(set ? "setting" : "clearing"), string'(admitted ? "taken" : "ignored")));
+      end
+  endtask
+
+  // Throughput measured at the ports
+  // A burst's event is taken on the fourth clk_core edge after its pointer moves, or on the edge after the last
+  // pair's release if that is later. A combined pair is released on the third clk_core edge after its last symbol
+  // is taken (stream done, result written, toggle).
+  realtime pair_take_edge [$];
+  realtime pair_release_edge [$];
+  bit      pair_take_clean [$];
+  bit      pair_release_clean [$];
+  int      pair_counter [int];
+  int      irq_rises_checked = 0;
+  int      port_burst_seen = 0;
+
+  function automatic void throughput_line_taken(int line);
+    if (test_name != "workload" || port_burst_seen >= burst_end_line.size() || line != burst_end_line[port_burst_seen])
+      return;
+    pair_take_edge.push_back(edge_after(CLOCK_CORE, edge_after(CLOCK_SMP, $realtime, 3), 4));
+    pair_take_clean.push_back(desc_next > port_burst_seen);
+    port_burst_seen++;
+  endfunction
+
+  task automatic throughput_release(realtime release_edge);
+    if (test_name != "workload")
+      return;
+    pair_release_clean.push_back(pair_release_edge.size() - result_done <= 2);
+    if (irq_enabled && ahb_irq === 1'b0 && result_done == pair_release_edge.size())
+      check_irq_rise(edge_after(CLOCK_HCLK, release_edge, 4));
+    pair_release_edge.push_back(release_edge);
+  endtask
+
+  // Symbols taken by the decoder
+  always @(posedge clk_core) begin : decoder_port_monitor
+    if (dec_valid === 1'b1 && dec_ready) begin
+      dr2_symbol_taken();
+      if (dec_last === 1'b1) begin
+        throughput_release(edge_after(CLOCK_CORE, $realtime, 3));
+        dr3_release(edge_after(CLOCK_CORE, $realtime, 3));
+      end
+    end
+  end
+
+  // ahb_irq rises on the fourth hclk edge after the result pointer moves
+  task automatic check_irq_rise(realtime rise);
+    fork
+      begin
+        #(rise - $realtime - clock_period(CLOCK_HCLK) / 2.0);
+        if (ahb_irq !== 1'b0)
+          fail($sformatf("ahb_irq high before the hclk edge at %0.3f ns, the fourth after the derived release", rise));
+        #(clock_period(CLOCK_HCLK));
+        if (ahb_irq !== 1'b1)
+          fail($sformatf("ahb_irq low after the hclk edge at %0.3f ns, the fourth after the derived release", rise));
+        else
+          irq_rises_checked++;
+      end
+    join_none
+  endtask
+
+  // Result word 7 of each burst number, read off the bus
+  bit          snoop_read = 1'b0;
+  logic [11:0] snoop_address = '0;
+  int          snoop_number = -1;
+
+  always @(posedge hclk) begin : result_snoop
+    if (snoop_read && ahb_hready && !ahb_hresp) begin
+      if (snoop_address == ADDR_RESULT0)
+        snoop_number = int'(ahb_hrdata[7:0]);
+      else if (snoop_address == ADDR_RESULT0 + 12'h01c && snoop_number >= 0)
+        pair_counter[snoop_number] = int'(ahb_hrdata[15:0]);
+    end
+    if (ahb_hready) begin
+      snoop_read = ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+      snoop_address = ahb_haddr;
+    end
+  end
+
+  // Compare the bench's own count, from taking the event to releasing the pair, with the result's
+  task automatic report_throughput();
+    int measured;
+    int differ;
+    int bench_worst;
+    measured = 0;
+    differ = 0;
+    bench_worst = 0;
+    for (int pair = 0; pair < pair_take_edge.size() && pair < pair_release_edge.size(); pair++) begin
+      realtime taken;
+      int bench_cycles;
+      taken = pair_take_edge[pair];
+      if (pair > 0 && pair_release_edge[pair - 1] + core_period > taken + EDGE_TOLERANCE)
+        taken = pair_release_edge[pair - 1] + core_period;
+      if (!pair_take_clean[pair] || !pair_release_clean[pair] || !pair_counter.exists(pair)) begin
+        note($sformatf("pair %0d not measured: its descriptor, result room or count was not known", pair));
+        continue;
+      end
+      bench_cycles = int'((pair_release_edge[pair] - taken) / core_period);
+      measured++;
+      if (bench_cycles > bench_worst)
+        bench_worst = bench_cycles;
+      if (bench_cycles != pair_counter[pair])
+        differ++;
+      note($sformatf("pair %0d: %0d core cycles from taking the event to releasing the pair at the ports, %0d in its result",
+                     pair, bench_cycles, pair_counter[pair]));
+    end
+    note($sformatf("throughput: %0d core cycles per pair measured by the bench, %0d counted by the design (FIGURE), %0d releases confirmed by ahb_irq",
+                   bench_worst, worst_cycles, irq_rises_checked));
+    if (measured == 0)
+      fail("throughput: no pair could be measured at the ports");
+    if (irq_rises_checked == 0)
+      fail("throughput: no ahb_irq rise confirmed the derived release edge");
+    if (differ > 0)
+      fail($sformatf("throughput: the result's cycle count differs from the bench's own in %0d of %0d pairs",
+                     differ, measured));
+  endtask
+
+  // DR-2 in edge_lags: where n + L leaves the bank the symbol is beam A alone, from the bench's own samples
+  logic [31:0] dr2_alone [BURST];
+  int          dr2_lag = 0;
+  int          dr2_outside = 0;
+  int          dr2_expected = 0;
+  int          dr2_last_ordinal = -1;
+  int          dr2_bursts_outside = 0;
+
+  function automatic logic [15:0] beam_a_alone(logic [15:0] value);
+    int rounded;
+    rounded = (int'($signed(value)) + 8) >>> 4;
+    if (rounded > 2047)
+      rounded = 2047;
+    if (rounded < -2048)
+      rounded = -2048;
+    return 16'(rounded * 16);
+  endfunction
+
+  function automatic void dr2_prepare(int ordinal);
+    int seen;
+    int number;
+    int line;
+    int count;
+    seen = 0;
+    number = -1;
+    foreach (plan_result[index])
+      if (field_value(plan_result[index], 1) == 0) begin
+        if (seen == ordinal) begin
+          number = field_value(plan_result[index], 0);
+          dr2_lag = int'($signed(12'(field_value(plan_result[index], 3)))) -
+                    int'($signed(8'(field_value(plan_result[index], 5))));
+          dr2_expected = field_value(plan_result[index], 13);
+        end
+        seen++;
+      end
+    dr2_last_ordinal = seen - 1;
+    dr2_outside = 0;
+    if (number < 0 || burst_start_line.size() != case_results || number >= burst_start_line.size()) begin
+      fail($sformatf("DR-2: combined burst %0d cannot be matched to its samples", ordinal));
+      dr2_lag = 0;
+      return;
+    end
+    line = burst_start_line[number];
+    count = 0;
+    while (count < BURST && line < case_lines) begin
+      if (sample_line[line][66]) begin
+        dr2_alone[count] = {beam_a_alone(sample_line[line][31:16]), beam_a_alone(sample_line[line][15:0])};
+        count++;
+      end
+      line++;
+    end
+  endfunction
+
+  function automatic void dr2_symbol_taken();
+    int position;
+    int index;
+    int ordinal;
+    if (test_name != "case" || load_case_name != "edge_lags")
+      return;
+    position = symbol_next - 1 - plan_first_symbol;
+    index = position % BURST;
+    ordinal = position / BURST;
+    if (index == 0)
+      dr2_prepare(ordinal);
+    if (index + dr2_lag < 0 || index + dr2_lag > BURST - 1) begin
+      dr2_outside++;
+      if (dec_data !== dr2_alone[index])
+        fail($sformatf("DR-2: symbol %0d of combined burst %0d reads past its bank (lag %0d) but is 0x%08x, not beam A alone 0x%08x",
+                       index, ordinal, dr2_lag, dec_data, dr2_alone[index]));
+    end
+    if (index == BURST - 1) begin
+      if (dr2_outside != dr2_expected)
+        fail($sformatf("DR-2: combined burst %0d has %0d symbols past its bank, its result counts %0d", ordinal,
+                       dr2_outside, dr2_expected));
+      if (dr2_outside > 0) begin
+        dr2_bursts_outside++;
+        note($sformatf("DR-2: combined burst %0d (lag %0d) sent %0d symbols as beam A alone", ordinal, dr2_lag,
+                       dr2_outside));
+      end
+      if (ordinal == dr2_last_ordinal && dr2_bursts_outside == 0)
+        fail("DR-2: no burst of edge_lags reads past its bank");
+    end
+  endfunction
+
+  // DR-3 in drops: burst 5's pair must come free between the two starts of burst 7, the last burst of the case
+  // The release toggle passes two clk_smp stages, and the allocator frees the pair on the third edge.
+  int      dr3_a_line = -1;
+  int      dr3_b_line = -1;
+  realtime dr3_a_edge = -1.0;
+  realtime dr3_free_edge = -1.0;
+  bit      dr3_room = 1'b0;
+  bit      dr3_judged = 1'b0;
+
+  function automatic void dr3_line_taken(int line);
+    if (test_name != "case" || load_case_name != "drops" || dr3_judged)
+      return;
+    if (dr3_a_line < 0) begin
+      for (int scan = 0; scan < case_lines; scan++) begin
+        if (sample_line[scan][67] && sample_line[scan][66])
+          dr3_a_line = scan;
+        if (sample_line[scan][65] && sample_line[scan][64])
+          dr3_b_line = scan;
+      end
+      if (dr3_a_line < 0 || dr3_b_line <= dr3_a_line) begin
+        fail("DR-3: the last burst of drops does not start in beam A before beam B");
+        dr3_judged = 1'b1;
+        return;
+      end
+    end
+    if (line == dr3_a_line)
+      dr3_a_edge = $realtime;
+    if (line != dr3_b_line)
+      return;
+    dr3_judged = 1'b1;
+    if (dr3_free_edge < 0.0)
+      fail("DR-3 not hit: no pair is released between the starts of burst 7 in beam A and beam B");
+    else if (!dr3_room)
+      fail("DR-3: the result queue may have been full at burst 5's release, so its edge is not known");
+    else if (dr3_free_edge <= dr3_a_edge + EDGE_TOLERANCE || dr3_free_edge > $realtime + EDGE_TOLERANCE)
+      fail($sformatf("DR-3 not hit: burst 5's pair comes free at %0.3f ns, outside the starts of burst 7 at %0.3f and %0.3f ns",
+                     dr3_free_edge, dr3_a_edge, $realtime));
+    else
+      note($sformatf("DR-3 hit: burst 5's pair comes free at %0.3f ns, between burst 7's starts at %0.3f and %0.3f ns",
+                     dr3_free_edge, dr3_a_edge, $realtime));
+  endfunction
+
+  function automatic void dr3_release(realtime release_edge);
+    int ordinal;
+    int ahead;
+    int seen;
+    if (test_name != "case" || load_case_name != "drops" || dr3_a_edge < 0.0 || dr3_free_edge >= 0.0)
+      return;
+    dr3_free_edge = edge_after(CLOCK_SMP, release_edge, 3);
+
+    // Results ahead of this pair's in the queue, so that it has room at once
+    ordinal = (symbol_next - 1 - plan_first_symbol) / BURST;
+    ahead = -1;
+    seen = 0;
+    foreach (plan_result[index])
+      if (field_value(plan_result[index], 1) == 0) begin
+        if (seen == ordinal)
+          ahead = index;
+        seen++;
+      end
+    dr3_room = ahead >= 0 && ahead - result_done <= 2;
+  endfunction
 
   // AHB run helpers
   // Run transfers and check each response against the expected one (1 ERROR, 0 OKAY)
@@ -2641,6 +3687,14 @@ module bdm_tb;
     void'($value$plusargs("drift_ps=%d", drift_ps));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($value$plusargs("period_ns=%f", core_period));
+
+    // Let the sweep's clocks drift apart, hclk faster so that 80 ns still spans four of its cycles
+    if (test_name == "sweep" && !$test$plusargs("drift_ps=")) begin
+      drift_ps = 7;
+      hclk_drift_ps = -11;
+    end
+    if (test_name == "sweep" && watchdog_us <= 0)
+      watchdog_us = 12000;
     core_phase = random_range(0, 999) / 1000.0 * core_period;
     smp_phase = random_range(0, 999) / 1000.0 * smp_period;
     hclk_phase = random_range(0, 999) / 1000.0 * hclk_period;
