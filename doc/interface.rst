@@ -170,7 +170,7 @@ Word   Bits    Field
 5      23:0    ``noise_b``
 6      15:0    ``weight_a``
 6      26:16   Symbols sent as beam A alone
-7      15:0    Core cycles from starting the pair to releasing it (saturated)
+7      15:0    Core cycles from starting the pair to writing the result (saturated)
 =====  ======  ===================================================================
 
 Unused bits read as 0.

@@ -196,9 +196,12 @@ fails when ``lag_low`` lies outside -64 to 832. The sequencer then returns a
 result with status WINDOW_ERROR and releases the pair. Otherwise all reads of
 the search lie within -64 to 1,022, and a read below 0 gives a zero sample.
 
-The sequencer counts the cycles from popping the event to releasing the pair,
-and returns the count (saturated to 16 bits) in the result. It waits while
-the result queue is full. A pair is released after its result is written.
+The sequencer counts the cycles from popping the event to writing the
+result, and returns the count (saturated to 16 bits) in the result. It
+waits while the result queue is full. The pair is released on the next
+cycle, so a pair takes one cycle more than its count. The throughput figure
+is the time from popping the event to releasing the pair, which the
+testbench measures at the ports and holds to the count plus one.
 
 Search
 ------

@@ -1654,7 +1654,6 @@ module bdm_tb;
         fail("no burst was combined under the workload");
       if (ready_ever_low)
         fail("the workload's figure needs dec_ready held high");
-      $display("FIGURE cycles_per_pair %0d", worst_cycles);
       report_throughput();
     end
   endtask
@@ -2714,19 +2713,22 @@ module bdm_tb;
       measured++;
       if (bench_cycles > bench_worst)
         bench_worst = bench_cycles;
-      if (bench_cycles != pair_counter[pair])
+      if (bench_cycles != pair_counter[pair] + 1)
         differ++;
       note($sformatf("pair %0d: %0d core cycles from taking the event to releasing the pair at the ports, %0d in its result",
                      pair, bench_cycles, pair_counter[pair]));
     end
-    note($sformatf("throughput: %0d core cycles per pair measured by the bench, %0d counted by the design (FIGURE), %0d releases confirmed by ahb_irq",
+    note($sformatf("throughput: %0d core cycles per pair measured by the bench (FIGURE), %0d counted by the design, %0d releases confirmed by ahb_irq",
                    bench_worst, worst_cycles, irq_rises_checked));
+    if (measured > 0)
+      $display("FIGURE cycles_per_pair %0d", bench_worst);
     if (measured == 0)
       fail("throughput: no pair could be measured at the ports");
     if (irq_rises_checked == 0)
       fail("throughput: no ahb_irq rise confirmed the derived release edge");
+    // The result's count ends on the edge that writes the result, one before the release
     if (differ > 0)
-      fail($sformatf("throughput: the result's cycle count differs from the bench's own in %0d of %0d pairs",
+      fail($sformatf("throughput: the result's cycle count is not one less than the bench's own in %0d of %0d pairs",
                      differ, measured));
   endtask
 
