@@ -23,4 +23,6 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 10     ``dfa0b3a``, ``base_eco``           sign-off     +0.732     0          +0.052    0         0      1,087,468 um2             :doc:`r010-clean-signoff-registered-mux`
 11     ``264da8c``, ``base_eco``           sign-off     +0.732     0          +0.052    0         0      1,087,468 um2             :doc:`r011-record-signoff`
 12     ``f8e26e5``, ``base_eco``           sign-off     +0.732     0          +0.052    0         0      1,087,468 um2             :doc:`r012-make-signoff-pass`
+13     ``ba6a87c``, on run 10              measurement  \-         \-         \-        \-        \-     \-                        :doc:`r013-hold-margins-measured`
+14     ``b213544``+margins, ``base_eco``   ECO, timing  +0.659     0          +0.050    0         0      1,018,870 um2             :doc:`r014-two-to-one-class-margins`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
