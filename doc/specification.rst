@@ -585,7 +585,24 @@ branch needs to reach across the die and still arrive 0.60 ns early, and
 2.4 ns, above which the capture group at +0.25 ns would break the 2.7 ns
 insertion-delay limit. Skew among unscheduled sinks of each clock is at most
 0.6 ns. Hold is repaired at the slow and the fast corner in both modes, and
-the hold buffers must stay within 8% of the standard-cell area. Every cell
+the hold buffers must stay within 8% of the standard-cell area.
+
+Each repair's hold margin follows the error of its parasitic estimate
+against sign-off's extraction, which was measured by class of endpoint on
+run 10. Both estimates read hold optimistic, by little on registers and
+scan paths and by up to 0.28 ns on the SRAM write pins:
+
+========================  ==============  ==================
+Endpoints                 After the tree  After global route
+========================  ==============  ==================
+Registers, scan, ports    0.05 ns         0.08 ns
+SRAM write pins           0.20 ns         0.30 ns
+SRAM read pins            0.15 ns         0.15 ns
+Event queue words         0.05 ns         0.15 ns
+========================  ==============  ==================
+
+The larger margins are a hold uncertainty on the clock pins of the class
+for the repair alone. Every cell
 that drives clock pins is a buffer, because a delay cell driving the macros'
 clock pins gives a slow edge there and raises the macro's hold time.
 
