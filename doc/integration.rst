@@ -235,9 +235,19 @@ Test
 ----
 
 There are eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted
-with ``scan_en`` and ``test_mode`` high. In ``test_mode`` every reset
-synchronizer passes its reset input through, and the SRAMs are disabled. In
-functional mode both ``scan_en`` and ``test_mode`` must be held low.
+with ``scan_en`` and ``test_mode`` high from the one test clock at 25 MHz.
+Chains 0 to 4 hold 839 scan flops and chains 5 to 7 hold 838, 6,709 in all,
+and each chain has 4 lockup latches where it changes clock domain, so a
+chain is 843 or 842 stages long and a load takes 843 test clock cycles. In
+``test_mode`` every reset synchronizer passes its reset input through, and
+the SRAMs are disabled. In functional mode both ``scan_en`` and
+``test_mode`` must be held low.
+
+The SRAMs' built-in self-test is tied off: every ``*_BIST_*`` pin of the
+eight macros is held at its inactive level in the RTL, and the scan chains
+do not reach the memory arrays. The block's test modes therefore do not
+test the memories, and the chip's test plan must cover them in some other
+way.
 
 Both constraint files hold ``scan_en`` by case analysis, so neither times
 its tree. The table gives its arrival at the ``SCE`` pins of the 6,711 scan

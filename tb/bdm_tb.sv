@@ -126,6 +126,8 @@ module bdm_tb;
   endfunction
 
   // Clock generators
+  // A generator leaves its clock low while the clock is held stopped.
+  bit  clock_held [3] = '{1'b0, 1'b0, 1'b0};
   real core_phase;
   real smp_phase;
   real hclk_phase;
@@ -138,7 +140,7 @@ module bdm_tb;
     low_time = core_period - high_time;
     #(core_phase);
     forever begin
-      clk_core = 1'b1;
+      clk_core = !clock_held[0];
       #(high_time);
       clk_core = 1'b0;
       #(low_time);
@@ -153,7 +155,7 @@ module bdm_tb;
     low_time = smp_period - high_time + drift_ps / 1000.0;
     #(smp_phase);
     forever begin
-      clk_smp = 1'b1;
+      clk_smp = !clock_held[1];
       #(high_time);
       clk_smp = 1'b0;
       #(low_time);
@@ -164,7 +166,7 @@ module bdm_tb;
     #1;
     #(hclk_phase);
     forever begin
-      hclk = 1'b1;
+      hclk = !clock_held[2];
       #(hclk_period / 2.0);
       hclk = 1'b0;
       #(hclk_period / 2.0 + hclk_drift_ps / 1000.0);
@@ -3504,35 +3506,30 @@ module bdm_tb;
   bit    clock_stopped = 1'b0;
 
   // Stop a clock low after exactly five rising edges, and restart it after a while
-  // Forcing the bench's own clock variable leaves the generator running underneath. After the release the clock
-  // stays low until the generator's next assignment, so the restart has no short pulse.
+  // The generator keeps its timing while the clock is held low, so the clock rises again on one of its own edges
+  // and the restart has no short pulse. The clock is not forced: with a force on it, every netlist run from a
+  // start of all ones failed at time 0.
   task automatic hold_clock(int clock, realtime stopped_for);
     case (clock)
       0: begin
         repeat (5) @(posedge clk_core);
         @(negedge clk_core);
-        force clk_core = 1'b0;
       end
       1: begin
         repeat (5) @(posedge clk_smp);
         @(negedge clk_smp);
-        force clk_smp = 1'b0;
       end
       default: begin
         repeat (5) @(posedge hclk);
         @(negedge hclk);
-        force hclk = 1'b0;
       end
     endcase
+    clock_held[clock] = 1'b1;
     clock_stopped = 1'b1;
     note($sformatf("%s stopped after five cycles, %0.1f ns after the release, for %0.1f ns", clock_names[clock],
                    $realtime - reset_release_time, stopped_for));
     #(stopped_for);
-    case (clock)
-      0:       release clk_core;
-      1:       release clk_smp;
-      default: release hclk;
-    endcase
+    clock_held[clock] = 1'b0;
     clock_stopped = 1'b0;
     note($sformatf("%s restarted", clock_names[clock]));
   endtask
