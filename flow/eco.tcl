@@ -51,6 +51,19 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 remove_fillers
 global_route -start_incremental -allow_congestion
 
+# Count the hold cells in the database
+# The resizer's RSZ-0032 count restarts whenever it backs out a buffer, so
+# each repair also reports the cells that it added to the database.
+proc hold_cell_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Repair hold in the shift mode
 # The shift constraints go first, because OpenSTA can't remove an input
 # delay once it has a reference pin. The functional constraints then
@@ -59,7 +72,9 @@ read_sdc $::env(BDM_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 puts "eco: shift mode before"
 report_worst_slack -min -digits 3
+set hold_before [hold_cell_count $block]
 repair_timing -hold -hold_margin 0.05
+utl::info FLW 9703 "Hold repair in the shift mode added [expr {[hold_cell_count $block] - $hold_before}] hold cells"
 
 # Functional constraints
 read_sdc $::env(BDM_FUNC_SDC)
@@ -114,7 +129,9 @@ utl::info FLW 9702 "Resized $resized drivers and buffered $buffered nets over th
 
 # Repair setup, then hold
 repair_timing -setup -setup_margin 0.05
+set hold_before [hold_cell_count $block]
 repair_timing -hold -hold_margin 0.05
+utl::info FLW 9703 "Hold repair in the functional mode added [expr {[hold_cell_count $block] - $hold_before}] hold cells"
 
 # Legalize the new and resized cells only
 set locked {}

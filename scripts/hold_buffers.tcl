@@ -94,6 +94,11 @@ proc hold_repairs {log_file} {
         give_up "$log_file: RSZ-0032 without a repair before it"
       }
       lset repairs end [dict replace [lindex $repairs end] logged $count]
+    } elseif {[regexp {FLW-9703\] Hold repair .* added (\d+) hold cells} $line -> count]} {
+      if {[llength $repairs] == 0 || [dict exists [lindex $repairs end] added]} {
+        give_up "$log_file: FLW-9703 without a repair before it"
+      }
+      lset repairs end [dict replace [lindex $repairs end] added $count]
     }
   }
 
@@ -111,6 +116,21 @@ proc hold_repairs {log_file} {
       lset repairs [expr {$index - 1}] [dict replace $repair logged 0]
     } elseif {[dict get $repair logged] != [dict get $repair final]} {
       give_up "$log_file: hold repair $index logs [dict get $repair logged] buffers, its table [dict get $repair final]"
+    }
+
+    # Take the cells that the repair counted in the database, where it did
+    # The ECO counts them itself, since its table shows too few rows to
+    # reveal a restarted count.
+    if {[dict exists $repair added]} {
+      set added [dict get $repair added]
+      set logged [dict get [lindex $repairs [expr {$index - 1}]] logged]
+      if {$added < $logged} {
+        give_up "$log_file: hold repair $index logs $logged buffers but added $added hold cells"
+      }
+      if {$added != $logged} {
+        puts "$::script: [file tail $log_file]: hold repair $index added $added hold cells, RSZ-0032 gives $logged after a restarted count"
+      }
+      lset repairs [expr {$index - 1}] [dict replace [lindex $repairs [expr {$index - 1}]] logged $added]
     }
   }
   return $repairs
