@@ -20,7 +20,7 @@ LEF                  Abstract with antenna areas on its pins and TopMetal1 open 
 Liberty              ``bdm_slow.lib``, ``bdm_typ.lib`` and ``bdm_fast.lib``, functional mode, each written alone
 Netlist              The final Verilog netlist, scan and the antenna diodes included
 SPEF                 ``bdm_slow.spef``, ``bdm_typ.spef`` and ``bdm_fast.spef``
-SDC                  ``bdm_func.sdc`` (functional mode) and ``bdm_shift.sdc`` (scan shift)
+SDC                  ``bdm_func_CORNER.sdc`` (functional) and ``bdm_shift_CORNER.sdc`` (scan shift)
 Pin order            One line per port: index, name, edge, position, layer
 Skew schedule        Each scheduled group and each clock, planned and achieved at slow and fast
 ``scan_en`` arrival  Earliest and latest arrival of ``scan_en`` at the scan flops and clock gates
@@ -72,7 +72,7 @@ Note the following when you time the views:
   margin on hold or time those paths with the netlist and SPEF views.
 * ``scan_en`` and ``test_mode`` have no arcs, because the views are of the
   functional mode, where both are held low. Time scan shift with the
-  netlist, the SPEF views and ``bdm_shift.sdc``.
+  netlist, the SPEF views and the ``bdm_shift_*.sdc`` views.
 
 ``make check-liberty`` checks each view against the block's own timing,
 and ``make signoff`` runs it after writing the views. In one OpenSTA
@@ -194,12 +194,12 @@ ownership are then stale when its clock restarts.
 Constraints
 -----------
 
-=================  ==========  ===========  =============  ==============================================================
-File               Mode        ``scan_en``  ``test_mode``  Clocks
-=================  ==========  ===========  =============  ==============================================================
-``bdm_func.sdc``   Functional  0            0              ``clk_core`` 8.333 ns, ``clk_smp`` 16.666 ns, ``hclk`` 20.0 ns
-``bdm_shift.sdc``  Scan shift  1            1              All three 40.0 ns, from the one test clock
-=================  ==========  ===========  =============  ==============================================================
+========================  ==========  ===========  =============  ==============================================================
+Files                     Mode        ``scan_en``  ``test_mode``  Clocks
+========================  ==========  ===========  =============  ==============================================================
+``bdm_func_CORNER.sdc``   Functional  0            0              ``clk_core`` 8.333 ns, ``clk_smp`` 16.666 ns, ``hclk`` 20.0 ns
+``bdm_shift_CORNER.sdc``  Scan shift  1            1              All three 40.0 ns, from the one test clock
+========================  ==========  ===========  =============  ==============================================================
 
 Each file holds ``scan_en`` and ``test_mode`` at its mode's values by case
 analysis, so the chip must hold both low in functional operation and both
@@ -207,17 +207,19 @@ high while shifting. The capture cycles of a scan test
 (``test_mode`` high, ``scan_en`` low) have no file of their own and are not
 timed.
 
-The files are the sign-off constraints as resolved on the block: clocks and
-their uncertainty, the 5% derate, the case analysis, the crossing exceptions
-and the port delays. Each port delay counts from the clock pin of one named
+The files are the sign-off constraints as resolved on the block, one for
+each mode and corner (``slow``, ``typ``, ``fast``): clocks and their
+uncertainty, the 5% derate, the case analysis, the crossing exceptions and
+the port delays. Each port delay counts from the clock pin of one named
 register (``-reference_pin``), which stands for the mean clock arrival at
-the registers. Sign-off picks that register anew at each corner, and the
-files name, for each clock, the register whose arrival lies within 4.6 ps of
-sign-off's choice at every corner. Every input is driven by an
-``sg13g2_buf_4`` and every port loaded with 10 fF, as the block was timed.
-Replace these with your own environment.
+the registers. Sign-off picks that register anew at each corner, and no one
+register stands within 5 ps for all three, so each corner has its own file
+with sign-off's register for that corner. Use each file with the libraries
+and SPEF of its own corner. Every input is driven by an ``sg13g2_buf_4`` and
+every port loaded with 10 fF, as the block was timed. Replace these with
+your own environment.
 
-Read a file in a plain OpenSTA session with only the kit's libraries of one
+Read a file in a plain OpenSTA session with only the kit's libraries of its
 corner (the standard cells' and the SRAM's, whose fast view is at -55 C),
 the netlist view and that corner's SPEF. The netlist keeps the antenna
 diodes, because the SPEF names their pins, and a netlist without them
@@ -226,10 +228,10 @@ breaks the RC trees of their nets when the SPEF is read.
 ``make check-sdc-views`` does exactly that in a fresh session for each mode
 and corner, and times the worst paths that sign-off reports (five per path
 group, setup and hold). It fails when a path's arrival, required time or
-slack, or a worst slack, differs from sign-off's by more than 2% or 5 ps,
-whichever is larger. The 5 ps allows for the reference register above, which
-is more than 2% of a hold slack near zero. In run 10 all 255 paths agreed,
-the largest slack difference being 4.6 ps.
+slack, or a worst slack, differs from sign-off's by more than 2% or 1 ps,
+whichever is larger. With one file for all corners, the best register lay up
+to 7.7 ps from sign-off's in run 15, and three hold paths at typical failed
+the check.
 
 Test
 ----

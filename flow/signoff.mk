@@ -178,7 +178,8 @@ VIEW_INPUTS = flow/signoff.mk flow/route_views.tcl scripts constraints $(LIBERTY
 	$(FLOW_RESULTS)/bdm_pin_order.txt
 VIEW_STAMP  = $(STAMPS)/handoff-views.sha256 $(VIEW_INPUTS) \
 	$(addprefix --output $(HANDOFF)/,bdm.gds bdm.v bdm_slow.spef bdm_typ.spef bdm_fast.spef bdm.lef \
-	bdm_slow.lib bdm_typ.lib bdm_fast.lib bdm_func.sdc bdm_shift.sdc skew_schedule.csv scan_enable_arrival.csv)
+	bdm_slow.lib bdm_typ.lib bdm_fast.lib skew_schedule.csv scan_enable_arrival.csv \
+	$(foreach mode,func shift,$(foreach corner,$(LIBERTY_CORNERS),bdm_$(mode)_$(corner).sdc)))
 
 handoff: flow-eco
 	@$(STAMP) handoff-views $(VIEW_STAMP) -- $(MAKE) --no-print-directory handoff-views

@@ -3,11 +3,10 @@
 set script check_sdc_views
 set tolerance 0.02
 
-# Allow 5 ps where 2% is less
-# One file serves every corner, while sign-off takes the port delays' reference
-# register anew at each corner. The views' register lies up to 5 ps from
-# sign-off's, which is more than 2% of a hold slack near zero.
-set floor 0.005
+# Allow 1 ps where 2% is less
+# Each corner's view counts its port delays from the register that sign-off
+# took at that corner, so only rounding is left near zero slack.
+set floor 0.001
 set corners {slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C}
 
 proc give_up {message} {
@@ -38,7 +37,8 @@ if {[info exists env(BDM_CHECK_CORNER)]} {
   set cell_lib [setting FLOW_HOME]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
   set sram_corner [string map {m40C m55C} $corner]
   set sram_lib [setting PDK_ROOT]/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
-  foreach path [list $cell_lib $sram_lib $views/bdm.v $views/bdm_$mode.sdc $spef $env(BDM_CHECK_REQUESTS)] {
+  set constraints $views/bdm_${mode}_[lindex [split $corner _] 0].sdc
+  foreach path [list $cell_lib $sram_lib $views/bdm.v $constraints $spef $env(BDM_CHECK_REQUESTS)] {
     require_file $path
   }
 
@@ -47,7 +47,7 @@ if {[info exists env(BDM_CHECK_CORNER)]} {
   read_verilog $views/bdm.v
   link_design bdm
   read_spef $spef
-  read_sdc $views/bdm_$mode.sdc
+  read_sdc $constraints
   report_parasitic_annotation
 
   foreach side {max min} {
@@ -151,8 +151,13 @@ set spef_dir [setting BDM_SPEF_DIR]
 set timing [setting BDM_SIGNOFF_TIMING]
 set work [file normalize [expr {[info exists env(BDM_CHECK_WORK)] ? $env(BDM_CHECK_WORK) : "build/check_sdc_views"}]]
 file mkdir $work
-foreach path [list $views/bdm.v $views/bdm_func.sdc $views/bdm_shift.sdc] {
+foreach path [list $views/bdm.v] {
   require_file $path
+}
+foreach mode {func shift} {
+  foreach corner $corners {
+    require_file $views/bdm_${mode}_[lindex [split $corner _] 0].sdc
+  }
 }
 foreach corner $corners {
   require_file $spef_dir/$corner.spef
@@ -247,7 +252,7 @@ foreach mode {func shift} {
 
 puts [format "%s: largest slack difference on sign-off's paths %.1f ps" $script [expr {$largest * 1000}]]
 if {$failures} {
-  puts "$script: FAIL, $failures of $compared paths and the worst slacks differ from sign-off by more than 2% or 5 ps"
+  puts "$script: FAIL, $failures of $compared paths and the worst slacks differ from sign-off by more than 2% or 1 ps"
   exit 1
 }
-puts "$script: PASS, $compared paths and the worst slacks within 2% or 5 ps of sign-off in both modes at every corner"
+puts "$script: PASS, $compared paths and the worst slacks within 2% or 1 ps of sign-off in both modes at every corner"

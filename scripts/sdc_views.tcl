@@ -55,9 +55,7 @@ if {[info exists ::env(BDM_SDC_CORNER)]} {
     }
   }
   close $handle
-  if {[string match slow* $corner]} {
-    write_sdc -no_timestamp $work/bdm_$mode.sdc
-  }
+  write_sdc -no_timestamp $work/bdm_${mode}_$corner.sdc
   exit 0
 }
 
@@ -93,63 +91,19 @@ foreach mode {func shift} {
     }
   }
 
-  # Pick the register of each clock that best stands for sign-off's at every corner
-  # Sign-off resolves the constraints at each corner and may take a different
-  # register each time. One file has to serve every corner, so it names the
-  # register whose arrival lies nearest to those of sign-off's choices.
-  set late [dict create]
-  set early [dict create]
-  set targets [dict create]
+  # Write each corner's view as resolved at that corner
+  # Its reference registers must be the ones that sign-off took there.
   foreach corner $corners {
-    set handle [open $work/${mode}_$corner.arrivals]
-    foreach line [split [string trim [read $handle]] \n] {
-      lassign $line clock pin late_arrival early_arrival
-      dict set late $corner $pin $late_arrival
-      dict set early $corner $pin $early_arrival
-      dict set members $clock $pin 1
-    }
-    close $handle
+    set resolved $work/bdm_${mode}_$corner.sdc
+    require_file $resolved
+    set own [signoff_references $resolved]
     dict for {clock pin} [signoff_references $timing/$mode/$corner/effective.sdc] {
-      if {![dict exists $late $corner $pin]} {
-        give_up "sign-off's $mode $corner reference $pin has no arrival"
-      }
-      dict set targets $clock $corner $pin
-    }
-  }
-  set chosen [dict create]
-  dict for {clock corner_pins} $targets {
-    set best ""
-    foreach pin [dict keys [dict get $members $clock]] {
-      set error 0.0
-      dict for {corner target} $corner_pins {
-        set late_error [expr {abs([dict get $late $corner $pin] - [dict get $late $corner $target])}]
-        set early_error [expr {abs([dict get $early $corner $pin] - [dict get $early $corner $target])}]
-        set error [expr {max($error, $late_error, $early_error)}]
-      }
-      if {$best eq "" || $error < $best} {
-        set best $error
-        dict set chosen $clock $pin
+      if {![dict exists $own $clock] || [dict get $own $clock] ne $pin} {
+        give_up "the $mode $corner view counts $clock from another register than sign-off's $pin"
       }
     }
-    puts [format "%s: %s %s from %s, within %.1f ps of sign-off's reference at every corner" \
-      $script $mode $clock [dict get $chosen $clock] [expr {$best * 1000}]]
+    set short [lindex [split $corner _] 0]
+    file copy -force $resolved $handoff/bdm_${mode}_$short.sdc
+    puts "$script: wrote $handoff/bdm_${mode}_$short.sdc with sign-off's reference registers at $corner"
   }
-
-  # Write the view with the chosen registers
-  set handle [open $work/bdm_$mode.sdc]
-  set lines [split [read $handle] \n]
-  close $handle
-  set output {}
-  set replaced 0
-  foreach line $lines {
-    if {[regexp {\-clock \[get_clocks \{(\S+)\}\]} $line -> clock] && [dict exists $chosen $clock]} {
-      set count [regsub {(-reference_pin \[get_pins \{)\S+(\}\])} $line "\\1[dict get $chosen $clock]\\2" line]
-      incr replaced $count
-    }
-    lappend output $line
-  }
-  set handle [open $handoff/bdm_$mode.sdc w]
-  puts -nonewline $handle [join $output \n]
-  close $handle
-  puts "$script: wrote $handoff/bdm_$mode.sdc, $replaced port delays on the chosen registers"
 }
