@@ -9,8 +9,9 @@ its south edge.
 Views
 -----
 
-``make signoff`` writes the hand-off views under ``build/handoff`` and then
-checks them (``make view-checks``):
+``make signoff`` writes the hand-off views under ``build/handoff/base`` and
+then checks them (``make view-checks``). The views of release 1.0 come from
+run 17, a ``make signoff`` from an empty ``build/`` at commit ``8857e93``:
 
 ===================  ===============================================================================
 View                 Content
@@ -83,13 +84,13 @@ sample, AHB, decoder and scan ports, and clock-to-output at sampled
 decoder, AHB and scan outputs. It fails where a figure differs by more
 than 2% or 5 ps, whichever is larger, or exists on one side only.
 
-On run 10's layout the check gave these results:
+On the release layout (run 17) the views passed, and run 10's views, written
+before these fixes, fail the check:
 
 =============================  =======  =======  =======
 Views                          Slow     Typical  Fast
 =============================  =======  =======  =======
-Written by this flow           Pass     Pass     Pass
-Largest difference             1.9 ps   1.7 ps   1.5 ps
+Run 17, largest difference     1.4 ps   1.5 ps   1.4 ps
 Run 10's own views, failing    32 / 80  44 / 80  70 / 80
 =============================  =======  =======  =======
 
@@ -112,8 +113,8 @@ alternate ``VDD`` and ``VSS`` at a pitch of 150 um, crossing the block's
 TopMetal1 straps. The block is fed only at those crossings, with the first
 ``VDD`` strap 75 um and the first ``VSS`` strap 150 um above the die's lower
 edge, each repeating every 150 um (``signoff/feed_points.toml``). The drop
-was 0.11% on ``VSS`` and 0.09% on ``VDD`` at the workload's 64.4 mW (run
-10). The specification allows 2.5% drop per rail in total, so the chip's own
+was 0.084% on ``VSS`` and 0.082% on ``VDD`` at the workload's 63.9 mW (run
+17). The specification allows 2.5% drop per rail in total, so the chip's own
 share must be added to the block's figure. When you place
 TopMetal2 straps wider than 5 um side by side for over 50 um, keep them 5 um
 apart (the kit's TM2.bR).
@@ -129,17 +130,17 @@ areas on its net inside the block, and an output carries
 an antenna diode on an input's net, its diffusion is listed too. The areas
 are taken from the kit's cell LEFs on the routed database, and no diode was
 added for them, so the layout is the one that sign-off checked. The block's
-own metal on these nets is not listed. In run 10's layout the pins carry
-these areas:
+own metal on these nets is not listed. In the release layout (run 17) the
+pins carry these areas:
 
 ===================================  =====================================  ===============================
 Pins                                 Antenna area                           Cell on the net
 ===================================  =====================================  ===============================
 ``clk_core``, ``clk_smp``, ``hclk``  Gate 1.4508 um2                        ``sg13g2_buf_16``
-88 other inputs                      Gate 0.1092 um2                        ``sg13g2_dlygate4sd3_1``
-18 inputs                            Gate 0.1807 um2                        ``sg13g2_buf_1``
-4 inputs                             Gate 0.3146 um2                        ``sg13g2_buf_4``
-``ahb_hwdata[3]``, ``[4]``, ``[8]``  Gate 0.1092 um2, diffusion 2.0154 um2  ``sg13g2_dlygate4sd3_1``, diode
+82 other inputs                      Gate 0.1092 um2                        ``sg13g2_dlygate4sd3_1``
+22 inputs                            Gate 0.1807 um2                        ``sg13g2_buf_1``
+6 inputs                             Gate 0.3146 um2                        ``sg13g2_buf_4``
+``ahb_hwdata[5:4]``, ``rst_smp_n``   Gate 0.1092 um2, diffusion 2.0154 um2  ``sg13g2_dlygate4sd3_1``, diode
 86 outputs                           Diffusion 0.7086 um2                   ``sg13g2_buf_1``
 ``scan_out[7:0]``                    Diffusion 1.4136 um2                   ``sg13g2_buf_4``
 ===================================  =====================================  ===============================
@@ -171,10 +172,44 @@ block. In scan shift all three clocks come from the one test clock at
 latencies of the block's own trees, so balance the chip's trees to the
 clock pins of the views.
 
-The specification's section on the clock tree and skew schedule gives each
-clock's insertion delay, mean latency and skew at slow and fast, and the
+The block's own clock trees, measured on the extracted parasitics of run
+17, are as follows. Insertion delay is the latest arrival at any sink, and
+mean latency and skew are over the sinks outside the skew schedule:
+
+============  ==================  ==================  ==================
+Clock         Insertion delay     Mean latency        Skew
+              (slow, fast)        (slow, fast)        (slow, fast)
+============  ==================  ==================  ==================
+``clk_core``  2.450, 1.065 ns     2.117, 0.946 ns     0.369, 0.157 ns
+``clk_smp``   2.195, 1.020 ns     2.088, 0.926 ns     0.259, 0.153 ns
+``hclk``      2.333, 0.998 ns     2.268, 0.976 ns     0.105, 0.037 ns
+============  ==================  ==================  ==================
+
+The specification's section on the clock tree and skew schedule gives the
 planned and achieved offset of each scheduled group. The skew schedule view
 holds the same table for the layout that it was written from.
+
+Hold buffers
+------------
+
+The release layout holds 556 hold cells (``sg13g2_dlygate4sd3_1``), 9,079
+um2 or 0.89% of the 1,017,563 um2 of standard cells, against a budget of
+8%. That leaves 72,326 um2 (7.11%) for hold repair in a later ECO.
+``make hold-buffers`` counts them in each stage database and matches them
+with each repair's report:
+
+===================  ==========  ============  ==========  =====  ===============  =====
+Step                 SRAM write  read_capture  Scan shift  Ports  Other registers  Total
+===================  ==========  ============  ==========  =====  ===============  =====
+Tree, shift mode     0           1             256         65     13               335
+Tree, functional     36          0             0           0      0                36
+Global route         51          0             93          14     3                161
+ECO                  2           0             6           2      14               24
+Total                89          1             355         81     30               556
+===================  ==========  ============  ==========  =====  ===============  =====
+
+A cell counts in the class of the endpoint that it reaches. Scan shift
+includes the lockup latches.
 
 Each reset input (``rst_core_n``, ``rst_smp_n``, ``hresetn``) is asserted
 asynchronously and must be held low for at least 80 ns. A reset on any one
@@ -252,25 +287,25 @@ test the memories, and the chip's test plan must cover them in some other
 way.
 
 Both constraint files hold ``scan_en`` by case analysis, so neither times
-its tree. The table gives its arrival at the ``SCE`` pins of the 6,711 scan
+its tree. The table gives its arrival at the ``SCE`` pins of the 6,709 scan
 flops and 15 clock gates, counted from the block's ``scan_en`` pin on the
-extracted parasitics of run 10, with the 5% derate and the pin driven by an
+extracted parasitics of run 17, with the 5% derate and the pin driven by an
 ``sg13g2_buf_4`` (``make scan-enable-arrival``, which writes the
 ``scan_en`` arrival view):
 
 ======  ===========  ========  ========
 Corner  ``scan_en``  Earliest  Latest
 ======  ===========  ========  ========
-slow    rising       2.342 ns  8.102 ns
-slow    falling      2.034 ns  7.021 ns
-fast    rising       0.811 ns  2.757 ns
-fast    falling      0.702 ns  2.350 ns
+slow    rising       1.758 ns  5.364 ns
+slow    falling      1.527 ns  4.681 ns
+fast    rising       0.619 ns  1.891 ns
+fast    falling      0.538 ns  1.623 ns
 ======  ===========  ========  ========
 
 A change of ``scan_en`` must reach every ``SCE`` pin after the hold window
 of the clock edge before it closes, and before the setup window of the edge
-after it opens. The clocks reach the flops 0.86 to 2.44 ns after the
+after it opens. The clocks reach the flops at most 2.45 ns after the
 block's clock pins. If you change ``scan_en`` at the falling edge of the
-25 MHz test clock, it reaches every ``SCE`` pin between 20.7 and 28.1 ns
+25 MHz test clock, it reaches every ``SCE`` pin between 20.5 and 25.4 ns
 after the rising edge before, which leaves more than 10 ns on both sides.
 Add the chip's own delays from the tester to the block's pins.

@@ -612,11 +612,11 @@ the functional mode, each with a 0.05 ns margin, and resizes the drivers of
 nets over their slew or capacitance limit. Only the new and resized cells
 are legalized, and only the nets that they touch are routed again.
 
-Schedule as built in run 10
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Schedule as built
+~~~~~~~~~~~~~~~~~
 
-The figures below are run 10's, measured on its hand-off layout with the
-parasitics that sign-off extracted. The release run replaces them.
+The figures below are those of the release layout (run 17), measured with
+the parasitics that sign-off extracted.
 ``make skew-schedule`` measures them and writes the same table as the
 hand-off view ``skew_schedule.csv``. A latency is the late arrival of the
 rising clock edge at a sink, with the 5% derate of the constraints.
@@ -624,16 +624,16 @@ rising clock edge at a sink, with the 5% derate of the constraints.
 ================  ============  =====  ======  ========  ================  =========  ========
 Group             Clock         Sinks  Corner  Latency   Unscheduled mean  Offset     Planned
 ================  ============  =====  ======  ========  ================  =========  ========
-``sram_read``     ``clk_core``  8      slow    1.486 ns  2.126 ns          -0.639 ns  -0.60 ns
-\                                      fast    0.648 ns  0.955 ns          -0.307 ns  -0.29 ns
-``read_capture``  ``clk_core``  208    slow    2.347 ns  2.126 ns          +0.221 ns  +0.25 ns
-\                                      fast    1.017 ns  0.955 ns          +0.062 ns  +0.12 ns
-``sram_write``    ``clk_smp``   8      slow    1.530 ns  2.090 ns          -0.560 ns  -0.60 ns
-\                                      fast    0.675 ns  0.924 ns          -0.249 ns  -0.29 ns
+``sram_read``     ``clk_core``  8      slow    1.470 ns  2.117 ns          -0.647 ns  -0.60 ns
+\                                      fast    0.642 ns  0.946 ns          -0.304 ns  -0.29 ns
+``read_capture``  ``clk_core``  208    slow    2.344 ns  2.117 ns          +0.227 ns  +0.25 ns
+\                                      fast    1.016 ns  0.946 ns          +0.071 ns  +0.12 ns
+``sram_write``    ``clk_smp``   8      slow    1.520 ns  2.088 ns          -0.568 ns  -0.60 ns
+\                                      fast    0.674 ns  0.926 ns          -0.251 ns  -0.29 ns
 ================  ============  =====  ======  ========  ================  =========  ========
 
 Every group lies within 150 ps of its offset at both corners. The farthest
-is ``read_capture`` at fast, 58 ps short of +0.12 ns.
+is ``read_capture`` at fast, 49 ps short of +0.12 ns.
 
 Each clock's insertion delay is its latest arrival at any sink, scheduled
 groups included. Mean latency and skew are taken over its unscheduled
@@ -643,9 +643,9 @@ sinks.
 Clock         Unscheduled sinks  Insertion delay     Mean latency        Skew
                                  (slow, fast)        (slow, fast)        (slow, fast)
 ============  =================  ==================  ==================  ==================
-``clk_core``  5,324              2.438, 1.051 ns     2.126, 0.955 ns     0.317, 0.134 ns
-``clk_smp``   1,077              2.299, 1.072 ns     2.090, 0.924 ns     0.354, 0.216 ns
-``hclk``      134                2.428, 1.038 ns     2.283, 0.986 ns     0.226, 0.088 ns
+``clk_core``  5,324              2.450, 1.065 ns     2.117, 0.946 ns     0.369, 0.157 ns
+``clk_smp``   1,077              2.195, 1.020 ns     2.088, 0.926 ns     0.259, 0.153 ns
+``hclk``      132                2.333, 0.998 ns     2.268, 0.976 ns     0.105, 0.037 ns
 ============  =================  ==================  ==================  ==================
 
 Parameters
