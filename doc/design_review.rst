@@ -114,7 +114,7 @@ the bench case or run, or the flow run or script, that covers it.
      - Run 10 carried 4,443 hold cells (6.67% of the cell area) against a plan of about 1.4%, mostly from a flat 0.2 ns margin after global routing on every endpoint.
      - medium
      - Margins are set by class of endpoint from the error of each stage's estimate against extraction, measured on run 10. Registers and scan paths take 0.05 and 0.08 ns, the SRAM pins more.
-     - run 13 (measurement), hold-buffer check on the sign-off run
+     - runs 13 (measurement), 14 and 17 (hold-buffer check, 556 cells and 0.89%)
    * - R3-3
      - The hold-buffer check read 1,722 buffers in the repair logs and 4,443 in the database, and the difference was not explained.
      - medium
@@ -124,7 +124,7 @@ the bench case or run, or the flow run or script, that covers it.
      - The ECO was skipped whenever its GDS was newer than the routed database, so an edited ECO script or SDC kept a stale layout.
      - medium
      - The ECO, the own checks and the views are redone when the hash of an input differs from their stamp, and kept when only dates differ.
-     - ``make stamps``, and the run record of the stamp demonstration
+     - runs 16 (a changed ECO script reruns the ECO) and 18 (``make stamps`` keeps every stage on a checkout laid anew)
    * - R3-5
      - Four of the 30 mutants of the current draw survived, three of them among the 20 in control logic, and none had been analysed.
      - medium
