@@ -27,5 +27,6 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 14     ``b213544``+margins, ``base_eco``   ECO, timing  +0.659     0          +0.050    0         0      1,018,870 um2             :doc:`r014-two-to-one-class-margins`
 15     ``ae41bb2``, ``base_eco``           sign-off     +0.592     0          +0.047    0         0      1,018,161 um2             :doc:`r015-clean-signoff-two-to-one`
 16     ``8857e93``, ``base_eco``           sign-off     +0.592     0          +0.047    0         0      1,018,161 um2             :doc:`r016-signoff-fixed-checks`
+17     ``8857e93``, ``base_eco``           sign-off     +0.592     0          +0.047    0         0      1,018,161 um2             :doc:`r017-release-build`
 18     ``8857e93``, ``base_eco``           release      +0.592     0          +0.047    0         0      1,018,161 um2             :doc:`r018-release`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
