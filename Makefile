@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 8
 
 .PHONY: all ci cases check-cases model-test bench mutants coverage early signoff clean
 
@@ -35,6 +35,7 @@ coverage:
 # Physical flow
 -include flow/flow.mk
 -include flow/signoff.mk
+-include flow/eco1.mk
 
 # Constraints and taps on the placed design
 PLACED_DB ?= build/flow/results/ihp-sg13g2/bdm/$(FLOW_VARIANT)/3_place.odb
@@ -54,6 +55,7 @@ ci-function:
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory eco1-bench
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory coverage
 
@@ -65,5 +67,8 @@ ci-flow:
 
 # Own checks
 .PHONY: four-state
+FOUR_STATE_RTL  ?= rtl
+FOUR_STATE_WORK ?= build/four_state
+
 four-state:
-	bash tests/four_state/run.sh
+	FOUR_STATE_WORK=$(FOUR_STATE_WORK) bash tests/four_state/run.sh $(FOUR_STATE_RTL)

@@ -1,6 +1,6 @@
 # Illinois-BDM routing, sign-off and hand-off
 
-ROUTE_CORES ?= 4
+ROUTE_CORES ?= 6
 ORFS_ROUTE   = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/bdm/$(FLOW_VARIANT)
 ROUTED_ODB   = $(FLOW_RESULTS)/6_final.odb
@@ -32,7 +32,7 @@ ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_EXTRACT  = build/signoff/bdm-$(FLOW_VARIANT)-extracted
-ECO_THREADS ?= 8
+ECO_THREADS ?= 6
 ORFS_ECO     = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
@@ -92,24 +92,33 @@ FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 # Every step runs even when an earlier one fails, so that one run lists
 # every open item. The later steps take the layout as built, so that an
 # edit made while sign-off runs does not start the flow again.
-signoff: flow-eco
+# Release 1.0 and the functional ECO of release 1.1 are signed off side by
+# side, once 1.1's ECO has the release database to start from.
+.PHONY: signoff-release
+signoff:
+	@$(MAKE) --no-print-directory -k -j2 signoff-release signoff-eco1 \
+	  || { echo "signoff: FAIL, see the lines above"; exit 1; }
+	@echo "signoff: PASS"
+
+signoff-release: flow-eco
 	@status=0; \
 	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FINAL_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(STAMP) handoff-views $(VIEW_STAMP) -- $(MAKE) --no-print-directory handoff-views || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
-	echo "signoff: PASS"
+	$(MAKE) --no-print-directory handoff-stamped || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-release: FAIL, see the lines above"; exit 1; fi; \
+	echo "signoff-release: PASS"
 
 # Inputs of the own checks
 # The checks share one list, so that an edited script or a new layout redoes
 # them all, while a check that failed is redone alone.
 OWN_CHECK_INPUTS = Makefile flow/flow.mk flow/signoff.mk flow/config.mk flow/route.mk \
-	scripts tests/check_floorplan.tcl tests/four_state tests/scan_shift rtl design.json \
+	scripts tests/check_floorplan.tcl tests/four_state tests/scan_shift $(FOUR_STATE_RTL) design.json \
 	constraints $(wildcard signoff/*.toml) $(LIBERTY_FILES) \
 	$(FINAL_ODB) $(FINAL_GDS) $(addprefix $(FINAL_RESULTS)/,6_final.v bdm_scan_chains.txt) \
 	$(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb) \
 	$(FLOW_LOGS) $(ECO_LOGS) \
-	$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef
+	$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(OWN_CHECK_EXTRA)
+OWN_CHECK_EXTRA ?=
 
 own-checks:
 	@failed=""; \
@@ -137,9 +146,10 @@ clock-targets:
 # Hold buffers on the routed database, traced through every stage database
 # and the logs of the steps that repair hold
 HOLD_SESSION = BDM_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb BDM_TREE_ODB=$(FLOW_RESULTS)/4_cts.odb \
-	BDM_GLOBAL_ROUTE_ODB=$(FLOW_RESULTS)/5_1_grt.odb BDM_ROUTED_ODB=$(ROUTED_ODB) BDM_ODB=$(FINAL_ODB) \
+	BDM_GLOBAL_ROUTE_ODB=$(FLOW_RESULTS)/5_1_grt.odb BDM_ROUTED_ODB=$(ROUTED_ODB) BDM_ODB=$(ECO_RESULTS)/6_final.odb \
 	BDM_TREE_LOG=$(FLOW_LOGS)/4_1_cts.log BDM_GLOBAL_ROUTE_LOG=$(FLOW_LOGS)/5_1_grt.log \
-	BDM_ECO_LOG=$(ECO_LOGS)/6_0_eco.log
+	BDM_ECO_LOG=$(ECO_LOGS)/6_0_eco.log $(HOLD_LATER_ECO)
+HOLD_LATER_ECO ?=
 HOLD_BAD_ODB ?= $(FLOW_WORK)/extra_hold_buffer.odb
 
 hold-buffers:
@@ -153,6 +163,8 @@ hold-buffers-bad:
 	openroad -no_init -exit -threads 4 scripts/hold_buffers.tcl | tee $(HOLD_BAD_ODB:.odb=.log)
 	grep "that no repair in its log reports" $(HOLD_BAD_ODB:.odb=.log)
 
+SCAN_SHIFT_WORK ?= build/scan_shift
+
 topmetal2:
 	$(PYTHON) scripts/topmetal2.py $(FINAL_GDS)
 
@@ -163,7 +175,7 @@ scan-shift:
 	@if [ ! -f tests/scan_shift/run.sh ]; then \
 	  echo "scan-shift: FAIL no scan shift simulation (tests/scan_shift/run.sh)"; exit 1; \
 	fi
-	SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v bash tests/scan_shift/run.sh
+	SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_SHIFT_WORK=$(SCAN_SHIFT_WORK) bash tests/scan_shift/run.sh
 
 # Supply feed points for sign-off's IR drop, from the floorplan's grid
 .PHONY: feed-points
@@ -182,6 +194,10 @@ VIEW_STAMP  = $(STAMPS)/handoff-views.sha256 $(VIEW_INPUTS) \
 	$(foreach mode,func shift,$(foreach corner,$(LIBERTY_CORNERS),bdm_$(mode)_$(corner).sdc)))
 
 handoff: flow-eco
+	@$(MAKE) --no-print-directory handoff-stamped
+
+.PHONY: handoff-stamped
+handoff-stamped:
 	@$(STAMP) handoff-views $(VIEW_STAMP) -- $(MAKE) --no-print-directory handoff-views
 
 # Liberty corners and sign-off's extraction of each

@@ -24,7 +24,6 @@ set databases [list \
   [setting BDM_GLOBAL_ROUTE_ODB $results/5_1_grt.odb] \
   [setting BDM_ROUTED_ODB $results/6_final.odb] \
   [setting BDM_ODB $eco_results/6_final.odb]]
-set final_database [lindex $databases end]
 set budget 8.0
 
 # Each step between two databases, with the hold repairs that its log must show in order
@@ -38,8 +37,16 @@ set stage_names {
   tree_functional "tree, functional mode"
   global_route "global route"
   eco "ECO"
-  unlisted "in no log"
 }
+
+# A functional ECO on the release database is one more step
+if {[info exists env(BDM_FUNCTIONAL_ECO_ODB)]} {
+  lappend databases $env(BDM_FUNCTIONAL_ECO_ODB)
+  lappend steps [list functional_eco [setting BDM_FUNCTIONAL_ECO_LOG ""] {functional_eco functional_eco}]
+  dict set stage_names functional_eco "functional ECO"
+}
+dict set stage_names unlisted "in no log"
+set final_database [lindex $databases end]
 set class_names {
   sram_write "SRAM write pins"
   read_capture "read_capture registers"

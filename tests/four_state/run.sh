@@ -5,7 +5,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 rtl_dir=${1:-rtl}
-work=build/four_state
+work=${FOUR_STATE_WORK:-build/four_state}
 mkdir -p "$work"
 
 # Locate the kit's SRAM and cell models

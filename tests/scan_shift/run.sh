@@ -5,7 +5,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 here=tests/scan_shift
-work=build/scan_shift
+work=${SCAN_SHIFT_WORK:-build/scan_shift}
 mkdir -p "$work"
 export TMPDIR=/tmp
 start=$SECONDS
