@@ -82,7 +82,12 @@ export SETUP_SLACK_MARGIN = 0.05
 # the post-tree step, and the repair after global routing tops up the rest.
 export HOLD_SLACK_MARGIN  = 0.05
 
-# Fill without decap
+# Fill without decoupling cells
+# The release layout filled with sg13g2_decap_4 and sg13g2_decap_8 instead
+# passed sign-off's DRC and would carry about 3.4 nF (kit models, slow
+# corner) for 20 uW more leakage (run 20). The fill stays plain, because the
+# released layouts are frozen and no dynamic drop analysis here could weigh
+# the gain. The chip must provide the block's decoupling.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Routing and finishing settings
