@@ -7,8 +7,10 @@ requirements found six more cases (R2-1 to R2-6). Every case below held
 against the plan, and the plan was changed as stated. A review of the routed
 design found R3-1 to R3-5 in the outline, the flow and the checks, and R3-6
 to R3-10 in its reset and bus logic, and a review of the hand-off views
-found R4-1 to R4-7. Each was fixed in the design, the flow, the bench or the
-views, or stated in the documents. The last column names
+found R4-1 to R4-7. A review of release 1.0 found R5-1 to R5-5, and R5-1
+was fixed by the functional ECO of release 1.1. Each was fixed in the design,
+the flow, the bench or the views, or stated in the documents, and R5-2 and
+R5-4 are open for later releases. The last column names
 the bench case or run, or the flow run or script, that covers it.
 
 .. list-table::
@@ -190,3 +192,28 @@ the bench case or run, or the flow run or script, that covers it.
      - medium
      - The SDC views are resolved on sign-off's parasitics and read in a plain timer with the kit's libraries, the netlist and SPEF views alone. The netlist view keeps the diodes. ``scan_en`` arrival at the scan flops and clock gates is given to the tester.
      - SDC view check, seen failing on run 10's views
+   * - R5-1
+     - A ``RESULT`` read sampled on the first or second ``hclk`` edge after ``rst_core_n`` fell was answered OKAY with ``00000000`` in place of the queued record. A fall of ``rst_smp_n`` did the same on the second edge when it came up to about 10 ns after an ``hclk`` edge, because the core reset follows it within four ``clk_core`` edges. The writing side's reset cleared the queue words at once, while the reading side went on showing the entry until the reset reached it through its synchronizers.
+     - high
+     - The words of all three queues are kept through a reset, and the pointers alone mark which words hold entries. A read in the window now returns the record as it was queued. Release 1.1 carries the change into release 1.0's routed database as an ECO. The event queue, and the descriptor queue after a ``hresetn`` fall, had the same cleared words but showed nothing at the ports, because the reading side is reset within four of its edges, before it can act on a word.
+     - ``+test=window`` (fails on release 1.0 at both seeds, passes on release 1.1)
+   * - R5-2
+     - The layout has no spare cells, so a logic fix found after tape-out, such as R5-1, would need every mask.
+     - medium
+     - Open for a later release. Spare gates and flops would be placed after global placement and tied off.
+     - open
+   * - R5-3
+     - The fill is plain fill cells without the kit's decoupling cells, and only static drop is analysed, while about 47% of the 63.9 mW switches on the clock edge.
+     - medium
+     - The reason for plain fill is given in the flow's settings. The integration notes state that the block provides no decoupling capacitance of its own and that dynamic drop was not analysed.
+     - stated in the integration notes
+   * - R5-4
+     - Clock gates cover 15 register banks. The aligner's derotation pipeline, the combiner's pipeline, the sample-buffer write registers and the capture noise pipeline are held by enables but clocked every cycle, and the aligner and combiner are idle through the search, while the clock takes about 47% of the power.
+     - medium
+     - Open for a power-recovery release.
+     - open
+   * - R5-5
+     - The mutant figure is not repeatable. Runs 15 and 17 caught 27 of the 30 mutants of the whole draw, and a ``make signoff`` from an empty ``build/`` with the same build inputs caught 26, with mutant 5 (``im_square_q`` never reset) among the survivors.
+     - low
+     - The draw is the same in every run, and none of the four mutants changes an output from any start state. Mutant 5 passes every bench run, and the check sets it aside only when the bounded proof that it changes no output finishes within the check's processor-time limit of 19 s. That proof took 10 to 13 s in eight runs on an idle machine and up to 17 s beside memory-bound jobs, so under load it can be cut off. Mutant 35, drawn in its place, is caught. The same sources therefore give 27 of 30, or 26 of 30 under load, which is still the bar. ``triple`` loaded every cycle equals three times ``x_value`` whenever it is read, and ``im_square_q``, ``dump_bin`` and ``index_4`` are read only behind valid flags that are reset and rise on the edge that loads them, so neither a random start nor a reset in mid-operation lets an old value reach an output. No test can catch them, and R3-5 stands.
+     - mutants check, runs 15, 17 and 21; every bench run of mutants 1, 5, 19 and 21 from three random starts and from zeros

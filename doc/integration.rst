@@ -119,6 +119,12 @@ share must be added to the block's figure. When you place
 TopMetal2 straps wider than 5 um side by side for over 50 um, keep them 5 um
 apart (the kit's TM2.bR).
 
+The block provides no decoupling capacitance of its own. Its fill is plain
+fill cells without the kit's decoupling cells, and only static drop was
+analysed. Dynamic drop was not, although about 47% of the block's power is
+drawn by the clock network on the clock edges. The chip must provide
+decoupling for the block and analyse its dynamic drop.
+
 Abstract
 --------
 

@@ -442,7 +442,8 @@ every domain         every other   Reset requests (``bdm_sync``, see Resets)
 Each queue is four entries deep. Its storage registers are written in the
 writing domain and read in the reading domain through a mux selected by the
 reading domain's own pointer, which only moves once the synchronized Gray
-write pointer shows the entry.
+write pointer shows the entry. The storage registers have no reset, since
+the pointers alone mark which words hold entries.
 
 Resets
 ------
@@ -476,7 +477,11 @@ two-stage synchronizer, so the interface goes on answering as before for a
 short window. Counting from the first rising ``hclk`` edge after the fall, a
 transfer sampled on edges 1 and 2 is answered as before the reset, one on
 edge 3 is answered either way, and from edge 4 on ``IN_RESET`` is set and
-the queues answer ERROR. A descriptor or pop accepted in the window is lost
+the queues answer ERROR. A ``RESULT`` read in the window returns the record
+as it was queued, because the reset clears the queue's pointers but not its
+words. Release 1.0 cleared the words with the writing domain's reset and
+answered such a read with zeros, and release 1.1 corrects this (R5-1 in the
+design review). A descriptor or pop accepted in the window is lost
 with the queues, and ``STATUS.RESET_SEEN`` tells the host so. ``ahb_irq``
 falls on the first ``hclk`` edge after ``IN_RESET`` rises and stays low
 while the logic is in reset, so it never rises for a result that the reset
