@@ -13,3 +13,17 @@ bdm,setup_slack_ns,0.591524
 bdm,synth_cells,110228
 bdm,timed_endpoints,40968
 bdm,wire_length_um,2.80136e+06
+bdm-eco1,bench_cycles_per_pair,5524
+bdm-eco1,cell_area_um2,1.0202e+06
+bdm-eco1,core_area_um2,3.99755e+06
+bdm-eco1,die_area_um2,4.12649e+06
+bdm-eco1,excepted_endpoints,352
+bdm-eco1,exceptions,24
+bdm-eco1,hold_slack_ns,0.049869
+bdm-eco1,max_delays_ns,24.999
+bdm-eco1,period_ns,8.333
+bdm-eco1,power_mw,63.8857
+bdm-eco1,setup_slack_ns,0.592131
+bdm-eco1,synth_cells,110228
+bdm-eco1,timed_endpoints,38784
+bdm-eco1,wire_length_um,2.80289e+06
