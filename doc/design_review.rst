@@ -216,4 +216,4 @@ the bench case or run, or the flow run or script, that covers it.
      - The mutant figure is not repeatable. Runs 15 and 17 caught 27 of the 30 mutants of the whole draw, and a ``make signoff`` from an empty ``build/`` with the same build inputs caught 26, with mutant 5 (``im_square_q`` never reset) among the survivors.
      - low
      - The draw is the same in every run, and none of the four mutants changes an output from any start state. Mutant 5 passes every bench run, and the check sets it aside only when the bounded proof that it changes no output finishes within the check's processor-time limit of 19 s. That proof took 10 to 13 s in eight runs on an idle machine and up to 17 s beside memory-bound jobs, so under load it can be cut off. Mutant 35, drawn in its place, is caught. The same sources therefore give 27 of 30, or 26 of 30 under load, which is still the bar. ``triple`` loaded every cycle equals three times ``x_value`` whenever it is read, and ``im_square_q``, ``dump_bin`` and ``index_4`` are read only behind valid flags that are reset and rise on the edge that loads them, so neither a random start nor a reset in mid-operation lets an old value reach an output. No test can catch them, and R3-5 stands.
-     - mutants check, runs 15, 17 and 21; every bench run of mutants 1, 5, 19 and 21 from three random starts and from zeros
+     - mutants check: 27 of 30 in runs 15, 17 and 19, 26 of 30 in runs 21 and 22 (release 1.1); every bench run of mutants 1, 5, 19 and 21 from three random starts and from zeros

@@ -6,12 +6,52 @@ carries four copies, one per pair of overlapping beams. Each copy is a
 hardened block of 2,872.80 x 1,436.40 um, exactly 2:1, with every port on
 its south edge.
 
+Release 1.1
+-----------
+
+Release 1.1 replaces release 1.0 in the chip. It corrects the answer to a
+``RESULT`` read in the two ``hclk`` cycles after a fall of ``rst_core_n`` or
+``rst_smp_n`` (see Clocks and resets), and it was made as an ECO on release
+1.0's routed database. For the chip the two releases differ as follows:
+
+================  ===========================================================
+View              Release 1.1 against release 1.0
+================  ===========================================================
+LEF, pin order    Equal: pins, their shapes and order, outline, supply pins
+                  and the TopMetal1 straps are unchanged
+GDS, netlist      276 tie cells (``eco_tie_*``) and 2 hold cells added, the
+                  reset pins of the 1,092 queue-word registers tied high, 610
+                  nets rerouted; no cell moved, removed or resized
+SPEF, Liberty,    Written again from the ECO database (see below). The SDC
+SDC               views keep every port budget, and some ports take another
+                  reference register, which sign-off picks on the new layout
+================  ===========================================================
+
+Against release 1.0 the Liberty views of release 1.1 (run 21) differ as
+follows. Time the chip again with release 1.1's views, because the hold
+times of some inputs grew.
+
+========================  ============================  ======  =======  ======
+Arc                       Largest change, at the pin    Slow    Typical  Fast
+========================  ============================  ======  =======  ======
+Setup                     ``ahb_haddr``                 -49 ps  -26 ps   -14 ps
+Hold                      ``ahb_hwdata``                +20 ps  +11 ps   +6 ps
+Clock-to-output           ``scan_out``                  -16 ps  -9 ps    -5 ps
+Clock tree path           ``hclk``, ``clk_smp``         1.2 ps  0.8 ps   0.6 ps
+========================  ============================  ======  =======  ======
+
+The views of release 1.1 are written under ``build/handoff/base_eco1`` and
+those of release 1.0 under ``build/handoff/base``. Use release 1.1's
+views together. The rest of these notes holds for both releases, and its
+figures are those of release 1.0 unless a figure names release 1.1.
+
 Views
 -----
 
-``make signoff`` writes the hand-off views under ``build/handoff/base`` and
-then checks them (``make view-checks``). The views of release 1.0 come from
-run 17, a ``make signoff`` from an empty ``build/`` at commit ``8857e93``:
+``make signoff`` writes the hand-off views of each release and then checks
+them (``make view-checks``). The views of release 1.0 come from run 17, a
+``make signoff`` from an empty ``build/`` at commit ``8857e93``, and those
+of release 1.1 from run 21:
 
 ===================  ===============================================================================
 View                 Content
@@ -225,6 +265,13 @@ alone and answers ERROR while the rest is in reset. Its registers are
 released by ``hresetn`` directly, so you must release ``hresetn`` from a
 register on ``hclk``, within 4 ns of the rising edge, as the AHB protocol
 and the functional constraints expect.
+
+A transfer that the bus samples on the first or second ``hclk`` edge after
+``rst_core_n`` or ``rst_smp_n`` falls is answered as before the reset. In
+release 1.1 a ``RESULT`` read there returns the record as it was queued.
+Release 1.0 answered it OKAY with zeros, which the host could not tell from
+a record, so a host driver for release 1.0 must not read ``RESULT`` in the
+two ``hclk`` cycles after it pulls either reset.
 
 Keep all three clocks running while any reset input is low and for at least
 5 cycles of each clock after the last reset input rises. The resets cross

@@ -193,5 +193,5 @@ A result written and popped in the same cycle                Order is free, the 
 Any reset input low during a transfer                        Logic reset, queues emptied, see the specification
 A transfer while the logic is in reset                       ERROR, except reads of ``ID`` and ``STATUS``
 A transfer on the first edge after ``hresetn`` rises         Answered as in reset, with ``IN_RESET`` and ``RESET_SEEN`` set
-A transfer just after ``rst_core_n`` or ``rst_smp_n`` falls  Answered as before the reset within the specification's window, then ERROR. A descriptor it queued is lost
+A transfer just after ``rst_core_n`` or ``rst_smp_n`` falls  Answered as before the reset within the specification's window, then ERROR. A ``RESULTn`` read returns the queued record (release 1.1; release 1.0 gave zeros). A descriptor it queued is lost
 ===========================================================  ===========================================================

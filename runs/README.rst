@@ -31,4 +31,6 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 18     ``8857e93``, ``base_eco``           release      +0.592     0          +0.047    0         0      1,018,161 um2             :doc:`r018-release`
 19     ``c981f1b``, ``base_eco1``          ECO, 1.1     +0.592     0          +0.050    0         0      1,020,197 um2             :doc:`r019-functional-eco-trial`
 20     ``3666045``, decap fill on run 17   DRC          \-         \-         \-        \-        0      1,018,161 um2             :doc:`r020-decap-fill`
+21     ``9ff413c``, ``base_eco1``          sign-off     +0.592     0          +0.050    0         0      1,020,197 um2             :doc:`r021-release-1-1-build`
+22     ``9ff413c``, ``base_eco1``          release      +0.592     0          +0.050    0         0      1,020,197 um2             :doc:`r022-release-1-1`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
