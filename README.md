@@ -19,13 +19,16 @@ review). `make signoff` from an empty `build/` at commit `9ff413c` (run
 release 1.1 (`signoff/bdm_eco1.toml`), and every one of the project's own
 checks and view checks passed on both. `signoff run signoff/bdm_eco1.toml
 --release` passed on that layout with nothing open (run 22). Figures below
-name the run in `runs/` that made them. The release note,
-`doc/release.rst`, says what changed from 1.0 and why, lists the views and
-their checks, and says what was not run.
+name the run in `runs/` that made them. Commits after `9ff413c` change only
+`doc/`, `runs/` (run 21's record among them) and this file. The release
+note, `doc/release.rst`, says what changed from 1.0 and why, lists the
+views and their checks, and says what was not run.
 
-Release 1.0 (run 17, commit `8857e93`) stays as it was: its RTL, scripts and
-database are unchanged, and `make signoff` still rebuilds its layout, which
-is the start of the ECO.
+Release 1.0 (run 17, commit `8857e93`) stays as it was. Its RTL is
+unchanged, and the script changes since then (the default thread counts,
+the second release in `make signoff`, a comment in the flow's settings)
+leave its layout as it was: run 21 rebuilt it to run 17's netlist and DEF,
+and it is the start of release 1.1's ECO.
 
 ## Targets and results
 
@@ -112,12 +115,13 @@ These weaknesses are known and not covered by a check:
   only once sign-off has run on it, as in runs 17 and 21. The functional
   ECO reports slew and capacitance misses without repairing them. None
   arose in run 21, and sign-off's electrical check judges them.
-- Three mutants of the draw and two in control logic survive. Each is argued
-  in the review table (R3-5) to change no output; the proofs of the tool
-  did not settle them. The figure of the whole draw is 27 of 30 when the
-  check's bounded proof sets mutant 5 aside within its 19 s processor
-  limit, and 26 of 30, the bar, when a loaded machine cuts that proof off
-  (R5-5). The same sources can give either.
+- Three or four mutants of the draw and two in control logic survive. Each
+  is argued in the review table (R3-5) to change no output; the proofs of
+  the tool did not settle them. The figure of the whole draw is 27 of 30
+  when the check's bounded proof sets mutant 5 aside within its 19 s
+  processor limit, and 26 of 30, the bar, when the proof is cut off, as it
+  was beside the check's own eight jobs in runs 21 and 22 (R5-5). The same
+  sources can give either.
 - The reset sweep runs on one seed in the bench. Two crossings (the read
   pointers of the event and result queues) are anchored on derived edges,
   not on edges seen at the ports, and resets during a search or combine
