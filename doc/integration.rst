@@ -14,18 +14,18 @@ Release 1.1 replaces release 1.0 in the chip. It corrects the answer to a
 ``rst_smp_n`` (see Clocks and resets), and it was made as an ECO on release
 1.0's routed database. For the chip the two releases differ as follows:
 
-================  ===========================================================
-View              Release 1.1 against release 1.0
-================  ===========================================================
-LEF, pin order    Equal: pins, their shapes and order, outline, supply pins
-                  and the TopMetal1 straps are unchanged
-GDS, netlist      276 tie cells (``eco_tie_*``) and 2 hold cells added, the
-                  reset pins of the 1,092 queue-word registers tied high, 610
-                  nets rerouted; no cell moved, removed or resized
-SPEF, Liberty,    Written again from the ECO database (see below). The SDC
-SDC               views keep every port budget, and some ports take another
-                  reference register, which sign-off picks on the new layout
-================  ===========================================================
+====================  ===========================================================
+View                  Release 1.1 against release 1.0
+====================  ===========================================================
+LEF, pin order        Equal: pins, their shapes and order, outline, supply pins
+                      and the TopMetal1 straps are unchanged
+GDS, netlist          276 tie cells (``eco_tie_*``) and 2 hold cells added, the
+                      reset pins of the 1,092 queue-word registers tied high,
+                      610 nets rerouted, and no cell moved, removed or resized
+SPEF, Liberty, SDC    Written again from the ECO database (see below). The SDC
+                      views keep every port budget, and some ports take another
+                      reference register, which sign-off picks on the new layout
+====================  ===========================================================
 
 Against release 1.0 the Liberty views of release 1.1 (run 21) differ as
 follows. Time the chip again with release 1.1's views, because the hold

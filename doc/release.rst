@@ -38,7 +38,9 @@ Figure              Goal   Derivation
 ==================  =====  =====================================================
 
 The ``[frozen]`` table also keeps the ports, the pin shapes and their order,
-the outline and the clock tree.
+the outline and the clock tree. The ECO repairs hold in both modes on the
+release's extracted parasitics and antennas on the rerouted nets. It
+reports slew and capacitance misses without repairing them, and none arose.
 
 ``make signoff`` from an empty ``build/`` at commit ``9ff413c`` (run 21)
 rebuilt release 1.0 and then release 1.1, and gave SIGNOFF PASS on both.

@@ -1,5 +1,5 @@
 Run 20: decoupling cells as fill on the release layout
-=====================================================
+======================================================
 
 Review item R5-3 asked why the flow fills with plain fill cells
 (``sg13g2_fill_1`` and ``sg13g2_fill_2``) while the platform's default adds
