@@ -35,7 +35,7 @@ coverage:
 # Physical flow
 -include flow/flow.mk
 -include flow/signoff.mk
--include flow/eco1.mk
+-include flow/releases.mk
 
 # Constraints and taps on the placed design
 PLACED_DB ?= build/flow/results/ihp-sg13g2/bdm/$(FLOW_VARIANT)/3_place.odb
@@ -55,7 +55,6 @@ ci-function:
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory eco1-bench
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory coverage
 

@@ -38,17 +38,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=case +case=unequal_snr,start_offset",
-      "+test=case +case=edge_lags,low_level",
-      "+test=case +case=drops",
-      "+test=case +case=freq_between_bins,window_error",
+      "+test=case +case=unequal_snr,start_offset,drops",
+      "+test=case +case=edge_lags,low_level,freq_between_bins,window_error",
       "+test=case +case=reset_mid_burst,reset_mid_search",
       "+test=case +case=start_offset,reset_mid_search +ready=random +ready_pct=70 +drift_ps=3 +segment_reset=hresetn +seed=6",
       "+test=ahb +case=start_offset +seed=7",
       "+test=reset +reset=core +case=start_offset +seed=8",
       "+test=reset +reset=smp +case=start_offset +seed=2",
       "+test=reset +reset=hclk +case=unequal_snr +seed=3",
-      "+test=sweep +case=start_offset +seed=4"
+      "+test=sweep +case=start_offset +seed=4",
+      "+test=window +reset=both +case=unequal_snr +seed=11",
+      "+test=window +reset=both +case=unequal_snr +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

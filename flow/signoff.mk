@@ -92,11 +92,10 @@ FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 # Every step runs even when an earlier one fails, so that one run lists
 # every open item. The later steps take the layout as built, so that an
 # edit made while sign-off runs does not start the flow again.
-# Release 1.0 and the functional ECO of release 1.1 are signed off side by
-# side, once 1.1's ECO has the release database to start from.
+# Releases 1.0 and 1.1 have targets of their own (flow/releases.mk).
 .PHONY: signoff-release
 signoff:
-	@$(MAKE) --no-print-directory -k -j2 signoff-release signoff-eco1 \
+	@$(MAKE) --no-print-directory signoff-release \
 	  || { echo "signoff: FAIL, see the lines above"; exit 1; }
 	@echo "signoff: PASS"
 

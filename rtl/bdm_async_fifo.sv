@@ -86,12 +86,12 @@ module bdm_async_fifo #(
 
     logic [WIDTH-1:0] word_q;
 
-    always_ff @(posedge word_clk[i] or negedge write_rst_n) begin
-      if (!write_rst_n) begin
-        word_q <= '0;
-      end else begin
-        word_q <= write_data;
-      end
+    // Keep the words through a reset
+    // The pointers alone mark which words hold entries. A word cleared by the
+    // writing side's reset could still be read for two edges of the reading
+    // clock, before that reset reaches the reading side.
+    always_ff @(posedge word_clk[i]) begin
+      word_q <= write_data;
     end
 
     assign storage[i] = word_q;

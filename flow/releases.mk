@@ -1,0 +1,34 @@
+# Releases 1.0 and 1.1, built from their own commit
+#
+# Both releases build from the files of their build commit, scripts and
+# makefiles included, unpacked into a tree of their own under build/. Nothing
+# that later commits change in rtl/, flow/, scripts/ or signoff/ reaches them.
+# Release 1.0 is the routed layout of that commit's flow and ECO; release 1.1
+# is the functional ECO on it (eco/eco1.patch of that commit). The commit's
+# own 'make signoff' signs off both, side by side, as in the run that released
+# 1.1; its record check compares their figures with that commit's
+# runs/signoff.csv.
+
+RELEASE1_COMMIT = 9ff413c85eca32a770e56075d56b1bdd43bd91c7
+RELEASE1_WORK   = build/release-1
+RELEASE1_TREE   = $(RELEASE1_WORK)/tree
+
+.PHONY: release-tree release-1.0 release-1.1
+
+# The commit's files, unpacked once
+release-tree:
+	@if [ ! -f $(RELEASE1_TREE)/.commit ] || [ "$$(cat $(RELEASE1_TREE)/.commit)" != "$(RELEASE1_COMMIT)" ]; then \
+	  rm -rf $(RELEASE1_TREE) && mkdir -p $(RELEASE1_TREE) && \
+	  git archive --format=tar $(RELEASE1_COMMIT) | tar -x -C $(RELEASE1_TREE) && \
+	  mkdir -p $(RELEASE1_TREE)/build && \
+	  echo $(RELEASE1_COMMIT) > $(RELEASE1_TREE)/.commit; \
+	fi
+	@echo "release-tree: $(RELEASE1_TREE) holds commit $(RELEASE1_COMMIT)"
+
+# Release 1.0 alone: flow, ECO, sign-off, own checks and views
+release-1.0: release-tree
+	$(MAKE) --no-print-directory -C $(RELEASE1_TREE) signoff-release
+
+# Release 1.1, with release 1.0 that it starts from
+release-1.1: release-tree
+	$(MAKE) --no-print-directory -C $(RELEASE1_TREE) signoff
