@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# Release 2.0, the design being built
+SIGNOFF_CONFIG ?= signoff/bdm_r2.toml
 
 .PHONY: all ci cases check-cases model-test bench mutants coverage early signoff clean
 
@@ -24,13 +26,13 @@ check-cases:
 
 # Function checks on the RTL
 bench:
-	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants
 
 coverage:
-	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff-coverage
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff-coverage
 
 # Physical flow
 -include flow/flow.mk
@@ -41,7 +43,7 @@ coverage:
 PLACED_DB ?= build/flow/results/ihp-sg13g2/bdm/$(FLOW_VARIANT)/3_place.odb
 
 early:
-	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) --early $(PLACED_DB) --out build/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DB) --out build/signoff-early
 
 # Checks of every landing
 # The function checks and the flow run side by side, each in its own order.

@@ -67,8 +67,12 @@ export PLACE_SETUP_MARGIN     = 0.1
 # The kit's fanout limit of 8 holds on clock nets too. CTS_ARGS replaces the
 # flow's own cluster and distance settings, so they are given as flags.
 export PRE_CTS_TCL  = $(BDM_FLOW)/pre_cts.tcl
+# Leaf buffers are sg13g2_buf_4: a leaf drives at most eight registers, and
+# sg13g2_buf_16 there took 19 mW of internal power in release 1.1 (run 23).
 export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 8 \
-                      -distance_between_buffers 200 -repair_clock_nets
+                      -distance_between_buffers 200 -repair_clock_nets \
+                      -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+                      -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export POST_CTS_TCL = $(BDM_FLOW)/post_cts.tcl
 export BDM_SHIFT_SDC = $(BDM_ROOT)/constraints/bdm_shift.sdc
 
@@ -82,13 +86,11 @@ export SETUP_SLACK_MARGIN = 0.05
 # the post-tree step, and the repair after global routing tops up the rest.
 export HOLD_SLACK_MARGIN  = 0.05
 
-# Fill without decoupling cells
-# The release layout filled with sg13g2_decap_4 and sg13g2_decap_8 instead
-# passed sign-off's DRC and would carry about 3.4 nF (kit models, slow
-# corner) for 20 uW more leakage (run 20). The fill stays plain, because the
-# released layouts are frozen and no dynamic drop analysis here could weigh
-# the gain. The chip must provide the block's decoupling.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Fill with decoupling cells
+# The kit's decoupling cells fill the rows wherever they fit, and plain fill
+# cells the rest. On release 1.0's layout this passed sign-off's DRC and
+# gave about 3.4 nF for 20 uW more leakage (run 20).
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Routing and finishing settings
 -include $(BDM_FLOW)/route.mk

@@ -33,6 +33,8 @@ ECO_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_EXTRACT  = build/signoff/bdm-$(FLOW_VARIANT)-extracted
 ECO_THREADS ?= 6
+# The fill of flow/config.mk, decoupling cells first
+ECO_FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 ORFS_ECO     = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
@@ -67,7 +69,7 @@ flow-eco: flow-final
 
 .PHONY: eco-run
 eco-run:
-	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FLOW_RESULTS) --only parasitics --out $(ECO_EXTRACT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D results=$(FLOW_RESULTS) --only parasitics --out $(ECO_EXTRACT)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(STAMPS)/flow-eco.sha256
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cd $(FLOW_RESULTS) && cp 1_2_yosys.v bdm_pin_order.txt bdm_scan_chains.txt $(ECO_RESULTS)/
@@ -78,7 +80,7 @@ eco-run:
 	ECO_FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_REPORTS) ECO_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
 	BDM_FUNC_SDC=$(CURDIR)/constraints/bdm_func.sdc BDM_SHIFT_SDC=$(CURDIR)/constraints/bdm_shift.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	FILL_CELLS="$(ECO_FILL_CELLS)" \
 	openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/6_0_eco.log flow/eco.tcl
 	$(ORFS_ECO) do-6_report
 	$(ORFS_ECO) do-gds
@@ -101,7 +103,7 @@ signoff:
 
 signoff-release: flow-eco
 	@status=0; \
-	$(SIGNOFF) run signoff/bdm.toml -j $(SIGNOFF_CORES) -D results=$(FINAL_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D results=$(FINAL_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-stamped || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff-release: FAIL, see the lines above"; exit 1; fi; \

@@ -20,7 +20,7 @@ proc constraints_file {mode} {
 # Read the layout for one corner and one mode
 proc open_session {script corner mode} {
   global env
-  set database [expr {[info exists env(BDM_ODB)] ? $env(BDM_ODB) : "build/flow/results/ihp-sg13g2/bdm/base/6_final.odb"}]
+  set database [expr {[info exists env(BDM_ODB)] ? $env(BDM_ODB) : "build/flow/results/ihp-sg13g2/bdm/r2_eco/6_final.odb"}]
   set sram_lib $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
   set cell_lib $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
   switch $corner {

@@ -15,7 +15,7 @@ WIDE_LINE_UM = 5.0
 SPACE_UM = 5.0
 RUN_UM = 50.0
 
-DEFAULT_GDS = "build/flow/results/ihp-sg13g2/bdm/base/6_final.gds"
+DEFAULT_GDS = "build/flow/results/ihp-sg13g2/bdm/r2_eco/6_final.gds"
 
 
 def fail(message):

@@ -1,9 +1,10 @@
 include = ["signoff/bdm.limits.toml", "signoff/feed_points.toml"]
+name = "bdm-r2"
 design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/bdm/base"
+results = "build/flow/results/ihp-sg13g2/bdm/r2_eco"
 final = "6_final"
 
 [files]
@@ -147,3 +148,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Release 2.0 recovers at least 10% of release 1.1's workload power
+# (63.89 mW, run 21)
+[[goal]]
+figure = "power_mw"
+max = 57.5
