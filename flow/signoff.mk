@@ -306,3 +306,13 @@ check-sdc-views:
 scan-enable-arrival:
 	$(CLOCK_SESSION) BDM_SCAN_ENABLE_TABLE=$(HANDOFF)/scan_enable_arrival.csv \
 	openroad -no_init -exit -threads 4 scripts/scan_enable_arrival.tcl
+
+# Power of a sign-off run by group, unit and clock region
+POWER_RUN ?= build/signoff/bdm-$(FLOW_VARIANT)
+POWER_OUT ?= build/power/$(FLOW_VARIANT)
+
+.PHONY: power-groups
+power-groups:
+	BDM_SIGNOFF_RUN=$(POWER_RUN) BDM_POWER_OUT=$(POWER_OUT) \
+	openroad -no_init -exit -threads 2 scripts/power_groups.tcl
+	$(PYTHON) scripts/power_groups.py $(POWER_RUN) $(POWER_OUT)
