@@ -33,4 +33,5 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 20     ``3666045``, decap fill on run 17   DRC          \-         \-         \-        \-        0      1,018,161 um2             :doc:`r020-decap-fill`
 21     ``9ff413c``, ``base_eco1``          sign-off     +0.592     0          +0.050    0         0      1,020,197 um2             :doc:`r021-release-1-1-build`
 22     ``9ff413c``, ``base_eco1``          release      +0.592     0          +0.050    0         0      1,020,197 um2             :doc:`r022-release-1-1`
+23     ``f04e9ae``, on run 21              measurement  \-         \-         \-        \-        \-     \-                        :doc:`r023-power-baseline`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
