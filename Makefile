@@ -62,6 +62,7 @@ ci-flow:
 	$(MAKE) --no-print-directory flow-place
 	$(MAKE) --no-print-directory flow-check
 	$(MAKE) --no-print-directory flow-check-bad
+	$(MAKE) --no-print-directory flow-check-spare-bad
 	$(MAKE) --no-print-directory early
 
 # Own checks

@@ -58,7 +58,7 @@ export MAX_ROUTING_LAYER   = Metal5
 
 # Placement
 export PLACE_DENSITY          = 0.60
-export POST_GLOBAL_PLACE_TCL  = $(BDM_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(BDM_FLOW)/place_global_post.tcl
 # Setup is repaired before the tree, against the planned clock offsets.
 export POST_DETAIL_PLACE_TCL  = $(BDM_FLOW)/place_repair.tcl
 export PLACE_SETUP_MARGIN     = 0.1

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4 \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-check flow-check-bad flow-report flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-check flow-check-bad flow-check-spare-bad flow-report flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -42,6 +42,23 @@ flow-check-bad:
 	! RESULTS_DIR=$(FLOW_RESULTS) PLACED_DB=$(FLOW_WORK)/misplaced_macro.odb \
 	FLOW_CONFIG=$(CURDIR)/flow/config.mk \
 	openroad -no_init -exit -threads 4 tests/check_floorplan.tcl
+
+# The check must fail on a spare flop that lost its name and on a spare
+# input left floating, each for that reason.
+SPARE_FAULTS = rename:"every register is a scan flop or a spare flop" float:"every spare input tied"
+
+flow-check-spare-bad:
+	@set -o pipefail; for entry in $(SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; expected=$${entry#*:}; \
+	  PLACED_DB=$(FLOW_RESULTS)/3_place.odb BAD_DB=$(FLOW_WORK)/spare_$$fault.odb SPARE_FAULT=$$fault \
+	  openroad -no_init -exit tests/spare_fault.tcl || exit 1; \
+	  ! RESULTS_DIR=$(FLOW_RESULTS) PLACED_DB=$(FLOW_WORK)/spare_$$fault.odb \
+	  FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	  openroad -no_init -exit -threads 2 tests/check_floorplan.tcl | tee $(FLOW_WORK)/spare_$$fault.log || exit 1; \
+	  grep -q "MISS $$expected" $(FLOW_WORK)/spare_$$fault.log \
+	    || { echo "flow-check-spare-bad: FAIL the check missed the $$fault fault"; exit 1; }; \
+	  echo "flow-check-spare-bad: the check failed on the $$fault fault, as it must"; \
+	done
 
 flow-report:
 	RESULTS_DIR=$(FLOW_RESULTS) BDM_ROOT=$(CURDIR) PICTURE=$(FLOW_WORK)/bdm_place_$(FLOW_VARIANT).png \

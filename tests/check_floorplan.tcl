@@ -322,7 +322,9 @@ proc chain_next {net} {
   }
   return {}
 }
+# Spare flops are plain flops by design and are recognized by their name.
 set registers 0
+set spare_flops 0
 set other_registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -330,12 +332,15 @@ foreach inst [$block getInsts] {
     set name [$master getName]
     if {[string match sg13g2_sdfrbpq_* $name]} {
       incr registers
+    } elseif {$name eq "sg13g2_dfrbpq_1" && [string match spare_* [$inst getName]]} {
+      incr spare_flops
     } elseif {$name ni {sg13g2_slgcp_1 sg13g2_dllrq_1}} {
       lappend other_registers [$inst getName]
     }
   }
 }
-expect {[llength $other_registers] == 0} "every register is a scan flop ([lrange $other_registers 0 2])"
+puts "check: $registers scan flops, $spare_flops spare flops outside the chains"
+expect {[llength $other_registers] == 0} "every register is a scan flop or a spare flop ([lrange $other_registers 0 2])"
 
 set chained {}
 set lengths {}
@@ -407,6 +412,168 @@ foreach inst [$block getInsts] {
 }
 puts "check: $first_stages synchronizer first stages"
 expect {$first_stages > 0 && [llength $out_of_order] == 0} "synchronizer stages consecutive and in order ([lrange $out_of_order 0 2])"
+
+# Spare cells: groups of the planned mix, every input tied, every output open
+set spare_mix {
+  nand2 sg13g2_nand2_1  2
+  nor2  sg13g2_nor2_1   2
+  inv   sg13g2_inv_1    2
+  mux2  sg13g2_mux2_1   1
+  a21o  sg13g2_a21o_1   1
+  buf   sg13g2_buf_2    1
+  flop  sg13g2_dfrbpq_1 1
+  tielo sg13g2_tielo    3
+  tiehi sg13g2_tiehi    1
+}
+set spare_reach 150.0
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set planned_mix {}
+foreach {kind master count} $spare_mix {
+  lappend planned_mix "$kind $master $count"
+}
+set spare_groups {}
+set misnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_\d+$} $name -> group kind]} {
+    lappend misnamed $name
+    continue
+  }
+  dict lappend spare_groups $group [list $kind [[$inst getMaster] getName] $inst]
+}
+set spare_cells [llength [concat {*}[dict values $spare_groups]]]
+puts "check: [dict size $spare_groups] spare groups, $spare_cells spare cells"
+expect {[dict size $spare_groups] > 0} "spare groups present"
+expect {[llength $misnamed] == 0} "every spare named spare_GROUP_KIND_N ([lrange $misnamed 0 2])"
+
+set wrong_mix {}
+set untied {}
+set open_outputs {}
+set loose {}
+set unprotected {}
+set spare_area 0.0
+set centres {}
+dict for {group cells} $spare_groups {
+  set found {}
+  set x 0.0
+  set y 0.0
+  foreach cell $cells {
+    lassign $cell kind master inst
+    dict incr found "$kind $master"
+    set box [$inst getBBox]
+    set spare_area [expr {$spare_area + [cell_area $inst]}]
+    set x [expr {$x + [um [expr {[$box xMin] + [$box xMax]}]] / 2.0 / [llength $cells]}]
+    set y [expr {$y + [um [expr {[$box yMin] + [$box yMax]}]] / 2.0 / [llength $cells]}]
+    if {$kind ne "flop" && ![$inst isDoNotTouch]} {
+      lappend unprotected [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "INPUT"} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match "spare_${group}_tie*" [[$driver getInst] getName]]} {
+          lappend untied [$inst getName]/[$mterm getName]
+        }
+      } elseif {$kind eq "tielo" && $net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        foreach load [$net getITerms] {
+          if {![string match "spare_${group}_*" [[$load getInst] getName]]} {
+            set loads 9
+          }
+        }
+        if {$loads > 8 || [llength [$net getBTerms]] > 0} {
+          lappend loose [$net getName]
+        }
+      } elseif {$kind ne "tielo" && $net ne "NULL"} {
+        lappend open_outputs [$inst getName]/[$mterm getName]
+      }
+    }
+  }
+  set counts {}
+  dict for {key count} $found {
+    lappend counts "$key $count"
+  }
+  if {[lsort $counts] ne [lsort $planned_mix]} {
+    lappend wrong_mix $group
+  }
+  lappend centres [list $x $y]
+}
+set standard_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
+    set standard_area [expr {$standard_area + [cell_area $inst]}]
+  }
+}
+if {$standard_area > 0} {
+  puts [format "check: spare cells %.0f um2, %.2f%% of %.0f um2 of standard cells" \
+    $spare_area [expr {100.0 * $spare_area / $standard_area}] $standard_area]
+}
+expect {[llength $wrong_mix] == 0} "every spare group holds the planned mix ([lrange $wrong_mix 0 2])"
+expect {[llength $untied] == 0} "every spare input tied by its group's tie cell ([lrange $untied 0 2])"
+expect {[llength $open_outputs] == 0} "every spare output unconnected ([lrange $open_outputs 0 2])"
+expect {[llength $loose] == 0} "every spare tie net within its group and eight loads ([lrange $loose 0 2])"
+expect {[llength $unprotected] == 0} "every spare but the flops is dont_touch ([lrange $unprotected 0 2])"
+
+# Spare reach: every cell within 150 um of a group's centre
+# The groups are binned on a grid of the reach, so a group within reach of
+# a cell lies in the cell's bin or next to it.
+set bins {}
+foreach centre $centres {
+  lassign $centre x y
+  dict lappend bins [list [expr {int($x / $spare_reach)}] [expr {int($y / $spare_reach)}]] $centre
+}
+set farthest 0.0
+set farthest_cell ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}
+      || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set column [expr {int($x / $spare_reach)}]
+  set row [expr {int($y / $spare_reach)}]
+  set nearest ""
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set key [list [expr {$column + $i}] [expr {$row + $j}]]
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach centre [dict get $bins $key] {
+        set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+  }
+  if {$nearest eq "" || $nearest > $spare_reach} {
+    set nearest [expr {$nearest eq "" ? 1e9 : $nearest}]
+    foreach centre $centres {
+      set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+    }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [$inst getName]
+  }
+}
+puts [format "check: largest distance from a cell to a spare group %.1f um (%s)" $farthest $farthest_cell]
+expect {[llength $centres] > 0 && $farthest <= $spare_reach} [format "every cell within %.0f um of a spare group" $spare_reach]
 
 if {$misses} {
   puts "check: FAIL, $misses misses"
