@@ -9,7 +9,7 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 # The hand-off run writes its figures to runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
 SIGNOFF_RECORD ?=
 HANDOFF     ?= build/handoff/$(FLOW_VARIANT)
-OWN_CHECKS   = skew-schedule clock-targets hold-buffers topmetal2 four-state flow-check scan-shift
+OWN_CHECKS   = skew-schedule clock-targets hold-buffers topmetal2 four-state flow-check scan-shift pin-outline
 
 .PHONY: flow-route flow-final flow-gds flow-eco signoff own-checks handoff handoff-views stamps $(OWN_CHECKS)
 
@@ -116,7 +116,7 @@ OWN_CHECK_INPUTS = Makefile flow/flow.mk flow/signoff.mk flow/config.mk flow/rou
 	$(FINAL_ODB) $(FINAL_GDS) $(addprefix $(FINAL_RESULTS)/,6_final.v bdm_scan_chains.txt) \
 	$(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb) \
 	$(FLOW_LOGS) $(ECO_LOGS) \
-	$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(OWN_CHECK_EXTRA)
+	$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(PIN_OUTLINE_REFERENCE) $(OWN_CHECK_EXTRA)
 OWN_CHECK_EXTRA ?=
 
 own-checks:
@@ -175,6 +175,41 @@ scan-shift:
 	  echo "scan-shift: FAIL no scan shift simulation (tests/scan_shift/run.sh)"; exit 1; \
 	fi
 	SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_SHIFT_WORK=$(SCAN_SHIFT_WORK) bash tests/scan_shift/run.sh
+
+# Pins and outline against release 1.1
+# Later releases keep release 1.1's outline, ports and pins, so the list
+# written from the layout must equal the committed one line for line.
+PIN_OUTLINE_REFERENCE = flow/release_1_1_pins.txt
+PIN_OUTLINE_WORK     ?= build/pin_outline
+PIN_OUTLINE_LIST     ?= $(PIN_OUTLINE_WORK)/$(FLOW_VARIANT).txt
+PIN_OUTLINE_BAD_ODB  ?= $(FLOW_WORK)/moved_pin.odb
+RELEASE1_1_ODB       ?= $(RELEASE1_TREE)/build/flow/results/ihp-sg13g2/bdm/base_eco1/6_final.odb
+
+.PHONY: pin-outline pin-outline-bad pin-outline-reference
+pin-outline:
+	BDM_ODB=$(FINAL_ODB) BDM_PIN_LIST=$(PIN_OUTLINE_LIST) BDM_PIN_SOURCE="$(FINAL_ODB)" \
+	openroad -no_init -exit -threads 2 scripts/pin_outline.tcl
+	@if ! diff <(grep -v '^#' $(PIN_OUTLINE_REFERENCE)) <(grep -v '^#' $(PIN_OUTLINE_LIST)) > $(PIN_OUTLINE_LIST:.txt=.diff); then \
+	  echo "pin-outline: FAIL $(FINAL_ODB) differs from release 1.1 in $$(grep -c '^[<>]' $(PIN_OUTLINE_LIST:.txt=.diff)) lines (< release 1.1, > layout):"; \
+	  grep '^[<>]' $(PIN_OUTLINE_LIST:.txt=.diff) | head -40; \
+	  exit 1; \
+	fi
+	@echo "pin-outline: PASS $$(grep -vc '^#' $(PIN_OUTLINE_LIST)) lines equal to release 1.1"
+
+# The check must fail on a layout with one pin moved.
+pin-outline-bad:
+	mkdir -p $(PIN_OUTLINE_WORK)
+	BDM_ODB=$(FINAL_ODB) BAD_DB=$(PIN_OUTLINE_BAD_ODB) openroad -no_init -exit -threads 2 tests/move_pin.tcl
+	set -o pipefail; ! $(MAKE) --no-print-directory pin-outline FINAL_ODB=$(PIN_OUTLINE_BAD_ODB) \
+	  PIN_OUTLINE_LIST=$(PIN_OUTLINE_WORK)/moved_pin.txt | tee $(PIN_OUTLINE_WORK)/moved_pin.log
+	grep -q "^> pin dec_valid " $(PIN_OUTLINE_WORK)/moved_pin.log
+	@echo "pin-outline-bad: the check failed on the moved pin, as it must"
+
+# Write the committed list again from release 1.1's own build (make release-1.1)
+pin-outline-reference:
+	BDM_ODB=$(RELEASE1_1_ODB) BDM_PIN_LIST=$(PIN_OUTLINE_REFERENCE) \
+	BDM_PIN_SOURCE="the final layout of release 1.1 (flow variant base_eco1)" \
+	openroad -no_init -exit -threads 2 scripts/pin_outline.tcl
 
 # Supply feed points for sign-off's IR drop, from the floorplan's grid
 .PHONY: feed-points
