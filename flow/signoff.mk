@@ -211,6 +211,12 @@ pin-outline-reference:
 	BDM_PIN_SOURCE="the final layout of release 1.1 (flow variant base_eco1)" \
 	openroad -no_init -exit -threads 2 scripts/pin_outline.tcl
 
+# Spare cell groups of the built layout, for metal-only ECOs
+.PHONY: spare-locations
+spare-locations:
+	BDM_ODB=$(FINAL_ODB) BDM_SPARE_CSV=$(HANDOFF)/spare_locations.csv \
+	openroad -no_init -exit -threads 2 scripts/spare_locations.tcl
+
 # Supply feed points for sign-off's IR drop, from the floorplan's grid
 .PHONY: feed-points
 feed-points:
