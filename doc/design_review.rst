@@ -200,8 +200,8 @@ the bench case or run, or the flow run or script, that covers it.
    * - R5-2
      - The layout has no spare cells, so a logic fix found after tape-out, such as R5-1, would need every mask.
      - medium
-     - Open for a later release. Spare gates and flops would be placed after global placement and tied off.
-     - open
+     - From release 2.0 on, the flow adds 78 groups of 14 tied-off cells after global placement and scan stitching, with a group within 150 um of every point of the standard-cell area, 1.21% of the cell area. Every spare but the flops is ``dont_touch``, and the spare flops are in no scan chain.
+     - Floorplan check, seen failing on a renamed spare flop and on a floating spare input. Figures from a trial on release 1.0's placement, since release 2.0 is not yet built
    * - R5-3
      - The fill is plain fill cells without the kit's decoupling cells, and only static drop is analysed, while about 47% of the 63.9 mW switches on the clock edge.
      - medium

@@ -146,6 +146,13 @@ The north edge faces the pad ring and the east edge an ADC. Keep the block's
 ports on the south edge facing the front-end column, in the order of the
 pin-order view, which is the order of the front end from west to east.
 
+Every release after 1.1 keeps release 1.1's outline, ports and pins. Its
+die and core, every pin shape with its layer, the supply straps and the pin
+order are kept in a list generated from its final layout
+(``flow/release_1_1_pins.txt``), and ``make pin-outline``, one of the
+project's own checks, fails on any line in which a new layout differs from
+it.
+
 The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``). The
 block has no TopMetal2, so that layer is free for the chip's grid. The block
 was checked for static IR drop with the chip's TopMetal2 straps assumed to
@@ -362,3 +369,41 @@ block's clock pins. If you change ``scan_en`` at the falling edge of the
 25 MHz test clock, it reaches every ``SCE`` pin between 20.5 and 25.4 ns
 after the rising edge before, which leaves more than 10 ns on both sides.
 Add the chip's own delays from the tester to the block's pins.
+
+Spare cells
+-----------
+
+From release 2.0 on, the block contains groups of spare cells, so that a
+logic fix found after tape-out needs new metal and via masks for the block
+alone. Each group holds two NAND2, two NOR2 and two inverters, a MUX2, an
+A21O, a BUF2 and a resettable flop, with the tie cells that hold their
+inputs low, and no point of the standard-cell area is more than 150 um from
+a group. The specification's section on the floorplan gives the mix, the
+grid and the names. A trial on release 1.0's placement gave these figures,
+which release 2.0's layout will replace:
+
+================  ========================================
+Quantity          Trial
+================  ========================================
+Groups            78, on tiles of 202 x 202 um
+Spare cells       1,092
+Area              12,313 um2, 1.21% of the standard cells
+Largest distance  144.2 um from a placed cell
+================  ========================================
+
+To the chip the spares are ordinary cells of the netlist and GDS views.
+Their inputs are tied, their outputs are open, and no port, timing arc or
+constraint reaches them. The spare flops (``sg13g2_dfrbpq_1`` named
+``spare_*``) are held in reset with their clock tied low, so they are in no
+scan chain, and the chains keep their lengths. If your own netlist checks
+expect every register to be a scan flop, exclude these by name.
+
+``make spare-locations`` writes ``spare_locations.csv`` into the hand-off
+folder from the final layout. It has one line per group with its name, the
+mean position of its cells in um and the names of its cells (columns
+``group``, ``x_um``, ``y_um`` and ``cells``). No locations file is released
+before release 2.0's layout exists.
+
+A metal-only ECO changes only the block's metal and via layers, and keeps
+its outline, pins and abstract, which ``make pin-outline`` holds to release
+1.1's list.

@@ -556,6 +556,81 @@ supply pins. There is no TopMetal2 in the block, because that layer belongs
 to the chip, whose TopMetal2 straps feed the block where they cross its
 TopMetal1 straps.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 on, groups of spare cells let you repair a logic fault
+found after tape-out by changing the metal and via masks alone. The flow
+adds them after global placement and scan stitching
+(``flow/spare_cells.tcl``), and detailed placement legalizes them with the
+rest.
+
+The groups lie on a grid over the standard-cell area, which is the core less
+the macros, their 40 um halos and the hard blockages between the backs of
+the pairs. The core is cut into equal tiles no larger than 212 um square
+(150 um times the square root of two), which gives 14 by 7 tiles of 202.0 x
+202.0 um, and each tile that holds standard-cell area gets one group at its
+centre. No point of a tile is then more than 143 um from its centre. A tile
+whose centre lies in a keep-out gets its group at the nearest place inside
+the tile where a group fits, such as a channel between two macros, and the
+group is dropped again if the neighbouring groups already reach every point
+that it serves. Every point of the standard-cell area is within 150 um, in a
+straight line, of a group's centre. The groups follow from the floorplan
+alone, so every layout on this floorplan gets the same groups.
+
+Each group holds these cells:
+
+===================  =====  =========  ==============================================
+Cell                 Count  Area       Inputs
+===================  =====  =========  ==============================================
+``sg13g2_nand2_1``   2      14.5 um2   Tied low
+``sg13g2_nor2_1``    2      14.5 um2   Tied low
+``sg13g2_inv_1``     2      10.9 um2   Tied low
+``sg13g2_mux2_1``    1      18.1 um2   Tied low
+``sg13g2_a21o_1``    1      12.7 um2   Tied low
+``sg13g2_buf_2``     1      9.1 um2    Tied low
+``sg13g2_dfrbpq_1``  1      49.0 um2   ``D``, ``RESET_B`` and ``CLK`` tied low
+``sg13g2_tielo``     3      21.8 um2   Drive the 20 inputs above, at most 8 each
+``sg13g2_tiehi``     1      7.3 um2    None, output left open as a constant one
+Group                14     157.9 um2
+===================  =====  =========  ==============================================
+
+Every output except those of the tie-low cells is left unconnected. The
+flop is held in reset and has no clock, so it is neither a clock sink nor
+part of a scan chain, and it is a plain flop, so scan stitching passes it
+by. A cell is named ``spare_GROUP_KIND_N`` (for example
+``spare_r03c07_nand2_0``), where the group ``rRRcCC`` is the tile's row from
+the south and column from the west, and a tie net ``spare_GROUP_low_N``.
+Every spare cell and tie net carries ``dont_touch``, so repair and buffer
+removal leave them alone. The flops and the tie net that reaches each flop
+are the exception, because the clock tree builder stops on a ``dont_touch``
+register. Before an ECO connects a spare, it must clear ``dont_touch`` on the
+cell and on the tie net that it disconnects.
+
+The figures below come from a trial of the flow's placement steps on
+release 1.0's netlist and floorplan, and are not those of a release layout.
+The count and area hold for any layout on this floorplan. The share is taken
+of release 1.1's 1,019,598 um2 of standard cells, which leaves out fill and
+antenna diodes as the hold-buffer budget does.
+
+==============================================  ======================================
+Quantity                                        Trial
+==============================================  ======================================
+Groups                                          78
+Spare cells                                     1,092
+Spare cell area                                 12,313 um2 (1.21%)
+Largest distance from the area to a group       145.0 um
+Largest distance from a placed cell to a group  144.2 um
+Placement after legalization                    Legal
+Worst setup slack after placement repair        +0.160 ns (+0.159 ns without spares)
+==============================================  ======================================
+
+The floorplan check asserts the groups and their mix, that every spare input
+is tied by its own group's tie cell and every output is open, that every
+spare but the flops is ``dont_touch``, and that every placed cell is within
+150 um of a group. It excludes the spare flops, by their name, from the rule
+that every register is a scan flop.
+
 Clock tree and skew schedule
 ----------------------------
 

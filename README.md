@@ -80,10 +80,11 @@ the functional ECO of release 1.1, every timing, electrical and physical
 check, and the hand-off views of both releases with their checks.
 `signoff/pending` is empty.
 
-Open for later releases: spare cells, so that a fix found after tape-out
-needs only metal masks (R5-2), and clock gates on the aligner, combiner,
-sample-buffer write and capture noise pipelines, which are held by enables
-but clocked every cycle while the clock takes about 47% of the power (R5-4).
+The flow of release 2.0 adds spare cells, so that a fix found after tape-out
+needs only metal masks (R5-2). Its layout is not built yet. Open for later
+releases: clock gates on the aligner, combiner, sample-buffer write and
+capture noise pipelines, which are held by enables but clocked every cycle
+while the clock takes about 47% of the power (R5-4).
 
 Release 1.1 changes the queues of `bdm_async_fifo` so that their words have
 no reset. The patched bench's window probe fails on release 1.0's RTL and
@@ -204,6 +205,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK
 | `make eco1-probe-release` | Release 1.1's bench on release 1.0's RTL, which must fail in the window probe and only there |
 | `make stamps` | Prints which of release 1.0's ECO, own checks and views `make signoff` would redo, and runs nothing |
 | `make feed-points` | Regenerates `signoff/feed_points.toml`, the supply feed points for IR drop, from the floorplan |
+| `make pin-outline` | Writes the pin and outline list of the final layout and compares it with release 1.1's (`flow/release_1_1_pins.txt`); `make pin-outline-reference` regenerates that list from release 1.1's build |
+| `make spare-locations` | Writes `spare_locations.csv`, the spare cell groups of the final layout, into the hand-off folder |
 
 `make signoff` uses 6 threads for routing and the ECOs and 8 for each
 sign-off run (`ROUTE_CORES`, `ECO_THREADS`, `SIGNOFF_CORES`), the counts of
