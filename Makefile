@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff clean
+.PHONY: all ci cases check-cases reference check-reference model-test bench mutants coverage early signoff clean
 
 all: signoff
 
@@ -21,6 +21,17 @@ check-cases:
 	$(PYTHON) model/make_cases.py --out build/cases
 	diff -r tests/cases build/cases
 	@echo "cases: committed vectors equal the generator's output"
+
+# Release 1.1 RTL as the reference of the gating bench
+reference:
+	rm -rf tb/reference
+	$(PYTHON) scripts/reference_rtl.py --out tb/reference
+
+check-reference:
+	rm -rf build/reference
+	$(PYTHON) scripts/reference_rtl.py --out build/reference
+	diff -r tb/reference build/reference
+	@echo "reference: committed copy equals the generator's output"
 
 # Function checks on the RTL
 bench:
@@ -53,6 +64,7 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory check-cases
+	$(MAKE) --no-print-directory check-reference
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory mutants
