@@ -147,3 +147,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Release 1.1 comparison
+# The locked bench drives dut and the generated release 1.1 RTL side by side,
+# and tb/bdm_gating_check.sv stops at the first output that differs.
+[[extra_bench]]
+top = "bdm_tb"
+files = ["tb/bdm_tb.sv", "tb/reference/*.sv", "tb/bdm_gating_check.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +case=workload",
+  "+test=case +case=start_offset,reset_mid_search +ready=random +ready_pct=70 +drift_ps=3 +segment_reset=hresetn +seed=6",
+  "+test=reset +reset=core +case=start_offset +seed=8",
+  "+test=reset +reset=smp +case=start_offset +seed=2",
+  "+test=reset +reset=hclk +case=unequal_snr +seed=3",
+  "+test=sweep +case=start_offset +seed=4",
+  "+test=window +reset=both +case=unequal_snr +seed=11",
+]
