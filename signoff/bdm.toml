@@ -164,3 +164,8 @@ plusargs = [
   "+test=sweep +case=start_offset +seed=4",
   "+test=window +reset=both +case=unequal_snr +seed=11",
 ]
+
+# Faults
+[[fault]]
+patch = "tests/faults/hold_gate_late.patch"
+fails = "bench"
