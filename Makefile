@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 # Release 2.0, the design being built
 SIGNOFF_CONFIG ?= signoff/bdm_r2.toml
 
-.PHONY: all ci cases check-cases model-test bench mutants coverage early signoff clean
+.PHONY: all ci cases check-cases reference check-reference model-test bench mutants coverage early signoff clean
 
 all: signoff
 
@@ -23,6 +23,17 @@ check-cases:
 	$(PYTHON) model/make_cases.py --out build/cases
 	diff -r tests/cases build/cases
 	@echo "cases: committed vectors equal the generator's output"
+
+# Release 1.1 RTL as the reference of the gating bench
+reference:
+	rm -rf tb/reference
+	$(PYTHON) scripts/reference_rtl.py --out tb/reference
+
+check-reference:
+	rm -rf build/reference
+	$(PYTHON) scripts/reference_rtl.py --out build/reference
+	diff -r tb/reference build/reference
+	@echo "reference: committed copy equals the generator's output"
 
 # Function checks on the RTL
 bench:
@@ -55,6 +66,7 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory check-cases
+	$(MAKE) --no-print-directory check-reference
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory mutants
