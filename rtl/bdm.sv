@@ -257,6 +257,7 @@ module bdm #(
   bdm_capture u_capture_a (
     .clk(clk_smp),
     .rst_n(smp_rst_n),
+    .scan_en(scan_en),
     .smp_data(smp_a_data),
     .smp_valid(smp_a_valid),
     .smp_start(smp_a_start),
@@ -278,6 +279,7 @@ module bdm #(
   bdm_capture u_capture_b (
     .clk(clk_smp),
     .rst_n(smp_rst_n),
+    .scan_en(scan_en),
     .smp_data(smp_b_data),
     .smp_valid(smp_b_valid),
     .smp_start(smp_b_start),
@@ -299,6 +301,7 @@ module bdm #(
   bdm_bank_control u_bank_control (
     .clk(clk_smp),
     .rst_n(smp_rst_n),
+    .scan_en(scan_en),
     .a_start_seen(a_start_seen),
     .a_counting(a_counting),
     .a_count(a_count),
@@ -356,6 +359,7 @@ module bdm #(
   bdm_sample_buffer u_buffer_a (
     .write_clk(clk_smp),
     .write_rst_n(smp_rst_n),
+    .scan_en(scan_en),
     .write_en(a_write_en),
     .write_pair(a_write_pair),
     .write_index(a_write_index),
@@ -373,6 +377,7 @@ module bdm #(
   bdm_sample_buffer u_buffer_b (
     .write_clk(clk_smp),
     .write_rst_n(smp_rst_n),
+    .scan_en(scan_en),
     .write_en(b_write_en),
     .write_pair(b_write_pair),
     .write_index(b_write_index),

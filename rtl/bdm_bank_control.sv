@@ -3,6 +3,7 @@
 module bdm_bank_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        a_start_seen,
   input  logic        a_counting,
   input  logic [9:0]  a_count,
@@ -68,6 +69,8 @@ module bdm_bank_control (
   logic [23:0] end_noise_b;
   logic        event_write_q;
   logic [66:0] event_data_q;
+  logic        event_enable;
+  logic        event_clk;
 
   // Synchronize the enable and the release toggles
   bdm_sync u_sync_enable (
@@ -158,10 +161,20 @@ module bdm_bank_control (
     end
   end
 
+  // Gate the noise estimates and the event, which change only at the end of a beam's burst
+  assign event_enable = burst_end | a_burst_done | b_burst_done;
+
+  bdm_clock_gate u_event_clock_gate (
+    .clk(clk),
+    .enable(event_enable),
+    .test_enable(scan_en),
+    .gated_clk(event_clk)
+  );
+
   // Hold each beam's noise estimate from the end of its burst
   // The tracker adds nothing during a burst, so the value at the end equals the estimate at the start once the
   // samples ahead of the start have left its pipeline.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       noise_a_q <= '0;
       noise_b_q <= '0;
@@ -207,14 +220,18 @@ module bdm_bank_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_write_q <= 1'b0;
+    end else if (burst_end) begin
+      event_write_q <= 1'b1;
+    end else if (!event_full) begin
+      event_write_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_data_q <= '0;
-    end else begin
-      if (burst_end) begin
-        event_write_q <= 1'b1;
-        event_data_q <= {end_noise_b, end_noise_a, offset_q, pair_q & ~dropped_q, end_status, number_q};
-      end else if (!event_full) begin
-        event_write_q <= 1'b0;
-      end
+    end else if (burst_end) begin
+      event_data_q <= {end_noise_b, end_noise_a, offset_q, pair_q & ~dropped_q, end_status, number_q};
     end
   end
 

@@ -3,6 +3,7 @@
 module bdm_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] smp_data,
   input  logic        smp_valid,
   input  logic        smp_start,
@@ -57,6 +58,10 @@ module bdm_capture (
   logic [31:0]        sum_q;
   logic [7:0]         group_q;
   logic [23:0]        noise_q;
+  logic               write_enable;
+  logic               noise_enable;
+  logic               write_clk;
+  logic               noise_clk;
 
   // Register the sample port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,8 +104,18 @@ module bdm_capture (
     end
   end
 
+  // Gate the write port outside a burst, once write_en_q has fallen
+  assign write_enable = taking | write_en_q;
+
+  bdm_clock_gate u_write_clock_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
   // Present the sample to the buffer write port
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_en_q <= 1'b0;
       write_pair_q <= 1'b0;
@@ -127,7 +142,17 @@ module bdm_capture (
   assign re_magnitude = re_x12[11] ? 12'd0 - re_x12 : re_x12;
   assign im_magnitude = im_x12[11] ? 12'd0 - im_x12 : im_x12;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the noise tracker during a burst, once its last sample has been summed
+  assign noise_enable = noise_take | round_valid_q | square_valid_q;
+
+  bdm_clock_gate u_noise_clock_gate (
+    .clk(clk),
+    .enable(noise_enable),
+    .test_enable(scan_en),
+    .gated_clk(noise_clk)
+  );
+
+  always_ff @(posedge noise_clk or negedge rst_n) begin
     if (!rst_n) begin
       round_valid_q <= 1'b0;
       re_magnitude_q <= '0;
@@ -157,7 +182,7 @@ module bdm_capture (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge noise_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid_q <= 1'b0;
       re_square_q <= '0;
@@ -174,7 +199,7 @@ module bdm_capture (
   // Accumulate groups of 256 powers
   assign sum_next = sum_q + 32'(re_square_q) + 32'(im_square_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge noise_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_q <= '0;
       group_q <= '0;

@@ -3,6 +3,7 @@
 module bdm_sample_buffer (
   input  logic        write_clk,
   input  logic        write_rst_n,
+  input  logic        scan_en,
   input  logic        write_en,
   input  logic        write_pair,
   input  logic [9:0]  write_index,
@@ -17,9 +18,9 @@ module bdm_sample_buffer (
   input  logic        test_mode
 );
 
-  logic [1:0]  write_half_en_q [2];
-  logic [8:0]  write_addr_q [2];
-  logic [31:0] write_data_q [2];
+  logic [1:0]  macro_write_en [2];
+  logic [8:0]  macro_write_addr [2];
+  logic [31:0] macro_write_data [2];
   logic [3:0]  read_enable;
   logic [3:0]  read_enable_q;
   logic [8:0]  read_addr_q;
@@ -30,21 +31,42 @@ module bdm_sample_buffer (
   logic [31:0] selected_data;
 
   // Register the writes once more beside each pair of macros
+  // The gate stays open for the edge after the last write, which clears write_half_en_q. Otherwise the macro would
+  // write its last address again on every edge.
   for (genvar p = 0; p < 2; p++) begin : g_write
-    always_ff @(posedge write_clk or negedge write_rst_n) begin
+    logic        pair_write_enable;
+    logic        pair_write_clk;
+    logic [1:0]  write_half_en_q;
+    logic [8:0]  write_addr_q;
+    logic [31:0] write_data_q;
+
+    assign pair_write_enable = (write_en && write_pair == 1'(p)) || |write_half_en_q;
+
+    bdm_clock_gate u_write_clock_gate (
+      .clk(write_clk),
+      .enable(pair_write_enable),
+      .test_enable(scan_en),
+      .gated_clk(pair_write_clk)
+    );
+
+    always_ff @(posedge pair_write_clk or negedge write_rst_n) begin
       if (!write_rst_n) begin
-        write_half_en_q[p] <= '0;
-        write_addr_q[p] <= '0;
-        write_data_q[p] <= '0;
+        write_half_en_q <= '0;
+        write_addr_q <= '0;
+        write_data_q <= '0;
       end else begin
-        write_half_en_q[p][0] <= write_en & (write_pair == 1'(p)) & ~write_index[9];
-        write_half_en_q[p][1] <= write_en & (write_pair == 1'(p)) & write_index[9];
+        write_half_en_q[0] <= write_en & (write_pair == 1'(p)) & ~write_index[9];
+        write_half_en_q[1] <= write_en & (write_pair == 1'(p)) & write_index[9];
         if (write_en && write_pair == 1'(p)) begin
-          write_addr_q[p] <= write_index[8:0];
-          write_data_q[p] <= write_data;
+          write_addr_q <= write_index[8:0];
+          write_data_q <= write_data;
         end
       end
     end
+
+    assign macro_write_en[p] = write_half_en_q;
+    assign macro_write_addr[p] = write_addr_q;
+    assign macro_write_data[p] = write_data_q;
   end
 
   // Register the read request and enable only the addressed macro
@@ -72,9 +94,9 @@ module bdm_sample_buffer (
   // Connect the macros by pair and half
   bdm_sram_2p u_sram_p0_lo (
     .write_clk  (write_clk),
-    .write_en   (write_half_en_q[0][0]),
-    .write_addr (write_addr_q[0]),
-    .write_data (write_data_q[0]),
+    .write_en   (macro_write_en[0][0]),
+    .write_addr (macro_write_addr[0]),
+    .write_data (macro_write_data[0]),
     .read_clk   (read_clk),
     .read_en    (read_enable_q[0]),
     .read_addr  (read_addr_q),
@@ -84,9 +106,9 @@ module bdm_sample_buffer (
 
   bdm_sram_2p u_sram_p0_hi (
     .write_clk  (write_clk),
-    .write_en   (write_half_en_q[0][1]),
-    .write_addr (write_addr_q[0]),
-    .write_data (write_data_q[0]),
+    .write_en   (macro_write_en[0][1]),
+    .write_addr (macro_write_addr[0]),
+    .write_data (macro_write_data[0]),
     .read_clk   (read_clk),
     .read_en    (read_enable_q[1]),
     .read_addr  (read_addr_q),
@@ -96,9 +118,9 @@ module bdm_sample_buffer (
 
   bdm_sram_2p u_sram_p1_lo (
     .write_clk  (write_clk),
-    .write_en   (write_half_en_q[1][0]),
-    .write_addr (write_addr_q[1]),
-    .write_data (write_data_q[1]),
+    .write_en   (macro_write_en[1][0]),
+    .write_addr (macro_write_addr[1]),
+    .write_data (macro_write_data[1]),
     .read_clk   (read_clk),
     .read_en    (read_enable_q[2]),
     .read_addr  (read_addr_q),
@@ -108,9 +130,9 @@ module bdm_sample_buffer (
 
   bdm_sram_2p u_sram_p1_hi (
     .write_clk  (write_clk),
-    .write_en   (write_half_en_q[1][1]),
-    .write_addr (write_addr_q[1]),
-    .write_data (write_data_q[1]),
+    .write_en   (macro_write_en[1][1]),
+    .write_addr (macro_write_addr[1]),
+    .write_data (macro_write_data[1]),
     .read_clk   (read_clk),
     .read_en    (read_enable_q[3]),
     .read_addr  (read_addr_q),
