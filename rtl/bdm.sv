@@ -527,6 +527,7 @@ module bdm #(
   bdm_sequencer u_sequencer (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .event_valid(!event_empty),
     .event_data(event_data),
     .event_pop(event_pop),

@@ -3,6 +3,7 @@
 module bdm_sequencer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               event_valid,
   input  logic        [66:0] event_data,
@@ -71,7 +72,12 @@ module bdm_sequencer (
   logic signed [11:0] delay;
   logic       [255:0] record_ok;
   logic       [255:0] record_short;
+  logic               take;
+  logic               result_enable;
+  logic               event_clk;
+  logic               result_clk;
 
+  assign take = state == STATE_IDLE && event_valid && desc_valid;
   assign window_ok = lag_low >= -13'sd64 && lag_low <= 13'sd832;
   assign cycles_next = &cycles ? cycles : cycles + 16'd1;
   assign delay = 12'(peak_lag) + 12'(offset);
@@ -100,6 +106,50 @@ module bdm_sequencer (
   assign search_pair = pair;
   assign search_lag_low = lag_low[10:0];
 
+  // Gate the fields of the event, which change only when it is taken
+  bdm_clock_gate u_event_clock_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      number <= 8'd0;
+      pair <= 1'b0;
+      offset <= 8'sd0;
+      noise_a <= 24'd0;
+      noise_b <= 24'd0;
+      lag_low <= 13'sd0;
+    end else begin
+      number <= event_data[7:0];
+      pair <= event_data[10];
+      offset <= event_data[18:11];
+      noise_a <= event_data[42:19];
+      noise_b <= event_data[66:43];
+      lag_low <= 13'(signed'(desc_base)) - 13'(signed'(event_data[18:11]));
+    end
+  end
+
+  // Gate the result record, which is written in STATE_WRITE alone
+  assign result_enable = state == STATE_WRITE;
+
+  bdm_clock_gate u_result_clock_gate (
+    .clk(clk),
+    .enable(result_enable),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_data <= 256'd0;
+    end else if (!result_full) begin
+      result_data <= status == STATUS_OK ? record_ok : record_short;
+    end
+  end
+
   // Count core cycles from the pop to the release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,13 +166,7 @@ module bdm_sequencer (
       state <= STATE_IDLE;
       event_pop <= 1'b0;
       desc_pop <= 1'b0;
-      number <= 8'd0;
       status <= STATUS_OK;
-      pair <= 1'b0;
-      offset <= 8'sd0;
-      noise_a <= 24'd0;
-      noise_b <= 24'd0;
-      lag_low <= 13'sd0;
       search_start <= 1'b0;
       pilot_start <= 1'b0;
       estimate_start <= 1'b0;
@@ -132,7 +176,6 @@ module bdm_sequencer (
       read_select <= 1'b0;
       release_toggle <= 2'b00;
       result_write <= 1'b0;
-      result_data <= 256'd0;
     end else begin
       event_pop <= 1'b0;
       desc_pop <= 1'b0;
@@ -144,16 +187,10 @@ module bdm_sequencer (
       case (state)
         // Take the next event with its descriptor
         STATE_IDLE: begin
-          if (event_valid && desc_valid) begin
+          if (take) begin
             event_pop <= 1'b1;
             desc_pop <= 1'b1;
-            number <= event_data[7:0];
             status <= {1'b0, event_data[9:8]};
-            pair <= event_data[10];
-            offset <= event_data[18:11];
-            noise_a <= event_data[42:19];
-            noise_b <= event_data[66:43];
-            lag_low <= 13'(signed'(desc_base)) - 13'(signed'(event_data[18:11]));
             state <= STATE_CHECK;
           end
         end
@@ -207,7 +244,6 @@ module bdm_sequencer (
         STATE_WRITE: begin
           if (!result_full) begin
             result_write <= 1'b1;
-            result_data <= status == STATUS_OK ? record_ok : record_short;
             state <= STATE_RELEASE;
           end
         end
