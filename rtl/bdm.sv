@@ -464,6 +464,7 @@ module bdm #(
   bdm_aligner u_aligner (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .pilot_start(pilot_start),
     .pair(search_pair),
     .lag(peak_lag),

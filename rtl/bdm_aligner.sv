@@ -3,6 +3,7 @@
 module bdm_aligner (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               pilot_start,
   input  logic               pair,
@@ -202,8 +203,34 @@ module bdm_aligner (
   logic signed [15:0] delta;
   logic signed [15:0] error;
 
+  logic               run_enable;
+  logic               result_enable;
+  logic               pipe_clk;
+  logic               result_clk;
+
+  // Gate the aligner outside the pilot and the stream
+  // The last terms cover the tracking stages and the CORDIC start, which settle three cycles after streaming falls.
+  assign run_enable = pilot_start || stream_start || pilot_active || streaming || valid_6 || valid_7 || cordic_start;
+
+  bdm_clock_gate u_pipe_clock_gate (
+    .clk(clk),
+    .enable(run_enable),
+    .test_enable(scan_en),
+    .gated_clk(pipe_clk)
+  );
+
+  // Gate the pilot results, which change only on the start, a CORDIC result and the two finishing pulses
+  assign result_enable = pilot_start || cordic_done || pilot_finish || pilot_done;
+
+  bdm_clock_gate u_result_clock_gate (
+    .clk(clk),
+    .enable(result_enable),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
   // Hold the run parameters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_pair <= 1'b0;
       run_bin <= 2'd0;
@@ -225,7 +252,7 @@ module bdm_aligner (
   assign b_in_bank = b_position[11:10] == 2'b00;
   assign issue = issue_active && !reserved[3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_active <= 1'b0;
       issue_index <= 10'd0;
@@ -246,7 +273,7 @@ module bdm_aligner (
   end
 
   // Drive the read ports, beam B only inside its bank
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_read_en <= 1'b0;
       a_read_index <= 10'd0;
@@ -266,7 +293,7 @@ module bdm_aligner (
   assign b_read_pair = run_pair;
 
   // Count reads in flight and entries waiting, which bounds the queue
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= 4'd0;
     end else if (issue && !pop) begin
@@ -283,17 +310,33 @@ module bdm_aligner (
                           round_sample(a_read_data[31:16]), round_sample(a_read_data[15:0])} :
                          {1'b1, 24'd0, round_sample(a_read_data[31:16]), round_sample(a_read_data[15:0])};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        fifo_entry[i] <= '0;
+  // Clock each entry only when it is written
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_enable;
+    logic             entry_clk;
+    logic [ENTRY-1:0] entry_q;
+
+    assign entry_enable = arrival && write_pointer == 3'(i);
+
+    bdm_clock_gate u_entry_clock_gate (
+      .clk(clk),
+      .enable(entry_enable),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= arrival_entry;
       end
-    end else if (arrival) begin
-      fifo_entry[write_pointer] <= arrival_entry;
     end
+
+    assign fifo_entry[i] = entry_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
@@ -320,7 +363,7 @@ module bdm_aligner (
   assign pop = advance && fifo_count != 4'd0 && (correction_ready || !boundary);
   assign pop_last = pop_index == (streaming ? 10'd1023 : 10'd127);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_index <= 10'd0;
     end else if (pilot_start || stream_start) begin
@@ -333,7 +376,7 @@ module bdm_aligner (
   // Step the NCO for every sample taken, with the tracking correction on the last step of a segment
   assign phase_step = boundary ? boundary_increment : increment;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 16'd0;
     end else if (pilot_start) begin
@@ -345,7 +388,7 @@ module bdm_aligner (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       increment <= 16'd0;
     end else if (pilot_start) begin
@@ -358,7 +401,7 @@ module bdm_aligner (
   end
 
   // Derotation pipeline, held as a whole while the combiner stalls
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
       last_1 <= 1'b0;
@@ -497,7 +540,7 @@ module bdm_aligner (
   // Correlate every pilot sample and every symbol taken against beam A, a symbol of beam A alone adding 0
   assign track = pilot_active ? valid_5 : symbol_valid && symbol_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_6 <= 1'b0;
       segment_end_6 <= 1'b0;
@@ -528,7 +571,7 @@ module bdm_aligner (
   end
 
   // Sum each segment of 64 and hand the total to the CORDIC
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_re <= 32'sd0;
       sum_im <= 32'sd0;
@@ -574,7 +617,7 @@ module bdm_aligner (
   assign cordic_zero = cordic_x == 32'sd0 && cordic_y == 32'sd0;
   assign delta = cordic_angle - phi1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_active <= 1'b0;
       pilot_finish <= 1'b0;
@@ -613,7 +656,7 @@ module bdm_aligner (
   // Keep the correction of segment m for the end of segment m + 1
   assign error = signed'(cordic_angle);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       correction_ready <= 1'b0;
       boundary_increment <= 16'd0;
