@@ -496,6 +496,7 @@ module bdm #(
   bdm_combiner u_combiner (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .estimate_start(estimate_start),
     .peak_magnitude(peak_magnitude),
     .power_a(power_a),

@@ -3,6 +3,7 @@
 module bdm_combiner (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               estimate_start,
   input  logic        [20:0] peak_magnitude,
@@ -109,6 +110,11 @@ module bdm_combiner (
   logic               skid_first;
   logic               skid_last;
 
+  logic               estimate_enable;
+  logic               pipe_enable;
+  logic               estimate_clk;
+  logic               pipe_clk;
+
   // Saturate a 19-bit sum to 16 bits
   function automatic logic signed [15:0] saturate(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
@@ -141,7 +147,17 @@ module bdm_combiner (
 
   assign snr_sum = {1'b0, snr_a} + {1'b0, snr_b};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the estimates from their start until estimate_done has fallen again
+  assign estimate_enable = estimate_start || step != STEP_IDLE || estimate_done;
+
+  bdm_clock_gate u_estimate_clock_gate (
+    .clk(clk),
+    .enable(estimate_enable),
+    .test_enable(scan_en),
+    .gated_clk(estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= STEP_IDLE;
       running <= 1'b0;
@@ -337,7 +353,19 @@ module bdm_combiner (
   assign symbol_ready = advance;
   assign accept = symbol_valid && advance;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the symbol pipeline while it holds no symbol and the port has nothing to hand over
+  // A stalled decoder keeps dec_valid high, which keeps the gate open.
+  assign pipe_enable = estimate_start || symbol_valid || valid_1 || valid_2 || valid_3 || skid_valid || dec_valid ||
+                       stream_done;
+
+  bdm_clock_gate u_pipe_clock_gate (
+    .clk(clk),
+    .enable(pipe_enable),
+    .test_enable(scan_en),
+    .gated_clk(pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pending <= 1'b0;
       alone_count <= 11'd0;
@@ -355,7 +383,7 @@ module bdm_combiner (
   assign base_im = symbol_a_alone ? 13'(symbol_a_im) : symbol_b_im;
 
   // Weight both beams as (b << 15) + weight_a * (a - b), since weight_b = 32768 - weight_a
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
       first_1 <= 1'b0;
@@ -408,7 +436,7 @@ module bdm_combiner (
   assign symbol_out = {saturate(sum_im_3), saturate(sum_re_3)};
   assign push = advance && valid_3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
       dec_data <= 32'd0;
@@ -443,7 +471,7 @@ module bdm_combiner (
   assign dec_snr = snr;
 
   // Signal the end of the burst once its last symbol is taken
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_done <= 1'b0;
     end else begin
