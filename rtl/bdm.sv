@@ -396,6 +396,7 @@ module bdm #(
   bdm_rotator u_rotator (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .pass_start(pass_start),
     .pass_bin(pass_bin),
     .pass_pair(pass_pair),
@@ -444,6 +445,7 @@ module bdm #(
   ) u_peak_search (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .dump_valid(dump_valid),
     .dump_data(dump_data),
     .dump_lag_low(dump_lag_low),

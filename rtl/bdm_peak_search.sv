@@ -5,6 +5,7 @@ module bdm_peak_search #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  dump_valid,
   input  logic [LAGS*44-1:0]    dump_data,
   input  logic signed [10:0]    dump_lag_low,
@@ -70,9 +71,24 @@ module bdm_peak_search #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]          power_count;
   logic [23:0]         power_term;
+  logic                squarer_enable;
+  logic                power_enable;
+  logic                squarer_clk;
+  logic                power_clk;
+
+  // Gate the squarer and the kept peak between the scans of two dumps
+  assign squarer_enable = dump_valid || scanning || select_valid || product_valid || square_valid ||
+                          magnitude_valid || cordic_start;
+
+  bdm_clock_gate u_squarer_clock_gate (
+    .clk(clk),
+    .enable(squarer_enable),
+    .test_enable(scan_en),
+    .gated_clk(squarer_clk)
+  );
 
   // Step through the lanes of a dump, real part first
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge squarer_clk or negedge rst_n) begin
     if (!rst_n) begin
       scanning <= 1'b0;
       lane <= '0;
@@ -114,7 +130,7 @@ module bdm_peak_search #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge squarer_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
       select_part <= 1'b0;
@@ -136,7 +152,7 @@ module bdm_peak_search #(
   assign high = select_value[21:11];
   assign low = signed'({1'b0, select_value[10:0]});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge squarer_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_part <= 1'b0;
@@ -160,7 +176,7 @@ module bdm_peak_search #(
 
   assign total = (43'(high_high) << 22) + (43'(high_low) << 12) + 43'(low_low);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge squarer_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
       square_part <= 1'b0;
@@ -181,7 +197,7 @@ module bdm_peak_search #(
   end
 
   // Add the imaginary square to the real one before it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge squarer_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid <= 1'b0;
       magnitude_first <= 1'b0;
@@ -198,7 +214,7 @@ module bdm_peak_search #(
   end
 
   // Keep the first of the largest, fetching its sums again from the dump, which holds until the next pass ends
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge squarer_clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_magnitude <= '0;
       kept_re <= '0;
@@ -238,7 +254,18 @@ module bdm_peak_search #(
   // Sum the power of beam A over the first pass, where all ones stands for 2**23
   assign power_term = 24'(a_power) + 24'(&a_power);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the sum outside the first pass and the peak
+  // The rotator sends a power with every sample of every pass, and the count ends the sum after the first.
+  assign power_enable = (a_power_valid && !power_count[7]) || peak_valid;
+
+  bdm_clock_gate u_power_clock_gate (
+    .clk(clk),
+    .enable(power_enable),
+    .test_enable(scan_en),
+    .gated_clk(power_clk)
+  );
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
     if (!rst_n) begin
       power_count <= '0;
       power_a <= '0;

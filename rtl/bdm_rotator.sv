@@ -3,6 +3,7 @@
 module bdm_rotator (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              pass_start,
   input  logic [1:0]        pass_bin,
   input  logic              pass_pair,
@@ -50,6 +51,8 @@ module bdm_rotator (
   logic [22:0]        square_im;
   logic [23:0]        power;
   logic [1:0]         sample_valid;
+  logic               pass_enable;
+  logic               pass_clk;
 
   // Round a 16-bit sample to 6 bits
   function automatic logic signed [5:0] round_to_6(input logic signed [15:0] sample);
@@ -142,8 +145,19 @@ module bdm_rotator (
     endcase
   endfunction
 
+  // Gate the rotator from the pass start until its last sample has left
+  // The aligner reads beam A through the same port, and the rotator no longer follows those samples.
+  assign pass_enable = pass_start || a_read_en || |arrive_enable || |sample_valid || ref_valid;
+
+  bdm_clock_gate u_pass_clock_gate (
+    .clk(clk),
+    .enable(pass_enable),
+    .test_enable(scan_en),
+    .gated_clk(pass_clk)
+  );
+
   // Read samples 0 to 127 of beam A
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_read_en <= 1'b0;
       a_read_pair <= 1'b0;
@@ -166,7 +180,7 @@ module bdm_rotator (
   end
 
   // Follow each request to its data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrive_enable <= '0;
       arrive_first <= '0;
@@ -193,7 +207,7 @@ module bdm_rotator (
   end
 
   // Step the NCO, restarting at phase 0 for sample 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       increment <= '0;
       phase <= '0;
@@ -216,7 +230,7 @@ module bdm_rotator (
   assign sin_value = quadrant[1] ? -signed'({1'b0, sin_level}) : signed'({1'b0, sin_level});
 
   // Register the multiplier inputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       cos_q <= '0;
       sin_q <= '0;
@@ -235,7 +249,7 @@ module bdm_rotator (
   end
 
   // Multiply
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       re_cos <= '0;
       im_sin <= '0;
@@ -259,7 +273,7 @@ module bdm_rotator (
   assign power = 24'(square_re) + 24'(square_im);
 
   // Register the outputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= '0;
       ref_valid <= 1'b0;
