@@ -603,6 +603,7 @@ module bdm_aligner (
   ) u_cordic (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(cordic_start),
     .x(cordic_x),
     .y(cordic_y),

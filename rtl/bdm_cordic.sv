@@ -5,6 +5,7 @@ module bdm_cordic #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic signed [WIDTH-1:0] x,
   input  logic signed [WIDTH-1:0] y,
@@ -43,9 +44,21 @@ module bdm_cordic #(
   logic [WIDTH+2:0]        scale_choice;
   logic [WIDTH+2:0]        scale_term;
   logic [WIDTH+2:0]        scale_sum;
+  logic                    clock_enable;
+  logic                    gated_clk;
+
+  // Clock the iterations from the start until done has fallen again
+  assign clock_enable = start || phase != PHASE_IDLE || done;
+
+  bdm_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
 
   // Step the phases, with done high 43 cycles after the start cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       iteration <= '0;
@@ -111,7 +124,7 @@ module bdm_cordic #(
   assign y_wide = (WIDTH+2)'(y);
 
   // Fold the input into the right half plane
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       x_value <= '0;
       y_value <= '0;
@@ -146,7 +159,7 @@ module bdm_cordic #(
   assign y_shifted = y_value >>> iteration;
 
   // Register the shifted terms with the sign of their update already applied
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       x_step <= '0;
       y_step <= '0;
@@ -186,7 +199,7 @@ module bdm_cordic #(
 
   // Select each term a cycle ahead of its add to keep the select off the adder path.
   // The first add is therefore of zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       triple <= '0;
       scale_term <= '0;

@@ -240,6 +240,7 @@ module bdm_peak_search #(
   ) u_cordic (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(cordic_start),
     .x(kept_re),
     .y(kept_im),
