@@ -219,8 +219,8 @@ module bdm_aligner (
     .gated_clk(pipe_clk)
   );
 
-  // Gate the pilot results, which change only on the start, a CORDIC result and the two finishing pulses
-  assign result_enable = pilot_start || cordic_done || pilot_finish || pilot_done;
+  // Gate the pilot results, which change only on the start, a CORDIC result of the pilot and its finish
+  assign result_enable = pilot_start || (pilot_active && cordic_done) || pilot_finish;
 
   bdm_clock_gate u_result_clock_gate (
     .clk(clk),
@@ -622,19 +622,16 @@ module bdm_aligner (
     if (!rst_n) begin
       pilot_active <= 1'b0;
       pilot_finish <= 1'b0;
-      pilot_done <= 1'b0;
       phi1 <= 16'd0;
       first_zero <= 1'b0;
       inc_fine <= 16'd0;
       theta0 <= 16'd0;
     end else begin
       pilot_finish <= 1'b0;
-      pilot_done <= 1'b0;
       if (pilot_start) begin
         pilot_active <= 1'b1;
       end else if (pilot_finish) begin
         theta0 <= phi1 - {inc_fine[10:0], 5'd0};
-        pilot_done <= 1'b1;
         pilot_active <= 1'b0;
       end else if (pilot_active && cordic_done && cordic_segment == 4'd0) begin
         phi1 <= cordic_angle;
@@ -651,6 +648,15 @@ module bdm_aligner (
         end
         pilot_finish <= 1'b1;
       end
+    end
+  end
+
+  // Keep the one-cycle pilot_done on the free-running clock, so that the result gate needs no term to clear it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_done <= 1'b0;
+    end else begin
+      pilot_done <= pilot_finish && !pilot_start;
     end
   end
 
