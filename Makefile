@@ -55,6 +55,7 @@ ci-function:
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory gating-check
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory coverage
 
@@ -71,3 +72,17 @@ FOUR_STATE_WORK ?= build/four_state
 
 four-state:
 	FOUR_STATE_WORK=$(FOUR_STATE_WORK) bash tests/four_state/run.sh $(FOUR_STATE_RTL)
+
+# Lockstep comparison with release 1.1's RTL
+.PHONY: gating-check gating-check-bad
+GATING_CORES ?= 4
+
+gating-check:
+	RELEASE1_COMMIT=$(RELEASE1_COMMIT) GATING_CORES=$(GATING_CORES) bash tests/gating/run.sh rtl
+
+# The check must fail on a buffer write gate that misses the edge clearing its enables.
+gating-check-bad:
+	rm -rf build/gating_bad && mkdir -p build/gating_bad && cp -r rtl build/gating_bad/
+	patch -p1 -d build/gating_bad < tests/gating/bad_write_gate.patch
+	! RELEASE1_COMMIT=$(RELEASE1_COMMIT) GATING_CORES=$(GATING_CORES) GATING_WORK=build/gating_bad/work \
+	bash tests/gating/run.sh build/gating_bad/rtl
