@@ -506,8 +506,166 @@ restarts.
 Clock gating
 ------------
 
-Register banks with a common enable are clocked through ``bdm_clock_gate``
-(``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
+Every register bank that is idle for part of each burst pair is clocked
+through a ``bdm_clock_gate`` (``sg13g2_slgcp_1``) of its own, whose test
+enable is ``scan_en``, so every gate is open in the shift mode. An enable is
+formed from registers of its unit or of the sequencer (a start pulse, a
+busy or valid flag, a state), never from sample data. It is high in the
+cycle before every edge on which a register behind the gate must change,
+which includes the edge that clears a one-cycle pulse or a write enable and
+the edge that acts on a start pulse. A pipeline stage that holds no sample
+keeps its last contents while its gate is closed, where release 1.1 loaded
+idle values, and nothing reads a stage whose valid flag is low. The ports
+therefore show exactly what release 1.1 shows, on every edge.
+
+The table gives each bank with its gate instance, the terms of its enable,
+the register bits behind it and how often it is open on the workload run.
+For ``clk_core`` the share is of the 5,524 cycles of a pair. For
+``clk_smp`` it is of the 3,072 sample cycles in which one burst pair
+arrives at the rated load. Release 1.1 had only the correlator and queue
+gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 8 10
+
+   * - Bank (gate)
+     - Enable
+     - On
+     - Bits
+     - Share
+   * - Rotator (``u_rotator.u_pass_clock_gate``)
+     - ``pass_start``, ``a_read_en``, ``arrive_enable``, ``sample_valid``, ``ref_valid``
+     - From a pass start until its last sample leaves
+     - 257
+     - 74%
+   * - Correlator lanes (``u_correlator.u_lane_clock_gate``)
+     - ``busy``
+     - Search
+     - 716
+     - 74%
+   * - Correlator holding register (``u_correlator.u_hold_clock_gate``)
+     - ``hold_capture``
+     - End of each pass
+     - 367
+     - 0.6%
+   * - Correlator saved window (``u_correlator.u_saved_clock_gate``)
+     - ``saved_capture``
+     - Saving a lag block's opening window
+     - 96
+     - 0.2%
+   * - Peak squarer and kept peak (``u_peak_search.u_squarer_clock_gate``)
+     - ``dump_valid``, ``scanning``, the valid flags of the squarer stages, ``cordic_start``
+     - From a dump until its squares have drained
+     - 361
+     - 12%
+   * - Unique-word power sum (``u_peak_search.u_power_clock_gate``)
+     - ``a_power_valid`` while the count runs, ``peak_valid``
+     - First pass, and the peak
+     - 39
+     - 2.3%
+   * - Peak CORDIC (``u_peak_search.u_cordic.u_clock_gate``)
+     - ``start``, a phase other than idle, ``done``
+     - From the start until ``done`` falls
+     - 212
+     - 0.8%
+   * - Aligner pipeline and control (``u_aligner.u_pipe_clock_gate``)
+     - ``pilot_start``, ``stream_start``, ``pilot_active``, ``streaming``, ``valid_6``, ``valid_7``, ``cordic_start``
+     - Pilot, and stream until three cycles after its last symbol
+     - 867
+     - 22%
+   * - Aligner pilot results (``u_aligner.u_result_clock_gate``)
+     - ``pilot_start``, ``cordic_done`` while ``pilot_active``, ``pilot_finish``
+     - On those pulses
+     - 51
+     - 4 cycles
+   * - Aligner queue entry ``i``, 8 banks (``u_aligner.g_entry[i].u_entry_clock_gate``)
+     - ``arrival`` into entry ``i``
+     - Writing the entry
+     - 49 each
+     - 2.6% each
+   * - Aligner CORDIC (``u_aligner.u_cordic.u_clock_gate``)
+     - ``start``, a phase other than idle, ``done``
+     - Two pilot halves and 16 segments
+     - 178
+     - 14%
+   * - Combiner estimates (``u_combiner.u_estimate_clock_gate``)
+     - ``estimate_start``, a step other than ``STEP_IDLE``, ``estimate_done``
+     - From ``estimate_start`` until ``estimate_done`` falls
+     - 279
+     - 5.5%
+   * - Combiner symbol pipeline and decoder port (``u_combiner.u_pipe_clock_gate``)
+     - ``estimate_start``, ``symbol_valid``, ``valid_1`` to ``valid_3``, ``skid_valid``, ``dec_valid``, ``stream_done``
+     - Stream, and while the decoder holds a symbol
+     - 272
+     - 19%
+   * - Sequencer event fields (``u_sequencer.u_event_clock_gate``)
+     - ``take``
+     - Taking an event and its descriptor
+     - 78
+     - 1 cycle
+   * - Sequencer result record (``u_sequencer.u_result_clock_gate``)
+     - ``STATE_WRITE``
+     - Writing the result
+     - 256
+     - 1 cycle
+   * - Result queue word ``i``, 4 banks (``u_ahb_regs.u_result_fifo.g_word[i].u_gate``)
+     - A write into word ``i``
+     - Writing the result
+     - 256 each
+     - 1 cycle in 4 pairs
+   * - Capture noise tracker, 2 banks (``u_capture_a.u_noise_clock_gate``, ``u_capture_b.u_noise_clock_gate``)
+     - ``noise_take``, ``round_valid_q``, ``square_valid_q``
+     - Valid samples outside a burst, and two cycles after
+     - 136 each
+     - 63%
+   * - Capture write port, 2 banks (``u_capture_a.u_write_clock_gate``, ``u_capture_b.u_write_clock_gate``)
+     - ``taking``, ``write_en_q``
+     - The beam's burst, and one cycle after
+     - 44 each
+     - 33%
+   * - Buffer write registers of pair ``p``, 4 banks (``u_buffer_a.g_write[p].u_write_clock_gate``, ``u_buffer_b.g_write[p].u_write_clock_gate``)
+     - A write into pair ``p``, ``write_half_en_q``
+     - A burst into the pair, and one cycle after
+     - 43 each
+     - 17% each
+   * - Bank events and noise estimates (``u_bank_control.u_event_clock_gate``)
+     - ``burst_end``, ``a_burst_done``, ``b_burst_done``
+     - The end of each beam's burst
+     - 115
+     - 2 cycles a burst
+   * - Event queue word ``i``, 4 banks (``u_event_fifo.g_word[i].u_gate``)
+     - A write into word ``i``
+     - Writing the event
+     - 67 each
+     - 1 cycle in 4 bursts
+   * - Descriptor queue word ``i``, 4 banks on ``hclk`` (``u_ahb_regs.u_desc_fifo.g_word[i].u_gate``)
+     - A write into word ``i``
+     - Writing a descriptor
+     - 12 each
+     - 1 cycle in 4 descriptors
+
+Of the 7,162 register bits, 6,408 are behind these 43 gates. The other 754
+stay on their free-running clocks: 517 on ``clk_core``, 159 on ``clk_smp``
+and 78 on ``hclk``. They are the sample buffers' read sides, the control of
+the correlator, the sequencer's state and counters, ``pilot_done``, the
+queue pointers, the sample port registers, the AHB slave and every
+synchronizer. The ``read_capture`` registers and the macros' clock pins are
+never gated, because they belong to the skew schedule below and their
+branch has no room for a gate's delay. The rest of a buffer's read side is
+busy through the search, the pilot and the stream, which leaves too little
+idle time to pay for a gate. ``scripts/clock_gate_bits.py`` counts the bits
+behind each gate from the elaborated RTL.
+
+A gate acts on the clock alone, so a reset clears a gated bank at once,
+whether its gate is open or not. Every enable is formed in the reset domain
+of the registers behind it and is low once that reset has acted, so a reset
+in mid-operation leaves no bank partly updated. ``CONTROL.ENABLE`` decides
+only whether a start opens a burst, and no enable depends on it.
+``make gating-check`` runs every bench run on release 1.1's RTL and on this
+RTL side by side. It fails where an output differs on any edge, or where a
+register differs other than in a stage that holds no sample, which
+``tests/gating/qualified.txt`` lists with its valid flag.
 
 Floorplan
 ---------
