@@ -9,8 +9,9 @@ design found R3-1 to R3-5 in the outline, the flow and the checks, and R3-6
 to R3-10 in its reset and bus logic, and a review of the hand-off views
 found R4-1 to R4-7. A review of release 1.0 found R5-1 to R5-5, and R5-1
 was fixed by the functional ECO of release 1.1. Each was fixed in the design,
-the flow, the bench or the views, or stated in the documents, and R5-2 and
-R5-4 are open for later releases. The last column names
+the flow, the bench or the views, or stated in the documents. R5-2 is open
+for a later release, and release 2.0's clock gates answer R5-4. A review of
+the plan of release 2.0 found R6-1 to R6-5. The last column names
 the bench case or run, or the flow run or script, that covers it.
 
 .. list-table::
@@ -210,10 +211,20 @@ the bench case or run, or the flow run or script, that covers it.
    * - R5-4
      - Clock gates cover 15 register banks. The aligner's derotation pipeline, the combiner's pipeline, the sample-buffer write registers and the capture noise pipeline are held by enables but clocked every cycle, and the aligner and combiner are idle through the search, while the clock takes about 47% of the power.
      - medium
-     - Open for a power-recovery release.
-     - open
+     - Release 2.0 adds 28 gates over the aligner, its queue entries and CORDIC, the combiner, the rotator, the peak search and its CORDIC, the sequencer's record and event fields, the capture units, the buffer write registers and the bank events. 6,408 of the 7,162 register bits are gated, against 2,519 before, and the specification's clock-gating section gives each gate with its share of a pair.
+     - ``make gating-check`` on every bench run; ``scripts/clock_gate_bits.py``
    * - R5-5
      - The mutant figure is not repeatable. Runs 15 and 17 caught 27 of the 30 mutants of the whole draw, and a ``make signoff`` from an empty ``build/`` with the same build inputs caught 26, with mutant 5 (``im_square_q`` never reset) among the survivors.
      - low
      - The draw is the same in every run, and none of the four mutants changes an output from any start state. Mutant 5 passes every bench run, and the check sets it aside only when the bounded proof that it changes no output finishes within the check's processor-time limit of 19 s. That proof took 10 to 13 s in eight runs on an idle machine and up to 17 s beside memory-bound jobs, so under load it can be cut off. Mutant 35, drawn in its place, is caught. The same sources therefore give 27 of 30, or 26 of 30 under load, which is still the bar. ``triple`` loaded every cycle equals three times ``x_value`` whenever it is read, and ``im_square_q``, ``dump_bin`` and ``index_4`` are read only behind valid flags that are reset and rise on the edge that loads them, so neither a random start nor a reset in mid-operation lets an old value reach an output. No test can catch them, and R3-5 stands.
      - mutants check: 27 of 30 in runs 15, 17 and 19, 26 of 30 in runs 21 and 22 (release 1.1); every bench run of mutants 1, 5, 19 and 21 from three random starts and from zeros
+   * - R6-1
+     - Gating the sample buffers' read sides would gate the ``read_capture`` registers, which the post-CTS hook moves onto a capture tree of their own, and that branch reaches 2.344 ns against the 2.7 ns insertion limit with no room for a gate.
+     - high
+     - The ``read_capture`` registers and the macros' clock pins stay on the free-running clocks. Each buffer's new gates hold only its ``clk_smp`` write registers.
+     - ``scripts/clock_gate_bits.py`` (each buffer's 182 read-side bits on ``clk_core``)
+   * - R6-2
+     - A buffer write gate opened by ``write_en`` alone misses the edge that clears ``write_half_en_q``, and the macro writes address 511 again on every ``clk_smp`` edge until the next burst. An aligner gate registered from ``state == STATE_ALIGN`` opens one cycle after ``pilot_start`` and ``estimate_start``, and the sequencer waits in ``STATE_ALIGN`` for ever.
+     - high
+     - Every enable is high before each edge on which a register behind its gate changes. It takes the start pulses themselves, the flags whose clearing edge must be clocked (``write_half_en_q``, ``done``, ``estimate_done``, ``stream_done``, ``cordic_start``) and the valid flags of each stage, and none is registered.
+     - ``make gating-check``, seen failing on ``tests/gating/bad_write_gate.patch``, on which the bench passes
