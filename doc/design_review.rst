@@ -228,3 +228,18 @@ the bench case or run, or the flow run or script, that covers it.
      - high
      - Every enable is high before each edge on which a register behind its gate changes. It takes the start pulses themselves, the flags whose clearing edge must be clocked (``write_half_en_q``, ``done``, ``estimate_done``, ``stream_done``, ``cordic_start``) and the valid flags of each stage, and none is registered.
      - ``make gating-check``, seen failing on ``tests/gating/bad_write_gate.patch``, on which the bench passes
+   * - R6-3
+     - Release 1.0's flow and release 1.1's ECO read ``rtl/``, ``flow/`` and ``scripts/`` of the working tree. Release 2.0's RTL and hooks would change the 1.0 layout that 1.1's ECO starts from, and release 1.1's patch would no longer apply.
+     - high
+     - Releases 1.0 and 1.1 build from the files of their build commit ``9ff413c``, unpacked under ``build/release-1`` (``make release-1.0``, ``make release-1.1``). Release 2.0 builds in the flow variant ``r2`` with its own configuration, ``signoff/bdm_r2.toml``.
+     - ``make release-1.1`` from an empty ``build/`` (run 24)
+   * - R6-4
+     - The mutant check had no margin (26 of 30 in runs 21 and 22), and the gated RTL brings a new draw in which an enable stuck at one changes no output, so the output comparisons can't catch it.
+     - medium
+     - The extra bench asserts that each enable is low in the idle phases of the clock-gating table and that no bank is clocked while its gate is closed. A survivor of the new draw that no output can show is argued here.
+     - mutants check on the first 2.0 RTL (25 of 30 under load, see R6-6), the extra bench's idle assertions, seen failing on an enable stuck at one
+   * - R6-5
+     - A missed power target could be hidden by an easier goal, or a release could go out with the target open.
+     - medium
+     - The goal ``power_mw`` at most 57.5 is in release 2.0's configuration. Were it missed after three attempts, it would be the only row of ``tb/pending``, the verdict SIGNOFF OPEN and no ``--release`` run.
+     - sign-off's goals check (run 27)

@@ -6,8 +6,9 @@
 # Release 1.0 is the routed layout of that commit's flow and ECO; release 1.1
 # is the functional ECO on it (eco/eco1.patch of that commit). The commit's
 # own 'make signoff' signs off both, side by side, as in the run that released
-# 1.1; its record check compares their figures with that commit's
-# runs/signoff.csv.
+# 1.1. Release 1.1's rows of runs/signoff.csv were committed after its build
+# commit, with the record of that run, so the tree takes the table of this
+# checkout, whose rows for bdm and bdm-eco1 are run 21's.
 
 RELEASE1_COMMIT = 9ff413c85eca32a770e56075d56b1bdd43bd91c7
 RELEASE1_WORK   = build/release-1
@@ -23,6 +24,7 @@ release-tree:
 	  mkdir -p $(RELEASE1_TREE)/build && \
 	  echo $(RELEASE1_COMMIT) > $(RELEASE1_TREE)/.commit; \
 	fi
+	cp runs/signoff.csv $(RELEASE1_TREE)/runs/signoff.csv
 	@echo "release-tree: $(RELEASE1_TREE) holds commit $(RELEASE1_COMMIT)"
 
 # Release 1.0 alone: flow, ECO, sign-off, own checks and views
