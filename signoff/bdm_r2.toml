@@ -149,12 +149,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# Release 1.1 comparison
+# Release 1.1 comparison and clock-gate idle checks
 # The locked bench drives dut and the generated release 1.1 RTL side by side,
 # and tb/bdm_gating_check.sv stops at the first output that differs.
+# tb/bdm_gating_idle.sv fails where a gate's enable is high in the idle phase
+# that the specification gives it, or where its bank changes while closed.
 [[extra_bench]]
 top = "bdm_tb"
-files = ["tb/bdm_tb.sv", "tb/reference/*.sv", "tb/bdm_gating_check.sv"]
+files = ["tb/bdm_tb.sv", "tb/reference/*.sv", "tb/bdm_gating_check.sv", "tb/bdm_gating_idle.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=workload +case=workload",
