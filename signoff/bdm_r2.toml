@@ -1,9 +1,11 @@
 include = ["signoff/bdm.limits.toml", "signoff/feed_points.toml"]
 name = "bdm-r2"
-design = "design.json"
+design = "$design"
 patience = 4
 
+# The design can be pointed at a patched copy with -D design=FILE
 [vars]
+design = "design.json"
 results = "build/flow/results/ihp-sg13g2/bdm/r2_eco"
 final = "6_final"
 
