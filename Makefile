@@ -89,7 +89,7 @@ four-state:
 	FOUR_STATE_WORK=$(FOUR_STATE_WORK) bash tests/four_state/run.sh $(FOUR_STATE_RTL)
 
 # Lockstep comparison with release 1.1's RTL
-.PHONY: gating-check gating-check-bad
+.PHONY: gating-check gating-check-bad gating-idle-bad
 GATING_CORES ?= 4
 
 gating-check:
@@ -101,3 +101,17 @@ gating-check-bad:
 	patch -p1 -d build/gating_bad < tests/gating/bad_write_gate.patch
 	! RELEASE1_COMMIT=$(RELEASE1_COMMIT) GATING_CORES=$(GATING_CORES) GATING_WORK=build/gating_bad/work \
 	bash tests/gating/run.sh build/gating_bad/rtl
+
+# The idle checks must fail on a rotator pass gate that is enabled on every edge.
+GATING_IDLE_BAD = build/gating_idle_bad
+
+gating-idle-bad:
+	rm -rf $(GATING_IDLE_BAD) && mkdir -p $(GATING_IDLE_BAD) && cp -r rtl $(GATING_IDLE_BAD)/
+	patch -p1 -d $(GATING_IDLE_BAD) < tests/gating/enable_stuck_high.patch
+	sed 's#"rtl/#"$(GATING_IDLE_BAD)/rtl/#' design.json > $(GATING_IDLE_BAD)/design.json
+	! $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(GATING_CORES) -D design=$(GATING_IDLE_BAD)/design.json --only coverage \
+	--out $(GATING_IDLE_BAD)/signoff
+	checked=$$(grep -l "gating idle:" $(GATING_IDLE_BAD)/signoff/coverage/*/*.log | wc -l); \
+	failed=$$(grep -l "gating idle: enable is high" $(GATING_IDLE_BAD)/signoff/coverage/*/*.log | wc -l); \
+	echo "gating-idle-bad: $$failed of $$checked extra bench runs failed on the stuck enable"; \
+	test $$checked -gt 0 && test $$failed -eq $$checked
