@@ -231,5 +231,5 @@ the bench case or run, or the flow run or script, that covers it.
    * - R6-4
      - An enable stuck high, or high outside its bank's idle phase, changes no output, so the bench and the comparison with release 1.1 pass on it while the gate saves nothing. A mutant of that kind survives.
      - medium
-     - The extra bench checks every gate added in release 2.0. Its enable must be low in the idle phase that the clock-gating table gives it, and its bank must hold over every edge with the gate closed. The mutants check runs the extra bench on a flattened copy of the RTL, where these checks do not bind, so they do not add to its count.
+     - The extra bench checks every gate added in release 2.0. Its enable must be low in the idle phase that the clock-gating table gives it, and its gated clock must not rise while the gate is closed or the bank is idle. The mutants check runs the extra bench on a flattened copy of the RTL, where these checks do not bind, so they do not add to its count.
      - ``tb/bdm_gating_idle.sv`` in the coverage check, seen failing on ``tests/gating/enable_stuck_high.patch`` (``make gating-idle-bad``), on which the bench passes

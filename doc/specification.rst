@@ -671,11 +671,11 @@ An enable that is high more often than its bank needs changes no output, so
 neither comparison can see it. The extra bench of the sign-off configuration
 therefore checks every gate that release 2.0 adds against the table above.
 In each cycle of a bank's idle phase, which is every cycle outside its On
-column, the enable must be low while ``scan_en`` is low. The bank must keep
-its value over every edge for which its gate is closed. Each check counts the
-cycles in which it was active and fails a run in which it never was, and
-``make gating-idle-bad`` shows the enable check failing on a rotator gate that
-is enabled on every edge.
+column, the enable must be low while ``scan_en`` is low. The gated clock must
+not rise in a cycle in which the gate is closed or the bank is idle. Each
+check counts the cycles in which it was active and fails a run in which it
+never was. ``make gating-idle-bad`` shows the enable check failing on a rotator
+gate that is enabled on every edge.
 
 Floorplan
 ---------
