@@ -155,7 +155,8 @@ reason = "scan chains are stitched after global placement"
 # The locked bench drives dut and the generated release 1.1 RTL side by side,
 # and tb/bdm_gating_check.sv stops at the first output that differs.
 # tb/bdm_gating_idle.sv fails where a gate's enable is high in the idle phase
-# that the specification gives it, or where its bank changes while closed.
+# that the specification gives it, or where its gated clock rises while the
+# gate is closed or the bank is idle.
 [[extra_bench]]
 top = "bdm_tb"
 files = ["tb/bdm_tb.sv", "tb/reference/*.sv", "tb/bdm_gating_check.sv", "tb/bdm_gating_idle.sv"]
