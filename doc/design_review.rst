@@ -234,10 +234,10 @@ the bench case or run, or the flow run or script, that covers it.
      - Releases 1.0 and 1.1 build from the files of their build commit ``9ff413c``, unpacked under ``build/release-1`` (``make release-1.0``, ``make release-1.1``). Release 2.0 builds in the flow variant ``r2`` with its own configuration, ``signoff/bdm_r2.toml``.
      - ``make release-1.1`` from an empty ``build/`` (run 24)
    * - R6-4
-     - The mutant check had no margin (26 of 30 in runs 21 and 22), and the gated RTL brings a new draw in which an enable stuck at one changes no output, so the output comparisons can't catch it.
+     - The mutant check had no margin (26 of 30 in runs 21 and 22), and release 2.0 brings a new draw. An enable stuck high, or high outside its bank's idle phase, changes no output, so the bench and the comparison with release 1.1 pass on it while the gate saves nothing. A mutant of that kind survives.
      - medium
-     - The extra bench asserts that each enable is low in the idle phases of the clock-gating table and that no bank is clocked while its gate is closed. A survivor of the new draw that no output can show is argued here.
-     - mutants check on the first 2.0 RTL (25 of 30 under load, see R6-6), the extra bench's idle assertions, seen failing on an enable stuck at one
+     - The extra bench checks every gate added in release 2.0. Its enable must be low in the idle phase that the clock-gating table gives it, and its gated clock must not rise while the gate is closed or the bank is idle. The mutants check runs the extra bench on a flattened copy of the RTL, where these checks do not bind, so they do not add to its count.
+     - ``tb/bdm_gating_idle.sv`` in the coverage check, seen failing on ``tests/gating/enable_stuck_high.patch`` (``make gating-idle-bad``), on which the bench passes
    * - R6-5
      - A missed power target could be hidden by an easier goal, or a release could go out with the target open.
      - medium
