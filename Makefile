@@ -91,15 +91,17 @@ four-state:
 # Lockstep comparison with release 1.1's RTL
 .PHONY: gating-check gating-check-bad gating-idle-bad
 GATING_CORES ?= 4
+# rtl/ at this commit is release 1.1's RTL, as in tb/reference
+REFERENCE_COMMIT = 620d360
 
 gating-check:
-	RELEASE1_COMMIT=$(RELEASE1_COMMIT) GATING_CORES=$(GATING_CORES) bash tests/gating/run.sh rtl
+	REFERENCE_COMMIT=$(REFERENCE_COMMIT) GATING_CORES=$(GATING_CORES) bash tests/gating/run.sh rtl
 
 # The check must fail on a buffer write gate that misses the edge clearing its enables.
 gating-check-bad:
 	rm -rf build/gating_bad && mkdir -p build/gating_bad && cp -r rtl build/gating_bad/
 	patch -p1 -d build/gating_bad < tests/gating/bad_write_gate.patch
-	! RELEASE1_COMMIT=$(RELEASE1_COMMIT) GATING_CORES=$(GATING_CORES) GATING_WORK=build/gating_bad/work \
+	! REFERENCE_COMMIT=$(REFERENCE_COMMIT) GATING_CORES=$(GATING_CORES) GATING_WORK=build/gating_bad/work \
 	bash tests/gating/run.sh build/gating_bad/rtl
 
 # The idle checks must fail on a rotator pass gate that is enabled on every edge.

@@ -8,7 +8,7 @@ here=tests/gating
 work=${GATING_WORK:-build/gating}
 rtl_dir=${1:-rtl}
 cores=${GATING_CORES:-4}
-release_commit=${RELEASE1_COMMIT:?RELEASE1_COMMIT is not set}
+reference_commit=${REFERENCE_COMMIT:?REFERENCE_COMMIT is not set}
 export TMPDIR=/tmp
 
 fail() {
@@ -16,13 +16,17 @@ fail() {
   exit 1
 }
 
-# Rebuild release 1.1's RTL from its build commit and its functional ECO patch
+# Unpack release 1.1's RTL
+# rtl/ at the reference commit is release 1.1's RTL, eco/eco1.patch applied.
+# The patch is not applied here: git apply inside a checkout skips, without
+# an error, every path outside the folder that it runs in.
 rm -rf "$work"
 mkdir -p "$work/release_1_1"
-echo "release 1.1 RTL from $release_commit with eco/eco1.patch"
-git archive --format=tar "$release_commit" rtl eco | tar -x -C "$work/release_1_1" ||
-  fail "could not unpack commit $release_commit"
-(cd "$work/release_1_1" && git apply --include='rtl/*' eco/eco1.patch) || fail "eco/eco1.patch does not apply"
+echo "release 1.1 RTL from rtl/ at commit $reference_commit"
+git archive --format=tar "$reference_commit" rtl | tar -x -C "$work/release_1_1" ||
+  fail "could not unpack commit $reference_commit"
+grep -q "Keep the words through a reset" "$work/release_1_1/rtl/bdm_async_fifo.sv" ||
+  fail "rtl/ at commit $reference_commit is not release 1.1's (no fix of R5-1 in bdm_async_fifo.sv)"
 
 # Write the lockstep top
 python3 "$here/lockstep.py" --reference "$work/release_1_1/rtl" --rtl "$rtl_dir" \
