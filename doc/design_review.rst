@@ -9,10 +9,11 @@ design found R3-1 to R3-5 in the outline, the flow and the checks, and R3-6
 to R3-10 in its reset and bus logic, and a review of the hand-off views
 found R4-1 to R4-7. A review of release 1.0 found R5-1 to R5-5, and R5-1
 was fixed by the functional ECO of release 1.1. Each was fixed in the design,
-the flow, the bench or the views, or stated in the documents. R5-2 is open
-for a later release, and release 2.0's clock gates answer R5-4. A review of
-the plan of release 2.0 found R6-1 to R6-5. The last column names
-the bench case or run, or the flow run or script, that covers it.
+the flow, the bench or the views, or stated in the documents. Release 2.0
+closes R5-2, R5-3 and R5-4. A review of the plan of release 2.0 found R6-1
+to R6-5, and its clock-gating cases are listed after the table. The last
+column names the bench case or run, or the flow run or script, that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -202,17 +203,17 @@ the bench case or run, or the flow run or script, that covers it.
      - The layout has no spare cells, so a logic fix found after tape-out, such as R5-1, would need every mask.
      - medium
      - From release 2.0 on, the flow adds 78 groups of 14 tied-off cells after global placement and scan stitching, with a group within 150 um of every point of the standard-cell area, 1.21% of the cell area. Every spare but the flops is ``dont_touch``, and the spare flops are in no scan chain.
-     - Floorplan check, seen failing on a renamed spare flop and on a floating spare input. Figures from a trial on release 1.0's placement, since release 2.0 is not yet built
+     - Floorplan check, seen failing on a renamed spare flop and on a floating spare input; release 2.0's layout (run 27), with every placed cell within 144.7 um of a group
    * - R5-3
      - The fill is plain fill cells without the kit's decoupling cells, and only static drop is analysed, while about 47% of the 63.9 mW switches on the clock edge.
      - medium
-     - The reason for plain fill is given in the flow's settings. The integration notes state that the block provides no decoupling capacitance of its own and that dynamic drop was not analysed.
-     - stated in the integration notes
+     - From release 2.0 on, the fill places the kit's decoupling cells first, about 3.39 nF at the slow corner (an estimate from the kit's models) for 0.079 mW of leakage. Releases 1.0 and 1.1 keep plain fill. The integration notes give the capacitance and state that dynamic drop was not analysed.
+     - sign-off's DRC and LVS on release 2.0's layout (run 27); capacitance from run 20's model
    * - R5-4
      - Clock gates cover 15 register banks. The aligner's derotation pipeline, the combiner's pipeline, the sample-buffer write registers and the capture noise pipeline are held by enables but clocked every cycle, and the aligner and combiner are idle through the search, while the clock takes about 47% of the power.
      - medium
      - Release 2.0 adds 28 gates over the aligner, its queue entries and CORDIC, the combiner, the rotator, the peak search and its CORDIC, the sequencer's record and event fields, the capture units, the buffer write registers and the bank events. 6,408 of the 7,162 register bits are gated, against 2,519 before, and the specification's clock-gating section gives each gate with its share of a pair.
-     - ``make gating-check`` on every bench run; ``scripts/clock_gate_bits.py``
+     - ``make gating-check`` on every bench run; ``scripts/clock_gate_bits.py``; sign-off's power check, 32.27 mW against release 1.1's 63.89 mW (run 27)
    * - R5-5
      - The mutant figure is not repeatable. Runs 15 and 17 caught 27 of the 30 mutants of the whole draw, and a ``make signoff`` from an empty ``build/`` with the same build inputs caught 26, with mutant 5 (``im_square_q`` never reset) among the survivors.
      - low
@@ -232,14 +233,43 @@ the bench case or run, or the flow run or script, that covers it.
      - Release 1.0's flow and release 1.1's ECO read ``rtl/``, ``flow/`` and ``scripts/`` of the working tree. Release 2.0's RTL and hooks would change the 1.0 layout that 1.1's ECO starts from, and release 1.1's patch would no longer apply.
      - high
      - Releases 1.0 and 1.1 build from the files of their build commit ``9ff413c``, unpacked under ``build/release-1`` (``make release-1.0``, ``make release-1.1``). Release 2.0 builds in the flow variant ``r2`` with its own configuration, ``signoff/bdm_r2.toml``.
-     - ``make release-1.1`` from an empty ``build/`` (run 24)
+     - ``make release-1.1`` from an empty ``build/``, to run 21's netlists and database (run 25)
    * - R6-4
      - The mutant check had no margin (26 of 30 in runs 21 and 22), and release 2.0 brings a new draw. An enable stuck high, or high outside its bank's idle phase, changes no output, so the bench and the comparison with release 1.1 pass on it while the gate saves nothing. A mutant of that kind survives.
      - medium
      - The extra bench checks every gate added in release 2.0. Its enable must be low in the idle phase that the clock-gating table gives it, and its gated clock must not rise while the gate is closed or the bank is idle. The mutants check runs the extra bench on a flattened copy of the RTL, where these checks do not bind, so they do not add to its count.
-     - ``tb/bdm_gating_idle.sv`` in the coverage check, seen failing on ``tests/gating/enable_stuck_high.patch`` (``make gating-idle-bad``), on which the bench passes
+     - ``tb/bdm_gating_idle.sv`` in the coverage check, seen failing on ``tests/gating/enable_stuck_high.patch`` (``make gating-idle-bad``), on which the bench passes. The mutants check on the first complete 2.0 RTL caught 24 of 30, and its one new survivor (``theta0`` clocked once more before the stream read it) led to an exact enable in ``0470272``. The draw then gave 25 of 30 under load and 26 of 30 in runs 26 and 27. Its new survivor 20 (the peak CORDIC's ``phase`` never reset) changes no output, because the CORDIC returns to idle within 43 cycles of a reset and no search can start that soon.
    * - R6-5
      - A missed power target could be hidden by an easier goal, or a release could go out with the target open.
      - medium
      - The goal ``power_mw`` at most 57.5 is in release 2.0's configuration. Were it missed after three attempts, it would be the only row of ``tb/pending``, the verdict SIGNOFF OPEN and no ``--release`` run.
      - sign-off's goals check (run 27)
+
+Clock-gating cases
+------------------
+
+Release 2.0's gates were reviewed for the cases in which a wrong enable
+hides. Each case has the run, check or argument that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Case
+     - Argument
+     - Covered by
+   * - First cycle of each enable window
+     - Every enable takes the start pulse itself (``pilot_start``, ``stream_start``, ``estimate_start``, ``pass_start``, ``dump_valid``, ``start``, the write and noise takes), so the edge that acts on the pulse is clocked. None is registered, so none opens a cycle late (R6-2).
+     - ``make gating-check`` (ports and the gated registers equal release 1.1's on every edge of every bench run); the extra bench's output comparison
+   * - Last cycle of each enable window
+     - Every flag whose clearing edge must be clocked is a term of its enable: ``write_half_en_q``, ``write_en_q``, ``done``, ``estimate_done``, ``stream_done``, ``cordic_start``, ``round_valid_q``, ``square_valid_q`` and each stage's valid flag.
+     - ``make gating-check``, seen failing on ``tests/gating/bad_write_gate.patch`` (``make gating-check-bad``); the extra bench's idle checks, which fail when a gate closes a cycle late
+   * - A reset, or ``CONTROL.ENABLE`` cleared, while a gate is open
+     - A gate acts on the clock only. Every gated register keeps its asynchronous reset on its domain's reset, so a bank is cleared whole whether its gate is open or closed, and every enable term resets to a value that closes the gate. No enable uses ``CONTROL.ENABLE``, which only qualifies the opening of a burst, so a burst being captured goes on as in release 1.1.
+     - the reset runs, the reset sweep (``CONTROL.ENABLE`` included) and the window runs under ``make gating-check`` and the extra bench
+   * - ``dec_ready`` low while the combiner is gated
+     - While ``dec_valid`` is high the combiner's pipeline gate is open, and the port and skid registers hold by their own logic as in release 1.1. While it is low nothing behind the gate depends on ``dec_ready``, and no enable uses ``dec_ready``.
+     - the bench run with random ``dec_ready`` (70%) under ``make gating-check`` and the extra bench
+   * - Scan shift
+     - Every gate's test enable is ``scan_en``, so every gate is open while the chains shift, and scan stitching traces clock roots through the gates as it did for release 1.1's gates.
+     - the scan shift simulation through all eight chains on release 2.0's netlist (run 27); sign-off's shift mode

@@ -6,10 +6,65 @@ carries four copies, one per pair of overlapping beams. Each copy is a
 hardened block of 2,872.80 x 1,436.40 um, exactly 2:1, with every port on
 its south edge.
 
+Release 2.0
+-----------
+
+Release 2.0 replaces release 1.1 in the chip. Its function, ports and
+registers are those of release 1.1, and it draws 32.27 mW on the workload
+where release 1.1 draws 63.89 mW. It is a new netlist and a new layout on
+the same outline. For the chip the two releases compare as follows:
+
+====================  ===========================================================
+View                  Release 2.0 against release 1.1
+====================  ===========================================================
+LEF, pin order        Equal: die, pins, their shapes, layers and order, and the
+                      supply straps (``make pin-outline`` against
+                      ``flow/release_1_1_pins.txt``)
+SDC                   The same port budgets, modes and exceptions. Some ports
+                      take another reference register on the new layout
+GDS, netlist          New: 43 clock gates (15 before), clock leaves of
+                      ``sg13g2_buf_4``, 1,092 spare cells, decoupling fill
+SPEF, Liberty         New, written from release 2.0's layout (see below)
+Power                 32.27 mW on the workload, typical corner (run 27)
+====================  ===========================================================
+
+Time the chip again with release 2.0's views. The ``clk_smp`` tree arrives
+later than in release 1.1 (mean latency 2.39 ns at slow, against 2.09 ns),
+so the hold times of the sample ports grew and their setup times shrank.
+Against release 1.1 (run 21) the Liberty views of release 2.0 (run 27)
+differ as follows, by the largest change over each group of pins:
+
+=================================  ============================  ========  ========  ========
+Arc                                Pins                          Slow      Typical   Fast
+=================================  ============================  ========  ========  ========
+Hold                               ``smp_*``                     +589 ps   +363 ps   +251 ps
+Hold                               ``rst_smp_n``                 +1349 ps  +812 ps   +540 ps
+Hold                               ``hresetn``                   +882 ps   +569 ps   +406 ps
+Hold                               ``scan_*``                    +740 ps   +450 ps   +281 ps
+Hold                               ``ahb_*``                     +165 ps   +87 ps    +54 ps
+Setup                              ``ahb_*``                     -923 ps   -580 ps   -360 ps
+Setup                              ``rst_core_n``                +930 ps   +571 ps   +386 ps
+Clock-to-output                    ``ahb_*``                     +346 ps   +196 ps   +116 ps
+Clock-to-output                    ``dec_*``                     +158 ps   +87 ps    +34 ps
+Clock tree path, latest            ``clk_smp``                   +448 ps   +265 ps   +158 ps
+=================================  ============================  ========  ========  ========
+
+Every arc still meets the port budgets of the specification, which
+sign-off checks from the mean clock arrival at the registers. The resets'
+arcs are those of their synchronizers' first stages.
+
+The Liberty views also carry the lower internal power. The spare cells
+and decoupling cells are ordinary cells of the netlist and GDS (see Spare
+cells and Placement and supply). The views of release 2.0 are written under
+``build/handoff/r2``. Releases 1.0 and 1.1 build from their own commit by
+``make release-1.1``, with their views under
+``build/release-1/tree/build/handoff``. The rest of these notes holds for
+release 2.0 unless a figure names an earlier release.
+
 Release 1.1
 -----------
 
-Release 1.1 replaces release 1.0 in the chip. It corrects the answer to a
+Release 1.1 replaced release 1.0 in the chip. It corrects the answer to a
 ``RESULT`` read in the two ``hclk`` cycles after a fall of ``rst_core_n`` or
 ``rst_smp_n`` (see Clocks and resets), and it was made as an ECO on release
 1.0's routed database. For the chip the two releases differ as follows:
@@ -166,11 +221,16 @@ share must be added to the block's figure. When you place
 TopMetal2 straps wider than 5 um side by side for over 50 um, keep them 5 um
 apart (the kit's TM2.bR).
 
-The block provides no decoupling capacitance of its own. Its fill is plain
-fill cells without the kit's decoupling cells, and only static drop was
-analysed. Dynamic drop was not, although about 47% of the block's power is
-drawn by the clock network on the clock edges. The chip must provide
-decoupling for the block and analyse its dynamic drop.
+From release 2.0 on, the block's fill places the kit's decoupling cells
+first: 12,205 ``sg13g2_decap_4`` and 94,107 ``sg13g2_decap_8`` cells, about
+3.39 nF at the slow corner and 3.56 nF at the typical corner, for 0.079 mW
+of leakage (run 27). The capacitance is an estimate from the kit's models
+(run 20), without the well junctions and the wiring. Only static drop was
+analysed, 0.088% at the workload's 32.3 mW in release 2.0 (run 27), and
+dynamic drop was not, although about a third of the block's power is drawn
+by the clock network on the clock edges. The chip must analyse the block's
+dynamic drop and provide any decoupling beyond the block's own. Releases
+1.0 and 1.1 have plain fill and no decoupling capacitance.
 
 Abstract
 --------
@@ -379,16 +439,16 @@ alone. Each group holds two NAND2, two NOR2 and two inverters, a MUX2, an
 A21O, a BUF2 and a resettable flop, with the tie cells that hold their
 inputs low, and no point of the standard-cell area is more than 150 um from
 a group. The specification's section on the floorplan gives the mix, the
-grid and the names. A trial on release 1.0's placement gave these figures,
-which release 2.0's layout will replace:
+grid and the names. Release 2.0's layout (run 27) has these figures:
 
 ================  ========================================
-Quantity          Trial
+Quantity          Release 2.0
 ================  ========================================
 Groups            78, on tiles of 202 x 202 um
 Spare cells       1,092
 Area              12,313 um2, 1.21% of the standard cells
-Largest distance  144.2 um from a placed cell
+Largest distance  144.7 um from any placed cell to the
+                  centre of the nearest group
 ================  ========================================
 
 To the chip the spares are ordinary cells of the netlist and GDS views.
@@ -401,8 +461,8 @@ expect every register to be a scan flop, exclude these by name.
 ``make spare-locations`` writes ``spare_locations.csv`` into the hand-off
 folder from the final layout. It has one line per group with its name, the
 mean position of its cells in um and the names of its cells (columns
-``group``, ``x_um``, ``y_um`` and ``cells``). No locations file is released
-before release 2.0's layout exists.
+``group``, ``x_um``, ``y_um`` and ``cells``). ``doc/spare_cells.csv`` is
+that file for release 2.0 (run 27).
 
 A metal-only ECO changes only the block's metal and via layers, and keeps
 its outline, pins and abstract, which ``make pin-outline`` holds to release

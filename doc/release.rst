@@ -1,6 +1,154 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the power-recovery release of ``bdm``. Its function, ports,
+pins, outline, supply pins and SDC budgets are those of release 1.1, and
+every target of release 1.1 holds. It has a new netlist and a new layout,
+and draws 32.27 mW on the workload where release 1.1 draws 63.89 mW, against
+a target of at most 57.5 mW (10% below release 1.1). It also carries spare
+cells for metal-only ECOs and decoupling fill.
+
+Baseline
+~~~~~~~~
+
+Run 23 split release 1.1's 63.89 mW (run 21) by group, unit and clock
+region. The clock tree took 29.9 mW, of which 16.2 mW was in 1,095
+``sg13g2_buf_16`` leaves that drive six registers each on average, and the
+registers took 23.6 mW, mostly the internal power of their clock pins. The
+aligner, peak search, combiner, sequencer and rotator were clocked on every
+cycle, although they are idle through most of a pair, and the logic (8.2
+mW) and the macros (2.2 mW) were small beside them.
+
+Changes
+~~~~~~~
+
+Each change was measured by sign-off's power check on the workload run, at
+the typical corner with extracted parasitics:
+
+=====================================================  ================  =========
+Change                                                 Power             Run
+=====================================================  ================  =========
+Release 1.1                                            63.89 mW          21
+Clock leaves of ``sg13g2_buf_4`` in place of           52.78 mW          24
+``sg13g2_buf_16``, and decoupling fill
+28 clock gates more (R5-4), spare cells (R5-2)         32.27 mW          26, 27
+=====================================================  ================  =========
+
+The tree builder now drives the register leaves with ``sg13g2_buf_4`` and
+keeps ``sg13g2_buf_16`` at the root, and the scheduled branches are built as
+before. This took the clock network from 29.9 to 19.0 mW.
+
+The clock gates cover the aligner's pipeline, pilot results, queue entries
+and CORDIC, the combiner's estimates and symbol pipeline, the rotator, the
+peak search's squarer, power sum and CORDIC, the sequencer's event fields
+and result record, the capture units' noise pipelines and write registers,
+the sample buffers' write registers and the bank events. 6,408 of the 7,162
+register bits are now gated, against 2,519 in release 1.1. Each enable is
+formed from registers of its unit or of the sequencer and covers every edge
+on which a register behind the gate changes, and the outputs equal release
+1.1's on every edge of every bench run. The ``read_capture`` registers and
+the macros' clock pins stay on the free-running clocks (R6-1). The
+specification's clock-gating section gives each gate, its enable and its
+share of a pair. This took the registers from 23.4 to 11.2 mW and the clock
+network from 19.0 to 10.8 mW.
+
+The SRAMs' enables were already asserted only on an access, so no change
+was made there.
+
+Power by group
+~~~~~~~~~~~~~~
+
+``make power-groups`` splits sign-off's figure. Release 1.1's figures are
+from run 23, release 2.0's from run 27:
+
+======================  ===========  ===========
+Group                   Release 1.1  Release 2.0
+======================  ===========  ===========
+Clock tree and gates    29.93 mW     10.79 mW
+Registers               23.55 mW     11.24 mW
+Logic and hold cells    8.16 mW      8.00 mW
+Macros                  2.24 mW      2.24 mW
+Total                   63.89 mW     32.27 mW
+======================  ===========  ===========
+
+Leakage rose from 0.017 to 0.096 mW, 0.079 mW of it in the decoupling
+cells. By unit, the aligner fell from 14.5 to 4.2 mW, the peak search from
+5.1 to 0.6 mW, the combiner from 4.8 to 0.9 mW and the sequencer from 2.2 to
+0.3 mW. The correlator (10.1 mW) and the two sample buffers (3.7 mW each)
+are now the largest units. The correlator's lanes were already gated and
+work through the search, and the buffers' read sides feed the
+``read_capture`` group.
+
+Spare cells and decoupling
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow places 78 groups of 14 spare cells after global placement, on a
+202 um grid, so that every point of the standard-cell area has a group
+within 150 um (R5-2). Each group holds two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one
+``sg13g2_a21o_1``, one ``sg13g2_buf_2``, one ``sg13g2_dfrbpq_1``, three
+``sg13g2_tielo`` and one ``sg13g2_tiehi``, 1,092 cells and 12,313 um2 in
+all. Their inputs are tied low and their outputs are open. Every spare but
+the flops is ``dont_touch``, and the flops are in no scan chain.
+``make spare-locations`` writes each group's place from the layout, and
+``doc/spare_cells.csv`` is that file for release 2.0.
+
+The fill places the kit's decoupling cells first (R5-3): 12,205
+``sg13g2_decap_4`` and 94,107 ``sg13g2_decap_8``, 1,283,813 um2. From the
+kit's models (run 20), they give about 3.39 nF at the slow corner and
+3.56 nF at the typical corner. These are estimates, which leave out the well
+junctions and the wiring. Dynamic drop was not analysed.
+
+Sign-off
+~~~~~~~~
+
+Release 2.0 is signed off with ``signoff/bdm_r2.toml`` (name ``bdm-r2``),
+which includes the locked limits, adds the goal ``power_mw`` at most 57.5,
+and otherwise keeps release 1.1's modes, corners, port budgets, crossings
+and exceptions. ``make signoff`` from an empty ``build/`` at commit
+``b6b8904`` (run 27) built the layout and gave SIGNOFF PASS, and every own
+check and view check passed. ``signoff run signoff/bdm_r2.toml --release``
+passed on the same layout with nothing open (run 28).
+
+================================  ====================  ====================
+Figure                            Release 1.1 (run 21)  Release 2.0 (run 27)
+================================  ====================  ====================
+Power, workload                   63.89 mW              32.27 mW
+Placed cells                      62,771                63,356
+Cell area                         1,020,197 um2         1,015,645 um2
+Hold cells                        558 (0.89%)           702 (1.14%)
+Setup, slow, functional           +0.592 ns             +0.724 ns
+Hold, worst of every corner       +0.050 ns             +0.042 ns
+clk_core insertion delay, slow    2.451 ns              2.402 ns
+Mean clk_core latency, slow       2.117 ns              2.132 ns
+Skew, unscheduled, slow           0.368 ns (clk_core)   0.581 ns (clk_smp)
+Scheduled groups, worst distance  49 ps                 91 ps
+Static IR drop                    0.084%                0.088%
+Bench cycles per pair             5,524                 5,524
+Mutants, whole draw / control     26 of 30 / 18 of 20   26 of 30 / 18 of 20
+================================  ====================  ====================
+
+The skew among unscheduled ``clk_smp`` sinks is within 19 ps of its 0.6 ns
+limit and that of ``clk_core`` within 44 ps, since the gated branches are
+balanced against the free ones only coarsely by the tree builder.
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` writes release 2.0's views to ``build/handoff/r2`` and
+checks them as release 1.0's (below). The own check ``pin-outline`` compares
+the layout's die, core, pins, pin shapes, supply pins and pin order with
+``flow/release_1_1_pins.txt``, which ``scripts/pin_outline.tcl`` wrote from
+release 1.1's database, and they are equal. The integration notes say what
+differs for the chip.
+
+Releases 1.0 and 1.1 build from their commit ``9ff413c`` by ``make
+release-1.0`` and ``make release-1.1`` (R6-3). Run 25 rebuilt both to run
+21's netlists and database, with SIGNOFF PASS on each.
+
 Release 1.1
 -----------
 

@@ -775,22 +775,18 @@ are the exception, because the clock tree builder stops on a ``dont_touch``
 register. Before an ECO connects a spare, it must clear ``dont_touch`` on the
 cell and on the tie net that it disconnects.
 
-The figures below come from a trial of the flow's placement steps on
-release 1.0's netlist and floorplan, and are not those of a release layout.
-The count and area hold for any layout on this floorplan. The share is taken
-of release 1.1's 1,019,598 um2 of standard cells, which leaves out fill and
-antenna diodes as the hold-buffer budget does.
+The figures below are those of release 2.0's layout (run 27). The share is
+taken of release 1.1's 1,019,598 um2 of standard cells, which leaves out
+fill and antenna diodes as the hold-buffer budget does.
 
 ==============================================  ======================================
-Quantity                                        Trial
+Quantity                                        Release 2.0
 ==============================================  ======================================
 Groups                                          78
 Spare cells                                     1,092
 Spare cell area                                 12,313 um2 (1.21%)
 Largest distance from the area to a group       145.0 um
-Largest distance from a placed cell to a group  144.2 um
-Placement after legalization                    Legal
-Worst setup slack after placement repair        +0.160 ns (+0.159 ns without spares)
+Largest distance from a placed cell to a group  144.7 um (routed layout)
 ==============================================  ======================================
 
 The floorplan check asserts the groups and their mix, that every spare input
@@ -863,8 +859,9 @@ are legalized, and only the nets that they touch are routed again.
 Schedule as built
 ~~~~~~~~~~~~~~~~~
 
-The figures below are those of the release layout (run 17), measured with
-the parasitics that sign-off extracted.
+The figures below are those of release 2.0's layout (run 27), measured
+with the parasitics that sign-off extracted. Release 1.0's layout (run 17)
+had the same groups within 49 ps of their offsets.
 ``make skew-schedule`` measures them and writes the same table as the
 hand-off view ``skew_schedule.csv``. A latency is the late arrival of the
 rising clock edge at a sink, with the 5% derate of the constraints.
@@ -872,28 +869,31 @@ rising clock edge at a sink, with the 5% derate of the constraints.
 ================  ============  =====  ======  ========  ================  =========  ========
 Group             Clock         Sinks  Corner  Latency   Unscheduled mean  Offset     Planned
 ================  ============  =====  ======  ========  ================  =========  ========
-``sram_read``     ``clk_core``  8      slow    1.470 ns  2.117 ns          -0.647 ns  -0.60 ns
-\                                      fast    0.642 ns  0.946 ns          -0.304 ns  -0.29 ns
-``read_capture``  ``clk_core``  208    slow    2.344 ns  2.117 ns          +0.227 ns  +0.25 ns
-\                                      fast    1.016 ns  0.946 ns          +0.071 ns  +0.12 ns
-``sram_write``    ``clk_smp``   8      slow    1.520 ns  2.088 ns          -0.568 ns  -0.60 ns
-\                                      fast    0.674 ns  0.926 ns          -0.251 ns  -0.29 ns
+``sram_read``     ``clk_core``  8      slow    1.441 ns  2.132 ns          -0.691 ns  -0.60 ns
+\                                      fast    0.627 ns  0.950 ns          -0.323 ns  -0.29 ns
+``read_capture``  ``clk_core``  208    slow    2.302 ns  2.132 ns          +0.170 ns  +0.25 ns
+\                                      fast    0.999 ns  0.950 ns          +0.049 ns  +0.12 ns
+``sram_write``    ``clk_smp``   8      slow    1.751 ns  2.386 ns          -0.635 ns  -0.60 ns
+\                                      fast    0.770 ns  1.045 ns          -0.275 ns  -0.29 ns
 ================  ============  =====  ======  ========  ================  =========  ========
 
 Every group lies within 150 ps of its offset at both corners. The farthest
-is ``read_capture`` at fast, 49 ps short of +0.12 ns.
+is ``sram_read`` at slow, 91 ps early of -0.60 ns.
 
 Each clock's insertion delay is its latest arrival at any sink, scheduled
 groups included. Mean latency and skew are taken over its unscheduled
-sinks.
+sinks. The register leaves are ``sg13g2_buf_4`` from release 2.0 on, and
+the clock gates add branches that the tree builder balances against the
+free ones only coarsely, so the skew is larger than release 1.1's
+(0.369 ns on ``clk_core`` at slow).
 
 ============  =================  ==================  ==================  ==================
 Clock         Unscheduled sinks  Insertion delay     Mean latency        Skew
                                  (slow, fast)        (slow, fast)        (slow, fast)
 ============  =================  ==================  ==================  ==================
-``clk_core``  5,324              2.450, 1.065 ns     2.117, 0.946 ns     0.369, 0.157 ns
-``clk_smp``   1,077              2.195, 1.020 ns     2.088, 0.926 ns     0.259, 0.153 ns
-``hclk``      132                2.333, 0.998 ns     2.268, 0.976 ns     0.105, 0.037 ns
+``clk_core``  5,315              2.402, 1.066 ns     2.132, 0.950 ns     0.556, 0.240 ns
+``clk_smp``   1,077              2.566, 1.150 ns     2.386, 1.045 ns     0.581, 0.294 ns
+``hclk``      132                2.346, 1.001 ns     2.264, 0.974 ns     0.128, 0.044 ns
 ============  =================  ==================  ==================  ==================
 
 Parameters

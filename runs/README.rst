@@ -34,4 +34,7 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 21     ``9ff413c``, ``base_eco1``          sign-off     +0.592     0          +0.050    0         0      1,020,197 um2             :doc:`r021-release-1-1-build`
 22     ``9ff413c``, ``base_eco1``          release      +0.592     0          +0.050    0         0      1,020,197 um2             :doc:`r022-release-1-1`
 23     ``f04e9ae``, on run 21              measurement  \-         \-         \-        \-        \-     \-                        :doc:`r023-power-baseline`
+24     ``51907ff``, ``r2_eco``             sign-off     +0.745     0          +0.042    0         0      987,404 um2               :doc:`r024-small-clock-leaves`
+25     ``620d360``, release tree, 1.1      sign-off     +0.592     0          +0.050    0         0      1,020,197 um2             :doc:`r025-release-1-1-target`
+26     ``ee10d70``, ``r2_eco``             sign-off     +0.724     0          +0.042    0         0      1,015,645 um2             :doc:`r026-clock-gates`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
