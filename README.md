@@ -21,9 +21,10 @@ it and gave SIGNOFF PASS with `signoff/bdm_r2.toml`, and every one of the
 project's own checks and view checks passed. `signoff run
 signoff/bdm_r2.toml --release` passed on that layout with nothing open (run
 28). Figures below name the run in `runs/` that made them. Commits after
-`b6b8904` change only `doc/`, `runs/` and this file. The release note,
-`doc/release.rst`, gives the baseline, each change with its gain, and power
-by group before and after.
+`b6b8904` change only `doc/`, `runs/`, this file, and the way the lockstep
+check reads release 1.1's RTL (`tests/gating/run.sh` and its make target),
+which no build step reads. The release note, `doc/release.rst`, gives the
+baseline, each change with its gain, and power by group before and after.
 
 Releases 1.0 and 1.1 stay as they were. They build from the files of their
 build commit `9ff413c`, unpacked under `build/release-1`, by `make
