@@ -222,7 +222,7 @@ TopMetal2 straps wider than 5 um side by side for over 50 um, keep them 5 um
 apart (the kit's TM2.bR).
 
 From release 2.0 on, the block's fill places the kit's decoupling cells
-first: 12,205 ``sg13g2_decap_4`` and 94,107 ``sg13g2_decap_8`` cells, about
+first: 12,204 ``sg13g2_decap_4`` and 94,106 ``sg13g2_decap_8`` cells, about
 3.39 nF at the slow corner and 3.56 nF at the typical corner, for 0.079 mW
 of leakage (run 27). The capacitance is an estimate from the kit's models
 (run 20), without the well junctions and the wiring. Only static drop was

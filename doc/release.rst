@@ -96,8 +96,8 @@ the flops is ``dont_touch``, and the flops are in no scan chain.
 ``make spare-locations`` writes each group's place from the layout, and
 ``doc/spare_cells.csv`` is that file for release 2.0.
 
-The fill places the kit's decoupling cells first (R5-3): 12,205
-``sg13g2_decap_4`` and 94,107 ``sg13g2_decap_8``, 1,283,813 um2. From the
+The fill places the kit's decoupling cells first (R5-3): 12,204
+``sg13g2_decap_4`` and 94,106 ``sg13g2_decap_8``, 1,283,793 um2. From the
 kit's models (run 20), they give about 3.39 nF at the slow corner and
 3.56 nF at the typical corner. These are estimates, which leave out the well
 junctions and the wiring. Dynamic drop was not analysed.
@@ -117,21 +117,21 @@ passed on the same layout with nothing open (run 28).
 Figure                            Release 1.1 (run 21)  Release 2.0 (run 27)
 ================================  ====================  ====================
 Power, workload                   63.89 mW              32.27 mW
-Placed cells                      62,771                63,356
-Cell area                         1,020,197 um2         1,015,645 um2
-Hold cells                        558 (0.89%)           702 (1.14%)
-Setup, slow, functional           +0.592 ns             +0.724 ns
-Hold, worst of every corner       +0.050 ns             +0.042 ns
-clk_core insertion delay, slow    2.451 ns              2.402 ns
-Mean clk_core latency, slow       2.117 ns              2.132 ns
-Skew, unscheduled, slow           0.368 ns (clk_core)   0.581 ns (clk_smp)
-Scheduled groups, worst distance  49 ps                 91 ps
+Placed cells                      62,771                63,358
+Cell area                         1,020,197 um2         1,015,667 um2
+Hold cells                        558 (0.89%)           703 (1.14%)
+Setup, slow, functional           +0.592 ns             +0.766 ns
+Hold, worst of every corner       +0.050 ns             +0.046 ns
+clk_core insertion delay, slow    2.451 ns              2.420 ns
+Mean clk_core latency, slow       2.117 ns              2.120 ns
+Skew, unscheduled, slow           0.368 ns (clk_core)   0.572 ns (clk_smp)
+Scheduled groups, worst distance  49 ps                 73 ps
 Static IR drop                    0.084%                0.088%
 Bench cycles per pair             5,524                 5,524
 Mutants, whole draw / control     26 of 30 / 18 of 20   26 of 30 / 18 of 20
 ================================  ====================  ====================
 
-The skew among unscheduled ``clk_smp`` sinks is within 19 ps of its 0.6 ns
+The skew among unscheduled ``clk_smp`` sinks is within 28 ps of its 0.6 ns
 limit and that of ``clk_core`` within 44 ps, since the gated branches are
 balanced against the free ones only coarsely by the tree builder.
 

@@ -869,16 +869,16 @@ rising clock edge at a sink, with the 5% derate of the constraints.
 ================  ============  =====  ======  ========  ================  =========  ========
 Group             Clock         Sinks  Corner  Latency   Unscheduled mean  Offset     Planned
 ================  ============  =====  ======  ========  ================  =========  ========
-``sram_read``     ``clk_core``  8      slow    1.441 ns  2.132 ns          -0.691 ns  -0.60 ns
-\                                      fast    0.627 ns  0.950 ns          -0.323 ns  -0.29 ns
-``read_capture``  ``clk_core``  208    slow    2.302 ns  2.132 ns          +0.170 ns  +0.25 ns
-\                                      fast    0.999 ns  0.950 ns          +0.049 ns  +0.12 ns
-``sram_write``    ``clk_smp``   8      slow    1.751 ns  2.386 ns          -0.635 ns  -0.60 ns
+``sram_read``     ``clk_core``  8      slow    1.447 ns  2.120 ns          -0.673 ns  -0.60 ns
+\                                      fast    0.629 ns  0.939 ns          -0.310 ns  -0.29 ns
+``read_capture``  ``clk_core``  208    slow    2.309 ns  2.120 ns          +0.189 ns  +0.25 ns
+\                                      fast    1.003 ns  0.939 ns          +0.063 ns  +0.12 ns
+``sram_write``    ``clk_smp``   8      slow    1.753 ns  2.387 ns          -0.634 ns  -0.60 ns
 \                                      fast    0.770 ns  1.045 ns          -0.275 ns  -0.29 ns
 ================  ============  =====  ======  ========  ================  =========  ========
 
 Every group lies within 150 ps of its offset at both corners. The farthest
-is ``sram_read`` at slow, 91 ps early of -0.60 ns.
+is ``sram_read`` at slow, 73 ps early of -0.60 ns.
 
 Each clock's insertion delay is its latest arrival at any sink, scheduled
 groups included. Mean latency and skew are taken over its unscheduled
@@ -891,9 +891,9 @@ free ones only coarsely, so the skew is larger than release 1.1's
 Clock         Unscheduled sinks  Insertion delay     Mean latency        Skew
                                  (slow, fast)        (slow, fast)        (slow, fast)
 ============  =================  ==================  ==================  ==================
-``clk_core``  5,315              2.402, 1.066 ns     2.132, 0.950 ns     0.556, 0.240 ns
-``clk_smp``   1,077              2.566, 1.150 ns     2.386, 1.045 ns     0.581, 0.294 ns
-``hclk``      132                2.346, 1.001 ns     2.264, 0.974 ns     0.128, 0.044 ns
+``clk_core``  5,315              2.420, 1.055 ns     2.120, 0.939 ns     0.556, 0.237 ns
+``clk_smp``   1,077              2.562, 1.148 ns     2.387, 1.045 ns     0.572, 0.291 ns
+``hclk``      132                2.345, 1.001 ns     2.264, 0.975 ns     0.127, 0.045 ns
 ============  =================  ==================  ==================  ==================
 
 Parameters

@@ -22,8 +22,9 @@ project's own checks and view checks passed. `signoff run
 signoff/bdm_r2.toml --release` passed on that layout with nothing open (run
 28). Figures below name the run in `runs/` that made them. Commits after
 `b6b8904` change only `doc/`, `runs/`, this file, and the way the lockstep
-check reads release 1.1's RTL (`tests/gating/run.sh` and its make target),
-which no build step reads. The release note, `doc/release.rst`, gives the
+check reads release 1.1's RTL (`tests/gating/run.sh` and its make target)
+and the comment line that `scripts/spare_locations.tcl` writes atop its
+file, which no build step reads. The release note, `doc/release.rst`, gives the
 baseline, each change with its gain, and power by group before and after.
 
 Releases 1.0 and 1.1 stay as they were. They build from the files of their
@@ -52,17 +53,17 @@ the typical corner.
 | Die | 2:1, at most 4,126,500 um2 | 2,872.80 x 1,436.40 um, 4,126,490 um2 | the same | 27, 21 |
 | Pins, pin shapes and order, outline, supply pins | equal to release 1.1 | equal (`pin-outline`) | \- | 27 |
 | Equivalence, crossings, LVS, RTL comparison | pass | pass | pass | 27, 21 |
-| Setup, slow corner, both modes | 0 ns | +0.724 ns (func), +16.5 ns (shift) | +0.592 ns, +16.2 ns | 27, 21 |
-| Hold, slow, typical and fast, both modes | 0 ns | +0.202 / +0.113 / +0.042 ns (func), +0.042 ns worst (shift) | +0.050 / +0.060 / +0.051 ns, +0.053 ns | 27, 21 |
-| clk_core insertion delay | at most 2.7 ns | 2.402 ns | 2.451 ns | 27, 21 |
-| Mean clk_core latency | 1.8 to 2.4 ns | 2.132 ns | 2.117 ns | 27, 21 |
-| Skew among unscheduled sinks | at most 0.6 ns | 0.581 ns worst (clk_smp, slow) | 0.368 ns (clk_core, slow) | 27, 21 |
-| Scheduled groups within their offsets | 150 ps | 91 ps worst (`sram_read`, slow) | 49 ps | 27, 21 |
-| Hold buffers | at most 8% of cell area | 1.14% (702 cells) | 0.89% (558 cells) | 27, 21 |
+| Setup, slow corner, both modes | 0 ns | +0.766 ns (func), +16.6 ns (shift) | +0.592 ns, +16.2 ns | 27, 21 |
+| Hold, slow, typical and fast, both modes | 0 ns | +0.189 / +0.107 / +0.046 ns (func), +0.046 ns worst (shift) | +0.050 / +0.060 / +0.051 ns, +0.053 ns | 27, 21 |
+| clk_core insertion delay | at most 2.7 ns | 2.420 ns | 2.451 ns | 27, 21 |
+| Mean clk_core latency | 1.8 to 2.4 ns | 2.120 ns | 2.117 ns | 27, 21 |
+| Skew among unscheduled sinks | at most 0.6 ns | 0.572 ns worst (clk_smp, slow) | 0.368 ns (clk_core, slow) | 27, 21 |
+| Scheduled groups within their offsets | 150 ps | 73 ps worst (`sram_read`, slow) | 49 ps | 27, 21 |
+| Hold buffers | at most 8% of cell area | 1.14% (703 cells) | 0.89% (558 cells) | 27, 21 |
 | Spare cells | about 1% of cell area, a group within about 150 um | 78 groups, 1,092 cells, 1.21%, within 150 um | none | 27 |
 | Decoupling fill | \- | about 3.4 nF at slow (estimate), +0.079 mW leakage | none | 27 |
 | Slew, capacitance and fanout | Liberty's and 8 | none over | none over | 27, 21 |
-| Clock-pin slew at typical | 150 ps | 106.6 ps | 115.2 ps | 27, 21 |
+| Clock-pin slew at typical | 150 ps | 110.5 ps | 115.2 ps | 27, 21 |
 | Static IR drop per rail, at the chip's feed points | at most 2.5% | 0.088% | 0.084% | 27, 21 |
 | TopMetal2 | none | none | none | 27, 21 |
 | DRC (the kit's main rules), antennas, routing | clean | clean | clean | 27, 21 |
@@ -89,8 +90,8 @@ release 1.1's RTL to 52.78 mW, and run 26, the first full build of release
 
 These weaknesses are known and not covered by a check:
 
-- The skew among unscheduled sinks is 0.581 ns on `clk_smp` and 0.556 ns on
-  `clk_core` at the slow corner, within 19 and 44 ps of the 0.6 ns limit,
+- The skew among unscheduled sinks is 0.572 ns on `clk_smp` and 0.556 ns on
+  `clk_core` at the slow corner, within 28 and 44 ps of the 0.6 ns limit,
   because the tree builder balances the gated branches against the free
   ones only coarsely. The `clk_smp` tree's mean latency rose from 2.09 to
   2.39 ns, which moves the `smp_*` ports' hold times in the Liberty views by
@@ -164,7 +165,7 @@ multipliers of the correlator and combiner, and Booth mapping brought that to
 about 53,000. Sign-off's size check judges the synthesized logic cells
 against 1.5 times the planned figure and passes. Release 1.1 (run 21) has
 52,649 synthesized logic cells and 62,771 placed cells. Release 2.0 (run 27)
-has 52,099 synthesized logic cells and 63,356 placed cells, of which 702 are
+has 52,099 synthesized logic cells and 63,358 placed cells, of which 703 are
 hold cells and 1,092 spare cells.
 
 ## Building and testing
