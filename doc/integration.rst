@@ -37,16 +37,16 @@ differ as follows, by the largest change over each group of pins:
 =================================  ============================  ========  ========  ========
 Arc                                Pins                          Slow      Typical   Fast
 =================================  ============================  ========  ========  ========
-Hold                               ``smp_*``                     +589 ps   +363 ps   +251 ps
-Hold                               ``rst_smp_n``                 +1349 ps  +812 ps   +540 ps
-Hold                               ``hresetn``                   +882 ps   +569 ps   +406 ps
-Hold                               ``scan_*``                    +740 ps   +450 ps   +281 ps
-Hold                               ``ahb_*``                     +165 ps   +87 ps    +54 ps
-Setup                              ``ahb_*``                     -923 ps   -580 ps   -360 ps
-Setup                              ``rst_core_n``                +930 ps   +571 ps   +386 ps
-Clock-to-output                    ``ahb_*``                     +346 ps   +196 ps   +116 ps
-Clock-to-output                    ``dec_*``                     +158 ps   +87 ps    +34 ps
-Clock tree path, latest            ``clk_smp``                   +448 ps   +265 ps   +158 ps
+Hold                               ``smp_*``                     +588 ps   +362 ps   +250 ps
+Hold                               ``rst_smp_n``                 +1346 ps  +810 ps   +538 ps
+Hold                               ``hresetn``                   +885 ps   +569 ps   +405 ps
+Hold                               ``scan_*``                    +707 ps   +426 ps   +262 ps
+Hold                               ``ahb_*``                     +162 ps   +85 ps    +52 ps
+Setup                              ``ahb_*``                     -793 ps   -512 ps   -326 ps
+Setup                              ``rst_core_n``                +933 ps   +573 ps   +388 ps
+Clock-to-output                    ``ahb_*``                     +349 ps   +195 ps   +114 ps
+Clock-to-output                    ``dec_*``                     +145 ps   +76 ps    +22 ps
+Clock tree path, latest            ``clk_smp``                   +444 ps   +262 ps   +156 ps
 =================================  ============================  ========  ========  ========
 
 Every arc still meets the port budgets of the specification, which

@@ -37,4 +37,6 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 24     ``51907ff``, ``r2_eco``             sign-off     +0.745     0          +0.042    0         0      987,404 um2               :doc:`r024-small-clock-leaves`
 25     ``620d360``, release tree, 1.1      sign-off     +0.592     0          +0.050    0         0      1,020,197 um2             :doc:`r025-release-1-1-target`
 26     ``ee10d70``, ``r2_eco``             sign-off     +0.724     0          +0.042    0         0      1,015,645 um2             :doc:`r026-clock-gates`
+27     ``b6b8904``, ``r2_eco``             sign-off     +0.766     0          +0.046    0         0      1,015,667 um2             :doc:`r027-release-2-0-build`
+28     ``b6b8904``, ``r2_eco``             release      +0.766     0          +0.046    0         0      1,015,667 um2             :doc:`r028-release-2-0`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================

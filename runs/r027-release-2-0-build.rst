@@ -6,7 +6,7 @@ clean checkout of commit ``b6b8904``, with the default thread counts (6 for
 routing and the ECO, 8 for sign-off). It built release 2.0 to GDS with its
 timing ECO, signed it off with ``signoff/bdm_r2.toml``, wrote the
 configuration's rows of ``runs/signoff.csv``, and ran every own check and
-the hand-off views with their checks, in DURATION.
+the hand-off views with their checks, in 2 h 7 min.
 
 .. image:: images/final_run27.png
 
@@ -29,6 +29,10 @@ groups.
    SCAN_SHIFT PASS
    pin-outline: PASS 553 lines equal to release 1.1
    own-checks: PASS
+   check-liberty: PASS slow: 80 figures within 2.0% or 5.0 ps
+   view-checks: PASS
+   signoff-release: PASS
+   signoff: PASS
 
 The layout is not byte for byte run 26's. The repair at global routing
 left one cell fewer (63,319 against 63,320 placed cells at that stage), and

@@ -196,7 +196,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK
 `make signoff` uses 6 threads for routing and the ECO and 8 for the
 sign-off run (`ROUTE_CORES`, `ECO_THREADS`, `SIGNOFF_CORES`), the counts of
 the release runs, since the flow repeats exactly only at a fixed count. From
-an empty `build/` it took RUNTIME on a 15-core machine (run 27).
+an empty `build/` it took 2 h 7 min on a 15-core machine, beside other
+runs for part of it (run 27).
 `make release-1.1` took 2 h 31 min beside other runs (run 25).
 
 The ECO, the own checks and the views are redone when the content of one of
