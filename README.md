@@ -45,7 +45,7 @@ the typical corner.
 |---|---|---|---|---|
 | Power, workload | at most 57.5 mW (2.0) | 32.27 mW | 63.89 mW | 27, 21 |
 | Bench on RTL, synthesized and final netlists | pass | pass, 12 runs | pass, 12 runs | 27, 21 |
-| Outputs equal to release 1.1 on every edge (extra bench, `make gating-check`) | pass | pass | \- | 27 |
+| Outputs equal to release 1.1 on every edge (extra bench, `make gating-check`) | pass | pass | \- | 27 (extra bench), CI (`gating-check`) |
 | Throughput, core cycles per pair | at most 5,600 | 5,524 | 5,524 | 27, 21 |
 | Line and branch coverage | 90% | 99.4%, 97.5% | 99.4%, 98.0% | 27, 21 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | 26 of 30 / 18 of 20 | 27, 21 |
