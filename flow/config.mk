@@ -59,6 +59,7 @@ export MAX_ROUTING_LAYER   = Metal5
 # Placement
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(BDM_FLOW)/place_global_post.tcl
+export PRE_DETAIL_PLACE_TCL   = $(BDM_FLOW)/place_detail_pre.tcl
 # Setup is repaired before the tree, against the planned clock offsets.
 export POST_DETAIL_PLACE_TCL  = $(BDM_FLOW)/place_repair.tcl
 export PLACE_SETUP_MARGIN     = 0.1

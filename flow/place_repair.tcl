@@ -12,7 +12,6 @@ repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -m
 
 # Legalize the resized and added cells
 detailed_placement
-optimize_mirroring
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

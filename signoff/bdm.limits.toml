@@ -47,6 +47,29 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# scan capture, all three clocks from the 25 MHz test clock; binds only
+# where a configuration has this mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional = true
+
+[[timing.clock]]
+name = "clk_smp"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional = true
+
+[[timing.clock]]
+name = "hclk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional = true
+
 # functional clocks, setup uncertainty 3% of the period
 [[timing.clock]]
 name = "clk_core"
