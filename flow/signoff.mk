@@ -103,6 +103,7 @@ signoff:
 
 signoff-release: flow-eco
 	@status=0; \
+	$(MAKE) --no-print-directory base-list || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D results=$(FINAL_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-stamped || status=1; \
@@ -233,7 +234,8 @@ VIEW_INPUTS = flow/signoff.mk flow/route_views.tcl scripts constraints $(LIBERTY
 VIEW_STAMP  = $(STAMPS)/handoff-views.sha256 $(VIEW_INPUTS) \
 	$(addprefix --output $(HANDOFF)/,bdm.gds bdm.v bdm_slow.spef bdm_typ.spef bdm_fast.spef bdm.lef \
 	bdm_slow.lib bdm_typ.lib bdm_fast.lib skew_schedule.csv scan_enable_arrival.csv \
-	$(foreach mode,func shift,$(foreach corner,$(LIBERTY_CORNERS),bdm_$(mode)_$(corner).sdc)))
+	bdm_capture_mask.csv \
+	$(foreach mode,func shift capture,$(foreach corner,$(LIBERTY_CORNERS),bdm_$(mode)_$(corner).sdc)))
 
 handoff: flow-eco
 	@$(MAKE) --no-print-directory handoff-stamped
@@ -307,7 +309,7 @@ stamps:
 # areas of its pins and its TopMetal1 straps opened.
 CELL_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-VIEW_CHECKS = check-lef check-sdc-views scan-enable-arrival
+VIEW_CHECKS = check-lef check-sdc-views scan-enable-arrival capture-mask
 
 .PHONY: netlist-view lef-pins sdc-views view-checks $(VIEW_CHECKS)
 
@@ -349,6 +351,37 @@ check-sdc-views:
 scan-enable-arrival:
 	$(CLOCK_SESSION) BDM_SCAN_ENABLE_TABLE=$(HANDOFF)/scan_enable_arrival.csv \
 	openroad -no_init -exit -threads 4 scripts/scan_enable_arrival.tcl
+
+# Scan flops that a capture test must mask, each with its capture exception
+CAPTURE_MASK_BAD ?= build/capture_mask_bad
+.PHONY: capture-mask-bad
+
+capture-mask:
+	mkdir -p $(HANDOFF)
+	$(CLOCK_SESSION) BDM_SCAN_CHAINS=$(FINAL_RESULTS)/bdm_scan_chains.txt BDM_CAPTURE_MASK=$(HANDOFF)/bdm_capture_mask.csv \
+	openroad -no_init -exit -threads 4 scripts/capture_mask.tcl
+
+# The check must fail on capture constraints that leave the reset and enable
+# synchronizers out of the mask.
+capture-mask-bad:
+	rm -rf $(CAPTURE_MASK_BAD) && mkdir -p $(CAPTURE_MASK_BAD)/constraints
+	sed 's/\*u_sync_\*\.stage\*/*u_sync_*pointer.stage*/' constraints/bdm_capture.sdc > $(CAPTURE_MASK_BAD)/constraints/bdm_capture.sdc
+	! grep -q 'u_sync_\*\.stage' $(CAPTURE_MASK_BAD)/constraints/bdm_capture.sdc
+	set -o pipefail; ! $(CLOCK_SESSION) BDM_CONSTRAINTS=$(CAPTURE_MASK_BAD)/constraints \
+	BDM_SCAN_CHAINS=$(FINAL_RESULTS)/bdm_scan_chains.txt BDM_CAPTURE_MASK=$(CAPTURE_MASK_BAD)/mask.csv \
+	openroad -no_init -exit -threads 4 scripts/capture_mask.tcl | tee $(CAPTURE_MASK_BAD)/mask.log
+	grep -q "MISS first stage u_sync_core_from_smp" $(CAPTURE_MASK_BAD)/mask.log
+	@echo "capture-mask-bad: the check failed on the missing exceptions, as it must"
+
+# Base list of the routed layout, which sign-off holds to the committed one
+BASE_LIST       ?= build/base/$(FLOW_VARIANT).txt
+BASE_LIST_TITLE ?= Release 2.0 base list
+.PHONY: base-list
+
+base-list:
+	mkdir -p $(dir $(BASE_LIST))
+	$(PYTHON) scripts/base_list.py --def $(FINAL_RESULTS)/6_final.def --gds $(FINAL_GDS) \
+	  --title "$(BASE_LIST_TITLE)" --out $(BASE_LIST)
 
 # Power of a sign-off run by group, unit and clock region
 POWER_RUN ?= build/signoff/bdm-$(FLOW_VARIANT)

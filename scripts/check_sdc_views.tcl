@@ -154,7 +154,7 @@ file mkdir $work
 foreach path [list $views/bdm.v] {
   require_file $path
 }
-foreach mode {func shift} {
+foreach mode {func shift capture} {
   foreach corner $corners {
     require_file $views/bdm_${mode}_[lindex [split $corner _] 0].sdc
   }
@@ -167,7 +167,7 @@ puts "$script: views from $views, parasitics from $spef_dir, sign-off timing fro
 set failures 0
 set compared 0
 set largest 0.0
-foreach mode {func shift} {
+foreach mode {func shift capture} {
   foreach corner $corners {
     set paths [concat \
       [signoff_paths $timing/$mode/$corner/setup.rpt max] \
@@ -255,4 +255,4 @@ if {$failures} {
   puts "$script: FAIL, $failures of $compared paths and the worst slacks differ from sign-off by more than 2% or 1 ps"
   exit 1
 }
-puts "$script: PASS, $compared paths and the worst slacks within 2% or 1 ps of sign-off in both modes at every corner"
+puts "$script: PASS, $compared paths and the worst slacks within 2% or 1 ps of sign-off in every mode at every corner"

@@ -27,6 +27,9 @@ proc open_session {script corner mode} {
     slow {
       set libraries [list ${cell_lib}_slow_1p08V_125C.lib ${sram_lib}_slow_1p08V_125C.lib]
     }
+    typ {
+      set libraries [list ${cell_lib}_typ_1p20V_25C.lib ${sram_lib}_typ_1p20V_25C.lib]
+    }
     fast {
       set libraries [list ${cell_lib}_fast_1p32V_m40C.lib ${sram_lib}_fast_1p32V_m55C.lib]
     }

@@ -1,4 +1,4 @@
-# Constraint views of both modes
+# Constraint views of every mode
 
 set script sdc_views
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
@@ -78,7 +78,7 @@ set handoff $::env(BDM_HANDOFF)
 require_file $database
 file mkdir $work $handoff
 
-foreach mode {func shift} {
+foreach mode {func shift capture} {
   foreach corner $corners {
     puts "$script: $mode $corner session"
     set ::env(BDM_SDC_MODE) $mode

@@ -30,6 +30,10 @@ sdc = ["constraints/bdm_func.sdc"]
 name = "shift"
 sdc = ["constraints/bdm_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/bdm_capture.sdc"]
+
 # Drivers and loads at every port
 [[timing.port]]
 name = ["*"]
@@ -61,26 +65,26 @@ input_ns = [0.0, 4.0]
 name = ["scan_out*"]
 output_ns = [0.0, 4.0]
 
-# Shift mode keeps the functional budgets
+# Scan modes keep the functional budgets
 [[timing.port]]
 name = ["rst_core_n", "rst_smp_n", "hresetn"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["smp_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 7.5]
 
 [[timing.port]]
 name = ["ahb_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = ["dec_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 
@@ -127,8 +131,8 @@ reason = "each raw reset clears its own domain's synchronizers and is released t
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_smp_n", "hresetn"]
-modes = ["shift"]
-reason = "in test mode every reset synchronizer passes its own raw reset, which the tester holds high while it shifts"
+modes = ["shift", "capture"]
+reason = "in test mode every reset synchronizer passes its own raw reset, which the tester holds high while it shifts and captures"
 
 # Scan
 [[allow]]

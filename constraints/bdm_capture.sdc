@@ -1,0 +1,122 @@
+# Illinois-BDM scan capture mode
+
+# Test clock
+# The chip drives clk_core, clk_smp and hclk from the one 25 MHz test clock, so
+# the three clocks share one waveform and are timed as one synchronous clock.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_smp -period 40.0 [get_ports clk_smp]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+set_clock_uncertainty -setup 1.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test-clock skew between the clock ports
+# The chip's test-clock tree, not this block, sets the skew between the three
+# clock ports. Its budget is added to every path between two of the clocks.
+set test_clock_skew 0.15
+foreach launch {clk_core clk_smp hclk} {
+  foreach capture {clk_core clk_smp hclk} {
+    if {$launch ne $capture} {
+      set_clock_uncertainty -setup [expr {1.2 + $test_clock_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+      set_clock_uncertainty -hold [expr {0.05 + $test_clock_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Capture mode: the scan muxes select D and the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+# Capture mode: reset synchronizers bypassed, macros disabled
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Skew schedule
+set sram_cells [get_cells -hierarchical u_buffer_?.u_sram_*.u_macro]
+set sram_read_clocks [get_pins -of_objects $sram_cells -filter "name == B_CLK"]
+set sram_write_clocks [get_pins -of_objects $sram_cells -filter "name == A_CLK"]
+set read_capture_clocks [get_pins -of_objects [get_cells -hierarchical u_buffer_?.read_capture_q*] -filter "name == CLK"]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  # Drop the planned offsets, which a propagated clock would otherwise keep
+  unset_clock_latency [concat $sram_read_clocks $sram_write_clocks $read_capture_clocks]
+  set_propagated_clock [all_clocks]
+} else {
+  # Planned offset of the sram_read group at the slow corner, until the tree exists
+  set_clock_latency -0.60 $sram_read_clocks
+  # Planned offset of the sram_write group at the slow corner, until the tree exists
+  set_clock_latency -0.60 $sram_write_clocks
+  # Planned offset of the read_capture group at the slow corner, until the tree exists
+  set_clock_latency 0.25 $read_capture_clocks
+}
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Scan ports
+set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $scan_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -max 4.0 $scan_inputs
+set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival clk_core] -max 4.0 [get_ports scan_out*]
+
+# Resets, which reach the registers directly in test mode
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}[at_mean_arrival clk_core] -max 4.0 [get_ports rst_core_n]
+set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 [get_ports rst_smp_n]
+set_input_delay {*}[at_mean_arrival clk_smp] -max 4.0 [get_ports rst_smp_n]
+set_input_delay {*}[at_mean_arrival hclk] -min 0.0 [get_ports hresetn]
+set_input_delay {*}[at_mean_arrival hclk] -max 4.0 [get_ports hresetn]
+
+# Functional ports keep their budgets
+set sample_inputs [get_ports {smp_a_* smp_b_*}]
+set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 $sample_inputs
+set_input_delay {*}[at_mean_arrival clk_smp] -max 7.5 $sample_inputs
+set ahb_inputs [get_ports ahb_* -filter "direction == input"]
+set ahb_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_inputs
+set_input_delay {*}[at_mean_arrival hclk] -max 10.0 $ahb_inputs
+set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_outputs
+set_output_delay {*}[at_mean_arrival hclk] -max 10.0 $ahb_outputs
+set decoder_outputs [get_ports dec_* -filter "direction == output"]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports dec_ready]
+set_input_delay {*}[at_mean_arrival clk_core] -max 3.3 [get_ports dec_ready]
+set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $decoder_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -max 3.3 $decoder_outputs
+
+# Synchronizer first stages, by receiving clock
+proc first_stage_inputs {clock} {
+  set inputs {}
+  foreach cell [get_cells -hierarchical *u_sync_*.stage*] {
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    foreach clock_object [get_property $clock_pin clocks] {
+      if {[get_name $clock_object] eq $clock} {
+        lappend inputs [get_pins -of_objects $cell -filter "name == D"]
+      }
+    }
+  }
+  return $inputs
+}
+
+# Masked synchronizer first stages
+# What a first stage captures from another clock depends on the test-clock
+# skew between the ports, so the test program masks these flops (the capture
+# mask in the hand-off views). Their paths from the other clocks are bounded
+# to one test-clock period for the stage after them and carry no hold check.
+foreach capture {clk_core clk_smp hclk} {
+  set first_stages [first_stage_inputs $capture]
+  foreach launch {clk_core clk_smp hclk} {
+    if {$launch ne $capture} {
+      # Masked capture, bounded to one test-clock period
+      set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -to $first_stages
+      # Masked capture, no hold check
+      set_false_path -hold -from [get_clocks $launch] -to $first_stages
+    }
+  }
+}
