@@ -244,6 +244,31 @@ it.
      - medium
      - The goal ``power_mw`` at most 57.5 is in release 2.0's configuration. Were it missed after three attempts, it would be the only row of ``tb/pending``, the verdict SIGNOFF OPEN and no ``--release`` run.
      - sign-off's goals check (run 27)
+   * - R7-1
+     - In capture the 27 synchronizer first stages (18 Gray pointer bits, 2 release toggles, ``CONTROL.ENABLE``, 6 reset inputs of peer synchronizers) are timed between clocks for the first time, and each such slack moves one for one with the skew between the three test-clock ports, which the chip sets. Repairing them with spare cells would fix a figure that the chip can undo.
+     - high
+     - The test program masks the 27 first stages (``bdm_capture_mask.csv`` in the hand-off views). Their capture paths get ``set_max_delay -ignore_clock_latency`` at the test-clock period and ``set_false_path -hold``, with the mask as the reason. Every other path between the clocks meets setup and hold with a test-clock skew budget of 0.15 ns as inter-clock uncertainty, which the integration notes give the chip.
+     - ``make capture-mask``, seen failing on constraints that leave 9 first stages out (``make capture-mask-bad``); sign-off's capture mode at slow, typical and fast (runs 31 and 33)
+   * - R7-2
+     - Run 27's database may be gone, and ``doc/spare_cells.csv`` follows from the floorplan alone, so it cannot tell runs 26 and 27 apart.
+     - high
+     - Both databases still existed and were compared stage by stage (run 29): they part at the mirroring after the setup repair in placement, whose cell order follows heap addresses. Mirroring is skipped, so the layout that run 27 signed off cannot be rebuilt from its commit. Two builds from empty folders with different paths and environment sizes gave one layout (run 30), which is release 2.0's base of record, signed off again under ``bdm-r2``. ``flow/release_2_0_base.txt`` lists its instances, masters, places and orientations, fill included, its pins and outline, and a digest of each GDS layer.
+     - runs 29 and 30; sign-off's ``rebuilt`` check on ``flow/release_2_0_base.txt`` (run 33)
+   * - R7-3
+     - Signals and clocks route on Metal2 to Metal5, and an incremental detailed route also moves neighbouring nets and clock trunks, so a Metal5 keep fails, ``nets_rerouted`` exceeds the fix, and a moved trunk can take ``clk_smp``'s 28 ps of skew margin.
+     - medium
+     - An ECO routes only the changed nets, in a session where every other net is held as special wiring, on Metal2 to Metal4. No finding of release 2.0 called for an ECO, so none was made.
+     - runs 31 and 33: no capture-mode path and no marker of the complete deck to fix
+   * - R7-4
+     - Cell goals at 0 and ``base_layers`` stay in force when a finding needs new cells, and release 2.0 has no free sites, so any added cell also displaces fill.
+     - medium
+     - A fallback configuration would keep logic, pins, pin order, outline and clock tree, and placement with the displaced fill under ``except``, set ``cells_added`` to the counted figure and not claim the base layers. No finding needed it.
+     - runs 31 and 33
+   * - R7-5
+     - An own comparison of the base would copy sign-off's ``rebuilt`` and ``frozen`` checks.
+     - low
+     - The base list is a generated file (``scripts/base_list.py``, ``make base-list``) named under ``[[rebuilt]]`` in ``signoff/bdm_r2.toml``. The project compares nothing itself.
+     - sign-off's ``rebuilt`` check (run 33)
 
 Clock-gating cases
 ------------------

@@ -116,7 +116,8 @@ LEF                  Abstract with antenna areas on its pins and TopMetal1 open 
 Liberty              ``bdm_slow.lib``, ``bdm_typ.lib`` and ``bdm_fast.lib``, functional mode, each written alone
 Netlist              The final Verilog netlist, scan and the antenna diodes included
 SPEF                 ``bdm_slow.spef``, ``bdm_typ.spef`` and ``bdm_fast.spef``
-SDC                  ``bdm_func_CORNER.sdc`` (functional) and ``bdm_shift_CORNER.sdc`` (scan shift)
+SDC                  ``bdm_func_CORNER.sdc`` (functional), ``bdm_shift_CORNER.sdc`` (scan shift) and ``bdm_capture_CORNER.sdc`` (scan capture)
+Capture mask         ``bdm_capture_mask.csv``, the scan flops whose captured value a test must ignore
 Pin order            One line per port: index, name, edge, position, layer
 Skew schedule        Each scheduled group and each clock, planned and achieved at slow and fast
 ``scan_en`` arrival  Earliest and latest arrival of ``scan_en`` at the scan flops and clock gates
@@ -349,18 +350,18 @@ ownership are then stale when its clock restarts.
 Constraints
 -----------
 
-========================  ==========  ===========  =============  ==============================================================
-Files                     Mode        ``scan_en``  ``test_mode``  Clocks
-========================  ==========  ===========  =============  ==============================================================
-``bdm_func_CORNER.sdc``   Functional  0            0              ``clk_core`` 8.333 ns, ``clk_smp`` 16.666 ns, ``hclk`` 20.0 ns
-``bdm_shift_CORNER.sdc``  Scan shift  1            1              All three 40.0 ns, from the one test clock
-========================  ==========  ===========  =============  ==============================================================
+==========================  ==========  ===========  =============  ==============================================================
+Files                       Mode        ``scan_en``  ``test_mode``  Clocks
+==========================  ==========  ===========  =============  ==============================================================
+``bdm_func_CORNER.sdc``     Functional  0            0              ``clk_core`` 8.333 ns, ``clk_smp`` 16.666 ns, ``hclk`` 20.0 ns
+``bdm_shift_CORNER.sdc``    Scan shift  1            1              All three 40.0 ns, from the one test clock
+``bdm_capture_CORNER.sdc``  Capture     0            1              All three 40.0 ns, from the one test clock, 0.15 ns skew
+==========================  ==========  ===========  =============  ==============================================================
 
 Each file holds ``scan_en`` and ``test_mode`` at its mode's values by case
-analysis, so the chip must hold both low in functional operation and both
-high while shifting. The capture cycles of a scan test
-(``test_mode`` high, ``scan_en`` low) have no file of their own and are not
-timed.
+analysis, so the chip must hold both low in functional operation, both
+high while shifting, and ``test_mode`` high with ``scan_en`` low in the
+capture cycles of a scan test.
 
 The files are the sign-off constraints as resolved on the block, one for
 each mode and corner (``slow``, ``typ``, ``fast``): clocks and their
@@ -399,6 +400,26 @@ chain is 843 or 842 stages long and a load takes 843 test clock cycles. In
 ``test_mode`` every reset synchronizer passes its reset input through, and
 the SRAMs are disabled. In functional mode both ``scan_en`` and
 ``test_mode`` must be held low.
+
+A capture cycle runs with ``test_mode`` high and ``scan_en`` low, and the
+three clocks again come from the test clock. Your test-clock tree feeds the
+three clock ports, which lie within 877 um of each other on the south edge
+(``clk_smp`` at 650.40 um, ``clk_core`` at 1,436.64 um and ``hclk`` at
+1,527.36 um). Keep the skew between any two of them within 0.15 ns at every
+corner in capture. The capture constraints add this budget to the
+uncertainty of every path between two of the clocks, and every such path
+meets setup and hold with it.
+
+The first stages of the block's 27 synchronizers capture another clock's
+register, or a reset input, at a moment that the port skew decides, so your
+test program must mask what they capture. ``bdm_capture_mask.csv`` in the
+hand-off views lists them, one line for each flop with its clock, the clocks
+and start points that feed it, its chain and its position counted from the
+chain's scan input. ``make capture-mask`` writes it from the final netlist
+and the stitched chains, and stops where the capture constraints and the
+netlist disagree on which flops are first stages. Their capture paths carry
+``set_max_delay -ignore_clock_latency`` at the test-clock period and no
+hold check.
 
 The SRAMs' built-in self-test is tied off: every ``*_BIST_*`` pin of the
 eight macros is held at its inactive level in the RTL, and the scan chains

@@ -677,6 +677,44 @@ check counts the cycles in which it was active and fails a run in which it
 never was. ``make gating-idle-bad`` shows the enable check failing on a rotator
 gate that is enabled on every edge.
 
+Scan test
+---------
+
+Every register except the spare flops is a scan flop on one of eight chains,
+and the chip drives ``clk_core``, ``clk_smp`` and ``hclk`` from its one test
+clock of 25 MHz while ``test_mode`` is high. In ``test_mode`` every reset
+synchronizer passes its reset input, and the SRAMs are disabled. A scan
+test alternates two modes:
+
+=========  ===========  =============  ======================================
+Mode       ``scan_en``  ``test_mode``  Constraints
+=========  ===========  =============  ======================================
+Shift      1            1              ``constraints/bdm_shift.sdc``
+Capture    0            1              ``constraints/bdm_capture.sdc``
+=========  ===========  =============  ======================================
+
+In capture the registers take their functional inputs, the clock gates
+follow their enables, and paths between the three clocks are timed as
+paths of one clock. The chip's test-clock tree sets the skew between the
+three clock ports, which the block does not own. The chip must keep that
+skew within 0.15 ns, and the capture constraints add it to the uncertainty
+of every path between two of the clocks. The three ports lie within 877 um
+of each other on the south edge, so one branch of the chip's tree can meet
+this budget, and it is a quarter of the skew that the block allows itself.
+
+The first stage of a synchronizer captures another clock's register or a
+reset input as it stands at the capture edge, so its value depends on the
+skew between the ports. The test program must therefore mask the captured
+value of every synchronizer first stage: the 18 Gray pointer bits of the
+three queues, the 2 release toggles, ``CONTROL.ENABLE`` and the 6 reset
+inputs of the peer synchronizers, 27 flops in all. The capture constraints
+bound these paths to one test-clock period, measured without clock latency,
+and give them no hold check. ``make capture-mask`` writes the list with each
+flop's chain and position (``bdm_capture_mask.csv`` in the hand-off views),
+and fails where the constraints and the netlist disagree on which flops are
+first stages. Every other path, the queue words that the reading clock
+selects included, meets setup and hold in capture with the skew budget in.
+
 Floorplan
 ---------
 

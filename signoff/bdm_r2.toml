@@ -17,11 +17,6 @@ gds = "$results/$final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Run the kit's main rules alone, as a release does above 10,000 cells. Two
-# of the extra decks take over two hours on this die.
-[decks]
-extra_rules = false
-
 [[mode]]
 name = "func"
 sdc = ["constraints/bdm_func.sdc"]
