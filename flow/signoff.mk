@@ -352,6 +352,18 @@ scan-enable-arrival:
 	$(CLOCK_SESSION) BDM_SCAN_ENABLE_TABLE=$(HANDOFF)/scan_enable_arrival.csv \
 	openroad -no_init -exit -threads 4 scripts/scan_enable_arrival.tcl
 
+# Capture-mode slack by pair of clocks at each corner
+CAPTURE_PAIRS ?= $(HANDOFF)-work/capture_pairs.csv
+.PHONY: capture-pairs
+
+capture-pairs:
+	mkdir -p $(dir $(CAPTURE_PAIRS))
+	echo "corner,launch,capture,check,worst_ns,endpoints_within_1ns,failing" > $(CAPTURE_PAIRS)
+	for corner in slow typ fast; do \
+	  $(CLOCK_SESSION) BDM_SPEF_TYP=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef BDM_CORNER=$$corner \
+	  BDM_CAPTURE_PAIRS=$(CAPTURE_PAIRS) openroad -no_init -exit -threads 4 scripts/capture_pairs.tcl || exit 1; \
+	done
+
 # Scan flops that a capture test must mask, each with its capture exception
 CAPTURE_MASK_BAD ?= build/capture_mask_bad
 .PHONY: capture-mask-bad

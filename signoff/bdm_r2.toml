@@ -17,6 +17,11 @@ gds = "$results/$final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The base of record: every instance, pin and GDS layer of the routed layout
+[[rebuilt]]
+committed = "flow/release_2_0_base.txt"
+built = "build/base/r2.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bdm_func.sdc"]
