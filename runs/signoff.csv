@@ -28,16 +28,16 @@ bdm-eco1,synth_cells,110228
 bdm-eco1,timed_endpoints,38784
 bdm-eco1,wire_length_um,2.80289e+06
 bdm-r2,bench_cycles_per_pair,5524
-bdm-r2,cell_area_um2,1.01567e+06
+bdm-r2,cell_area_um2,1.01376e+06
 bdm-r2,core_area_um2,3.99755e+06
 bdm-r2,die_area_um2,4.12649e+06
-bdm-r2,excepted_endpoints,352
-bdm-r2,exceptions,24
-bdm-r2,hold_slack_ns,0.046112
-bdm-r2,max_delays_ns,24.999
+bdm-r2,excepted_endpoints,406
+bdm-r2,exceptions,28
+bdm-r2,hold_slack_ns,0.050035
+bdm-r2,max_delays_ns,64.999
 bdm-r2,period_ns,8.333
-bdm-r2,power_mw,32.2694
-bdm-r2,setup_slack_ns,0.766184
+bdm-r2,power_mw,31.915
+bdm-r2,setup_slack_ns,0.715769
 bdm-r2,synth_cells,108753
-bdm-r2,timed_endpoints,38786
-bdm-r2,wire_length_um,2.84226e+06
+bdm-r2,timed_endpoints,57963
+bdm-r2,wire_length_um,2.83816e+06
