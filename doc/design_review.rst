@@ -11,7 +11,10 @@ found R4-1 to R4-7. A review of release 1.0 found R5-1 to R5-5, and R5-1
 was fixed by the functional ECO of release 1.1. Each was fixed in the design,
 the flow, the bench or the views, or stated in the documents. Release 2.0
 closes R5-2, R5-3 and R5-4. A review of the plan of release 2.0 found R6-1
-to R6-5, and its clock-gating cases are listed after the table. The last
+to R6-5, and its clock-gating cases are listed after the table. A review of
+the plan to rebuild release 2.0 exactly, time its scan capture cycles and
+run the kit's complete DRC deck found R7-1 to R7-5, and the findings of
+those checks follow the clock-gating cases. The last
 column names the bench case or run, or the flow run or script, that covers
 it.
 
@@ -203,7 +206,7 @@ it.
      - The layout has no spare cells, so a logic fix found after tape-out, such as R5-1, would need every mask.
      - medium
      - From release 2.0 on, the flow adds 78 groups of 14 tied-off cells after global placement and scan stitching, with a group within 150 um of every point of the standard-cell area, 1.21% of the cell area. Every spare but the flops is ``dont_touch``, and the spare flops are in no scan chain.
-     - Floorplan check, seen failing on a renamed spare flop and on a floating spare input; release 2.0's layout (run 27), with every placed cell within 144.7 um of a group
+     - Floorplan check, seen failing on a renamed spare flop and on a floating spare input; release 2.0's base of record (run 32), with every placed cell within 143.6 um of a group
    * - R5-3
      - The fill is plain fill cells without the kit's decoupling cells, and only static drop is analysed, while about 47% of the 63.9 mW switches on the clock edge.
      - medium
@@ -248,27 +251,27 @@ it.
      - In capture the 27 synchronizer first stages (18 Gray pointer bits, 2 release toggles, ``CONTROL.ENABLE``, 6 reset inputs of peer synchronizers) are timed between clocks for the first time, and each such slack moves one for one with the skew between the three test-clock ports, which the chip sets. Repairing them with spare cells would fix a figure that the chip can undo.
      - high
      - The test program masks the 27 first stages (``bdm_capture_mask.csv`` in the hand-off views). Their capture paths get ``set_max_delay -ignore_clock_latency`` at the test-clock period and ``set_false_path -hold``, with the mask as the reason. Every other path between the clocks meets setup and hold with a test-clock skew budget of 0.15 ns as inter-clock uncertainty, which the integration notes give the chip.
-     - ``make capture-mask``, seen failing on constraints that leave 9 first stages out (``make capture-mask-bad``); sign-off's capture mode at slow, typical and fast (runs 31 and 33)
+     - ``make capture-mask``, seen failing on constraints that leave 9 first stages out (``make capture-mask-bad``); sign-off's capture mode at slow, typical and fast (runs 31 and 32)
    * - R7-2
      - Run 27's database may be gone, and ``doc/spare_cells.csv`` follows from the floorplan alone, so it cannot tell runs 26 and 27 apart.
      - high
      - Both databases still existed and were compared stage by stage (run 29): they part at the mirroring after the setup repair in placement, whose cell order follows heap addresses. Mirroring is skipped, so the layout that run 27 signed off cannot be rebuilt from its commit. Two builds from empty folders with different paths and environment sizes gave one layout (run 30), which is release 2.0's base of record, signed off again under ``bdm-r2``. ``flow/release_2_0_base.txt`` lists its instances, masters, places and orientations, fill included, its pins and outline, and a digest of each GDS layer.
-     - runs 29 and 30; sign-off's ``rebuilt`` check on ``flow/release_2_0_base.txt`` (run 33)
+     - runs 29 and 30; sign-off's ``rebuilt`` check on ``flow/release_2_0_base.txt`` (runs 31 and 33), which fails on run 27's layout
    * - R7-3
      - Signals and clocks route on Metal2 to Metal5, and an incremental detailed route also moves neighbouring nets and clock trunks, so a Metal5 keep fails, ``nets_rerouted`` exceeds the fix, and a moved trunk can take ``clk_smp``'s 28 ps of skew margin.
      - medium
      - An ECO routes only the changed nets, in a session where every other net is held as special wiring, on Metal2 to Metal4. No finding of release 2.0 called for an ECO, so none was made.
-     - runs 31 and 33: no capture-mode path and no marker of the complete deck to fix
+     - runs 31 and 32: no capture-mode path and no marker of the complete deck to fix
    * - R7-4
      - Cell goals at 0 and ``base_layers`` stay in force when a finding needs new cells, and release 2.0 has no free sites, so any added cell also displaces fill.
      - medium
      - A fallback configuration would keep logic, pins, pin order, outline and clock tree, and placement with the displaced fill under ``except``, set ``cells_added`` to the counted figure and not claim the base layers. No finding needed it.
-     - runs 31 and 33
+     - runs 31 and 32
    * - R7-5
      - An own comparison of the base would copy sign-off's ``rebuilt`` and ``frozen`` checks.
      - low
      - The base list is a generated file (``scripts/base_list.py``, ``make base-list``) named under ``[[rebuilt]]`` in ``signoff/bdm_r2.toml``. The project compares nothing itself.
-     - sign-off's ``rebuilt`` check (run 33)
+     - sign-off's ``rebuilt`` check (runs 31 and 33)
 
 Clock-gating cases
 ------------------
@@ -298,3 +301,36 @@ hides. Each case has the run, check or argument that covers it.
    * - Scan shift
      - Every gate's test enable is ``scan_en``, so every gate is open while the chains shift, and scan stitching traces clock roots through the gates as it did for release 1.1's gates.
      - the scan shift simulation through all eight chains on release 2.0's netlist (run 27); sign-off's shift mode
+
+Findings of scan capture and the complete deck
+----------------------------------------------
+
+Both checks ran on release 2.0's base of record (runs 31 and 32). None of
+their findings calls for a change of the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Finding
+     - Argument
+     - Covered by
+   * - Capture paths into the 27 synchronizer first stages
+     - Their capture depends on the test-clock skew, which the chip sets. They are masked by the test program, bounded to one test-clock period without clock latency and given no hold check (R7-1).
+     - ``make capture-mask`` and ``make capture-mask-bad``; sign-off's capture mode (run 32)
+   * - Queue words read across clocks in capture (event words into the sequencer, result words into ``hrdata``, descriptor words into the sequencer)
+     - Timed with the 0.15 ns test-clock skew budget as inter-clock uncertainty, no exception. The worst meets hold by 0.099 ns at the fast corner, so it tolerates 0.249 ns of port skew.
+     - sign-off's capture mode at slow, typical and fast; ``make capture-pairs`` (run 31)
+   * - Lockup latches into the next chain's ``SCD`` pins in capture
+     - ``scan_en`` is low, so ``SCD`` is not selected, and the check still meets hold by over 19.8 ns, half a test-clock period.
+     - ``make capture-pairs`` (run 31)
+   * - Paths within one clock in capture
+     - Capture times the functional paths at the test clock, and the worst hold (+0.050 ns, ``clk_core``, fast) is the functional mode's.
+     - sign-off's capture mode (run 32)
+   * - The kit's extra DRC rules (front end, latch-up, metal, via, fill and slot extras)
+     - No marker in any of the six decks, nor in the main rules.
+     - sign-off's drc check with the complete deck (runs 31 and 32)
+   * - The kit's density rules
+     - Not run, since the block carries no metal fill of its own. Metal fill is left to the chip.
+     - not covered; listed in the README
+

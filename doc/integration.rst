@@ -10,7 +10,7 @@ Release 2.0
 -----------
 
 Release 2.0 replaces release 1.1 in the chip. Its function, ports and
-registers are those of release 1.1, and it draws 32.27 mW on the workload
+registers are those of release 1.1, and it draws 31.92 mW on the workload
 where release 1.1 draws 63.89 mW. It is a new netlist and a new layout on
 the same outline. For the chip the two releases compare as follows:
 
@@ -25,29 +25,44 @@ SDC                   The same port budgets, modes and exceptions. Some ports
 GDS, netlist          New: 43 clock gates (15 before), clock leaves of
                       ``sg13g2_buf_4``, 1,092 spare cells, decoupling fill
 SPEF, Liberty         New, written from release 2.0's layout (see below)
-Power                 32.27 mW on the workload, typical corner (run 27)
+Power                 31.92 mW on the workload, typical corner (run 32)
 ====================  ===========================================================
+
+Release 2.0's layout is the base of record of runs 30 and 32. It replaces
+the layout of run 27, which cannot be rebuilt from its commit (see the
+release note), so if you took release 2.0's views from run 27, take them
+again: GDS, netlist, SPEF, Liberty and SDC views all change, while the LEF,
+pins, pin order, outline, supply pins and port budgets stay as they were
+(``make pin-outline``). Release 2.0 adds the views of the scan capture mode
+(``bdm_capture_CORNER.sdc``) and the capture mask (``bdm_capture_mask.csv``),
+and asks the chip to hold the test-clock skew between the three clock ports
+within 0.15 ns in capture (see Test).
 
 Time the chip again with release 2.0's views. The ``clk_smp`` tree arrives
 later than in release 1.1 (mean latency 2.39 ns at slow, against 2.09 ns),
 so the hold times of the sample ports grew and their setup times shrank.
-Against release 1.1 (run 21) the Liberty views of release 2.0 (run 27)
-differ as follows, by the largest change over each group of pins:
+Against release 1.1 (run 21) the Liberty views of release 2.0 (run 32)
+differ as follows, by the change of largest size over each group of pins
+(the worst value of each arc's tables):
 
 =================================  ============================  ========  ========  ========
 Arc                                Pins                          Slow      Typical   Fast
 =================================  ============================  ========  ========  ========
-Hold                               ``smp_*``                     +588 ps   +362 ps   +250 ps
-Hold                               ``rst_smp_n``                 +1346 ps  +810 ps   +538 ps
-Hold                               ``hresetn``                   +885 ps   +569 ps   +405 ps
-Hold                               ``scan_*``                    +707 ps   +426 ps   +262 ps
-Hold                               ``ahb_*``                     +162 ps   +85 ps    +52 ps
-Setup                              ``ahb_*``                     -793 ps   -512 ps   -326 ps
-Setup                              ``rst_core_n``                +933 ps   +573 ps   +388 ps
-Clock-to-output                    ``ahb_*``                     +349 ps   +195 ps   +114 ps
-Clock-to-output                    ``dec_*``                     +145 ps   +76 ps    +22 ps
-Clock tree path, latest            ``clk_smp``                   +444 ps   +262 ps   +156 ps
+Hold                               ``smp_*``                     +583 ps   +358 ps   +246 ps
+Hold                               ``rst_smp_n``                 +1356 ps  +812 ps   +537 ps
+Hold                               ``hresetn``                   +860 ps   +557 ps   +399 ps
+Hold                               ``scan_*``                    +634 ps   +388 ps   +239 ps
+Hold                               ``ahb_*``                     -378 ps   -214 ps   -139 ps
+Setup                              ``ahb_*``                     -899 ps   -494 ps   -318 ps
+Setup                              ``rst_core_n``                +930 ps   +574 ps   +391 ps
+Clock-to-output                    ``ahb_*``                     +338 ps   +187 ps   +107 ps
+Clock-to-output                    ``dec_*``                     +135 ps   -92 ps    -83 ps
+Clock tree path, latest            ``clk_smp``                   +443 ps   +259 ps   +153 ps
 =================================  ============================  ========  ========  ========
+
+Against the views of run 27, the largest changes at the slow corner are in
+the AHB inputs (setup -594 ps, hold +586 ps) and the scan inputs (hold -489
+ps). The ``clk_smp`` tree path changed by under 2 ps.
 
 Every arc still meets the port budgets of the specification, which
 sign-off checks from the mean clock arrival at the registers. The resets'
@@ -223,11 +238,11 @@ TopMetal2 straps wider than 5 um side by side for over 50 um, keep them 5 um
 apart (the kit's TM2.bR).
 
 From release 2.0 on, the block's fill places the kit's decoupling cells
-first: 12,204 ``sg13g2_decap_4`` and 94,106 ``sg13g2_decap_8`` cells, about
-3.39 nF at the slow corner and 3.56 nF at the typical corner, for 0.079 mW
-of leakage (run 27). The capacitance is an estimate from the kit's models
+first: 12,042 ``sg13g2_decap_4`` and 94,349 ``sg13g2_decap_8`` cells, about
+3.40 nF at the slow corner and 3.57 nF at the typical corner, for about
+0.08 mW of leakage (run 32). The capacitance is an estimate from the kit's models
 (run 20), without the well junctions and the wiring. Only static drop was
-analysed, 0.088% at the workload's 32.3 mW in release 2.0 (run 27), and
+analysed, 0.093% at the workload's 31.9 mW in release 2.0 (run 32), and
 dynamic drop was not, although about a third of the block's power is drawn
 by the clock network on the clock edges. The chip must analyse the block's
 dynamic drop and provide any decoupling beyond the block's own. Releases
@@ -460,7 +475,7 @@ alone. Each group holds two NAND2, two NOR2 and two inverters, a MUX2, an
 A21O, a BUF2 and a resettable flop, with the tie cells that hold their
 inputs low, and no point of the standard-cell area is more than 150 um from
 a group. The specification's section on the floorplan gives the mix, the
-grid and the names. Release 2.0's layout (run 27) has these figures:
+grid and the names. Release 2.0's layout (run 32) has these figures:
 
 ================  ========================================
 Quantity          Release 2.0
@@ -468,7 +483,7 @@ Quantity          Release 2.0
 Groups            78, on tiles of 202 x 202 um
 Spare cells       1,092
 Area              12,313 um2, 1.21% of the standard cells
-Largest distance  144.7 um from any placed cell to the
+Largest distance  143.6 um from any placed cell to the
                   centre of the nearest group
 ================  ========================================
 
@@ -483,7 +498,7 @@ expect every register to be a scan flop, exclude these by name.
 folder from the final layout. It has one line per group with its name, the
 mean position of its cells in um and the names of its cells (columns
 ``group``, ``x_um``, ``y_um`` and ``cells``). ``doc/spare_cells.csv`` is
-that file for release 2.0 (run 27).
+that file for release 2.0 (run 32).
 
 A metal-only ECO changes only the block's metal and via layers, and keeps
 its outline, pins and abstract, which ``make pin-outline`` holds to release

@@ -7,9 +7,51 @@ Release 2.0
 Release 2.0 is the power-recovery release of ``bdm``. Its function, ports,
 pins, outline, supply pins and SDC budgets are those of release 1.1, and
 every target of release 1.1 holds. It has a new netlist and a new layout,
-and draws 32.27 mW on the workload where release 1.1 draws 63.89 mW, against
+and draws 31.92 mW on the workload where release 1.1 draws 63.89 mW, against
 a target of at most 57.5 mW (10% below release 1.1). It also carries spare
 cells for metal-only ECOs and decoupling fill.
+
+Base of record
+~~~~~~~~~~~~~~
+
+The layout that run 27 signed off cannot be rebuilt from its commit
+``b6b8904``. The flow's mirroring step after the setup repair in placement
+visits cells in an order that follows their heap addresses, so the size of
+the process environment decided the orientation of two cells there, and the
+clock tree, the repairs and the routing followed (run 29). Run 26 and run 27
+built different layouts from equal inputs for that reason. Commit
+``f1b8f24`` skips mirroring, and two builds from empty folders with
+different paths and environments then gave the same routed database,
+netlist and DEF, and GDS shapes equal on every layer (run 30).
+
+That rebuilt layout is release 2.0's base of record. It replaces run 27's
+layout in every view, and it was signed off again under ``bdm-r2`` (runs 31
+and 32). ``flow/release_2_0_base.txt`` lists its instances with master,
+place and orientation (fill and decoupling cells included), its pins, die
+and core, and a digest of each GDS layer's shapes. ``scripts/base_list.py``
+writes it (``make base-list``), and sign-off's rebuilt check holds every
+later build to it.
+
+Scan capture and the complete DRC deck
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks that a chip team runs before tape-out were added to release
+2.0's sign-off and run on the base of record (run 31). The capture cycles
+of a scan test are timed in a mode of their own,
+``constraints/bdm_capture.sdc``, at the slow, typical and fast corners. It
+holds ``scan_en`` low and ``test_mode`` high, takes all three clocks from
+the 25 MHz test clock, and adds a test-clock skew budget of 0.15 ns between
+the clock ports, which the chip must meet, to every path between two
+clocks. The 27 synchronizer first stages are masked by the test program and
+listed in ``bdm_capture_mask.csv``, and their capture paths carry a bound
+of one period and no hold check. No path fails in capture at any corner.
+The worst path between clocks, an event-queue word read by the sequencer,
+meets hold by 0.099 ns at the fast corner with the budget in. The kit's
+complete DRC deck, the extra rules included, found no marker.
+
+Neither check found anything to fix, so no ECO was made and there is no
+release 2.1. Release 2.0's configuration gained the capture mode and the
+complete deck, and the base of record is signed off with both.
 
 Baseline
 ~~~~~~~~
@@ -35,6 +77,7 @@ Release 1.1                                            63.89 mW          21
 Clock leaves of ``sg13g2_buf_4`` in place of           52.78 mW          24
 ``sg13g2_buf_16``, and decoupling fill
 28 clock gates more (R5-4), spare cells (R5-2)         32.27 mW          26, 27
+No mirroring in placement, base of record              31.92 mW          32
 =====================================================  ================  =========
 
 The tree builder now drives the register leaves with ``sg13g2_buf_4`` and
@@ -62,22 +105,22 @@ Power by group
 ~~~~~~~~~~~~~~
 
 ``make power-groups`` splits sign-off's figure. Release 1.1's figures are
-from run 23, release 2.0's from run 27:
+from run 23, run 27's and the base of record's from their sign-off runs:
 
-======================  ===========  ===========
-Group                   Release 1.1  Release 2.0
-======================  ===========  ===========
-Clock tree and gates    29.93 mW     10.79 mW
-Registers               23.55 mW     11.24 mW
-Logic and hold cells    8.16 mW      8.00 mW
-Macros                  2.24 mW      2.24 mW
-Total                   63.89 mW     32.27 mW
-======================  ===========  ===========
+======================  ===========  ===========  ====================
+Group                   Release 1.1  Run 27       Release 2.0 (run 32)
+======================  ===========  ===========  ====================
+Clock tree and gates    29.93 mW     10.79 mW     10.47 mW
+Registers               23.55 mW     11.24 mW     11.24 mW
+Logic and hold cells    8.16 mW      8.00 mW      7.97 mW
+Macros                  2.24 mW      2.24 mW      2.24 mW
+Total                   63.89 mW     32.27 mW     31.92 mW
+======================  ===========  ===========  ====================
 
 Leakage rose from 0.017 to 0.096 mW, 0.079 mW of it in the decoupling
 cells. By unit, the aligner fell from 14.5 to 4.2 mW, the peak search from
 5.1 to 0.6 mW, the combiner from 4.8 to 0.9 mW and the sequencer from 2.2 to
-0.3 mW. The correlator (10.1 mW) and the two sample buffers (3.7 mW each)
+0.3 mW. The correlator (10.1 mW) and the two sample buffers (3.6 mW each)
 are now the largest units. The correlator's lanes were already gated and
 work through the search, and the buffers' read sides feed the
 ``read_capture`` group.
@@ -94,12 +137,13 @@ within 150 um (R5-2). Each group holds two ``sg13g2_nand2_1``, two
 all. Their inputs are tied low and their outputs are open. Every spare but
 the flops is ``dont_touch``, and the flops are in no scan chain.
 ``make spare-locations`` writes each group's place from the layout, and
-``doc/spare_cells.csv`` is that file for release 2.0.
+``doc/spare_cells.csv`` is that file for release 2.0's base of record (run 32).
 
-The fill places the kit's decoupling cells first (R5-3): 12,204
-``sg13g2_decap_4`` and 94,106 ``sg13g2_decap_8``, 1,283,793 um2. From the
-kit's models (run 20), they give about 3.39 nF at the slow corner and
-3.56 nF at the typical corner. These are estimates, which leave out the well
+The fill places the kit's decoupling cells first (R5-3). The base of
+record holds 12,042 ``sg13g2_decap_4`` and 94,349 ``sg13g2_decap_8``,
+1,285,704 um2 (run 27 held 12,204 and 94,106). From the kit's models (run
+20), they give about 3.40 nF at the slow corner and 3.57 nF at the typical
+corner. These are estimates, which leave out the well
 junctions and the wiring. Dynamic drop was not analysed.
 
 Sign-off
@@ -107,39 +151,48 @@ Sign-off
 
 Release 2.0 is signed off with ``signoff/bdm_r2.toml`` (name ``bdm-r2``),
 which includes the locked limits, adds the goal ``power_mw`` at most 57.5,
-and otherwise keeps release 1.1's modes, corners, port budgets, crossings
-and exceptions. ``make signoff`` from an empty ``build/`` at commit
-``b6b8904`` (run 27) built the layout and gave SIGNOFF PASS, and every own
-check and view check passed. ``signoff run signoff/bdm_r2.toml --release``
-passed on the same layout with nothing open (run 28).
+keeps release 1.1's functional and shift modes, corners, port budgets,
+crossings and exceptions, and adds the capture mode, the kit's complete DRC
+deck and the rebuilt check on ``flow/release_2_0_base.txt``. ``make
+signoff`` from an empty ``build/`` at commit ``df783ab`` (run 32) built the
+base of record and gave SIGNOFF PASS, and every own check and view check
+passed. ``signoff run signoff/bdm_r2.toml --release`` at commit ``bc7aa1e``
+passed on the same layout with nothing open, the rebuilt check included
+(run 33). Run 27's figures are those of the layout that the base of record
+replaced:
 
-================================  ====================  ====================
-Figure                            Release 1.1 (run 21)  Release 2.0 (run 27)
-================================  ====================  ====================
-Power, workload                   63.89 mW              32.27 mW
-Placed cells                      62,771                63,358
-Cell area                         1,020,197 um2         1,015,667 um2
-Hold cells                        558 (0.89%)           703 (1.14%)
-Setup, slow, functional           +0.592 ns             +0.766 ns
-Hold, worst of every corner       +0.050 ns             +0.046 ns
-clk_core insertion delay, slow    2.451 ns              2.420 ns
-Mean clk_core latency, slow       2.117 ns              2.120 ns
-Skew, unscheduled, slow           0.368 ns (clk_core)   0.572 ns (clk_smp)
-Scheduled groups, worst distance  49 ps                 73 ps
-Static IR drop                    0.084%                0.088%
-Bench cycles per pair             5,524                 5,524
-Mutants, whole draw / control     26 of 30 / 18 of 20   26 of 30 / 18 of 20
-================================  ====================  ====================
+================================  ====================  ====================  ====================
+Figure                            Release 1.1 (run 21)  Run 27                Release 2.0 (run 32)
+================================  ====================  ====================  ====================
+Power, workload                   63.89 mW              32.27 mW              31.92 mW
+Placed cells                      62,771                63,358                63,252
+Cell area                         1,020,197 um2         1,015,667 um2         1,013,762 um2
+Hold cells                        558 (0.89%)           703 (1.14%)           645 (1.05%)
+Setup, slow, functional           +0.592 ns             +0.766 ns             +0.716 ns
+Hold, worst of every corner       +0.050 ns             +0.046 ns             +0.050 ns
+Capture, worst hold               not timed             not timed             +0.050 ns
+clk_core insertion delay, slow    2.451 ns              2.420 ns              2.374 ns
+Mean clk_core latency, slow       2.117 ns              2.120 ns              2.118 ns
+Skew, unscheduled, slow           0.368 ns (clk_core)   0.572 ns (clk_smp)    0.525 ns (clk_core)
+Scheduled groups, worst distance  49 ps                 73 ps                 77 ps
+Static IR drop                    0.084%                0.088%                0.093%
+DRC markers, extra rules          not run               not run               0
+Bench cycles per pair             5,524                 5,524                 5,524
+Mutants, whole draw / control     26 of 30 / 18 of 20   26 of 30 / 18 of 20   26 of 30 / 18 of 20
+================================  ====================  ====================  ====================
 
-The skew among unscheduled ``clk_smp`` sinks is within 28 ps of its 0.6 ns
-limit and that of ``clk_core`` within 44 ps, since the gated branches are
+The skew among unscheduled ``clk_core`` sinks is within 75 ps of its 0.6 ns
+limit and that of ``clk_smp`` within 110 ps, since the gated branches are
 balanced against the free ones only coarsely by the tree builder.
 
 Views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` writes release 2.0's views to ``build/handoff/r2`` and
-checks them as release 1.0's (below). The own check ``pin-outline`` compares
+checks them as release 1.0's (below). The SDC views of the capture mode are
+checked as the others are (141 of the 390 paths compared in run 32), and
+the capture mask is written by a check that fails where the capture
+constraints and the netlist disagree. The own check ``pin-outline`` compares
 the layout's die, core, pins, pin shapes, supply pins and pin order with
 ``flow/release_1_1_pins.txt``, which ``scripts/pin_outline.tcl`` wrote from
 release 1.1's database, and they are equal. The integration notes say what

@@ -813,7 +813,7 @@ are the exception, because the clock tree builder stops on a ``dont_touch``
 register. Before an ECO connects a spare, it must clear ``dont_touch`` on the
 cell and on the tie net that it disconnects.
 
-The figures below are those of release 2.0's layout (run 27). The share is
+The figures below are those of release 2.0's base of record (run 32). The share is
 taken of release 1.1's 1,019,598 um2 of standard cells, which leaves out
 fill and antenna diodes as the hold-buffer budget does.
 
@@ -824,7 +824,7 @@ Groups                                          78
 Spare cells                                     1,092
 Spare cell area                                 12,313 um2 (1.21%)
 Largest distance from the area to a group       145.0 um
-Largest distance from a placed cell to a group  144.7 um (routed layout)
+Largest distance from a placed cell to a group  143.6 um (routed layout)
 ==============================================  ======================================
 
 The floorplan check asserts the groups and their mix, that every spare input
@@ -897,7 +897,7 @@ are legalized, and only the nets that they touch are routed again.
 Schedule as built
 ~~~~~~~~~~~~~~~~~
 
-The figures below are those of release 2.0's layout (run 27), measured
+The figures below are those of release 2.0's base of record (run 32), measured
 with the parasitics that sign-off extracted. Release 1.0's layout (run 17)
 had the same groups within 49 ps of their offsets.
 ``make skew-schedule`` measures them and writes the same table as the
@@ -907,16 +907,16 @@ rising clock edge at a sink, with the 5% derate of the constraints.
 ================  ============  =====  ======  ========  ================  =========  ========
 Group             Clock         Sinks  Corner  Latency   Unscheduled mean  Offset     Planned
 ================  ============  =====  ======  ========  ================  =========  ========
-``sram_read``     ``clk_core``  8      slow    1.447 ns  2.120 ns          -0.673 ns  -0.60 ns
-\                                      fast    0.629 ns  0.939 ns          -0.310 ns  -0.29 ns
-``read_capture``  ``clk_core``  208    slow    2.309 ns  2.120 ns          +0.189 ns  +0.25 ns
-\                                      fast    1.003 ns  0.939 ns          +0.063 ns  +0.12 ns
-``sram_write``    ``clk_smp``   8      slow    1.753 ns  2.387 ns          -0.634 ns  -0.60 ns
-\                                      fast    0.770 ns  1.045 ns          -0.275 ns  -0.29 ns
+``sram_read``     ``clk_core``  8      slow    1.440 ns  2.118 ns          -0.677 ns  -0.60 ns
+\                                      fast    0.626 ns  0.933 ns          -0.306 ns  -0.29 ns
+``read_capture``  ``clk_core``  208    slow    2.295 ns  2.118 ns          +0.177 ns  +0.25 ns
+\                                      fast    0.997 ns  0.933 ns          +0.064 ns  +0.12 ns
+``sram_write``    ``clk_smp``   8      slow    1.754 ns  2.402 ns          -0.648 ns  -0.60 ns
+\                                      fast    0.767 ns  1.051 ns          -0.285 ns  -0.29 ns
 ================  ============  =====  ======  ========  ================  =========  ========
 
 Every group lies within 150 ps of its offset at both corners. The farthest
-is ``sram_read`` at slow, 73 ps early of -0.60 ns.
+is ``sram_read`` at slow, 77 ps early of -0.60 ns.
 
 Each clock's insertion delay is its latest arrival at any sink, scheduled
 groups included. Mean latency and skew are taken over its unscheduled
@@ -929,9 +929,9 @@ free ones only coarsely, so the skew is larger than release 1.1's
 Clock         Unscheduled sinks  Insertion delay     Mean latency        Skew
                                  (slow, fast)        (slow, fast)        (slow, fast)
 ============  =================  ==================  ==================  ==================
-``clk_core``  5,315              2.420, 1.055 ns     2.120, 0.939 ns     0.556, 0.237 ns
-``clk_smp``   1,077              2.562, 1.148 ns     2.387, 1.045 ns     0.572, 0.291 ns
-``hclk``      132                2.345, 1.001 ns     2.264, 0.975 ns     0.127, 0.045 ns
+``clk_core``  5,315              2.374, 1.075 ns     2.118, 0.933 ns     0.525, 0.264 ns
+``clk_smp``   1,077              2.561, 1.145 ns     2.402, 1.051 ns     0.490, 0.249 ns
+``hclk``      132                2.321, 0.994 ns     2.253, 0.969 ns     0.112, 0.044 ns
 ============  =================  ==================  ==================  ==================
 
 Parameters

@@ -39,4 +39,9 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 26     ``ee10d70``, ``r2_eco``             sign-off     +0.724     0          +0.042    0         0      1,015,645 um2             :doc:`r026-clock-gates`
 27     ``b6b8904``, ``r2_eco``             sign-off     +0.766     0          +0.046    0         0      1,015,667 um2             :doc:`r027-release-2-0-build`
 28     ``b6b8904``, ``r2_eco``             release      +0.766     0          +0.046    0         0      1,015,667 um2             :doc:`r028-release-2-0`
+29     on runs 26 and 27                   placement    \-         \-         \-        \-        \-     \-                        :doc:`r029-mirroring-order`
+30     ``f1b8f24``, ``r2_eco``, twice      ECO, GDS     \-         \-         \-        0         0      1,013,762 um2             :doc:`r030-two-builds`
+31     ``34c5bfa``, on run 30              sign-off     +0.716     0          +0.050    0         0      1,013,762 um2             :doc:`r031-capture-and-complete-deck`
+32     ``df783ab``, ``r2_eco``             sign-off     +0.716     0          +0.050    0         0      1,013,762 um2             :doc:`r032-release-2-0-base`
+33     ``bc7aa1e``, on run 32              release      +0.716     0          +0.050    0         0      1,013,762 um2             :doc:`r033-release-2-0-base`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
