@@ -8,18 +8,18 @@ environment, the other at ``/var/cache/r2-base-bb-longer-path`` with a
 (4 for placement and the tree, 6 for routing and the ECO, 8 for sign-off's
 extraction), beside other runs.
 
-=================================  ====================================
-File                               The two builds
-=================================  ====================================
-``3_5_place_dp.odb``               equal, and equal to run 29's step
-``4_cts.odb``                      equal
-``5_1_grt.odb``                    differ in 18 MB of the file's bytes
-``route.guide``                    equal
-``5_2_route.odb``, ``6_final.*``   equal
+===================================  ====================================
+File                                 The two builds
+===================================  ====================================
+``3_5_place_dp.odb``                 equal, and equal to run 29's step
+``4_cts.odb``                        equal
+``5_1_grt.odb``                      differ in 18 MB of the file's bytes
+``route.guide``                      equal
+``5_2_route.odb``, ``6_final.*``     equal
 ``r2_eco/6_final.odb``, DEF, ``.v``  equal
-``r2_eco/6_final.gds``             equal but for the GDS header's dates
-``build/base/r2.txt``              equal
-=================================  ====================================
+``r2_eco/6_final.gds``               equal but for the GDS header's dates
+``build/base/r2.txt``                equal
+===================================  ====================================
 
 The two ``5_1_grt.odb`` hold the same instances, places, orientations,
 nets and connections, and the guides that the router writes are equal, so

@@ -14,31 +14,23 @@ Sign-off timed ``constraints/bdm_capture.sdc`` at the slow, typical and fast
 corners with the 5% derates, and every setup, hold, recovery, removal and
 gating check passed. ``make capture-pairs`` then tabled each pair of clocks
 on the same parasitics. No endpoint fails in any class at any corner, so
-the findings call for no repair:
+the findings call for no repair. Worst hold slack in ns, with the endpoints within 1 ns of failing in
+parentheses; no endpoint fails:
 
-=================  =====================  ======================  ======================  ======================
-Crossing           Endpoint group         Worst hold, slow        Worst hold, typical     Worst hold, fast
-=================  =====================  ======================  ======================  ======================
-``clk_smp`` to     sequencer event        +0.531 ns (60 within    +0.251 ns (80)          +0.099 ns (80)
-``clk_core``       fields, from event     1 ns, 0 failing)
-                   queue words
-``clk_core`` to    ``hrdata``, from       +0.613 ns (16)          +0.313 ns (32)          +0.125 ns (32)
-``hclk``           result queue words
-``hclk`` to        sequencer descriptor   +1.093 ns (0)           +0.552 ns (13)          +0.274 ns (13)
-``clk_core``       fields, from
-                   descriptor words
-``clk_core`` to    only masked first      no hold check           no hold check           no hold check
-``clk_smp``, and   stages
-``clk_smp`` to
-``hclk``
-``hclk`` to        lockup latches         +20.235 ns              +20.017 ns              +19.895 ns
-``clk_smp``
-``clk_core``       within the clock       +0.161 ns               +0.085 ns               +0.050 ns
-``clk_smp``        within the clock       +0.258 ns               +0.146 ns               +0.052 ns
-``hclk``           within the clock       +0.251 ns               +0.114 ns               +0.049 ns
-=================  =====================  ======================  ======================  ======================
+====================  ==================================================  =============  =============  =============
+Launch to capture     Endpoint group                                      Slow           Typical        Fast
+====================  ==================================================  =============  =============  =============
+clk_smp to clk_core   sequencer event fields, from event queue words      +0.531 (60)    +0.251 (80)    +0.099 (80)
+clk_core to hclk      hrdata, from result queue words                     +0.613 (16)    +0.313 (32)    +0.125 (32)
+hclk to clk_core      sequencer descriptor fields, from descriptor words  +1.093 (0)     +0.552 (13)    +0.274 (13)
+clk_core to clk_smp   masked first stages only                            no hold check  no hold check  no hold check
+clk_smp to hclk       masked first stages only                            no hold check  no hold check  no hold check
+hclk to clk_smp       lockup latches into SCD                             +20.235 (0)    +20.017 (0)    +19.895 (0)
+clk_core to clk_core  within the clock                                    +0.161         +0.085         +0.050
+clk_smp to clk_smp    within the clock                                    +0.258         +0.146         +0.052
+hclk to hclk          within the clock                                    +0.251         +0.114         +0.049
+====================  ==================================================  =============  =============  =============
 
-The figures in parentheses count the endpoints within 1 ns of failing.
 Every crossing's hold includes the 0.15 ns test-clock skew budget as
 inter-clock uncertainty, so the worst crossing, an event word into
 ``u_sequencer.noise_b[9]`` at the fast corner, would still meet hold at a

@@ -62,8 +62,7 @@ Setup, slow, functional            +0.766 ns             +0.716 ns
 Hold, slow / typical / fast        +0.189 / +0.107 /     +0.161 / +0.085 /
                                    +0.046 ns             +0.050 ns
 Capture, worst hold                not timed             +0.050 ns (fast)
-Skew, unscheduled, slow,           0.556 / 0.572 ns      0.525 / 0.490 ns
-``clk_core`` / ``clk_smp``
+Skew, core / smp, slow             0.556 / 0.572 ns      0.525 / 0.490 ns
 ``clk_core`` insertion, slow       2.420 ns              2.374 ns
 Mean ``clk_core`` latency, slow    2.120 ns              2.118 ns
 Mean ``clk_smp`` latency, slow     2.387 ns              2.402 ns
