@@ -4,8 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
-# Release 2.0, the design being built
-SIGNOFF_CONFIG ?= signoff/bdm_r2.toml
+# Release 3.0, the design being built
+SIGNOFF_CONFIG ?= signoff/bdm_r3.toml
 
 .PHONY: all ci cases check-cases reference check-reference model-test bench mutants coverage early signoff clean
 

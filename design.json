@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "clk_core", "period_ns": 6.667, "target_ns": 6.667},
     {"port": "clk_smp", "period_ns": 16.666, "target_ns": 16.666},
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
   ],

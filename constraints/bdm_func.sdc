@@ -1,8 +1,8 @@
 # Illinois-BDM functional mode
 
-# clk_core
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
-set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+# clk_core, 150 MHz; setup uncertainty 3% of the period
+create_clock -name clk_core -period 6.667 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_smp
@@ -66,11 +66,12 @@ set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_outputs
 set_output_delay {*}[at_mean_arrival hclk] -max 10.0 $ahb_outputs
 
 # Decoder port
+# 3.3 ns of 8.333 ns in release 2.0, the same share of 6.667 ns
 set decoder_outputs [get_ports dec_* -filter "direction == output"]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports dec_ready]
-set_input_delay {*}[at_mean_arrival clk_core] -max 3.3 [get_ports dec_ready]
+set_input_delay {*}[at_mean_arrival clk_core] -max 2.64 [get_ports dec_ready]
 set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $decoder_outputs
-set_output_delay {*}[at_mean_arrival clk_core] -max 3.3 $decoder_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -max 2.64 $decoder_outputs
 
 # Resets, each on its own clock
 # A reset is asserted asynchronously and only its release is timed. Its
@@ -79,7 +80,7 @@ set_output_delay {*}[at_mean_arrival clk_core] -max 3.3 $decoder_outputs
 # hresetn also releases the AHB response registers directly, so its budget
 # is their recovery and removal path as well.
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports rst_core_n]
-set_input_delay {*}[at_mean_arrival clk_core] -max 1.667 [get_ports rst_core_n]
+set_input_delay {*}[at_mean_arrival clk_core] -max 1.333 [get_ports rst_core_n]
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 [get_ports rst_smp_n]
 set_input_delay {*}[at_mean_arrival clk_smp] -max 3.333 [get_ports rst_smp_n]
 set_input_delay {*}[at_mean_arrival hclk] -min 0.0 [get_ports hresetn]
@@ -117,29 +118,29 @@ set result_words [get_cells -hierarchical u_ahb_regs.u_result_fifo.g_word*.word_
 # clk_smp to clk_core: rst_smp_n and the event queue's write pointer enter
 # bdm_sync stages, bounded to one clk_core period so that a Gray step lands in
 # one cycle. Hold is meaningless across unrelated clocks.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_smp] -to $core_first_stages
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk_smp] -to $core_first_stages
 # No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_smp] -to $core_first_stages
 # clk_smp to clk_core: an event word is written a full write-pointer
 # synchronization before clk_core reads it, and is bounded to one clk_core period.
-set_max_delay 8.333 -ignore_clock_latency -from $event_words -to [get_clocks clk_core]
+set_max_delay 6.667 -ignore_clock_latency -from $event_words -to [get_clocks clk_core]
 # No hold check between unrelated clocks
 set_false_path -hold -from $event_words -to [get_clocks clk_core]
 
 # hclk to clk_core: hresetn, the descriptor queue's write pointer and the
 # result queue's read pointer enter bdm_sync stages within one clk_core period.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks hclk] -to $core_first_stages
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks hclk] -to $core_first_stages
 # No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks hclk] -to $core_first_stages
 # hclk to clk_core: a descriptor word is stable from its write until the
 # synchronized write pointer shows it to clk_core.
-set_max_delay 8.333 -ignore_clock_latency -from $descriptor_words -to [get_clocks clk_core]
+set_max_delay 6.667 -ignore_clock_latency -from $descriptor_words -to [get_clocks clk_core]
 # No hold check between unrelated clocks
 set_false_path -hold -from $descriptor_words -to [get_clocks clk_core]
 
 # clk_core to clk_smp: rst_core_n, the release toggles and the event queue's
 # read pointer enter bdm_sync stages within one clk_core period.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to $smp_first_stages
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk_core] -to $smp_first_stages
 # No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_core] -to $smp_first_stages
 
@@ -151,12 +152,12 @@ set_false_path -hold -from [get_clocks hclk] -to $smp_first_stages
 
 # clk_core to hclk: rst_core_n, the result queue's write pointer and the
 # descriptor queue's read pointer enter bdm_sync stages within one clk_core period.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to $hclk_first_stages
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk_core] -to $hclk_first_stages
 # No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_core] -to $hclk_first_stages
 # clk_core to hclk: a result word is stable from its write until the
 # synchronized write pointer shows it to hclk.
-set_max_delay 8.333 -ignore_clock_latency -from $result_words -to [get_clocks hclk]
+set_max_delay 6.667 -ignore_clock_latency -from $result_words -to [get_clocks hclk]
 # No hold check between unrelated clocks
 set_false_path -hold -from $result_words -to [get_clocks hclk]
 
@@ -174,8 +175,8 @@ set_false_path -hold -from [get_clocks clk_smp] -to $hclk_first_stages
 # scan_lockup_LAUNCH_to_CAPTURE_*. Such a path carries shift data alone, which
 # this mode never captures.
 foreach {launch capture bound} {
-  clk_core hclk 8.333  clk_core clk_smp 8.333  clk_smp clk_core 8.333
-  clk_smp hclk 16.666  hclk clk_core 8.333  hclk clk_smp 16.666
+  clk_core hclk 6.667  clk_core clk_smp 6.667  clk_smp clk_core 6.667
+  clk_smp hclk 16.666  hclk clk_core 6.667  hclk clk_smp 16.666
 } {
   set lockup_latches [get_cells -quiet scan_lockup_${launch}_to_${capture}_*]
   if {[llength $lockup_latches]} {

@@ -16,7 +16,7 @@ export VERILOG_FILES      ?= $(addprefix $(BDM_ROOT)/,$(BDM_SOURCES))
 export SYNTH_HDL_FRONTEND  = slang
 export SDC_FILE            = $(BDM_FLOW)/clocks.sdc
 export BDM_FUNC_SDC        = $(BDM_ROOT)/constraints/bdm_func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 6667
 export ABC_AREA            = 1
 export REMOVE_ABC_BUFFERS  = 1
 # Booth-encoded multipliers take 4,000 fewer cells and 4% less area than the

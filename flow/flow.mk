@@ -1,7 +1,7 @@
 # Illinois-BDM physical flow, included from the top-level Makefile
 
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_VARIANT ?= r2
+FLOW_VARIANT ?= r3
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/bdm/$(FLOW_VARIANT)
 

@@ -387,7 +387,7 @@ capture-mask-bad:
 
 # Base list of the routed layout, which sign-off holds to the committed one
 BASE_LIST       ?= build/base/$(FLOW_VARIANT).txt
-BASE_LIST_TITLE ?= Release 2.0 base list
+BASE_LIST_TITLE ?= Release 3.0 base list
 .PHONY: base-list
 
 base-list:

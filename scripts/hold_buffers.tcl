@@ -14,10 +14,10 @@ proc setting {name default} {
 }
 
 # Stage databases and the logs of the steps that repair hold
-set results build/flow/results/ihp-sg13g2/bdm/r2
-set logs build/flow/logs/ihp-sg13g2/bdm/r2
-set eco_results build/flow/results/ihp-sg13g2/bdm/r2_eco
-set eco_logs build/flow/logs/ihp-sg13g2/bdm/r2_eco
+set results build/flow/results/ihp-sg13g2/bdm/r3
+set logs build/flow/logs/ihp-sg13g2/bdm/r3
+set eco_results build/flow/results/ihp-sg13g2/bdm/r3_eco
+set eco_logs build/flow/logs/ihp-sg13g2/bdm/r3_eco
 set databases [list \
   [setting BDM_PLACED_ODB $results/3_place.odb] \
   [setting BDM_TREE_ODB $results/4_cts.odb] \

@@ -1,0 +1,181 @@
+include = ["signoff/bdm_150.limits.toml", "signoff/feed_points.toml"]
+name = "bdm-r3"
+design = "$design"
+patience = 4
+
+# The design can be pointed at a patched copy with -D design=FILE
+[vars]
+design = "design.json"
+results = "build/flow/results/ihp-sg13g2/bdm/r3_eco"
+final = "6_final"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/$final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bdm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bdm_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bdm_capture.sdc"]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Resets in functional mode, a fifth of their own clock's period
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 1.333]
+
+[[timing.port]]
+name = ["rst_smp_n"]
+modes = ["func"]
+input_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+# Scan ports, on clk_core in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.0]
+
+# Scan modes keep the functional budgets
+[[timing.port]]
+name = ["rst_core_n", "rst_smp_n", "hresetn"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_event_fifo.write_gray_q", "u_event_fifo.write_binary_q[2]",
+  "u_event_fifo.read_gray_q", "u_event_fifo.read_binary_q[2]",
+  "u_ahb_regs.u_desc_fifo.write_gray_q", "u_ahb_regs.u_desc_fifo.write_binary_q[2]",
+  "u_ahb_regs.u_desc_fifo.read_gray_q", "u_ahb_regs.u_desc_fifo.read_binary_q[2]",
+  "u_ahb_regs.u_result_fifo.write_gray_q", "u_ahb_regs.u_result_fifo.write_binary_q[2]",
+  "u_ahb_regs.u_result_fifo.read_gray_q", "u_ahb_regs.u_result_fifo.read_binary_q[2]",
+  "u_sequencer.release_toggle", "u_ahb_regs.control_q[0]",
+]
+reason = "Gray pointers of the three queues (synthesis keeps the top bit once, in the binary count), the bank release toggles and the quasi-static CONTROL.ENABLE, each into a two-stage bdm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_fifo.g_word*.word_q", "u_ahb_regs.u_desc_fifo.g_word*.word_q", "u_ahb_regs.u_result_fifo.g_word*.word_q"]
+reason = "queue words are written a whole pointer synchronization before the reading clock selects them with its own read pointer, which moves only on the synchronized write pointer"
+
+# The SRAMs carry sample data from clk_smp writes to clk_core reads inside
+# the macro, where this check does not look, so they have no entry. A bank
+# pair is read only after its event has crossed the event queue.
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = [
+  "u_ahb_regs.hreadyout*", "u_ahb_regs.hresp*", "u_ahb_regs.hrdata*", "u_ahb_regs.error_first_q*",
+  "u_ahb_regs.desc_write_q*", "u_ahb_regs.control_write_q*", "u_ahb_regs.status_write_q*",
+  "u_ahb_regs.reset_seen_q*",
+]
+modes = ["func"]
+reason = "hresetn clears the AHB response registers and RESET_SEEN directly, so that a transfer on the first hclk edge after reset is answered; AHB releases hresetn just after an hclk edge, and the functional SDC times that release against hclk (input delay 0 to 4 ns) as recovery and removal on these registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "hresetn"]
+modes = ["func"]
+reason = "each raw reset clears its own domain's synchronizers and is released through its bdm_reset_sync, and enters the other two domains as data of a two-stage bdm_sync; the AHB response registers on hresetn are the entry above"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_smp_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "in test mode every reset synchronizer passes its own raw reset, which the tester holds high while it shifts and captures"
+
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches where a chain changes clock tree or enters or leaves the read_capture group"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", 
+  "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+  "ahb_hwdata[2*]", "ahb_hwdata[3*]",
+]
+reason = "the slave takes single transfers of registers at most 12 bits wide, so burst type, protection, the low transfer-type bit and the upper write data are not used"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# Release 1.1 comparison and clock-gate idle checks
+# The locked bench drives dut and the generated release 1.1 RTL side by side,
+# and tb/bdm_gating_check.sv stops at the first output that differs.
+# tb/bdm_gating_idle.sv fails where a gate's enable is high in the idle phase
+# that the specification gives it, or where its gated clock rises while the
+# gate is closed or the bank is idle.
+[[extra_bench]]
+top = "bdm_tb"
+files = ["tb/bdm_tb.sv", "tb/reference/*.sv", "tb/bdm_gating_check.sv", "tb/bdm_gating_idle.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +case=workload",
+  "+test=case +case=start_offset,reset_mid_search +ready=random +ready_pct=70 +drift_ps=3 +segment_reset=hresetn +seed=6",
+  "+test=reset +reset=core +case=start_offset +seed=8",
+  "+test=reset +reset=smp +case=start_offset +seed=2",
+  "+test=reset +reset=hclk +case=unequal_snr +seed=3",
+  "+test=sweep +case=start_offset +seed=4",
+  "+test=window +reset=both +case=unequal_snr +seed=11",
+]
+
+# Faults
+[[fault]]
+patch = "tests/faults/hold_gate_late.patch"
+fails = "bench"
+
+# Release 3.0 keeps release 2.0's power goal, on the workload at 150 MHz
+[[goal]]
+figure = "power_mw"
+max = 57.5
