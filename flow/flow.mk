@@ -65,5 +65,13 @@ flow-report:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 4 \
 		-log $(FLOW_WORK)/bdm_place_$(FLOW_VARIANT).rpt flow/report_place.tcl
 
+# Failing setup endpoints of the placed design, by unit, kind and logic depth
+PATHS_OUT ?= $(FLOW_WORK)/paths_$(FLOW_VARIANT)
+
+.PHONY: flow-paths
+flow-paths:
+	RESULTS_DIR=$(FLOW_RESULTS) BDM_ROOT=$(CURDIR) BDM_TRIAL_OUT=$(PATHS_OUT) FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -exit -threads 4 -log $(PATHS_OUT).log scripts/trial_paths.tcl
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/bdm/$(FLOW_VARIANT)

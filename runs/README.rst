@@ -44,4 +44,5 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 31     ``34c5bfa``, on run 30              sign-off     +0.716     0          +0.050    0         0      1,013,762 um2             :doc:`r031-capture-and-complete-deck`
 32     ``df783ab``, ``r2_eco``             sign-off     +0.716     0          +0.050    0         0      1,013,762 um2             :doc:`r032-release-2-0-base`
 33     ``bc7aa1e``, on run 32              release      +0.716     0          +0.050    0         0      1,013,762 um2             :doc:`r033-release-2-0-base`
+34     ``4353b37``, ``t150``               placement    -0.179     -1.322     \-        \-        \-     953,422 um2               :doc:`r034-trial-150`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
