@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 # Release 3.0, the design being built
 SIGNOFF_CONFIG ?= signoff/bdm_r3.toml
 
-.PHONY: all ci cases check-cases reference check-reference model-test bench mutants coverage early signoff clean
+.PHONY: all ci cases check-cases reference check-reference model-test bench mutants coverage proof early signoff clean
 
 all: signoff
 
@@ -45,6 +45,10 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff-coverage
 
+# Two-cycle read of the sample buffers, by k-induction
+proof:
+	bash tests/proof/run.sh
+
 # Physical flow
 -include flow/flow.mk
 -include flow/signoff.mk
@@ -68,6 +72,7 @@ ci-function:
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory check-reference
 	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory proof
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory gating-check
 	$(MAKE) --no-print-directory mutants

@@ -152,18 +152,70 @@ release toggle, whatever the event's status.
 Sample buffers
 --------------
 
-``bdm_sample_buffer`` (one per beam) holds four ``bdm_sram_2p`` macros: bank
-pair ``p`` (ping 0, pong 1) times half ``h`` (low: indices 0 to 511, high: 512
-to 1,023). Port A writes on ``clk_smp`` and port B reads on ``clk_core``.
+``bdm_sample_buffer`` (one per beam) holds four ``bdm_sram_2p`` macros, two
+for each bank pair ``p`` (ping 0, pong 1). The two macros of a pair are
+interleaved by index parity: ``u_sram_pP_even`` holds the even indices and
+``u_sram_pP_odd`` the odd ones, each at address ``index[9:1]``. Port A writes
+on ``clk_smp`` and port B reads on ``clk_core``.
 
-The read port takes a request (``rd_en``, ``rd_pair``, ``rd_index``) on a
-``clk_core`` edge and returns the 32-bit sample on ``rd_data`` with
-``rd_valid`` exactly four cycles later. In between, the request is held in
-the buffer's address register, the macro is clocked, and the macro's output
-is captured at once in the ``read_capture`` register of that macro. The bank
-mux follows in the third stage and is registered, so the wire from the buffer
-to its readers has the fourth stage to itself. Only the addressed macro is
-enabled.
+At the slow corner the macro needs 7.04 ns from ``B_CLK`` to ``B_DOUT``,
+more than the 6.667 ns period, so each read is given two cycles. A reader
+presents a request (``read_en``, ``read_pair``, ``read_index``) and gets the
+32-bit sample on ``read_data`` with ``read_valid`` exactly five cycles after
+the edge that launched the request. The request passes these stages:
+
+====  ==================================  ===============================================================
+Edge  Register                            Action
+====  ==================================  ===============================================================
+0     The reader's request register       The request is presented to the buffer.
+1     ``read_enable_q``, ``read_addr_q``  The request is taken, and only the addressed macro is enabled.
+2     Macro (``B_CLK``)                   The macro is read. Its word settles during the next two cycles.
+3     ``read_settle_q``                   Nothing is captured, and the macro is not read on this edge.
+4     ``read_capture_q[m]``               The word is loaded, because ``capture_enable[m]`` is high.
+5     ``read_data``, ``read_valid``       The bank mux output is registered for the wire to the readers.
+====  ==================================  ===============================================================
+
+Each ``read_capture_q`` register loads on exactly the second edge after its
+macro's read edge and holds its word on every other edge. Its load enable
+``capture_enable`` is a data enable, and the registers stay on their ungated
+clock leaves of the ``read_capture`` group. The functional SDC gives the path
+from each macro's ``B_CLK`` to its own capture registers two cycles for setup
+and one for hold.
+
+A macro is never read on two consecutive edges. The buffer raises
+``read_wait`` when the presented index falls in the macro that is read on
+the coming edge (``read_enable_q`` of that macro is high). It then takes no
+request, and the reader must hold its request unchanged for the next cycle,
+when it is always taken. ``read_wait`` depends only on ``read_pair``,
+``read_index`` and ``read_enable_q``, not on ``read_en``. The aligner reads
+both buffers in one cycle and holds both requests while either buffer waits,
+and the top level offers each of its requests to its buffer only while the
+other buffer does not wait, so that a pair of reads is taken together.
+
+A run of consecutive indices alternates between the two macros of a pair,
+so it is never held. A wait can only occur where a run starts on the cycle
+after a read of the same parity. No reader starts a run that way. The
+rotator's run of samples 0 to 127 follows the previous pass's sample 127,
+which is odd. Each correlator pass starts after a cycle without a read, and
+the aligner starts its pilot and its stream long after the previous reads of
+either buffer. The readers therefore never wait, and the five-cycle latency
+adds one cycle to the search and one to the stream of each pair. The one
+cycle that it adds to the pilot is hidden by the estimates, which run beside
+it and take longer. The aligner's read loop, from issue to pop, takes 7
+cycles against the 8 entries of its queue, so the stream still takes one
+sample a cycle.
+
+``tests/proof/run.sh`` proves on ``bdm_sample_buffer`` by k-induction, from
+any inputs and resets of either side, that each ``read_capture_q`` register
+loads its macro's word on exactly the second edge after the macro's read
+edge and on no other edge, that ``capture_enable`` is high exactly before
+that edge, that no macro is read on two consecutive edges, and that a request
+is taken exactly when ``read_wait`` is low. The proof leaves the macro's
+outputs free. Simulation uses the project's model of the macro
+(``tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v``), which drives the inverted
+word on ``B_DOUT`` from a read edge until the next ``B_CLK`` edge. The kit's
+model puts the word out at the read edge, so a capture one edge early would
+pass every simulation with it.
 
 The wrapper ``bdm_sram_2p`` ties ``A_DLY`` and ``B_DLY`` to 1, the BIST inputs
 inactive and the bit masks to all ones, and holds both memory enables low while

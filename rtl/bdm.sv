@@ -110,11 +110,13 @@ module bdm #(
   // Buffer read ports and their owners
   logic               read_select;
   logic               buffer_a_read_en;
+  logic               buffer_a_read_wait;
   logic               buffer_a_read_pair;
   logic [9:0]         buffer_a_read_index;
   logic [31:0]        buffer_a_read_data;
   logic               buffer_a_read_valid;
   logic               buffer_b_read_en;
+  logic               buffer_b_read_wait;
   logic               buffer_b_read_pair;
   logic [9:0]         buffer_b_read_index;
   logic [31:0]        buffer_b_read_data;
@@ -131,6 +133,8 @@ module bdm #(
   logic               aligner_b_read_en;
   logic               aligner_b_read_pair;
   logic [9:0]         aligner_b_read_index;
+  logic               aligner_a_taken;
+  logic               aligner_b_taken;
 
   // Search
   logic               search_start;
@@ -346,11 +350,16 @@ module bdm #(
     .scan_en(scan_en)
   );
 
+  // Offer an aligner read to one buffer only while the other buffer takes its partner
+  // The aligner holds both requests on either wait, so a read taken alone would be read again.
+  assign aligner_a_taken = aligner_a_read_en & ~(aligner_b_read_en & buffer_b_read_wait);
+  assign aligner_b_taken = aligner_b_read_en & ~(aligner_a_read_en & buffer_a_read_wait);
+
   // Share each buffer read port between the search and the aligner
-  assign buffer_a_read_en = (rotator_read_en & ~read_select) | (aligner_a_read_en & read_select);
+  assign buffer_a_read_en = (rotator_read_en & ~read_select) | (aligner_a_taken & read_select);
   assign buffer_a_read_pair = (rotator_read_pair & ~read_select) | (aligner_a_read_pair & read_select);
   assign buffer_a_read_index = (rotator_read_index & {10{~read_select}}) | (aligner_a_read_index & {10{read_select}});
-  assign buffer_b_read_en = (correlator_read_en & ~read_select) | (aligner_b_read_en & read_select);
+  assign buffer_b_read_en = (correlator_read_en & ~read_select) | (aligner_b_taken & read_select);
   assign buffer_b_read_pair = (correlator_read_pair & ~read_select) | (aligner_b_read_pair & read_select);
   assign buffer_b_read_index = (correlator_read_index & {10{~read_select}}) |
                                (aligner_b_read_index & {10{read_select}});
@@ -369,6 +378,7 @@ module bdm #(
     .read_en(buffer_a_read_en),
     .read_pair(buffer_a_read_pair),
     .read_index(buffer_a_read_index),
+    .read_wait(buffer_a_read_wait),
     .read_data(buffer_a_read_data),
     .read_valid(buffer_a_read_valid),
     .test_mode(test_mode)
@@ -387,6 +397,7 @@ module bdm #(
     .read_en(buffer_b_read_en),
     .read_pair(buffer_b_read_pair),
     .read_index(buffer_b_read_index),
+    .read_wait(buffer_b_read_wait),
     .read_data(buffer_b_read_data),
     .read_valid(buffer_b_read_valid),
     .test_mode(test_mode)
@@ -403,6 +414,7 @@ module bdm #(
     .a_read_en(rotator_read_en),
     .a_read_pair(rotator_read_pair),
     .a_read_index(rotator_read_index),
+    .a_read_wait(buffer_a_read_wait),
     .a_read_data(buffer_a_read_data),
     .a_read_valid(buffer_a_read_valid),
     .ref_valid(ref_valid),
@@ -424,6 +436,7 @@ module bdm #(
     .b_read_en(correlator_read_en),
     .b_read_pair(correlator_read_pair),
     .b_read_index(correlator_read_index),
+    .b_read_wait(buffer_b_read_wait),
     .b_read_data(buffer_b_read_data),
     .b_read_valid(buffer_b_read_valid),
     .pass_start(pass_start),
@@ -478,11 +491,13 @@ module bdm #(
     .a_read_en(aligner_a_read_en),
     .a_read_pair(aligner_a_read_pair),
     .a_read_index(aligner_a_read_index),
+    .a_read_wait(buffer_a_read_wait),
     .a_read_data(buffer_a_read_data),
     .a_read_valid(buffer_a_read_valid),
     .b_read_en(aligner_b_read_en),
     .b_read_pair(aligner_b_read_pair),
     .b_read_index(aligner_b_read_index),
+    .b_read_wait(buffer_b_read_wait),
     .b_read_data(buffer_b_read_data),
     .b_read_valid(buffer_b_read_valid),
     .symbol_valid(symbol_valid),

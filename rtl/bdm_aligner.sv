@@ -18,11 +18,13 @@ module bdm_aligner (
   output logic               a_read_en,
   output logic               a_read_pair,
   output logic        [9:0]  a_read_index,
+  input  logic               a_read_wait,
   input  logic        [31:0] a_read_data,
   input  logic               a_read_valid,
   output logic               b_read_en,
   output logic               b_read_pair,
   output logic        [9:0]  b_read_index,
+  input  logic               b_read_wait,
   input  logic        [31:0] b_read_data,
   input  logic               b_read_valid,
 
@@ -101,6 +103,7 @@ module bdm_aligner (
   logic signed [11:0] b_position;
   logic        [3:0]  reserved;
   logic               issue;
+  logic               read_hold;
   logic               issue_last;
   logic               b_in_bank;
 
@@ -250,7 +253,8 @@ module bdm_aligner (
   // Issue one read pair a cycle while credit remains
   assign issue_last = issue_index == (streaming ? 10'd1023 : 10'd127);
   assign b_in_bank = b_position[11:10] == 2'b00;
-  assign issue = issue_active && !reserved[3];
+  assign read_hold = (a_read_en && a_read_wait) || (b_read_en && b_read_wait);
+  assign issue = issue_active && !reserved[3] && !read_hold;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,14 +276,14 @@ module bdm_aligner (
     end
   end
 
-  // Drive the read ports, beam B only inside its bank
+  // Drive the read ports, beam B only inside its bank, and hold both while either buffer waits
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_read_en <= 1'b0;
       a_read_index <= 10'd0;
       b_read_en <= 1'b0;
       b_read_index <= 10'd0;
-    end else begin
+    end else if (!read_hold) begin
       a_read_en <= issue;
       b_read_en <= issue && b_in_bank;
       if (issue) begin

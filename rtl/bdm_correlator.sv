@@ -12,6 +12,7 @@ module bdm_correlator #(
   output logic                  b_read_en,
   output logic                  b_read_pair,
   output logic [9:0]            b_read_index,
+  input  logic                  b_read_wait,
   input  logic [31:0]           b_read_data,
   input  logic                  b_read_valid,
   output logic                  pass_start,
@@ -32,7 +33,7 @@ module bdm_correlator #(
   localparam int PASSES = 256 / LAGS;
   localparam logic [6:0] LAST_PASS = 7'(PASSES);
   localparam logic [6:0] DRAIN_PASS = 7'(PASSES + 1);
-  localparam logic [6:0] SAVE_STEP = 7'(5 + LAGS);
+  localparam logic [6:0] SAVE_STEP = 7'(6 + LAGS);
   localparam logic signed [11:0] BLOCK = 12'(LAGS);
 
   logic                busy;
@@ -109,7 +110,7 @@ module bdm_correlator #(
     end else begin
       step <= next_step;
       pass_index <= next_pass;
-      if (pass_index == DRAIN_PASS && step == 7'd5) begin
+      if (pass_index == DRAIN_PASS && step == 7'd6) begin
         busy <= 1'b0;
       end
       if (pass_end && pass_index != 7'd0) begin
@@ -133,7 +134,7 @@ module bdm_correlator #(
       end
     end else begin
       read_active <= next_pass == 7'd0 || (next_pass <= LAST_PASS && next_step != 7'd127);
-      if (read_active) begin
+      if (read_active && !(b_read_en && b_read_wait)) begin
         read_pointer <= read_pointer + 12'sd1;
       end else if (pass_end && pass_index != 7'd0 && pass_index != LAST_PASS) begin
         read_pointer <= block_low + (bin == 2'd3 ? 2 * BLOCK : BLOCK);
@@ -145,7 +146,7 @@ module bdm_correlator #(
   assign b_read_en = read_active && read_pointer[11:10] == 2'b00;
   assign b_read_index = read_pointer[9:0];
 
-  // Start the rotator nine cycles before the lanes take its sample 0
+  // Start the rotator ten cycles before the lanes take its sample 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_start <= 1'b0;
@@ -167,10 +168,10 @@ module bdm_correlator #(
       saved_capture <= 1'b0;
       dump_valid <= 1'b0;
     end else begin
-      window_load <= busy && next_step == 7'd4 && next_pass >= 7'd2 && next_pass <= LAST_PASS;
-      hold_capture <= busy && next_step == 7'd5 && next_pass >= 7'd2;
-      accumulate_clear <= busy && next_step == 7'd6 && next_pass >= 7'd1 && next_pass <= LAST_PASS;
-      saved_capture <= busy && ((next_step == 7'd5 && next_pass == 7'd1) || (next_step == SAVE_STEP && next_pass[1:0] == 2'd0 && next_pass != 7'd0 && next_pass <= LAST_PASS));
+      window_load <= busy && next_step == 7'd5 && next_pass >= 7'd2 && next_pass <= LAST_PASS;
+      hold_capture <= busy && next_step == 7'd6 && next_pass >= 7'd2;
+      accumulate_clear <= busy && next_step == 7'd7 && next_pass >= 7'd1 && next_pass <= LAST_PASS;
+      saved_capture <= busy && ((next_step == 7'd6 && next_pass == 7'd1) || (next_step == SAVE_STEP && next_pass[1:0] == 2'd0 && next_pass != 7'd0 && next_pass <= LAST_PASS));
       dump_valid <= hold_capture;
     end
   end

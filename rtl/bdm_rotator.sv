@@ -10,6 +10,7 @@ module bdm_rotator (
   output logic              a_read_en,
   output logic              a_read_pair,
   output logic [9:0]        a_read_index,
+  input  logic              a_read_wait,
   input  logic [31:0]       a_read_data,
   input  logic              a_read_valid,
   output logic              ref_valid,
@@ -21,9 +22,10 @@ module bdm_rotator (
 
   logic [1:0]         request_bin;
   logic               request_first;
-  logic [3:0]         arrive_enable;
-  logic [2:0]         arrive_first;
-  logic [1:0]         arrive_bin [3];
+  logic               request_taken;
+  logic [4:0]         arrive_enable;
+  logic [3:0]         arrive_first;
+  logic [1:0]         arrive_bin [4];
   logic [15:0]        bin_increment;
   logic [15:0]        increment;
   logic [15:0]        phase;
@@ -156,7 +158,9 @@ module bdm_rotator (
     .gated_clk(pass_clk)
   );
 
-  // Read samples 0 to 127 of beam A
+  // Read samples 0 to 127 of beam A, holding a request while the buffer waits
+  assign request_taken = a_read_en && !a_read_wait;
+
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_read_en <= 1'b0;
@@ -170,7 +174,7 @@ module bdm_rotator (
       a_read_index <= '0;
       request_first <= 1'b1;
       request_bin <= pass_bin;
-    end else if (a_read_en) begin
+    end else if (request_taken) begin
       a_read_index <= a_read_index + 10'd1;
       request_first <= 1'b0;
       if (a_read_index == 10'd127) begin
@@ -187,18 +191,20 @@ module bdm_rotator (
       arrive_bin[0] <= '0;
       arrive_bin[1] <= '0;
       arrive_bin[2] <= '0;
+      arrive_bin[3] <= '0;
     end else begin
-      arrive_enable <= {arrive_enable[2:0], a_read_en};
-      arrive_first <= {arrive_first[1:0], a_read_en && request_first};
+      arrive_enable <= {arrive_enable[3:0], request_taken};
+      arrive_first <= {arrive_first[2:0], request_taken && request_first};
       arrive_bin[0] <= request_bin;
       arrive_bin[1] <= arrive_bin[0];
       arrive_bin[2] <= arrive_bin[1];
+      arrive_bin[3] <= arrive_bin[2];
     end
   end
 
   // Phase increment (2 * k - 3) * 128 of bin k
   always_comb begin
-    case (arrive_bin[2])
+    case (arrive_bin[3])
       2'd0: bin_increment = 16'hfe80;
       2'd1: bin_increment = 16'hff80;
       2'd2: bin_increment = 16'h0080;
@@ -211,10 +217,10 @@ module bdm_rotator (
     if (!rst_n) begin
       increment <= '0;
       phase <= '0;
-    end else if (arrive_first[2]) begin
+    end else if (arrive_first[3]) begin
       increment <= bin_increment;
       phase <= '0;
-    end else if (arrive_enable[2]) begin
+    end else if (arrive_enable[3]) begin
       phase <= phase + increment;
     end
   end
@@ -282,7 +288,7 @@ module bdm_rotator (
       a_power_valid <= 1'b0;
       a_power <= '0;
     end else begin
-      sample_valid <= {sample_valid[0], a_read_valid && arrive_enable[3]};
+      sample_valid <= {sample_valid[0], a_read_valid && arrive_enable[4]};
       ref_valid <= sample_valid[1];
       a_power_valid <= sample_valid[1];
       ref_re <= 8'(rotated_re >>> 7);

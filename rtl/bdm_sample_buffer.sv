@@ -13,6 +13,7 @@ module bdm_sample_buffer (
   input  logic        read_en,
   input  logic        read_pair,
   input  logic [9:0]  read_index,
+  output logic        read_wait,
   output logic [31:0] read_data,
   output logic        read_valid,
   input  logic        test_mode
@@ -21,10 +22,12 @@ module bdm_sample_buffer (
   logic [1:0]  macro_write_en [2];
   logic [8:0]  macro_write_addr [2];
   logic [31:0] macro_write_data [2];
+  logic [3:0]  request_macro;
   logic [3:0]  read_enable;
   logic [3:0]  read_enable_q;
   logic [8:0]  read_addr_q;
-  logic [3:0]  read_select_q;
+  logic [3:0]  read_settle_q;
+  logic [3:0]  capture_enable;
   logic [3:0]  capture_select_q;
   logic [31:0] macro_data [4];
   logic [31:0] read_capture_q [4];
@@ -55,10 +58,10 @@ module bdm_sample_buffer (
         write_addr_q <= '0;
         write_data_q <= '0;
       end else begin
-        write_half_en_q[0] <= write_en & (write_pair == 1'(p)) & ~write_index[9];
-        write_half_en_q[1] <= write_en & (write_pair == 1'(p)) & write_index[9];
+        write_half_en_q[0] <= write_en & (write_pair == 1'(p)) & ~write_index[0];
+        write_half_en_q[1] <= write_en & (write_pair == 1'(p)) & write_index[0];
         if (write_en && write_pair == 1'(p)) begin
-          write_addr_q <= write_index[8:0];
+          write_addr_q <= write_index[9:1];
           write_data_q <= write_data;
         end
       end
@@ -69,30 +72,38 @@ module bdm_sample_buffer (
     assign macro_write_data[p] = write_data_q;
   end
 
-  // Register the read request and enable only the addressed macro
-  assign read_enable[0] = read_en & ~read_pair & ~read_index[9];
-  assign read_enable[1] = read_en & ~read_pair & read_index[9];
-  assign read_enable[2] = read_en & read_pair & ~read_index[9];
-  assign read_enable[3] = read_en & read_pair & read_index[9];
+  // Decode the macro of the presented index, even indices in the first of a pair
+  assign request_macro[0] = ~read_pair & ~read_index[0];
+  assign request_macro[1] = ~read_pair & read_index[0];
+  assign request_macro[2] = read_pair & ~read_index[0];
+  assign request_macro[3] = read_pair & read_index[0];
 
+  // Hold off a request to the macro that is read on the coming edge
+  // read_wait ignores read_en, so that the aligner can hold one beam on the other's wait without a loop.
+  assign read_wait = |(request_macro & read_enable_q);
+  assign read_enable = request_macro & {4{read_en & ~read_wait}};
+
+  // Register the request, then follow it to its capture edge
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_enable_q <= '0;
       read_addr_q <= '0;
-      read_select_q <= '0;
+      read_settle_q <= '0;
+      capture_enable <= '0;
       capture_select_q <= '0;
     end else begin
       read_enable_q <= read_enable;
-      read_select_q <= read_enable_q;
-      capture_select_q <= read_select_q;
+      read_settle_q <= read_enable_q;
+      capture_enable <= read_settle_q;
+      capture_select_q <= capture_enable;
       if (read_en) begin
-        read_addr_q <= read_index[8:0];
+        read_addr_q <= read_index[9:1];
       end
     end
   end
 
-  // Connect the macros by pair and half
-  bdm_sram_2p u_sram_p0_lo (
+  // Connect the macros by pair and index parity
+  bdm_sram_2p u_sram_p0_even (
     .write_clk  (write_clk),
     .write_en   (macro_write_en[0][0]),
     .write_addr (macro_write_addr[0]),
@@ -104,7 +115,7 @@ module bdm_sample_buffer (
     .test_mode  (test_mode)
   );
 
-  bdm_sram_2p u_sram_p0_hi (
+  bdm_sram_2p u_sram_p0_odd (
     .write_clk  (write_clk),
     .write_en   (macro_write_en[0][1]),
     .write_addr (macro_write_addr[0]),
@@ -116,7 +127,7 @@ module bdm_sample_buffer (
     .test_mode  (test_mode)
   );
 
-  bdm_sram_2p u_sram_p1_lo (
+  bdm_sram_2p u_sram_p1_even (
     .write_clk  (write_clk),
     .write_en   (macro_write_en[1][0]),
     .write_addr (macro_write_addr[1]),
@@ -128,7 +139,7 @@ module bdm_sample_buffer (
     .test_mode  (test_mode)
   );
 
-  bdm_sram_2p u_sram_p1_hi (
+  bdm_sram_2p u_sram_p1_odd (
     .write_clk  (write_clk),
     .write_en   (macro_write_en[1][1]),
     .write_addr (macro_write_addr[1]),
@@ -140,8 +151,9 @@ module bdm_sample_buffer (
     .test_mode  (test_mode)
   );
 
-  // Capture every macro output at once
-  // No enable is placed in front of these registers, because the macro access leaves little of the cycle.
+  // Capture each macro output on the second edge after its read
+  // The macro needs more than one period to its output at the slow corner, and the functional SDC gives this path
+  // two cycles. The enable is a data enable, because these registers stay on their own ungated clock leaves.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       for (int m = 0; m < 4; m++) begin
@@ -149,7 +161,9 @@ module bdm_sample_buffer (
       end
     end else begin
       for (int m = 0; m < 4; m++) begin
-        read_capture_q[m] <= macro_data[m];
+        if (capture_enable[m]) begin
+          read_capture_q[m] <= macro_data[m];
+        end
       end
     end
   end

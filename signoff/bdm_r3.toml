@@ -16,6 +16,7 @@ gds = "$results/$final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[mode]]
 name = "func"
@@ -173,6 +174,23 @@ plusargs = [
 # Faults
 [[fault]]
 patch = "tests/faults/hold_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "read_twice"
+patch = "tests/faults/read_twice.patch"
+command = "bash tests/proof/run.sh"
+says = "property no_read_on_consecutive_edges failed"
+
+[[fault]]
+name = "capture_early"
+patch = "tests/faults/capture_early.patch"
+command = "bash tests/proof/run.sh"
+says = "property capture_on_second_edge failed"
+
+[[fault]]
+name = "capture_early_bench"
+patch = "tests/faults/capture_early.patch"
 fails = "bench"
 
 # Release 3.0 keeps release 2.0's power goal, on the workload at 150 MHz
