@@ -42,18 +42,15 @@ set_load 0.010 [all_outputs]
 set sram_cells [get_cells -hierarchical u_buffer_?.u_sram_*.u_macro]
 set sram_read_clocks [get_pins -of_objects $sram_cells -filter "name == B_CLK"]
 set sram_write_clocks [get_pins -of_objects $sram_cells -filter "name == A_CLK"]
-set read_capture_clocks [get_pins -of_objects [get_cells -hierarchical u_buffer_?.read_capture_q*] -filter "name == CLK"]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # Drop the planned offsets, which a propagated clock would otherwise keep
-  unset_clock_latency [concat $sram_read_clocks $sram_write_clocks $read_capture_clocks]
+  unset_clock_latency [concat $sram_read_clocks $sram_write_clocks]
   set_propagated_clock [all_clocks]
 } else {
   # Planned offset of the sram_read group at the slow corner, until the tree exists
-  set_clock_latency -0.60 $sram_read_clocks
+  set_clock_latency -0.30 $sram_read_clocks
   # Planned offset of the sram_write group at the slow corner, until the tree exists
   set_clock_latency -0.60 $sram_write_clocks
-  # Planned offset of the read_capture group at the slow corner, until the tree exists
-  set_clock_latency 0.25 $read_capture_clocks
 }
 
 # Port budgets count from the mean clock arrival at the registers

@@ -35,18 +35,33 @@ set_load 0.010 [all_outputs]
 set sram_cells [get_cells -hierarchical u_buffer_?.u_sram_*.u_macro]
 set sram_read_clocks [get_pins -of_objects $sram_cells -filter "name == B_CLK"]
 set sram_write_clocks [get_pins -of_objects $sram_cells -filter "name == A_CLK"]
-set read_capture_clocks [get_pins -of_objects [get_cells -hierarchical u_buffer_?.read_capture_q*] -filter "name == CLK"]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # Drop the planned offsets, which a propagated clock would otherwise keep
-  unset_clock_latency [concat $sram_read_clocks $sram_write_clocks $read_capture_clocks]
+  unset_clock_latency [concat $sram_read_clocks $sram_write_clocks]
   set_propagated_clock [all_clocks]
 } else {
   # Planned offset of the sram_read group at the slow corner, until the tree exists
-  set_clock_latency -0.60 $sram_read_clocks
+  set_clock_latency -0.30 $sram_read_clocks
   # Planned offset of the sram_write group at the slow corner, until the tree exists
   set_clock_latency -0.60 $sram_write_clocks
-  # Planned offset of the read_capture group at the slow corner, until the tree exists
-  set_clock_latency 0.25 $read_capture_clocks
+}
+
+# Two-cycle SRAM read
+# Each macro's word is captured on exactly the second clk_core edge after its
+# read edge, as the sample buffer proof (make proof) shows and the extra bench
+# asserts, so the path to the macro's own capture registers has two cycles.
+foreach read_clock $sram_read_clocks {
+  set macro_outputs [get_pins -of_objects [get_cells -of_objects $read_clock] -filter "direction == output"]
+  set capture_inputs {}
+  foreach endpoint [all_fanout -from $macro_outputs -endpoints_only -flat] {
+    if {[string match *read_capture_q* [get_full_name [get_cells -of_objects $endpoint]]]} {
+      lappend capture_inputs $endpoint
+    }
+  }
+  # Setup on the second edge after the read edge
+  set_multicycle_path -setup 2 -from $read_clock -to $capture_inputs
+  # Hold against the read edge itself
+  set_multicycle_path -hold 1 -from $read_clock -to $capture_inputs
 }
 
 # Port budgets count from the mean clock arrival at the registers
@@ -166,9 +181,9 @@ set_max_delay 16.666 -ignore_clock_latency -from [get_clocks clk_smp] -to $hclk_
 # No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_smp] -to $hclk_first_stages
 
-# The sample buffers need no exception: the macro's Liberty has no arc between
-# its A (clk_smp) and B (clk_core) ports, so the SRAM is a crossing without a
-# timed path, and ownership of a bank pair keeps reads and writes apart.
+# The sample buffers need no crossing exception: the macro's Liberty has no
+# arc between its A (clk_smp) and B (clk_core) ports, so the SRAM is a crossing
+# without a timed path, and ownership of a bank pair keeps reads and writes apart.
 
 # Lockup latches, once the chains are stitched
 # A chain passes from one clock to another only through a latch named

@@ -8,3 +8,6 @@ rename ::optimize_mirroring ::optimize_mirroring_skipped
 proc ::optimize_mirroring {args} {
   utl::info FLW 900 "Mirroring skipped, since its result depends on memory layout."
 }
+
+# Move the reset first stages to their pins
+source [file join [file dirname [info script]] place_first_stages.tcl]

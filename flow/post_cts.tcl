@@ -3,7 +3,7 @@
 # The flow sources this file inside a procedure, so the state that the
 # procedures below share is global.
 global block db dbu macro_master capture_pattern tuning_candidates driver_candidates driver_cells \
-  macro_offset macro_branches
+  macro_offsets macro_branches
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,8 +27,8 @@ set driver_candidates {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set driver_cells [dict create]
 
 # Planned offsets at the slow corner, from the mean of the unscheduled sinks
-set macro_offset -0.60
-set capture_offset 0.25
+set macro_offsets {clk_core -0.30 clk_smp -0.60}
+set capture_offset 0.0
 
 # Time the built tree with propagated clocks
 # The mode constraints are read only for repair, because OpenSTA can't
@@ -143,7 +143,7 @@ proc clusters_of {pins size} {
 # Latest arrival of a clock's branches against their target, with the
 # branch cells at their fastest
 proc branch_lateness {clock} {
-  set target [expr {[mean_arrival [unscheduled_pins $clock]] + $::macro_offset}]
+  set target [expr {[mean_arrival [unscheduled_pins $clock]] + [dict get $::macro_offsets $clock]}]
   set lateness -1e9
   dict for {label branch} $::macro_branches {
     lassign $branch cells branch_clock pins
@@ -503,7 +503,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   dict for {label branch} $macro_branches {
     lassign $branch cells clock pins
-    set target [expr {[dict get $reference $clock] + $macro_offset}]
+    set target [expr {[dict get $reference $clock] + [dict get $macro_offsets $clock]}]
     lassign [tune_cells $cells $pins $target] masters error
     puts [format "schedule: round %d %-24s %s, %+.3f ns from target" $round $label $masters $error]
   }
@@ -544,9 +544,9 @@ foreach clock {clk_core clk_smp hclk} {
 }
 set macro_cells [get_cells -hierarchical -filter "ref_name == $macro_master" *]
 report_group sram_read [get_pins -of_objects $macro_cells -filter "name == B_CLK"] \
-  [expr {[dict get $reference clk_core] + $macro_offset}]
+  [expr {[dict get $reference clk_core] + [dict get $macro_offsets clk_core]}]
 report_group sram_write [get_pins -of_objects $macro_cells -filter "name == A_CLK"] \
-  [expr {[dict get $reference clk_smp] + $macro_offset}]
+  [expr {[dict get $reference clk_smp] + [dict get $macro_offsets clk_smp]}]
 report_group read_capture $capture_pins [expr {[dict get $reference clk_core] + $capture_offset}]
 
 # Repair hold in the shift mode
