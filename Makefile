@@ -7,7 +7,8 @@ SIGNOFF_CORES ?= 8
 # Release 3.0, the design being built
 SIGNOFF_CONFIG ?= signoff/bdm_r3.toml
 
-.PHONY: all ci cases check-cases reference check-reference model-test bench mutants coverage proof early signoff clean
+.PHONY: all ci cases check-cases reference check-reference reference-r20 check-reference-r20 model-test bench mutants \
+	coverage proof early signoff clean
 
 all: signoff
 
@@ -34,6 +35,17 @@ check-reference:
 	$(PYTHON) scripts/reference_rtl.py --out build/reference
 	diff -r tb/reference build/reference
 	@echo "reference: committed copy equals the generator's output"
+
+# Release 2.0 RTL as the reference of the release 3.0 comparison
+reference-r20:
+	rm -rf tb/reference_r20
+	$(PYTHON) scripts/reference_rtl.py --release 2.0 --out tb/reference_r20
+
+check-reference-r20:
+	rm -rf build/reference_r20
+	$(PYTHON) scripts/reference_rtl.py --release 2.0 --out build/reference_r20
+	diff -r tb/reference_r20 build/reference_r20
+	@echo "reference-r20: committed copy equals the generator's output"
 
 # Function checks on the RTL
 bench:
@@ -71,10 +83,10 @@ ci-function:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory check-reference
+	$(MAKE) --no-print-directory check-reference-r20
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory proof
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory gating-check
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory coverage
 
@@ -94,6 +106,9 @@ four-state:
 	FOUR_STATE_WORK=$(FOUR_STATE_WORK) bash tests/four_state/run.sh $(FOUR_STATE_RTL)
 
 # Lockstep comparison with release 1.1's RTL
+# This is release 2.0's check, which its own tree runs (make release-2.0).
+# Release 3.0's outputs come later, so its comparison with release 2.0 is in
+# order rather than in lockstep, in the extra bench of signoff/bdm_r3.toml.
 .PHONY: gating-check gating-check-bad gating-idle-bad
 GATING_CORES ?= 4
 # rtl/ at this commit is release 1.1's RTL, as in tb/reference

@@ -151,22 +151,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# Release 1.1 comparison and clock-gate idle checks
-# The locked bench drives dut and the generated release 1.1 RTL side by side,
-# and tb/bdm_gating_check.sv stops at the first output that differs.
-# tb/bdm_gating_idle.sv fails where a gate's enable is high in the idle phase
-# that the specification gives it, or where its gated clock rises while the
-# gate is closed or the bank is idle.
+# Release 2.0 comparison, read checks and clock-gate idle checks
+# tb/bdm_r20_check.sv drives release 2.0's RTL beside dut and compares every
+# decoder symbol and every result record read over the bus in order. Word 7
+# is held to the cycle ledger instead. tb/bdm_read_check.sv holds each macro
+# to its two-cycle read, and tb/bdm_gating_idle.sv holds every gate added in
+# release 2.0 to its idle phase, with the tails of release 3.0.
+# Runs of the locked bench left out, because their outputs depend on timing:
+# - the drops case, whose decoder hold starts at a symbol of dut, so release
+#   2.0 frees the pair of burst 5 earlier and captures burst 7, which dut drops
+# - the three reset runs, in which a reset cuts a burst's symbols where each
+#   copy's own latency has brought it
+# - the bus run, which searches no burst and probes the result queue while
+#   release 2.0 may already hold a result that dut does not
+# - the second window run, to keep the bench within its time, since the first
+#   covers the same steps
 [[extra_bench]]
 top = "bdm_tb"
-files = ["tb/bdm_tb.sv", "tb/reference/*.sv", "tb/bdm_gating_check.sv", "tb/bdm_gating_idle.sv"]
+files = [
+  "tb/bdm_tb.sv", "tb/reference_r20/*.sv", "tb/bdm_r20_macro.sv", "tb/bdm_r20_check.sv", "tb/bdm_read_check.sv",
+  "tb/bdm_gating_idle.sv",
+]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=workload +case=workload",
+  "+test=case +case=unequal_snr,start_offset",
+  "+test=case +case=edge_lags,low_level,freq_between_bins,window_error",
+  "+test=case +case=reset_mid_burst,reset_mid_search",
   "+test=case +case=start_offset,reset_mid_search +ready=random +ready_pct=70 +drift_ps=3 +segment_reset=hresetn +seed=6",
-  "+test=reset +reset=core +case=start_offset +seed=8",
-  "+test=reset +reset=smp +case=start_offset +seed=2",
-  "+test=reset +reset=hclk +case=unequal_snr +seed=3",
   "+test=sweep +case=start_offset +seed=4",
   "+test=window +reset=both +case=unequal_snr +seed=11",
 ]

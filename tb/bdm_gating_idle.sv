@@ -176,7 +176,9 @@ module bdm_gating_idle_cordic (
 endmodule
 
 // Aligner pipeline in the pilot and the stream, pilot results on their pulses, queue entries on their writes
-module bdm_gating_idle_aligner (
+module bdm_gating_idle_aligner #(
+  parameter int STREAM_TAIL = 3
+) (
   input logic       clk,
   input logic       rst_n,
   input logic       scan_en,
@@ -199,21 +201,21 @@ module bdm_gating_idle_aligner (
 
   logic       pilot_open;
   logic       stream_open;
-  logic [1:0] stream_tail;
+  int         stream_tail;
   logic [2:0] next_entry;
   logic       in_pilot;
   logic       in_stream;
   logic       last_symbol;
   logic       arrival;
 
-  // Follow the pilot until pilot_done, and the stream until three cycles after its last symbol
+  // Follow the pilot until pilot_done, and the stream until STREAM_TAIL cycles after its last symbol
   assign last_symbol = symbol_valid && symbol_ready && symbol_last;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pilot_open <= 1'b0;
       stream_open <= 1'b0;
-      stream_tail <= 2'd0;
+      stream_tail <= 0;
     end else begin
       if (pilot_start)
         pilot_open <= 1'b1;
@@ -224,13 +226,13 @@ module bdm_gating_idle_aligner (
       else if (last_symbol)
         stream_open <= 1'b0;
       if (last_symbol)
-        stream_tail <= 2'd3;
-      else if (stream_tail != 2'd0)
-        stream_tail <= stream_tail - 2'd1;
+        stream_tail <= STREAM_TAIL;
+      else if (stream_tail != 0)
+        stream_tail <= stream_tail - 1;
     end
 
   assign in_pilot = pilot_start || (pilot_open && !pilot_done);
-  assign in_stream = stream_start || stream_open || stream_tail != 2'd0;
+  assign in_stream = stream_start || stream_open || stream_tail != 0;
 
   // Count the beam-A samples that return in the pilot and the stream, one queue entry each
   assign arrival = a_read_valid && (in_pilot || in_stream);
@@ -327,8 +329,12 @@ module bdm_gating_idle_sequencer (
 
 endmodule
 
-// Capture noise tracker on samples outside a burst and two cycles after, write port in the burst and one cycle after
-module bdm_gating_idle_capture (
+// Capture noise tracker on samples outside a burst and NOISE_TAIL cycles after, write port in the burst and
+// WRITE_TAIL cycles after
+module bdm_gating_idle_capture #(
+  parameter int NOISE_TAIL = 2,
+  parameter int WRITE_TAIL = 1
+) (
   input logic clk,
   input logic rst_n,
   input logic scan_en,
@@ -341,36 +347,38 @@ module bdm_gating_idle_capture (
   input logic write_clk
 );
 
-  logic       noise_sample;
-  logic [1:0] noise_before;
-  logic       in_burst;
-  logic       burst_before;
+  logic                  noise_sample;
+  logic [NOISE_TAIL-1:0] noise_before;
+  logic                  in_burst;
+  logic [WRITE_TAIL-1:0] burst_before;
 
-  // Keep two cycles of history of each window
+  // Keep the tail of each window as history
   assign noise_sample = sample_valid_q && !counting_q && !opening;
   assign in_burst = counting_q || opening;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      noise_before <= 2'b00;
-      burst_before <= 1'b0;
+      noise_before <= '0;
+      burst_before <= '0;
     end else begin
-      noise_before <= {noise_before[0], noise_sample};
-      burst_before <= in_burst;
+      noise_before <= NOISE_TAIL'({noise_before, noise_sample});
+      burst_before <= WRITE_TAIL'({burst_before, in_burst});
     end
 
   bdm_gating_idle_gate u_noise_clock_gate (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(noise_enable),
-    .idle(!noise_sample && noise_before == 2'b00), .gated_clk(noise_clk));
+    .idle(!noise_sample && noise_before == '0), .gated_clk(noise_clk));
 
   bdm_gating_idle_gate u_write_clock_gate (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(write_enable), .idle(!in_burst && !burst_before),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(write_enable), .idle(!in_burst && burst_before == '0),
     .gated_clk(write_clk));
 
 endmodule
 
-// Buffer write registers of each pair, in a burst into the pair and one cycle after
-module bdm_gating_idle_buffer (
+// Buffer write registers of each pair, in a burst into the pair and WRITE_TAIL cycles after
+module bdm_gating_idle_buffer #(
+  parameter int WRITE_TAIL = 1
+) (
   input logic       write_clk,
   input logic       write_rst_n,
   input logic       scan_en,
@@ -382,25 +390,25 @@ module bdm_gating_idle_buffer (
 );
 
   for (genvar p = 0; p < 2; p++) begin : g_write
-    logic write;
-    logic burst_open;
-    logic write_before;
+    logic                  write;
+    logic                  burst_open;
+    logic [WRITE_TAIL-1:0] write_before;
 
     assign write = write_en && write_pair == 1'(p);
 
     always_ff @(posedge write_clk or negedge write_rst_n)
       if (!write_rst_n) begin
         burst_open <= 1'b0;
-        write_before <= 1'b0;
+        write_before <= '0;
       end else begin
         if (write)
           burst_open <= write_index != 10'd1023;
-        write_before <= write;
+        write_before <= WRITE_TAIL'({write_before, write});
       end
 
     bdm_gating_idle_gate u_write_clock_gate (
       .clk(write_clk), .rst_n(write_rst_n), .scan_en(scan_en), .enable(pair_enables[p]),
-      .idle(!write && !burst_open && !write_before), .gated_clk(pair_clocks[p]));
+      .idle(!write && !burst_open && write_before == '0), .gated_clk(pair_clocks[p]));
   end
 
 endmodule
@@ -422,6 +430,15 @@ module bdm_gating_idle_bank (
 
 endmodule
 
+// Idle tails of release 3.0
+// Each tail is the number of register stages that still change after the last input of its bank. The aligner's
+// stream tail is valid_6, valid_7 and the tracking CORDIC's start, the capture noise tail round_valid_q and
+// square_valid_q, and each write tail the registered write enable (write_en_q, write_half_en_q).
+localparam int ALIGNER_STREAM_TAIL = 3;
+localparam int CAPTURE_NOISE_TAIL = 2;
+localparam int CAPTURE_WRITE_TAIL = 1;
+localparam int BUFFER_WRITE_TAIL = 1;
+
 // Each checker reads the enable and the clock at its gate's pins
 bind bdm_rotator bdm_gating_idle_rotator u_gating_idle (
   .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .pass_start(pass_start), .ref_valid(ref_valid),
@@ -440,7 +457,7 @@ bind bdm_cordic bdm_gating_idle_cordic u_gating_idle (
   .clock_enable(u_clock_gate.enable), .gated_clk(u_clock_gate.gated_clk)
 );
 
-bind bdm_aligner bdm_gating_idle_aligner u_gating_idle (
+bind bdm_aligner bdm_gating_idle_aligner #(.STREAM_TAIL(ALIGNER_STREAM_TAIL)) u_gating_idle (
   .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .pilot_start(pilot_start), .pilot_done(pilot_done),
   .pilot_finish(pilot_finish), .stream_start(stream_start), .symbol_valid(symbol_valid),
   .symbol_ready(symbol_ready), .symbol_last(symbol_last), .a_read_valid(a_read_valid), .cordic_done(cordic_done),
@@ -470,13 +487,14 @@ bind bdm_sequencer bdm_gating_idle_sequencer u_gating_idle (
   .result_enable(u_result_clock_gate.enable), .result_clk(u_result_clock_gate.gated_clk)
 );
 
-bind bdm_capture bdm_gating_idle_capture u_gating_idle (
+bind bdm_capture bdm_gating_idle_capture #(.NOISE_TAIL(CAPTURE_NOISE_TAIL), .WRITE_TAIL(CAPTURE_WRITE_TAIL))
+  u_gating_idle (
   .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .sample_valid_q(sample_valid_q), .counting_q(counting_q),
   .opening(opening), .noise_enable(u_noise_clock_gate.enable), .noise_clk(u_noise_clock_gate.gated_clk),
   .write_enable(u_write_clock_gate.enable), .write_clk(u_write_clock_gate.gated_clk)
 );
 
-bind bdm_sample_buffer bdm_gating_idle_buffer u_gating_idle (
+bind bdm_sample_buffer bdm_gating_idle_buffer #(.WRITE_TAIL(BUFFER_WRITE_TAIL)) u_gating_idle (
   .write_clk(write_clk), .write_rst_n(write_rst_n), .scan_en(scan_en), .write_en(write_en),
   .write_pair(write_pair), .write_index(write_index),
   .pair_enables({g_write[1].u_write_clock_gate.enable, g_write[0].u_write_clock_gate.enable}),
