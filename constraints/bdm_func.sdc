@@ -50,18 +50,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Each macro's word is captured on exactly the second clk_core edge after its
 # read edge, as the sample buffer proof (make proof) shows and the extra bench
 # asserts, so the path to the macro's own capture registers has two cycles.
+# Synthesis flattens read_capture_q[m][bit] to read_capture_q[(3 - m) * 32 +
+# bit], with m = 0 to 3 for macros p0_even, p0_odd, p1_even and p1_odd.
 foreach read_clock $sram_read_clocks {
-  set macro_outputs [get_pins -of_objects [get_cells -of_objects $read_clock] -filter "direction == output"]
-  set capture_inputs {}
-  foreach endpoint [all_fanout -from $macro_outputs -endpoints_only -flat] {
-    if {[string match *read_capture_q* [get_full_name [get_cells -of_objects $endpoint]]]} {
-      lappend capture_inputs $endpoint
+  regexp {(u_buffer_[ab])\.u_sram_p([01])_(even|odd)\.} [get_full_name $read_clock] -> buffer pair parity
+  set first [expr {(3 - 2 * $pair - ($parity eq "odd")) * 32}]
+  set capture_cells {}
+  foreach cell [get_cells $buffer.read_capture_q*] {
+    regexp {read_capture_q\[([0-9]+)\]} [get_full_name $cell] -> index
+    if {$index >= $first && $index < $first + 32} {
+      lappend capture_cells $cell
     }
   }
   # Setup on the second edge after the read edge
-  set_multicycle_path -setup 2 -from $read_clock -to $capture_inputs
+  set_multicycle_path -setup 2 -from $read_clock -to $capture_cells
   # Hold against the read edge itself
-  set_multicycle_path -hold 1 -from $read_clock -to $capture_inputs
+  set_multicycle_path -hold 1 -from $read_clock -to $capture_cells
 }
 
 # Port budgets count from the mean clock arrival at the registers

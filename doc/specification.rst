@@ -331,7 +331,8 @@ so its result is ready 43 cycles after the start. For an input ``(x, y)``:
    the shifts are arithmetic.
 3. The angle is ``z mod 65536``, and the magnitude is ``(x * 39797) >> 16``
    (``39797 / 65536`` is about ``1 / 1.64676``). An input of (0, 0) gives the
-   angle 0 and the magnitude 0.
+   angle 0 and the magnitude 0, and the unit flags it from the start on
+   ``zero_input``.
 
 ``ATAN[i] = floor(atan(2**-i) * 65536 / (2*pi) + 0.5)``, so ``ATAN[0]`` is
 8192.
@@ -457,14 +458,44 @@ noise estimates are filled, and every other field is 0.
 Throughput
 ----------
 
-A pass costs 128 cycles plus a pipeline gap of a few cycles, and the search
-takes ``64 / LAGS * 4`` passes, 32 at ``LAGS`` = 8 (about 4,200 cycles). The
-pilot costs about 140 cycles, the estimates about 350 (eight divisions of up
-to 40 cycles and a square root of 12), and the combine stream 1,024 cycles
-plus its pipeline. The sequencer's own steps add about 50. That gives about
-5,800 core cycles per burst pair, within the 6,144 cycles in which a pair
-arrives at the rated load, where each burst fills a third of each beam's
-sample stream.
+A burst pair takes 5,524 core cycles in release 2.0, from the pop of its
+event to the release of its pair, against the limit of 5,600. The steps on
+that path follow one another as in the cycle ledger below, measured on the
+workload run of the testbench. The pilot pass runs beside the estimates and
+ends 115 cycles before them, which keeps it off the path.
+
+=========================  ===========  =====  ===============================================
+Step                       Release 2.0  Added  Reason
+=========================  ===========  =====  ===============================================
+Window check               2            0
+Search                     4,112        0      32 passes of 128 cycles, and 16 cycles to fill
+                                               and drain the lanes
+Peak                       64           0      Squarer on the last dump (21), CORDIC (43)
+Estimates                  303          0      Square root, six divisions of 42 cycles and
+                                               two squares of 18, each a one-cycle loop
+Stream start               1            0
+Combine stream             1,040        0      1,024 symbols and 16 cycles of read, queue and
+                                               pipeline latency
+Result and release         2            0
+SRAM read, five cycles                  TBD
+Total                      5,524        TBD
+=========================  ===========  =====  ===============================================
+
+The paths cut for 6.667 ns add no cycle to this path. The pilot's zero test
+of ``z1`` and ``z2`` is taken from the CORDIC's own start register instead
+of a 64-bit compare, which keeps the same result and timing.
+
+A register that you add inside an iterative unit is charged once for each
+of its iterations on this path. One in the divider step, for example, adds
+40 cycles to each of the six divisions. A stage in the correlator lanes
+costs one cycle per search, because the passes follow one another without a
+gap, and a stage in a feed-forward pipeline of the peak or the stream costs
+one cycle.
+
+Two limits stand beside the ledger. The tracking CORDIC must finish within
+55 cycles of its start (43 now), or every segment boundary of the stream
+stalls. The aligner's read loop, from issue to pop, must stay within 7
+cycles unless its queue is made deeper.
 
 Clocks and crossings
 --------------------

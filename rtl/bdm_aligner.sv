@@ -602,6 +602,8 @@ module bdm_aligner (
     end
   end
 
+  // Take the zero test of the CORDIC's own start register
+  // Testing cordic_x and cordic_y here put a 64-bit compare on the path to inc_fine.
   bdm_cordic #(
     .WIDTH(32)
   ) u_cordic (
@@ -614,12 +616,12 @@ module bdm_aligner (
     .done(cordic_done),
     .angle(cordic_angle),
     // verilator lint_off PINCONNECTEMPTY
-    .magnitude()
+    .magnitude(),
     // verilator lint_on PINCONNECTEMPTY
+    .zero_input(cordic_zero)
   );
 
   // Finish the pilot from the angles of its two halves
-  assign cordic_zero = cordic_x == 32'sd0 && cordic_y == 32'sd0;
   assign delta = cordic_angle - phi1;
 
   always_ff @(posedge result_clk or negedge rst_n) begin

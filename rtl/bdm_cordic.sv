@@ -11,7 +11,8 @@ module bdm_cordic #(
   input  logic signed [WIDTH-1:0] y,
   output logic                    done,
   output logic [15:0]             angle,
-  output logic [WIDTH+1:0]        magnitude
+  output logic [WIDTH+1:0]        magnitude,
+  output logic                    zero_input
 );
 
   localparam logic [15:0] SCALE = 16'd39797;
@@ -36,7 +37,6 @@ module bdm_cordic #(
   logic signed [WIDTH+1:0] y_step;
   logic [15:0]             z_step;
   logic                    clockwise;
-  logic                    zero_input;
   logic [15:0]             z_value;
   logic [15:0]             step_angle;
   logic [WIDTH+2:0]        triple;

@@ -246,7 +246,10 @@ module bdm_peak_search #(
     .y(kept_im),
     .done(peak_valid),
     .angle(peak_phase),
-    .magnitude(cordic_magnitude)
+    .magnitude(cordic_magnitude),
+    // verilator lint_off PINCONNECTEMPTY
+    .zero_input()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   // The peak magnitude is below 2**20, since each part of every sum is at most 2**19
