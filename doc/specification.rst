@@ -458,32 +458,38 @@ noise estimates are filled, and every other field is 0.
 Throughput
 ----------
 
-A burst pair takes 5,524 core cycles in release 2.0, from the pop of its
-event to the release of its pair, against the limit of 5,600. The steps on
-that path follow one another as in the cycle ledger below, measured on the
-workload run of the testbench. The pilot pass runs beside the estimates and
-ends 115 cycles before them, which keeps it off the path.
+A burst pair takes 5,527 core cycles in release 3.0 (5,524 in release 2.0),
+from the pop of its event to the release of its pair, against the limit of
+5,600. The steps on that path follow one another as in the cycle ledger
+below, measured on the workload run of the testbench. The pilot pass runs
+beside the estimates and ends over 100 cycles before them, which keeps it off
+the path.
 
-=========================  ===========  =====  ===============================================
-Step                       Release 2.0  Added  Reason
-=========================  ===========  =====  ===============================================
-Window check               2            0
-Search                     4,112        0      32 passes of 128 cycles, and 16 cycles to fill
-                                               and drain the lanes
-Peak                       64           0      Squarer on the last dump (21), CORDIC (43)
-Estimates                  303          0      Square root, six divisions of 42 cycles and
-                                               two squares of 18, each a one-cycle loop
-Stream start               1            0
-Combine stream             1,040        0      1,024 symbols and 16 cycles of read, queue and
-                                               pipeline latency
-Result and release         2            0
-SRAM read, five cycles                  TBD
-Total                      5,524        TBD
-=========================  ===========  =====  ===============================================
+=========================  ===========  ===========  =====  ===============================================
+Step                       Release 2.0  Release 3.0  Added  Reason
+=========================  ===========  ===========  =====  ===============================================
+Window check               2            2            0
+Search                     4,112        4,114        2      32 passes of 128 cycles and the lanes' fill
+                                                            and drain, one cycle longer for the five-cycle
+                                                            read and one for the lanes' product stage
+Peak                       64           64           0      Squarer on the last dump (21), CORDIC (43)
+Estimates                  303          303          0      Square root, six divisions of 42 cycles and
+                                                            two squares of 18, each a one-cycle loop
+Stream start               1            1            0
+Combine stream             1,040        1,041        1      1,024 symbols and the read, queue and pipeline
+                                                            latency, one cycle longer for the five-cycle read
+Result and release         2            2            0
+Total                      5,524        5,527        3
+=========================  ===========  ===========  =====  ===============================================
 
-The paths cut for 6.667 ns add no cycle to this path. The pilot's zero test
-of ``z1`` and ``z2`` is taken from the CORDIC's own start register instead
-of a 64-bit compare, which keeps the same result and timing.
+The interleaved read never waits on these paths: every run of consecutive
+indices alternates between the two macros of a pair, and each run starts
+at least a cycle after the last read of the macro that it begins in. The
+loops cut for 6.667 ns (the divider and square-root steps, the CORDIC) keep
+one cycle an iteration. The pilot's zero test of ``z1`` and ``z2`` is taken
+from the CORDIC's own start register instead of a 64-bit compare, which
+keeps the same result and timing. The pilot pass is two cycles later, which
+stays hidden beside the estimates.
 
 A register that you add inside an iterative unit is charged once for each
 of its iterations on this path. One in the divider step, for example, adds
@@ -495,7 +501,8 @@ one cycle.
 Two limits stand beside the ledger. The tracking CORDIC must finish within
 55 cycles of its start (43 now), or every segment boundary of the stream
 stalls. The aligner's read loop, from issue to pop, must stay within 7
-cycles unless its queue is made deeper.
+cycles unless its queue is made deeper, and takes exactly 7 with the
+five-cycle read.
 
 Clocks and crossings
 --------------------

@@ -161,10 +161,14 @@ module bdm_aligner (
   logic               last_4;
   logic               alone_4;
   logic [9:0]         index_4;
-  logic signed [21:0] re_cos_4;
-  logic signed [21:0] im_sin_4;
-  logic signed [21:0] im_cos_4;
-  logic signed [21:0] re_sin_4;
+  logic signed [16:0] re_cos_high_4;
+  logic signed [16:0] im_sin_high_4;
+  logic signed [16:0] im_cos_high_4;
+  logic signed [16:0] re_sin_high_4;
+  logic signed [16:0] re_cos_low_4;
+  logic signed [16:0] im_sin_low_4;
+  logic signed [16:0] im_cos_low_4;
+  logic signed [16:0] re_sin_low_4;
   logic signed [11:0] a_re_4;
   logic signed [11:0] a_im_4;
 
@@ -181,10 +185,14 @@ module bdm_aligner (
   logic               valid_6;
   logic               segment_end_6;
   logic [3:0]         segment_6;
-  logic signed [24:0] dre_are_6;
-  logic signed [24:0] dim_aim_6;
-  logic signed [24:0] dim_are_6;
-  logic signed [24:0] dre_aim_6;
+  logic signed [18:0] dre_are_high_6;
+  logic signed [18:0] dim_aim_high_6;
+  logic signed [18:0] dim_are_high_6;
+  logic signed [18:0] dre_aim_high_6;
+  logic signed [18:0] dre_are_low_6;
+  logic signed [18:0] dim_aim_low_6;
+  logic signed [18:0] dim_are_low_6;
+  logic signed [18:0] dre_aim_low_6;
 
   logic               valid_7;
   logic               segment_end_7;
@@ -441,10 +449,14 @@ module bdm_aligner (
       last_4 <= 1'b0;
       alone_4 <= 1'b0;
       index_4 <= 10'd0;
-      re_cos_4 <= 22'sd0;
-      im_sin_4 <= 22'sd0;
-      im_cos_4 <= 22'sd0;
-      re_sin_4 <= 22'sd0;
+      re_cos_high_4 <= 17'sd0;
+      im_sin_high_4 <= 17'sd0;
+      im_cos_high_4 <= 17'sd0;
+      re_sin_high_4 <= 17'sd0;
+      re_cos_low_4 <= 17'sd0;
+      im_sin_low_4 <= 17'sd0;
+      im_cos_low_4 <= 17'sd0;
+      re_sin_low_4 <= 17'sd0;
       a_re_4 <= 12'sd0;
       a_im_4 <= 12'sd0;
       valid_5 <= 1'b0;
@@ -508,15 +520,20 @@ module bdm_aligner (
       b_re_3 <= b_re_2;
       b_im_3 <= b_im_2;
 
-      // Multiply beam B by the table values
+      // Multiply beam B by the upper and lower five bits of each table value
+      // The next stage adds the halves to keep each product here short.
       valid_4 <= valid_3;
       last_4 <= last_3;
       alone_4 <= alone_3;
       index_4 <= index_3;
-      re_cos_4 <= b_re_3 * cosine_3;
-      im_sin_4 <= b_im_3 * sine_3;
-      im_cos_4 <= b_im_3 * cosine_3;
-      re_sin_4 <= b_re_3 * sine_3;
+      re_cos_high_4 <= b_re_3 * signed'(cosine_3[9:5]);
+      im_sin_high_4 <= b_im_3 * signed'(sine_3[9:5]);
+      im_cos_high_4 <= b_im_3 * signed'(cosine_3[9:5]);
+      re_sin_high_4 <= b_re_3 * signed'(sine_3[9:5]);
+      re_cos_low_4 <= b_re_3 * signed'({1'b0, cosine_3[4:0]});
+      im_sin_low_4 <= b_im_3 * signed'({1'b0, sine_3[4:0]});
+      im_cos_low_4 <= b_im_3 * signed'({1'b0, cosine_3[4:0]});
+      re_sin_low_4 <= b_re_3 * signed'({1'b0, sine_3[4:0]});
       a_re_4 <= a_re_3;
       a_im_4 <= a_im_3;
 
@@ -525,8 +542,10 @@ module bdm_aligner (
       last_5 <= last_4;
       alone_5 <= alone_4;
       index_5 <= index_4;
-      d_re_5 <= 13'((23'(re_cos_4) + 23'(im_sin_4) + 23'sd256) >>> 9);
-      d_im_5 <= 13'((23'(im_cos_4) - 23'(re_sin_4) + 23'sd256) >>> 9);
+      d_re_5 <= 13'(((23'(re_cos_high_4) <<< 5) + 23'(re_cos_low_4) + (23'(im_sin_high_4) <<< 5) + 23'(im_sin_low_4) +
+                     23'sd256) >>> 9);
+      d_im_5 <= 13'(((23'(im_cos_high_4) <<< 5) + 23'(im_cos_low_4) - (23'(re_sin_high_4) <<< 5) - 23'(re_sin_low_4) +
+                     23'sd256) >>> 9);
       a_re_5 <= a_re_4;
       a_im_5 <= a_im_4;
     end
@@ -549,10 +568,14 @@ module bdm_aligner (
       valid_6 <= 1'b0;
       segment_end_6 <= 1'b0;
       segment_6 <= 4'd0;
-      dre_are_6 <= 25'sd0;
-      dim_aim_6 <= 25'sd0;
-      dim_are_6 <= 25'sd0;
-      dre_aim_6 <= 25'sd0;
+      dre_are_high_6 <= 19'sd0;
+      dim_aim_high_6 <= 19'sd0;
+      dim_are_high_6 <= 19'sd0;
+      dre_aim_high_6 <= 19'sd0;
+      dre_are_low_6 <= 19'sd0;
+      dim_aim_low_6 <= 19'sd0;
+      dim_are_low_6 <= 19'sd0;
+      dre_aim_low_6 <= 19'sd0;
       valid_7 <= 1'b0;
       segment_end_7 <= 1'b0;
       segment_7 <= 4'd0;
@@ -562,15 +585,20 @@ module bdm_aligner (
       valid_6 <= track;
       segment_end_6 <= &index_5[5:0];
       segment_6 <= index_5[9:6];
-      dre_are_6 <= d_re_5 * a_re_5;
-      dim_aim_6 <= d_im_5 * a_im_5;
-      dim_are_6 <= d_im_5 * a_re_5;
-      dre_aim_6 <= d_re_5 * a_im_5;
+      // Multiply by the upper and lower six bits of beam A, summed in the next stage
+      dre_are_high_6 <= d_re_5 * signed'(a_re_5[11:6]);
+      dim_aim_high_6 <= d_im_5 * signed'(a_im_5[11:6]);
+      dim_are_high_6 <= d_im_5 * signed'(a_re_5[11:6]);
+      dre_aim_high_6 <= d_re_5 * signed'(a_im_5[11:6]);
+      dre_are_low_6 <= d_re_5 * signed'({1'b0, a_re_5[5:0]});
+      dim_aim_low_6 <= d_im_5 * signed'({1'b0, a_im_5[5:0]});
+      dim_are_low_6 <= d_im_5 * signed'({1'b0, a_re_5[5:0]});
+      dre_aim_low_6 <= d_re_5 * signed'({1'b0, a_im_5[5:0]});
       valid_7 <= valid_6;
       segment_end_7 <= segment_end_6;
       segment_7 <= segment_6;
-      p_re_7 <= 26'(dre_are_6) + 26'(dim_aim_6);
-      p_im_7 <= 26'(dim_are_6) - 26'(dre_aim_6);
+      p_re_7 <= (26'(dre_are_high_6) <<< 6) + 26'(dre_are_low_6) + (26'(dim_aim_high_6) <<< 6) + 26'(dim_aim_low_6);
+      p_im_7 <= (26'(dim_are_high_6) <<< 6) + 26'(dim_are_low_6) - (26'(dre_aim_high_6) <<< 6) - 26'(dre_aim_low_6);
     end
   end
 

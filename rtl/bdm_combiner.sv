@@ -55,16 +55,21 @@ module bdm_combiner (
   logic        [5:0]  count;
 
   logic        [23:0] mean_a;
+  logic        [24:0] radicand_difference;
   logic        [23:0] radicand;
   logic        [23:0] root_bits;
   logic        [12:0] root_remainder;
   logic        [14:0] root_partial;
   logic        [14:0] root_trial;
+  logic        [15:0] root_difference;
+  logic               root_fits;
 
   logic        [39:0] quotient;
-  logic        [24:0] remainder;
+  logic signed [25:0] remainder;
   logic        [24:0] divisor;
-  logic        [25:0] partial;
+  logic signed [26:0] partial;
+  logic signed [26:0] divisor_term;
+  logic signed [26:0] trial;
   logic               fits;
 
   logic        [15:0] multiplicand;
@@ -96,8 +101,10 @@ module bdm_combiner (
   logic               last_2;
   logic signed [12:0] base_re_2;
   logic signed [12:0] base_im_2;
-  logic signed [30:0] weighted_re_2;
-  logic signed [30:0] weighted_im_2;
+  logic signed [22:0] weighted_high_re_2;
+  logic signed [22:0] weighted_high_im_2;
+  logic signed [22:0] weighted_low_re_2;
+  logic signed [22:0] weighted_low_im_2;
   logic               valid_3;
   logic               first_3;
   logic               last_3;
@@ -128,7 +135,8 @@ module bdm_combiner (
 
   // Form the operands of each step
   assign mean_a = 24'(power_a >> 7);
-  assign radicand = mean_a > noise_a ? mean_a - noise_a : 24'd0;
+  assign radicand_difference = {1'b0, mean_a} - {1'b0, noise_a};
+  assign radicand = radicand_difference[24] ? 24'd0 : radicand_difference[23:0];
   assign divisor_a = noise_a == 24'd0 ? 24'd1 : noise_a;
   assign divisor_b = noise_b == 24'd0 ? 24'd1 : noise_b;
   assign weight_sum = {1'b0, w_a} + {1'b0, w_b};
@@ -136,10 +144,16 @@ module bdm_combiner (
   // Restoring square root, two radicand bits a cycle
   assign root_partial = {root_remainder, root_bits[23:22]};
   assign root_trial = {1'b0, amp_a, 2'b01};
+  assign root_difference = {1'b0, root_partial} - {1'b0, root_trial};
+  assign root_fits = !root_difference[15];
 
-  // Restoring division, one quotient bit a cycle
+  // Non-restoring division, one quotient bit a cycle
+  // The sign of the remainder register picks add or subtract, so the step holds one adder and no compare.
+  // Its quotient bits equal those of restoring division, and the remainder is never used.
   assign partial = {remainder, quotient[39]};
-  assign fits = partial >= {1'b0, divisor};
+  assign divisor_term = remainder[25] ? 27'(divisor) : ~27'(divisor);
+  assign trial = partial + divisor_term + 27'(!remainder[25]);
+  assign fits = !trial[26];
 
   // Shift-and-add square in the quotient register, one multiplier bit a cycle
   assign multiplicand = step == STEP_SQUARE_A ? {4'd0, amp_a} : amp_b;
@@ -165,7 +179,7 @@ module bdm_combiner (
       root_bits <= 24'd0;
       root_remainder <= 13'd0;
       quotient <= 40'd0;
-      remainder <= 25'd0;
+      remainder <= 26'sd0;
       divisor <= 25'd0;
       amp_a <= 12'd0;
       amp_b <= 16'd0;
@@ -192,8 +206,8 @@ module bdm_combiner (
         // amp_a = floor(sqrt(max(mean_a - N_A, 0)))
         STEP_ROOT: begin
           root_bits <= {root_bits[21:0], 2'b00};
-          if (root_partial >= root_trial) begin
-            root_remainder <= 13'(root_partial - root_trial);
+          if (root_fits) begin
+            root_remainder <= root_difference[12:0];
             amp_a <= {amp_a[10:0], 1'b1};
           end else begin
             root_remainder <= root_partial[12:0];
@@ -213,7 +227,7 @@ module bdm_combiner (
           end else if (!running) begin
             quotient <= {14'd0, peak_magnitude, 5'd0};
             divisor <= {13'd0, amp_a};
-            remainder <= 25'd0;
+            remainder <= 26'sd0;
             count <= 6'd39;
             running <= 1'b1;
           end else if (count == 6'd63) begin
@@ -228,7 +242,7 @@ module bdm_combiner (
           if (!running) begin
             quotient <= {12'd0, amp_a, 16'd0};
             divisor <= {1'b0, divisor_a};
-            remainder <= 25'd0;
+            remainder <= 26'sd0;
             count <= 6'd39;
             running <= 1'b1;
           end else if (count == 6'd63) begin
@@ -243,7 +257,7 @@ module bdm_combiner (
           if (!running) begin
             quotient <= {8'd0, amp_b, 16'd0};
             divisor <= {1'b0, divisor_b};
-            remainder <= 25'd0;
+            remainder <= 26'sd0;
             count <= 6'd39;
             running <= 1'b1;
           end else if (count == 6'd63) begin
@@ -255,13 +269,13 @@ module bdm_combiner (
 
         // weight_a = (w_a << 15) / (w_a + w_b)
         STEP_WEIGHT: begin
-          if (!running && weight_sum == 25'd0) begin
+          if (!running && w_a == 24'd0 && w_b == 24'd0) begin
             weight_a <= 16'd32768;
             step <= STEP_SQUARE_A;
           end else if (!running) begin
             quotient <= {1'b0, w_a, 15'd0};
             divisor <= weight_sum;
-            remainder <= 25'd0;
+            remainder <= 26'sd0;
             count <= 6'd39;
             running <= 1'b1;
           end else if (count == 6'd63) begin
@@ -288,7 +302,7 @@ module bdm_combiner (
           if (!running) begin
             quotient <= {quotient[31:0], 8'd0};
             divisor <= {1'b0, divisor_a};
-            remainder <= 25'd0;
+            remainder <= 26'sd0;
             count <= 6'd39;
             running <= 1'b1;
           end else if (count == 6'd63) begin
@@ -315,7 +329,7 @@ module bdm_combiner (
           if (!running) begin
             quotient <= {quotient[31:0], 8'd0};
             divisor <= {1'b0, divisor_b};
-            remainder <= 25'd0;
+            remainder <= 26'sd0;
             count <= 6'd39;
             running <= 1'b1;
           end else if (count == 6'd63) begin
@@ -337,12 +351,9 @@ module bdm_combiner (
         count <= count - 6'd1;
         if (step == STEP_SQUARE_A || step == STEP_SQUARE_B) begin
           quotient <= {8'd0, product_sum, quotient[15:1]};
-        end else if (fits) begin
-          remainder <= partial[24:0] - divisor;
-          quotient <= {quotient[38:0], 1'b1};
         end else begin
-          remainder <= partial[24:0];
-          quotient <= {quotient[38:0], 1'b0};
+          remainder <= trial[25:0];
+          quotient <= {quotient[38:0], fits};
         end
       end
     end
@@ -397,8 +408,10 @@ module bdm_combiner (
       last_2 <= 1'b0;
       base_re_2 <= 13'sd0;
       base_im_2 <= 13'sd0;
-      weighted_re_2 <= 31'sd0;
-      weighted_im_2 <= 31'sd0;
+      weighted_high_re_2 <= 23'sd0;
+      weighted_high_im_2 <= 23'sd0;
+      weighted_low_re_2 <= 23'sd0;
+      weighted_low_im_2 <= 23'sd0;
       valid_3 <= 1'b0;
       first_3 <= 1'b0;
       last_3 <= 1'b0;
@@ -414,21 +427,24 @@ module bdm_combiner (
       difference_re_1 <= 14'(symbol_a_re) - 14'(base_re);
       difference_im_1 <= 14'(symbol_a_im) - 14'(base_im);
 
-      // Multiply by weight_a
+      // Multiply by each byte of weight_a
+      // The two halves are summed in the next stage, which has time to spare, to keep the product off the critical path.
       valid_2 <= valid_1;
       first_2 <= first_1;
       last_2 <= last_1;
       base_re_2 <= base_re_1;
       base_im_2 <= base_im_1;
-      weighted_re_2 <= signed'({1'b0, weight_a}) * difference_re_1;
-      weighted_im_2 <= signed'({1'b0, weight_a}) * difference_im_1;
+      weighted_high_re_2 <= signed'({1'b0, weight_a[15:8]}) * difference_re_1;
+      weighted_high_im_2 <= signed'({1'b0, weight_a[15:8]}) * difference_im_1;
+      weighted_low_re_2 <= signed'({1'b0, weight_a[7:0]}) * difference_re_1;
+      weighted_low_im_2 <= signed'({1'b0, weight_a[7:0]}) * difference_im_1;
 
       // Add beam B and round
       valid_3 <= valid_2;
       first_3 <= first_2;
       last_3 <= last_2;
-      sum_re_3 <= 19'(((32'(base_re_2) <<< 15) + 32'(weighted_re_2) + 32'sd1024) >>> 11);
-      sum_im_3 <= 19'(((32'(base_im_2) <<< 15) + 32'(weighted_im_2) + 32'sd1024) >>> 11);
+      sum_re_3 <= 19'(((32'(base_re_2) <<< 15) + (32'(weighted_high_re_2) <<< 8) + 32'(weighted_low_re_2) + 32'sd1024) >>> 11);
+      sum_im_3 <= 19'(((32'(base_im_2) <<< 15) + (32'(weighted_high_im_2) <<< 8) + 32'(weighted_low_im_2) + 32'sd1024) >>> 11);
     end
   end
 

@@ -65,6 +65,10 @@ module bdm_correlator #(
   logic signed [5:0]   window_im [LAGS];
   logic signed [5:0]   saved_re [LAGS];
   logic signed [5:0]   saved_im [LAGS];
+  logic signed [13:0]  re_re [LAGS];
+  logic signed [13:0]  im_im [LAGS];
+  logic signed [13:0]  im_re [LAGS];
+  logic signed [13:0]  re_im [LAGS];
   logic signed [14:0]  product_re [LAGS];
   logic signed [14:0]  product_im [LAGS];
   logic signed [21:0]  accumulator_re [LAGS];
@@ -110,7 +114,7 @@ module bdm_correlator #(
     end else begin
       step <= next_step;
       pass_index <= next_pass;
-      if (pass_index == DRAIN_PASS && step == 7'd6) begin
+      if (pass_index == DRAIN_PASS && step == 7'd7) begin
         busy <= 1'b0;
       end
       if (pass_end && pass_index != 7'd0) begin
@@ -169,8 +173,8 @@ module bdm_correlator #(
       dump_valid <= 1'b0;
     end else begin
       window_load <= busy && next_step == 7'd5 && next_pass >= 7'd2 && next_pass <= LAST_PASS;
-      hold_capture <= busy && next_step == 7'd6 && next_pass >= 7'd2;
-      accumulate_clear <= busy && next_step == 7'd7 && next_pass >= 7'd1 && next_pass <= LAST_PASS;
+      hold_capture <= busy && next_step == 7'd7 && next_pass >= 7'd2;
+      accumulate_clear <= busy && next_step == 7'd8 && next_pass >= 7'd1 && next_pass <= LAST_PASS;
       saved_capture <= busy && ((next_step == 7'd6 && next_pass == 7'd1) || (next_step == SAVE_STEP && next_pass[1:0] == 2'd0 && next_pass != 7'd0 && next_pass <= LAST_PASS));
       dump_valid <= hold_capture;
     end
@@ -265,17 +269,25 @@ module bdm_correlator #(
     end
   end
 
-  // Multiply by the conjugate reference
+  // Multiply by the conjugate reference, the four products a stage ahead of their sums
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < LAGS; j++) begin
+        re_re[j] <= '0;
+        im_im[j] <= '0;
+        im_re[j] <= '0;
+        re_im[j] <= '0;
         product_re[j] <= '0;
         product_im[j] <= '0;
       end
     end else begin
       for (int j = 0; j < LAGS; j++) begin
-        product_re[j] <= 15'(window_re[j]) * 15'(ref_re_q) + 15'(window_im[j]) * 15'(ref_im_q);
-        product_im[j] <= 15'(window_im[j]) * 15'(ref_re_q) - 15'(window_re[j]) * 15'(ref_im_q);
+        re_re[j] <= 14'(window_re[j]) * 14'(ref_re_q);
+        im_im[j] <= 14'(window_im[j]) * 14'(ref_im_q);
+        im_re[j] <= 14'(window_im[j]) * 14'(ref_re_q);
+        re_im[j] <= 14'(window_re[j]) * 14'(ref_im_q);
+        product_re[j] <= 15'(re_re[j]) + 15'(im_im[j]);
+        product_im[j] <= 15'(im_re[j]) - 15'(re_im[j]);
       end
     end
   end

@@ -39,16 +39,20 @@ module bdm_peak_search #(
   logic                select_last;
   logic [3:0]          select_lane;
   logic signed [21:0]  select_value;
-  logic signed [10:0]  high;
-  logic signed [11:0]  low;
+  logic signed [7:0]   top;
+  logic        [6:0]   middle;
+  logic        [6:0]   bottom;
   logic                product_valid;
   logic                product_part;
   logic                product_first;
   logic                product_last;
   logic [3:0]          product_lane;
-  logic signed [21:0]  high_high;
-  logic signed [22:0]  high_low;
-  logic signed [22:0]  low_low;
+  logic signed [15:0]  top_top;
+  logic signed [14:0]  top_middle;
+  logic signed [14:0]  top_bottom;
+  logic        [13:0]  middle_middle;
+  logic        [13:0]  middle_bottom;
+  logic        [13:0]  bottom_bottom;
   logic [42:0]         total;
   logic                square_valid;
   logic                square_part;
@@ -148,9 +152,10 @@ module bdm_peak_search #(
     end
   end
 
-  // Square as (2048 * high + low)**2 from three partial products
-  assign high = select_value[21:11];
-  assign low = signed'({1'b0, select_value[10:0]});
+  // Square as (16384 * top + 128 * middle + bottom)**2 from six partial products
+  assign top = select_value[21:14];
+  assign middle = select_value[13:7];
+  assign bottom = select_value[6:0];
 
   always_ff @(posedge squarer_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,22 +164,29 @@ module bdm_peak_search #(
       product_first <= 1'b0;
       product_last <= 1'b0;
       product_lane <= '0;
-      high_high <= '0;
-      high_low <= '0;
-      low_low <= '0;
+      top_top <= '0;
+      top_middle <= '0;
+      top_bottom <= '0;
+      middle_middle <= '0;
+      middle_bottom <= '0;
+      bottom_bottom <= '0;
     end else begin
       product_valid <= select_valid;
       product_part <= select_part;
       product_first <= select_first;
       product_last <= select_last;
       product_lane <= select_lane;
-      high_high <= 22'(high) * 22'(high);
-      high_low <= 23'(high) * 23'(low);
-      low_low <= 23'(low) * 23'(low);
+      top_top <= 16'(top) * 16'(top);
+      top_middle <= 15'(top) * 15'(signed'({1'b0, middle}));
+      top_bottom <= 15'(top) * 15'(signed'({1'b0, bottom}));
+      middle_middle <= middle * middle;
+      middle_bottom <= middle * bottom;
+      bottom_bottom <= bottom * bottom;
     end
   end
 
-  assign total = (43'(high_high) << 22) + (43'(high_low) << 12) + 43'(low_low);
+  assign total = (43'(top_top) << 28) + (43'(top_middle) << 22) + (43'(top_bottom) << 15) + (43'(middle_middle) << 14) +
+                 (43'(middle_bottom) << 8) + 43'(bottom_bottom);
 
   always_ff @(posedge squarer_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -49,8 +49,12 @@ module bdm_rotator (
   logic signed [13:0] re_sin;
   logic signed [14:0] rotated_re;
   logic signed [14:0] rotated_im;
-  logic [22:0]        square_re;
-  logic [22:0]        square_im;
+  logic signed [11:0] square_high_re;
+  logic signed [11:0] square_high_im;
+  logic signed [11:0] square_middle_re;
+  logic signed [11:0] square_middle_im;
+  logic        [11:0] square_low_re;
+  logic        [11:0] square_low_im;
   logic [23:0]        power;
   logic [1:0]         sample_valid;
   logic               pass_enable;
@@ -261,22 +265,32 @@ module bdm_rotator (
       im_sin <= '0;
       im_cos <= '0;
       re_sin <= '0;
-      square_re <= '0;
-      square_im <= '0;
+      square_high_re <= '0;
+      square_high_im <= '0;
+      square_middle_re <= '0;
+      square_middle_im <= '0;
+      square_low_re <= '0;
+      square_low_im <= '0;
     end else begin
       re_cos <= 14'(a6_re) * 14'(cos_q);
       im_sin <= 14'(a6_im) * 14'(sin_q);
       im_cos <= 14'(a6_im) * 14'(cos_q);
       re_sin <= 14'(a6_re) * 14'(sin_q);
-      square_re <= 23'(unsigned'(24'(a12_re) * 24'(a12_re)));
-      square_im <= 23'(unsigned'(24'(a12_im) * 24'(a12_im)));
+      // Square in three parts of the upper and lower six bits, summed with the power below
+      square_high_re <= 12'(signed'(a12_re[11:6])) * 12'(signed'(a12_re[11:6]));
+      square_high_im <= 12'(signed'(a12_im[11:6])) * 12'(signed'(a12_im[11:6]));
+      square_middle_re <= 12'(signed'(a12_re[11:6])) * 12'(signed'({1'b0, a12_re[5:0]}));
+      square_middle_im <= 12'(signed'(a12_im[11:6])) * 12'(signed'({1'b0, a12_im[5:0]}));
+      square_low_re <= 12'(a12_re[5:0]) * 12'(a12_re[5:0]);
+      square_low_im <= 12'(a12_im[5:0]) * 12'(a12_im[5:0]);
     end
   end
 
   // Sum and round to the 8-bit reference
   assign rotated_re = 15'(re_cos) - 15'(im_sin) + 15'sd64;
   assign rotated_im = 15'(im_cos) + 15'(re_sin) + 15'sd64;
-  assign power = 24'(square_re) + 24'(square_im);
+  assign power = (24'(square_high_re) << 12) + (24'(square_middle_re) << 7) + 24'(square_low_re) +
+                 (24'(square_high_im) << 12) + (24'(square_middle_im) << 7) + 24'(square_low_im);
 
   // Register the outputs
   always_ff @(posedge pass_clk or negedge rst_n) begin

@@ -40,10 +40,10 @@ module bdm_r20_check (
 );
 
   // Release 3.0 cycle ledger
-  // Core cycles that release 3.0 adds to every combined pair, fewest and most. The two-cycle macro read adds one
-  // cycle to the search and one to the stream. The figure is measured on the RTL and stands until the cycle ledger
-  // of the specification gives it.
-  localparam int PAIR_ADDITION [2] = '{2, 2};
+  // Core cycles that release 3.0 adds to every combined pair, fewest and most, as the specification's ledger gives
+  // them: the two-cycle macro read adds one cycle to the search and one to the stream, and the correlator's product
+  // stage one to the search.
+  localparam int PAIR_ADDITION [2] = '{3, 3};
   localparam int PAIR_CYCLE_LIMIT = 5600;
 
   localparam logic [11:0] ADDR_POP     = 12'h014;
