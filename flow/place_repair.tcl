@@ -10,6 +10,9 @@ read_sdc $::env(BDM_FUNC_SDC)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 2
 
+# Remove the buffer chains that the repair strung
+source [file join [file dirname [info script]] remove_chains.tcl]
+
 # Legalize the resized and added cells
 detailed_placement
 estimate_parasitics -placement
