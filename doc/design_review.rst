@@ -14,7 +14,8 @@ closes R5-2, R5-3 and R5-4. A review of the plan of release 2.0 found R6-1
 to R6-5, and its clock-gating cases are listed after the table. A review of
 the plan to rebuild release 2.0 exactly, time its scan capture cycles and
 run the kit's complete DRC deck found R7-1 to R7-5, and the findings of
-those checks follow the clock-gating cases. The last
+those checks follow the clock-gating cases. A review of the plan of release
+3.0, the 150 MHz grade, found R8-1 to R8-4. The last
 column names the bench case or run, or the flow run or script, that covers
 it.
 
@@ -272,6 +273,26 @@ it.
      - low
      - The base list is a generated file (``scripts/base_list.py``, ``make base-list``) named under ``[[rebuilt]]`` in ``signoff/bdm_r2.toml``. The project compares nothing itself.
      - sign-off's ``rebuilt`` check (runs 31 and 33)
+   * - R8-1
+     - The cycle ledger charged the wrong units: overlapping the correlator's passes pays for nothing, a register in the divider step adds 40 cycles to each of six divisions, and a pipelined CORDIC iteration would take 72 of the 76 spare cycles.
+     - high
+     - The ledger follows the critical path of a pair and charges a register inside an iterative unit once per iteration. The divider and square-root steps and the CORDIC keep one cycle an iteration with a faster form; only feed-forward paths (the lane products and the split products) get stages. The tracking CORDIC finishes in 43 of its 55 cycles, and the aligner's read loop takes 7 cycles.
+     - the ledger in the specification; the locked bench's 5,527 cycles a pair at 6.667 ns; the extra bench's word-7 rule (3 cycles a pair)
+   * - R8-2
+     - A load enable taken one register early captures the macro's word on the first edge after the read. The kit's model, gate simulation without delays, the multicycle and a proof of no read between read and capture all pass it, while the word settles 7.04 ns after the edge at slow.
+     - medium
+     - The proof shows loading on exactly the second edge after the read and no read on the edge between. Release 3.0 simulates with the project's macro model, which drives an inverted word from a read edge until the next edge. Faults ``read_twice`` and ``capture_early`` fail the proof, and ``capture_early`` fails the bench.
+     - ``make proof`` (``tests/proof``); ``tb/bdm_read_check.sv`` in the extra bench; sign-off's faults check
+   * - R8-3
+     - The crossing bound into ``clk_core`` falls to 6.667 ns while ``hresetn`` keeps its 4.0 ns budget, and the input delay counts from the mean ``hclk`` arrival, so the path to its ``clk_core`` first stage fails by about 0.8 ns once the tree is built (run 34).
+     - medium
+     - The ``hresetn`` and ``rst_smp_n`` first stages get a buffer of their own on the port's net and are placed beside their pins, with both nets kept out of repair (``flow/place_first_stages.tcl``). ``sram_read`` moves to -0.30 ns, which lowers the mean latency that the input delay counts from.
+     - run 34 (trial); the port paths after placement and sign-off's timing of release 3.0
+   * - R8-4
+     - Result word 7 holds the pair's core cycles, which the five-cycle read changes, so a record-by-record comparison with release 2.0 fails on the first result, and the aligner gate's idle check hard-codes a three-cycle tail.
+     - low
+     - The comparison masks word 7 and holds it to release 2.0's count plus the ledger's three cycles, and to 5,600. The idle checks take each tail from a parameter, set from the 3.0 pipeline.
+     - ``tb/bdm_r20_check.sv`` and ``tb/bdm_gating_idle.sv`` in the extra bench
 
 Clock-gating cases
 ------------------

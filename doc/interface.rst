@@ -13,7 +13,7 @@ Ports
 ===================  =====  =========  ===========  ================================================
 Port                 Width  Direction  Clock        Description
 ===================  =====  =========  ===========  ================================================
-``clk_core``         1      in         \-           Core clock, 120 MHz
+``clk_core``         1      in         \-           Core clock, 150 MHz (120 MHz in release 2.0)
 ``rst_core_n``       1      in         async        Core reset, active low
 ``clk_smp``          1      in         \-           Sample clock, 60 MHz
 ``rst_smp_n``        1      in         async        Sample reset, active low

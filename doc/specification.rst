@@ -4,7 +4,8 @@ Illinois-BDM specification
 Illinois-BDM takes one burst as it arrives in two overlapping beams, finds the
 beam-B copy against beam A in delay, frequency and phase, and sends the
 maximal-ratio combination of the two beams to the decoder. It is one hardened
-block, ``bdm``, in IHP SG13G2 with eight two-port SRAMs, clocked at 120 MHz.
+block, ``bdm``, in IHP SG13G2 with eight two-port SRAMs. Release 3.0 runs
+``clk_core`` at 150 MHz, and release 2.0 at 120 MHz.
 The ports, registers and handshakes that you see from outside are given in
 the interface specification. This document gives the function, the number
 formats, the units and their pipelines, the clocks and resets, and the
@@ -510,7 +511,7 @@ Clocks and crossings
 =============  =========  ==============================================
 Clock          Period     Source
 =============  =========  ==============================================
-``clk_core``   8.333 ns   Chip PLL, twice the sample rate
+``clk_core``   6.667 ns   Chip PLL, 150 MHz (8.333 ns in release 2.0)
 ``clk_smp``    16.666 ns  Channelizer, no known phase to ``clk_core``
 ``hclk``       20.0 ns    Fabric clock, asynchronous
 =============  =========  ==============================================
@@ -593,6 +594,19 @@ domain whose clock is stopped misses a reset of another domain, and its end
 of each crossing then delivers stale pointers and toggles when its clock
 restarts.
 
+Each reset input is timed as data of the domains that it crosses into, each
+crossing bounded to one period of the receiving clock (6.667 ns into
+``clk_core``). The source of a reset outside the block is a register of its
+own clock, and its budget is a fifth of that clock's period: 1.333 ns for
+``rst_core_n``, 3.333 ns for ``rst_smp_n`` and 4.0 ns for ``hresetn``. The
+input delay counts from the mean arrival of the source's clock, so little of
+the bound is left for the route into ``clk_core``. The two first stages that
+sample ``hresetn`` and ``rst_smp_n`` in ``clk_core``
+(``u_sync_core_from_hclk.stage[0]`` and ``u_sync_core_from_smp.stage[0]``)
+are therefore placed beside their pins, each driven by a buffer of its own
+on the pin's net, ahead of the input buffer and of any cell that hold repair
+adds for the other domains.
+
 Clock gating
 ------------
 
@@ -610,7 +624,7 @@ therefore show exactly what release 1.1 shows, on every edge.
 
 The table gives each bank with its gate instance, the terms of its enable,
 the register bits behind it and how often it is open on the workload run.
-For ``clk_core`` the share is of the 5,524 cycles of a pair. For
+For ``clk_core`` the share is of the 5,524 cycles of a pair in release 2.0. For
 ``clk_smp`` it is of the 3,072 sample cycles in which one burst pair
 arrives at the rated load. Release 1.1 had only the correlator and queue
 gates.

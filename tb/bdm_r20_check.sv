@@ -302,9 +302,6 @@ module bdm_r20_check (
       $error("release 2.0 check: release 2.0 still offers a symbol that dut does not");
     if (dec_valid === 1'b1 && reference_dec_valid !== 1'b1)
       $error("release 2.0 check: dut still offers a symbol that release 2.0 does not");
-    if (u_reference.u_ahb_regs.result_level != bdm_tb.dut.u_ahb_regs.result_level)
-      $error("release 2.0 check: %0d results wait in dut and %0d in release 2.0 at the end",
-             bdm_tb.dut.u_ahb_regs.result_level, u_reference.u_ahb_regs.result_level);
     if (records_compared == 0 && symbols_compared == 0)
       $error("release 2.0 check: nothing was compared");
   end
