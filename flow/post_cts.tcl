@@ -462,10 +462,16 @@ dict set reference clk_core [mean_arrival [unscheduled_pins clk_core]]
 puts [format "schedule: clk_core root delay %s, mean %.3f ns, latest branch %+.3f ns from target at its fastest" \
   [[$root_delay getMaster] getName] [dict get $reference clk_core] $lateness]
 
-# Bring the other trees to the clk_core mean
+# Bring the other trees to the clk_core mean, hclk early by its offset
+# The input delay of hresetn counts from the mean hclk arrival, and its
+# crossing into clk_core is bounded without clock latency, so an early hclk
+# tree leaves that path its bound. Capture-mode hold from hclk into clk_core
+# pays for it (+0.274 ns at fast on release 2.0, run 31).
+set tree_offsets {clk_smp 0.0 hclk -0.35}
 foreach clock {clk_smp hclk} {
   set pins [unscheduled_pins $clock]
-  lassign [tune_cells [dict get $root_delays $clock] $pins [dict get $reference clk_core]] masters error
+  set target [expr {[dict get $reference clk_core] + [dict get $tree_offsets $clock]}]
+  lassign [tune_cells [dict get $root_delays $clock] $pins $target] masters error
   dict set reference $clock [mean_arrival $pins]
   puts [format "schedule: %s root delay %s, mean %.3f ns" $clock $masters [dict get $reference $clock]]
 }
