@@ -6,6 +6,42 @@ carries four copies, one per pair of overlapping beams. Each copy is a
 hardened block of 2,872.80 x 1,436.40 um, exactly 2:1, with every port on
 its south edge.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 150 MHz grade of ``bdm``. It runs ``clk_core`` at
+6.667 ns from the chip PLL, with ``clk_smp`` (60 MHz), ``hclk`` (50 MHz)
+and both scan modes (25 MHz) as before. Its function, registers, ports,
+pins, pin order, outline and supply pins are those of releases 1.1 and 2.0,
+so either grade fits the same slot. A burst pair takes 5,527 core cycles
+(5,524 in release 2.0), 36.8 us at 150 MHz against 46.0 us at 120 MHz, so
+bursts may fill up to 45% of each beam's sample stream.
+
+What changes for the chip:
+
+=========================  ==========================================================
+Item                       Release 3.0 against release 2.0
+=========================  ==========================================================
+``clk_core``               6.667 ns, setup uncertainty 0.2 ns (8.333 and 0.25 ns)
+``dec_*`` budget           2.64 ns in and out (3.3 ns), the same share of the period
+``rst_core_n`` budget      1.333 ns (1.667 ns), a fifth of the ``clk_core`` period
+SDC views                  New, with the two-cycle SRAM read as a multicycle path
+                           from each macro's ``B_CLK`` to its own capture
+                           registers, in the functional mode only
+Liberty views              New, written from release 3.0's layout, with an earlier
+                           ``hclk`` tree, which arrives 0.35 ns before ``clk_core``
+GDS, netlist, SPEF         New
+=========================  ==========================================================
+
+What does not change: the LEF, pins and their shapes, pin order, outline
+and supply pins (``make pin-outline`` against ``flow/release_1_1_pins.txt``),
+the ``smp_*``, ``ahb_*``, ``hresetn``, ``rst_smp_n`` and scan budgets, the
+other clocks and both scan modes, the eight chains and the capture mask's
+form. The decoder port sees each symbol a few cycles later than in release
+2.0, since the read takes five cycles and the correlator one more stage, and
+the result word 7 of a pair counts three more cycles. Every other output
+equals release 2.0's, record by record and symbol by symbol.
+
 Release 2.0
 -----------
 
@@ -294,7 +330,7 @@ obstructs the whole of TopMetal1.
 Clocks and resets
 -----------------
 
-``clk_core`` (120 MHz), ``clk_smp`` (60 MHz) and ``hclk`` (50 MHz) are
+``clk_core`` (150 MHz, 120 MHz in release 2.0), ``clk_smp`` (60 MHz) and ``hclk`` (50 MHz) are
 asynchronous to each other, and every crossing between them is inside the
 block. In scan shift all three clocks come from the one test clock at
 25 MHz and are timed as one clock. The Liberty views carry the clock
@@ -368,7 +404,7 @@ Constraints
 ==========================  ==========  ===========  =============  ==============================================================
 Files                       Mode        ``scan_en``  ``test_mode``  Clocks
 ==========================  ==========  ===========  =============  ==============================================================
-``bdm_func_CORNER.sdc``     Functional  0            0              ``clk_core`` 8.333 ns, ``clk_smp`` 16.666 ns, ``hclk`` 20.0 ns
+``bdm_func_CORNER.sdc``     Functional  0            0              ``clk_core`` 6.667 ns, ``clk_smp`` 16.666 ns, ``hclk`` 20.0 ns
 ``bdm_shift_CORNER.sdc``    Scan shift  1            1              All three 40.0 ns, from the one test clock
 ``bdm_capture_CORNER.sdc``  Capture     0            1              All three 40.0 ns, from the one test clock, 0.15 ns skew
 ==========================  ==========  ===========  =============  ==============================================================

@@ -130,7 +130,7 @@ foreach corner {slow fast} {
         set skew [expr {$greatest - $least}]
         judge {$skew <= 0.6} [format "%s %s skew %.3f ns over %d unscheduled sinks, limit 0.6 ns" $corner $clock $skew $count]
         if {$corner eq "slow" && $clock eq "clk_core"} {
-          judge {$mean >= 1.5 && $mean <= 2.1} [format "slow clk_core mean latency %.3f ns, window 1.5 to 2.1 ns" $mean]
+          judge {$mean >= 1.8 && $mean <= 2.4} [format "slow clk_core mean latency %.3f ns, window 1.8 to 2.4 ns" $mean]
         }
       }
       if {$mode eq "func" && $corner eq "slow"
