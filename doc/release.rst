@@ -1,8 +1,79 @@
 Releases
 ========
 
-Release 2.0
+Release 3.0
 -----------
+
+Release 3.0 is the 150 MHz grade of ``bdm``: ``clk_core`` at 6.667 ns, with
+``clk_smp``, ``hclk`` and both scan modes as in release 2.0. Its function,
+ports, pins, pin order, outline and supply pins are those of releases 1.1
+and 2.0, and it keeps the eight macros in their columns, the clock gates,
+the spare cells and the decoupling fill. Its limits are the locked
+``signoff/bdm_150.limits.toml``, and its configuration is
+``signoff/bdm_r3.toml`` (``bdm-r3``).
+
+Trial of release 2.0's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 34 synthesized and placed release 2.0's RTL at 6.667 ns with scan, clock
+gates, the 5% derates and 0.2 ns of setup uncertainty. After the placement
+repair 32 endpoints failed and 587 lay within 0.5 ns:
+
+==============  ==============================================  =========  ============
+Kind            Worst path                                      Slack      Within 0.5 ns
+==============  ==============================================  =========  ============
+SRAM            ``B_DOUT`` to ``read_capture_q``                -0.056 ns  208
+Feed-forward    aligner rotation product (41 cells)             -0.179 ns  325
+One-cycle loop  aligner CORDIC add and shift                    +0.077 ns  52
+Port            ``hresetn`` to its ``clk_core`` first stage     -0.78 ns   2
+==============  ==============================================  =========  ============
+
+The SRAM path meets only with ideal offsets, since the macro's
+clock-to-output (7.04 ns at slow with the derate) exceeds the period. The
+port path fails only once the tree is built, because its input delay counts
+from the mean ``hclk`` arrival. Before the placement repair the worst paths
+were the correlator's lane products (-0.660 ns) and the combiner's divider
+step (-0.294 ns).
+
+RTL changes
+~~~~~~~~~~~
+
+==============================================  ==============================================  ======  ===============================
+Change                                          Reason (run 34 unless stated)                   Cycles  Gain
+==============================================  ==============================================  ======  ===============================
+Two-cycle read, macros interleaved by parity    SRAM path; R8-2                                 +2      over 6 ns on the read path
+Pilot zero test from the CORDIC's start flag    ``cordic_y`` to ``inc_fine``, -0.131 ns         0       1.4 ns on that path (estimate)
+Non-restoring divider and one-subtract root     Divider step loop, -0.294 ns before repair      0       0.4 ns (estimate)
+Correlator lane products a stage ahead          Lane products, -0.660 ns before repair          +1      worst lane path +0.102 ns
+Split rotation, weighting and square products   Feed-forward paths within 0.5 ns                0       worst +0.055 ns placed
+==============================================  ==============================================  ======  ===============================
+
+The divider, square-root and CORDIC steps keep one cycle an iteration, as
+R8-1 asks, and no path has a multicycle exception except the SRAM read.
+The read never waits on the workload, since every run of indices alternates
+between the two macros of a pair. Placed, every endpoint of release 3.0's
+RTL meets (+0.055 ns, run 35).
+
+Cycle ledger
+~~~~~~~~~~~~
+
+A pair takes 5,527 core cycles against 5,524 in release 2.0 and the limit
+of 5,600: one more in the search and one more in the stream for the
+five-cycle read, and one more in the search for the lane products. The
+specification's throughput section gives the ledger step by step, and the
+extra bench holds every pair's word 7 to release 2.0's count plus three.
+
+Clock schedule
+~~~~~~~~~~~~~~
+
+The read data path has two cycles, so it needs no early macro clock and no
+late capture. ``sram_read`` moves from -0.60 to -0.30 ns and serves the
+macros' address and enable hold alone, ``read_capture`` keeps its own
+ungated leaves at no offset, and ``sram_write`` stays at -0.60 ns for the
+write hold. The ``hclk`` tree arrives 0.35 ns before the ``clk_core`` mean
+(run 35). The specification's clock-tree section derives each offset and
+target and gives the figures as built.
+
 
 Release 2.0 is the power-recovery release of ``bdm``. Its function, ports,
 pins, outline, supply pins and SDC budgets are those of release 1.1, and
