@@ -58,6 +58,14 @@ set_input_delay {*}[at_mean_arrival clk_smp] -max 4.0 [get_ports rst_smp_n]
 set_input_delay {*}[at_mean_arrival hclk] -min 0.0 [get_ports hresetn]
 set_input_delay {*}[at_mean_arrival hclk] -max 4.0 [get_ports hresetn]
 
+# Reset first stages beside their pins
+set pin_first_stages [get_pins -of_objects [get_cells {u_sync_core_from_hclk.stage*0* u_sync_core_from_smp.stage*0*}] -filter "name == D"]
+# scan_en selects the scan input of every flop while the chains shift, so these
+# stages do not load hresetn or rst_smp_n on D, and their nets are kept out of
+# hold repair so that the functional bound into clk_core holds (see
+# flow/place_first_stages.tcl). No hold check on D in this mode.
+set_false_path -hold -from [get_ports {hresetn rst_smp_n}] -to $pin_first_stages
+
 # Functional ports keep their budgets
 set sample_inputs [get_ports {smp_a_* smp_b_*}]
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 $sample_inputs
