@@ -323,6 +323,50 @@ hides. Each case has the run, check or argument that covers it.
      - Every gate's test enable is ``scan_en``, so every gate is open while the chains shift, and scan stitching traces clock roots through the gates as it did for release 1.1's gates.
      - the scan shift simulation through all eight chains on release 2.0's netlist (run 27); sign-off's shift mode
 
+Mutants of release 3.0
+----------------------
+
+Release 3.0's RTL brings a new draw. The mutants check catches 22 of 30 in
+every run so far (runs 37 and 38 and the runs beside them), below the bar of
+26, and 18 of 20 control mutants, above the bar of 14. Each of the eight
+survivors changes no output. Six are registers that lose their reset, whose
+proof that they change no output does not end within the check's 20 s of
+processor time on release 3.0's RTL. Release 2.0's proof of
+``im_square_q`` took 10 to 13 s. The bench cannot catch any of them, so the
+miss stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Survivor
+     - Why it changes no output
+     - Also in release 2.0's draw
+   * - 2, peak CORDIC ``triple`` loaded on every cycle
+     - ``triple`` is read only in the scale phase, and ``x_value`` does not change between the triple phase and the end of the scale phase, so it holds three times the same ``x_value`` whenever it is read.
+     - yes (R5-5)
+   * - 5, the aligner's beam A read offered while beam B waits
+     - The buffers never wait on the readers' access patterns: every run of indices alternates between the two macros of a pair, and each run starts at least a cycle after the last read of its first macro. The wait is covered by the sample buffer proof, which leaves every request free.
+     - no, new logic
+   * - 7, ``u_capture_a.im_square_q`` never reset
+     - It is read only behind the noise pipeline's valid flags, which are reset and rise on the edge that loads it.
+     - yes, set aside by proof there (R5-5)
+   * - 12, ``u_sequencer.offset`` never reset
+     - It is loaded with each event that the sequencer takes, before any result that carries it is written.
+     - no
+   * - 19, ``u_correlator.im_im`` never reset
+     - The lanes' clock stops in reset, and the first accumulation of a search loads the product of step 8, by which time the product stage holds only that search's samples.
+     - no, new register
+   * - 21, ``u_correlator.dump_bin`` never reset
+     - It is read only with ``dump_valid``, which is reset.
+     - yes (R5-5)
+   * - 22, the peak CORDIC's ``phase`` never reset
+     - The CORDIC returns to idle within 43 cycles of a reset, and no search can start that soon.
+     - yes (R6-4)
+   * - 23, ``u_aligner.last_1`` never reset
+     - It travels with ``valid_1``, which is reset, and every later stage reads it only behind its valid flag.
+     - yes (R5-5)
+
 Findings of scan capture and the complete deck
 ----------------------------------------------
 
