@@ -70,6 +70,31 @@ proc hold_cell_count {block} {
 # replace every clock, case and port delay of the shift mode.
 read_sdc $::env(BDM_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+
+# Strengthen the clock drivers that give a slow edge
+# A lockup or trim driver tuned for its arrival can end as a weak buffer on
+# a long net, over the 150 ps clock-pin slew limit at the typical corner. Each
+# buffer that drives a clock pin with more than 0.20 ns of slew at the slow
+# corner (about 0.12 ns at typical) becomes sg13g2_buf_8, before hold is
+# repaired on the new arrivals.
+set clock_drivers [dict create]
+foreach pin [get_pins -hierarchical * -filter "is_clock"] {
+  if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= 0.20} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set strengthened 0
+foreach name [dict keys $clock_drivers] {
+  set cell [get_cells $name]
+  if {[regexp {^sg13g2_buf_[124]$} [get_property $cell ref_name]]} {
+    replace_cell $cell sg13g2_buf_8
+    incr strengthened
+  }
+}
+utl::info FLW 9704 "Strengthened $strengthened clock drivers over 0.20 ns of slew at slow"
 puts "eco: shift mode before"
 report_worst_slack -min -digits 3
 set hold_before [hold_cell_count $block]
