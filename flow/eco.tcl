@@ -95,6 +95,9 @@ foreach name [dict keys $clock_drivers] {
   }
 }
 utl::info FLW 9704 "Strengthened $strengthened clock drivers over 0.20 ns of slew at slow"
+
+# Delay the early gated branches
+source [file join $::env(ECO_FLOW_DIR) eco_branches.tcl]
 puts "eco: shift mode before"
 report_worst_slack -min -digits 3
 set hold_before [hold_cell_count $block]
