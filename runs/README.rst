@@ -47,4 +47,5 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 34     ``4353b37``, ``t150``               placement    -0.179     -1.322     \-        \-        \-     953,422 um2               :doc:`r034-trial-150`
 35     ``ca88a57``, ``r3``                 pre-route    -0.229     \-         +0.050    0         \-     979,150 um2 (placed)      :doc:`r035-release-3-0-attempt-1`
 36     ``259cbf1``, release tree, 2.0      sign-off     +0.716     0          +0.050    0         0      1,013,762 um2             :doc:`r036-release-2-0-rebuilt`
+37     ``166ba6e``, ``r3_eco``             sign-off     +0.170     0          -0.051    0         0      1,090,874 um2             :doc:`r037-release-3-0-attempt-2`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
