@@ -941,19 +941,34 @@ Clock tree and skew schedule
 ----------------------------
 
 At the slow corner the macro's clock-to-output is 6.56 to 6.70 ns (7.04 ns
-with the 5% derate), so with balanced clocks the read path keeps only about
-0.4 ns for the wire from the macro pin to its capture register. The macro's
-address and enable inputs have more than 4 ns to spare, and its input hold
-is large (1.0 ns on ``A_DIN`` at slow). The schedule therefore clocks the
-macros early and the capture registers late:
+with the 5% derate), more than the 6.667 ns period, so each macro is read in
+two cycles (see Sample buffers) and its read path needs neither an early
+macro clock nor a late capture. The macro's address and enable inputs still
+have one cycle, with over 3 ns to spare, and its input hold is large (0.85
+ns on ``B_ADDR`` and 1.0 ns on ``A_DIN`` at slow). The schedule therefore
+clocks the macros early for hold alone:
 
 ================  =============================================  ========  ========  =============================================  ============================================
 Group             Sinks                                          Slow      Fast      Gains the time                                 Gives it up
 ================  =============================================  ========  ========  =============================================  ============================================
-``sram_read``     ``B_CLK`` of the 8 macros (``clk_core``)       -0.60 ns  -0.29 ns  Read path from ``B_CLK`` to ``read_capture``   Setup of ``B_ADDR``, ``B_MEN`` and ``B_REN``
-``read_capture``  The 208 read-capture registers (``clk_core``)  +0.25 ns  +0.12 ns  Read path from ``B_DOUT`` to ``read_capture``  Bank-mux stage after ``read_capture``
+``sram_read``     ``B_CLK`` of the 8 macros (``clk_core``)       -0.30 ns  -0.14 ns  Hold at ``B_ADDR``, ``B_MEN`` and ``B_REN``    Setup of ``B_ADDR``, ``B_MEN`` and ``B_REN``
+``read_capture``  The 208 read-capture registers (``clk_core``)  0         0         Nothing: its own ungated leaves (R6-1)         Nothing
 ``sram_write``    ``A_CLK`` of the 8 macros (``clk_smp``)        -0.60 ns  -0.29 ns  Hold at ``A_DIN``, ``A_ADDR`` and the enables  Setup of the write paths (16.7 ns period)
 ================  =============================================  ========  ========  =============================================  ============================================
+
+Release 2.0 clocked ``sram_read`` 0.60 ns early and ``read_capture`` 0.25 ns
+late for its one-cycle read. In release 3.0 ``sram_read`` keeps half of that
+offset for the input hold, and ``read_capture`` keeps its own leaves at no
+offset, since the bank-mux stage after it has one cycle.
+
+The ``hclk`` tree is brought in 0.35 ns before the ``clk_core`` mean, where
+release 2.0 brought all three trees to one mean for the scan modes. The
+input delay of ``hresetn`` counts from the mean ``hclk`` arrival, and its
+crossing into ``clk_core`` is bounded to 6.667 ns without clock latency, so
+its first stage has 6.667 ns less that mean, the 4.0 ns budget and the
+stage's setup (0.33 ns) for its 0.15 ns path. Capture-mode hold from
+``hclk`` into ``clk_core`` pays for it, about 0.16 ns at fast, where release
+2.0 had 0.27 ns.
 
 Every other sink is unscheduled. That includes the one-cycle loops (the
 correlator accumulators and the NCO phases), which can't lend time, and
@@ -966,10 +981,14 @@ input slew and 0.31 pF). Each group must lie within 150 ps of its offset at
 both corners. Synthesis keeps 208 of the 256 capture bits, because the
 rounding to 12 bits never reads the three low bits of I and Q.
 
-The mean ``clk_core`` latency must lie between 1.8 ns, which the macro
-branch needs to reach across the die and still arrive 0.60 ns early, and
-2.4 ns, above which the capture group at +0.25 ns would break the 2.7 ns
-insertion-delay limit. Skew among unscheduled sinks of each clock is at most
+The mean ``clk_core`` latency must lie between 1.8 ns and 2.4 ns. The
+tree builder's fastest root gives about 2.2 ns on release 3.0's 5,959
+sinks, and the ``sram_write`` branches of ``clk_smp``, which follows that
+mean, need about 1.8 ns to reach across the die and still arrive 0.60 ns
+early. Above 2.4 ns the ``hresetn`` first stage would miss its bound (the
+``hclk`` mean 0.35 ns earlier, plus 4.0 ns, 0.15 ns and 0.33 ns, within
+6.667 ns), and the latest sinks would near the 2.7 ns insertion-delay
+limit. Skew among unscheduled sinks of each clock is at most
 0.6 ns. Hold is repaired at the slow and the fast corner in both modes, and
 the hold buffers must stay within 8% of the standard-cell area.
 
