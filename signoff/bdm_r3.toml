@@ -18,6 +18,11 @@ gds = "$results/$final.gds"
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
+# The base of record: every instance, pin and GDS layer of the routed layout
+[[rebuilt]]
+committed = "flow/release_3_0_base.txt"
+built = "build/base/r3.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bdm_func.sdc"]
