@@ -74,6 +74,37 @@ write hold. The ``hclk`` tree arrives 0.35 ns before the ``clk_core`` mean
 (run 35). The specification's clock-tree section derives each offset and
 target and gives the figures as built.
 
+Sign-off
+~~~~~~~~
+
+Run 38 built release 3.0 with ``make signoff`` from an empty build folder
+and gave SIGNOFF OPEN ``bdm-r3``: 29 checks passed, in the functional, scan
+shift and scan capture modes with the complete DRC deck, and the mutants
+check stands open (22 of 30 against a bar of 26, ``tb/pending``). Every own
+check and view check passed. Release 3.0 is therefore not signed off, and
+its release bars were not run.
+
+=======================================  ===================  ===================
+Figure                                   Release 3.0          Release 2.0
+=======================================  ===================  ===================
+Setup, slow, functional                  +0.170 ns            +0.716 ns
+Hold, fast                               +0.052 ns            +0.050 ns
+Power on the workload                    38.11 mW (150 MHz)   31.92 mW (120 MHz)
+Core cycles per pair                     5,527                5,524
+Placed cells                             68,010               63,252
+Hold cells                               940 (1.42%)          645 (1.05%)
+clk_core mean latency, skew              2.159, 0.518 ns      2.118, 0.525 ns
+Static IR drop                           0.105%               0.093%
+=======================================  ===================  ===================
+
+Power rises by a fifth, less than the clock's quarter, because the macros
+draw less per access: clock tree and gates 13.07 mW, registers 14.92 mW,
+logic 8.72 mW and macros 1.40 mW, with 0.09 mW of leakage among them.
+
+The last fixes came from run 37 and went into the constraints and the ECO:
+no shift-mode hold check on D for the two pin-side first stages, weak clock
+drivers strengthened, and early gated branches of ``clk_smp`` delayed.
+
 
 Release 2.0 is the power-recovery release of ``bdm``. Its function, ports,
 pins, outline, supply pins and SDC budgets are those of release 1.1, and

@@ -1020,41 +1020,39 @@ are legalized, and only the nets that they touch are routed again.
 Schedule as built
 ~~~~~~~~~~~~~~~~~
 
-The figures below are those of release 2.0's base of record (run 32), measured
-with the parasitics that sign-off extracted. Release 1.0's layout (run 17)
-had the same groups within 49 ps of their offsets.
-``make skew-schedule`` measures them and writes the same table as the
-hand-off view ``skew_schedule.csv``. A latency is the late arrival of the
-rising clock edge at a sink, with the 5% derate of the constraints.
+The figures below are those of release 3.0's layout (run 38), measured with
+the parasitics that sign-off extracted. ``make skew-schedule`` measures them
+and writes the same table as the hand-off view ``skew_schedule.csv``. A
+latency is the late arrival of the rising clock edge at a sink, with the 5%
+derate of the constraints.
 
 ================  ============  =====  ======  ========  ================  =========  ========
 Group             Clock         Sinks  Corner  Latency   Unscheduled mean  Offset     Planned
 ================  ============  =====  ======  ========  ================  =========  ========
-``sram_read``     ``clk_core``  8      slow    1.440 ns  2.118 ns          -0.677 ns  -0.60 ns
-\                                      fast    0.626 ns  0.933 ns          -0.306 ns  -0.29 ns
-``read_capture``  ``clk_core``  208    slow    2.295 ns  2.118 ns          +0.177 ns  +0.25 ns
-\                                      fast    0.997 ns  0.933 ns          +0.064 ns  +0.12 ns
-``sram_write``    ``clk_smp``   8      slow    1.754 ns  2.402 ns          -0.648 ns  -0.60 ns
-\                                      fast    0.767 ns  1.051 ns          -0.285 ns  -0.29 ns
+``sram_read``     ``clk_core``  8      slow    1.809 ns  2.159 ns          -0.351 ns  -0.30 ns
+\                                      fast    0.789 ns  0.949 ns          -0.160 ns  -0.14 ns
+``read_capture``  ``clk_core``  208    slow    2.141 ns  2.159 ns          -0.018 ns  0
+\                                      fast    0.920 ns  0.949 ns          -0.028 ns  0
+``sram_write``    ``clk_smp``   8      slow    1.738 ns  2.439 ns          -0.701 ns  -0.60 ns
+\                                      fast    0.766 ns  1.066 ns          -0.300 ns  -0.29 ns
 ================  ============  =====  ======  ========  ================  =========  ========
 
 Every group lies within 150 ps of its offset at both corners. The farthest
-is ``sram_read`` at slow, 77 ps early of -0.60 ns.
+is ``sram_write`` at slow, 101 ps early of -0.60 ns.
 
 Each clock's insertion delay is its latest arrival at any sink, scheduled
 groups included. Mean latency and skew are taken over its unscheduled
-sinks. The register leaves are ``sg13g2_buf_4`` from release 2.0 on, and
-the clock gates add branches that the tree builder balances against the
-free ones only coarsely, so the skew is larger than release 1.1's
-(0.369 ns on ``clk_core`` at slow).
+sinks. The ECO delays a clock gate whose registers arrive more than 0.40 ns
+before the latest unscheduled register of its clock, which took the
+``clk_smp`` skew from 0.627 ns (run 37) to 0.479 ns.
 
 ============  =================  ==================  ==================  ==================
 Clock         Unscheduled sinks  Insertion delay     Mean latency        Skew
                                  (slow, fast)        (slow, fast)        (slow, fast)
 ============  =================  ==================  ==================  ==================
-``clk_core``  5,315              2.374, 1.075 ns     2.118, 0.933 ns     0.525, 0.264 ns
-``clk_smp``   1,077              2.561, 1.145 ns     2.402, 1.051 ns     0.490, 0.249 ns
-``hclk``      132                2.321, 0.994 ns     2.253, 0.969 ns     0.112, 0.044 ns
+``clk_core``  5,959              2.311, 1.045 ns     2.159, 0.949 ns     0.518, 0.261 ns
+``clk_smp``   1,077              2.601, 1.148 ns     2.439, 1.066 ns     0.479, 0.218 ns
+``hclk``      132                2.031, 0.852 ns     1.994, 0.840 ns     0.063, 0.025 ns
 ============  =================  ==================  ==================  ==================
 
 Parameters

@@ -48,4 +48,5 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 35     ``ca88a57``, ``r3``                 pre-route    -0.229     \-         +0.050    0         \-     979,150 um2 (placed)      :doc:`r035-release-3-0-attempt-1`
 36     ``259cbf1``, release tree, 2.0      sign-off     +0.716     0          +0.050    0         0      1,013,762 um2             :doc:`r036-release-2-0-rebuilt`
 37     ``166ba6e``, ``r3_eco``             sign-off     +0.170     0          -0.051    0         0      1,090,874 um2             :doc:`r037-release-3-0-attempt-2`
+38     ``d2ef19a``, ``r3_eco``             sign-off     +0.170     0          +0.052    0         0      1,091,013 um2             :doc:`r038-release-3-0-signoff`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
