@@ -27,6 +27,9 @@ it may not touch.
    PASS  faults       4 of 4 items passed, 67 s
    SIGNOFF OPEN bdm-r3 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, record
    own-checks: PASS
+   check-liberty: PASS slow typ fast
+   check_sdc_views: PASS, 390 paths and the worst slacks within 2% or 1 ps of sign-off in every mode at every corner
+   view-checks: PASS
 
 The record check wrote its 15 figures to ``runs/signoff.csv``, since this is
 the first run of ``bdm-r3``. The base list that the run wrote is
@@ -80,7 +83,7 @@ to 0.479 ns. Every own check passed (skew schedule, clock targets, hold
 buffers, TopMetal2, four-state, floorplan, scan shift through all eight
 chains of 918 registers each, pins and outline against release 1.1).
 
-Not signed off: the mutants check (22 of 30), listed in ``tb/pending`` and
+The run ended at 19:06. Not signed off: the mutants check (22 of 30), listed in ``tb/pending`` and
 argued in the design review. ``signoff run --release`` was not run, since
 it allows nothing open.
 
