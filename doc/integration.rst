@@ -359,11 +359,11 @@ holds the same table for the layout that it was written from.
 Hold buffers
 ------------
 
-The release layout holds 556 hold cells (``sg13g2_dlygate4sd3_1``), 9,079
-um2 or 0.89% of the 1,017,563 um2 of standard cells, against a budget of
-8%. That leaves 72,326 um2 (7.11%) for hold repair in a later ECO.
-``make hold-buffers`` counts them in each stage database and matches them
-with each repair's report:
+Release 3.0's layout (run 38) holds 940 hold cells, 1.42% of the standard
+cells' area against a budget of 8%, which leaves about 6.5% for hold repair
+in a later ECO. ``make hold-buffers`` counts them in each stage database and
+matches them with each repair's report. Release 1.0's layout held 556
+(``sg13g2_dlygate4sd3_1``, 0.89%), split by step and class as follows:
 
 ===================  ==========  ============  ==========  =====  ===============  =====
 Step                 SRAM write  read_capture  Scan shift  Ports  Other registers  Total
