@@ -61,6 +61,17 @@ coverage:
 proof:
 	bash tests/proof/run.sh
 
+# Surviving mutants that change no output, each proved equal to the original by k-induction
+.PHONY: proof-survivors proof-survivors-bad
+proof-survivors:
+	bash tests/proof/survivors.sh
+
+# The proof must fail on a lost reset that an output shows at once.
+proof-survivors-bad:
+	mkdir -p build/proof-survivors
+	set -o pipefail; ! bash tests/proof/survivors.sh --bad 2>&1 | tee build/proof-survivors/bad.log
+	grep -q "^PROOF FAIL survivor bad" build/proof-survivors/bad.log
+
 # Physical flow
 -include flow/flow.mk
 -include flow/signoff.mk
@@ -86,6 +97,8 @@ ci-function:
 	$(MAKE) --no-print-directory check-reference-r20
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory proof
+	$(MAKE) --no-print-directory proof-survivors
+	$(MAKE) --no-print-directory proof-survivors-bad
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory coverage

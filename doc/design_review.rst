@@ -327,45 +327,60 @@ Mutants of release 3.0
 ----------------------
 
 Release 3.0's RTL brings a new draw. The mutants check catches 22 of 30 in
-every run so far (runs 37 and 38 and the runs beside them), below the bar of
-26, and 18 of 20 control mutants, above the bar of 14. Each of the eight
-survivors changes no output. Six are registers that lose their reset, whose
-proof that they change no output does not end within the check's 20 s of
-processor time on release 3.0's RTL. Release 2.0's proof of
+every run so far (runs 37, 38 and 39 and the runs beside them), below the
+bar of 26, and 18 of 20 control mutants, above the bar of 14. Each of the
+eight survivors changes no output. Six are registers that lose their reset,
+whose proof that they change no output does not end within the check's 20 s
+of processor time on release 3.0's RTL. Release 2.0's proof of
 ``im_square_q`` took 10 to 13 s. The bench cannot catch any of them, so the
-miss stands in ``signoff/pending``.
+miss stands in ``tb/pending``.
+
+``make proof-survivors`` is the own check that stands in. For each survivor
+it builds a miter of the original RTL and a copy with that one mutation,
+both reset in the first cycle and then fed the same free inputs, resets
+included, and proves by k-induction (SBY, smtbmc with Z3, depth 3) that
+every output is equal on every cycle. Each proof keeps the smallest part of
+``bdm`` that the argument needs, with the other units cut at their ports and
+their outputs left free. A lost reset is proved both as a register that
+loads in reset and as one that holds (``PROOF_LOST_RESET=hold``). ``make
+proof-survivors-bad`` plants a lost reset on ``u_capture_a.write_en_q``,
+which an output shows at once, and the proof fails on it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 52 18
+   :widths: 22 40 38
 
    * - Survivor
      - Why it changes no output
-     - Also in release 2.0's draw
+     - Own proof
    * - 2, peak CORDIC ``triple`` loaded on every cycle
      - ``triple`` is read only in the scale phase, and ``x_value`` does not change between the triple phase and the end of the scale phase, so it holds three times the same ``x_value`` whenever it is read.
-     - yes (R5-5)
+     - ``bdm_cordic`` alone, no assumption
    * - 5, the aligner's beam A read offered while beam B waits
-     - The buffers never wait on the readers' access patterns: every run of indices alternates between the two macros of a pair, and each run starts at least a cycle after the last read of its first macro. The wait is covered by the sample buffer proof, which leaves every request free.
-     - no, new logic
+     - The buffers never wait on the readers' access patterns: every run of indices alternates between the two macros of a pair, and each run starts at least a cycle after the last read of its first macro.
+     - Both sample buffers and the aligner. The sequencer is assumed to start a run only while it gives both read ports to the aligner and the aligner and both read sides are idle, and to take the ports back only once no run is active and no request is presented. ``clk_smp`` ticks with ``clk_core``.
    * - 7, ``u_capture_a.im_square_q`` never reset
      - It is read only behind the noise pipeline's valid flags, which are reset and rise on the edge that loads it.
-     - yes, set aside by proof there (R5-5)
+     - ``u_capture_a``, no assumption
    * - 12, ``u_sequencer.offset`` never reset
      - It is loaded with each event that the sequencer takes, before any result that carries it is written.
-     - no
+     - ``u_sequencer``, with ``scan_en`` low, since with ``scan_en`` high the result clock gate opens and ``result_data`` loads ``offset`` on every cycle
    * - 19, ``u_correlator.im_im`` never reset
      - The lanes' clock stops in reset, and the first accumulation of a search loads the product of step 8, by which time the product stage holds only that search's samples.
-     - no, new register
+     - ``u_correlator``, with ``scan_en`` low, since the hold gate then opens and ``dump_data`` loads stale sums
    * - 21, ``u_correlator.dump_bin`` never reset
      - It is read only with ``dump_valid``, which is reset.
-     - yes (R5-5)
+     - ``u_correlator`` and ``u_peak_search``, no assumption
    * - 22, the peak CORDIC's ``phase`` never reset
      - The CORDIC returns to idle within 43 cycles of a reset, and no search can start that soon.
-     - yes (R6-4)
+     - ``u_peak_search``, ``u_sequencer`` and ``u_combiner``, with ``scan_en`` low, and no event, dump or power sample for 43 cycles after each core reset (42 fails)
    * - 23, ``u_aligner.last_1`` never reset
      - It travels with ``valid_1``, which is reset, and every later stage reads it only behind its valid flag.
-     - yes (R5-5)
+     - ``u_aligner`` and ``u_combiner``, no assumption
+
+Survivors 2, 7, 21 and 23 were in release 2.0's draw as well (R5-5), and 22
+as R6-4. The assumptions of survivors 5 and 22 are not proved at the top
+level, which would need all three clock domains.
 
 Findings of scan capture and the complete deck
 ----------------------------------------------

@@ -9,7 +9,7 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 # The hand-off run writes its figures to runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
 SIGNOFF_RECORD ?=
 HANDOFF     ?= build/handoff/$(FLOW_VARIANT)
-OWN_CHECKS   = skew-schedule clock-targets hold-buffers topmetal2 four-state flow-check scan-shift pin-outline
+OWN_CHECKS   = skew-schedule clock-targets hold-buffers topmetal2 four-state flow-check scan-shift pin-outline proof proof-survivors
 
 .PHONY: flow-route flow-final flow-gds flow-eco signoff own-checks handoff handoff-views stamps $(OWN_CHECKS)
 
@@ -114,7 +114,7 @@ signoff-release: flow-eco
 # The checks share one list, so that an edited script or a new layout redoes
 # them all, while a check that failed is redone alone.
 OWN_CHECK_INPUTS = Makefile flow/flow.mk flow/signoff.mk flow/config.mk flow/route.mk \
-	scripts tests/check_floorplan.tcl tests/four_state tests/scan_shift $(FOUR_STATE_RTL) design.json \
+	scripts tests/check_floorplan.tcl tests/four_state tests/scan_shift tests/proof $(FOUR_STATE_RTL) design.json \
 	constraints $(wildcard signoff/*.toml) $(LIBERTY_FILES) \
 	$(FINAL_ODB) $(FINAL_GDS) $(addprefix $(FINAL_RESULTS)/,6_final.v bdm_scan_chains.txt) \
 	$(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb) \

@@ -196,9 +196,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, case check, the two reference-copy checks, four-state check, the sample buffer proof, bench, mutants, coverage (with the extra bench), flow through placement, floorplan, scan and spare-cell checks with their bad inputs, early sign-off |
+| `make ci` | The test command: model self-test, case check, the two reference-copy checks, four-state check, the sample buffer proof, the survivor proofs with their bad input, bench, mutants, coverage (with the extra bench), flow through placement, floorplan, scan and spare-cell checks with their bad inputs, early sign-off |
 | `make bench` | `signoff run --only lock,design,bench` on release 3.0's sources (`signoff/bdm_r3.toml`) |
 | `make proof` | The k-induction proof that each `read_capture` register loads on exactly the second edge after its macro's read edge and that no macro is read on two consecutive edges (`tests/proof`) |
+| `make proof-survivors` | Proves each surviving mutant of the mutants check equal to the original RTL at every output, by k-induction on a miter (`tests/proof/survivors`); `make proof-survivors-bad` shows it failing on a lost reset that an output shows |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make reference-r20` | Regenerates `tb/reference_r20`, release 2.0's RTL with renamed modules, from commit `df783ab`, for the extra bench; `make reference` does the same for release 1.1 (`tb/reference`, commit `620d360`) |
 | `make flow-place` | Synthesis, floorplan and placement under `build/flow` (flow variant `r3`) |
