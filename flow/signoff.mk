@@ -105,6 +105,8 @@ signoff-release: flow-eco
 	@status=0; \
 	$(MAKE) --no-print-directory base-list || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D results=$(FINAL_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/report.json 2>/dev/null || echo unread); \
+	if [ "$$verdict" != PASS ]; then echo "signoff-release: the verdict is $$verdict, not PASS"; status=1; fi; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-stamped || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff-release: FAIL, see the lines above"; exit 1; fi; \
