@@ -77,12 +77,16 @@ target and gives the figures as built.
 Sign-off
 ~~~~~~~~
 
-Run 38 built release 3.0 with ``make signoff`` from an empty build folder
-and gave SIGNOFF OPEN ``bdm-r3``: 29 checks passed, in the functional, scan
-shift and scan capture modes with the complete DRC deck, and the mutants
-check stands open (22 of 30 against a bar of 26, ``tb/pending``). Every own
-check and view check passed. Release 3.0 is therefore not signed off, and
-its release bars were not run.
+Run 39 built release 3.0 with ``make signoff`` from an empty build folder
+at one commit and gave SIGNOFF OPEN ``bdm-r3``. In the functional, scan
+shift and scan capture modes with the complete DRC deck, 31 checks passed,
+the rebuilt check among them, so the layout is that of run 38 and of
+``flow/release_3_0_base.txt``. The mutants check stands open (22 of 30
+against a bar of 26, ``tb/pending``), and the release bars fail on it (run
+41). Every own check and view check passed. Release 3.0 is therefore not
+signed off. The eight survivors change no output, and ``make
+proof-survivors`` proves each equal to the RTL, four of them under the
+assumptions that the design review lists.
 
 =======================================  ===================  ===================
 Figure                                   Release 3.0          Release 2.0

@@ -14,14 +14,17 @@ those of release 1.1.
 ![Routed layout of release 3.0, run 38; red circles mark the buffers of the two reset first stages at their pins](doc/layout.png)
 
 Release 3.0 is **not signed off**. `make signoff` from an empty build
-folder (run 38) built it to GDS and gave SIGNOFF OPEN `bdm-r3`: every check
-passed except the mutants check, which catches 22 of 30 against a bar of 26
-and stands as the one row of `tb/pending`. The eight survivors change no
-output (design review, "Mutants of release 3.0"), and six of them are
+folder at one commit (run 39, `7b2423e`) built it to GDS and gave SIGNOFF
+OPEN `bdm-r3`, with 31 checks passed, the rebuilt check among them. The one
+open check is mutants, which catches 22 of 30 against a bar of 26 and
+stands as the one row of `tb/pending`. `signoff run signoff/bdm_r3.toml
+--release` on that build (run 41) fails on the same item, since a release
+allows nothing open. The eight survivors change no output. Six of them are
 registers that lose their reset, whose proof that they change nothing the
-check cuts off at 20 s of processor time. Every own check passed, and the
-hand-off views were written and checked. `signoff run signoff/bdm_r3.toml
---release` allows nothing open, so it was not run while that row stands.
+check cuts off at 20 s of processor time. The own check `make
+proof-survivors` proves all eight equal to the RTL by k-induction, four of
+them under stated assumptions (design review, "Mutants of release 3.0").
+Every own check passed, and the hand-off views were written and checked.
 
 Release 3.0 runs `clk_core` at 6.667 ns (clk_smp, hclk and both scan modes
 are unchanged), with setup uncertainty 0.2 ns, the decoder port at 2.64 ns
@@ -37,24 +40,26 @@ the cycle ledger and the new clock schedule.
 
 Release 2.0 stays signed off and buildable. `make release-2.0` builds it
 from the files of its own commit `259cbf1` under `build/release-2`, from an
-empty build folder, and signs it off with `signoff/bdm_r2.toml`. Run 36 did
-so beside the release 3.0 work: SIGNOFF PASS `bdm-r2`, the rebuilt check
-equal to `flow/release_2_0_base.txt`, every own and view check passed.
+empty build folder, and signs it off with `signoff/bdm_r2.toml`. Runs 36 and
+40 did so beside the release 3.0 work: SIGNOFF PASS `bdm-r2`, the rebuilt
+check equal to `flow/release_2_0_base.txt`, every own and view check passed.
 Releases 1.0 and 1.1 build from commit `9ff413c` (`make release-1.1`).
 
 Figures below name the run in `runs/` that made them.
 
 ## Targets and results
 
-Release 3.0's figures are from run 38 (`make signoff` from an empty build
-folder, layout variant `r3_eco`) and release 2.0's from run 36, its rebuild
-from its own commit, which equals run 32's base of record. Timing figures
+Release 3.0's figures are from run 39 (`make signoff` from an empty build
+folder at `7b2423e`, layout variant `r3_eco`, equal to run 38's) and release
+2.0's from run 40, its rebuild from its own commit, which equals run 32's
+base of record. Timing figures
 rest on sign-off's extracted parasitics, and power on the workload run's
 activity at the typical corner.
 
-| Target | Limit | Release 3.0 (run 38) | Release 2.0 (run 36) |
+| Target | Limit | Release 3.0 (run 39) | Release 2.0 (run 40) |
 |---|---|---|---|
 | Verdict of `make signoff` | SIGNOFF PASS | OPEN: mutants (see above) | PASS |
+| Verdict of `signoff run --release` | SIGNOFF PASS | FAIL: mutants (run 41) | PASS (run 33) |
 | clk_core period, setup uncertainty | 6.667 ns, 0.2 ns (3.0); 8.333 ns, 0.25 ns (2.0) | 6.667 ns, 0.2 ns | 8.333 ns, 0.25 ns |
 | Decoder port budget, `rst_core_n` budget | 2.64 ns, 1.333 ns (3.0); 3.3 ns, 1.667 ns (2.0) | 2.64 ns, 1.333 ns | 3.3 ns, 1.667 ns |
 | Setup, slow corner, functional | 0 ns | +0.170 ns (the `hresetn` first stage; +0.307 ns between registers, the CORDIC loop) | +0.716 ns |
@@ -66,6 +71,7 @@ activity at the typical corner.
 | Sample buffer read proof and its two faults | pass, faults fail it | pass; `read_twice` and `capture_early` fail it, `capture_early` fails the bench | \- |
 | Line and branch coverage | 90% | 99.4%, 97.3% | 99.4%, 97.5% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 22 of 30 / 18 of 20 (open) | 26 of 30 / 18 of 20 |
+| Survivors proved equal to the RTL (`make proof-survivors`) | every survivor | 8 of 8, four under assumptions (at `0329aef`) | \- |
 | Synthesized logic cells | at most 96,000 (1.5 x 64,000) | 55,133 | 52,099 |
 | Die | 2:1, at most 4,126,500 um2 | 2,872.80 x 1,436.40 um, 4,126,490 um2 | the same |
 | Pins, pin shapes and order, outline, supply pins | equal to release 1.1 | equal (`pin-outline`) | equal |
@@ -80,7 +86,7 @@ activity at the typical corner.
 | DRC, the kit's complete deck; antennas | clean | clean | clean |
 | TopMetal2 | none | none | none |
 | Views against the block's own timing and layout | 2% or 1 ps (SDC), 2% or 5 ps (Liberty) | pass, every view | pass |
-| Rebuilt layout equal to the base list | pass | pass (at `11553e7`) | pass |
+| Rebuilt layout equal to the base list | pass | pass | pass |
 
 ## Status
 
@@ -92,29 +98,23 @@ reset first stages at their pins with the `hclk` tree brought in early
 tails (R8-4), the constraints of the three modes with the multicycle path,
 the clock schedule derived again for 6.667 ns, the layout in release 2.0's
 pins and outline (runs 35, 37 and 38), and every timing, electrical,
-physical and view check on it. `make release-2.0` rebuilds and signs off
-release 2.0 (run 36).
+physical and view check on it, in a build from an empty folder at one
+commit whose layout equals the base list (run 39). `make release-2.0`
+rebuilds and signs off release 2.0 (runs 36 and 40).
 
 Open: the mutants check of release 3.0 (22 of 30, `tb/pending`), and with
-it the release bars of `signoff run --release`, which allow nothing open.
-Run 38 started from an empty build folder at `d2ef19a`, and its flow stages
-to the routed database ran there. Its checkout then moved to `40efe9c`, on
-which its ECO, sign-off, own checks and views ran. The commits between add
-the shift-mode exception of the `hresetn` and `rst_smp_n` first stages
-(which the clock tree's hold repair had read without it, on an endpoint
-whose nets it may not touch), the ECO's two clock steps, the regenerated
-fault patch, `tb/pending` and documents. `flow/release_3_0_base.txt` and
-its `[[rebuilt]]` entry came after run 38, as release 2.0's did after run
-32, and the rebuilt check passes on run 38's layout at `11553e7`. That a
-build from an empty folder at the current commit gives the same layout is
-for the rebuilt check of the next `make signoff` to show.
+it the release bars of `signoff run --release`, which allow nothing open
+(run 41). The survivor proofs stand in for the check's cut-off proofs, and
+they came after run 39's commit, so run 39's own checks did not include
+them. The next `make signoff` runs them with the other own checks.
 
 These weaknesses are known and not covered by a check:
 
-- The mutants check's eight survivors are argued in the review table and
-  not proved. The readers' handling of a buffer wait never runs in a bench,
-  since the readers' index runs never make one; the sample buffer proof
-  covers the wait from the buffer's side only.
+- The survivor proofs of mutants 12, 19 and 22 hold `scan_en` low, and
+  those of 5 and 22 assume the sequencer's hand-over of the read ports and
+  a quiet window of 43 cycles after a core reset, which no proof at the top
+  level covers. The readers' handling of a buffer wait never runs in a
+  bench, since the readers' index runs never make one.
 - The `hresetn` first stage meets its bound into `clk_core` by +0.17 ns,
   because its input delay counts from the mean `hclk` arrival. The `hclk`
   tree arrives 0.35 ns before the `clk_core` mean for it, which takes
@@ -221,10 +221,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK
 `make signoff` uses 6 threads for routing and the ECO and 8 for the
 sign-off run (`ROUTE_CORES`, `ECO_THREADS`, `SIGNOFF_CORES`), the counts of
 the release runs, since the flow repeats exactly only at a fixed count. From
-an empty `build/`, with the complete DRC deck, release 3.0's flow to the
-routed database took about 1 h 30 min and its sign-off, own checks and views
-about 1 h more on a 15-core machine beside other runs (runs 37 and 38).
-`make release-2.0` took 2 h 27 min beside the release 3.0 work (run 36).
+an empty `build/`, with the complete DRC deck, `make signoff` took 2 h 28 min
+on a 15-core machine beside `make release-2.0` (run 39): about 1 h to the
+routed database, 30 min for the extraction and ECO, 40 min for sign-off and 20 min for the
+own checks and views. `make release-2.0` took 2 h 17 min beside it (run 40).
 
 The ECO, the own checks and the views are redone when the content of one of
 their inputs changes, and kept when only dates differ (`build/stamps`). The
