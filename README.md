@@ -71,7 +71,7 @@ activity at the typical corner.
 | Sample buffer read proof and its two faults | pass, faults fail it | pass; `read_twice` and `capture_early` fail it, `capture_early` fails the bench | \- |
 | Line and branch coverage | 90% | 99.4%, 97.3% | 99.4%, 97.5% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 22 of 30 / 18 of 20 (open) | 26 of 30 / 18 of 20 |
-| Survivors proved equal to the RTL (`make proof-survivors`) | every survivor | 8 of 8, four under assumptions (at `0329aef`) | \- |
+| Survivors proved equal to the RTL (`make proof-survivors`) | every survivor | 8 of 8, four under assumptions (run 42) | \- |
 | Synthesized logic cells | at most 96,000 (1.5 x 64,000) | 55,133 | 52,099 |
 | Die | 2:1, at most 4,126,500 um2 | 2,872.80 x 1,436.40 um, 4,126,490 um2 | the same |
 | Pins, pin shapes and order, outline, supply pins | equal to release 1.1 | equal (`pin-outline`) | equal |
@@ -104,9 +104,10 @@ rebuilds and signs off release 2.0 (runs 36 and 40).
 
 Open: the mutants check of release 3.0 (22 of 30, `tb/pending`), and with
 it the release bars of `signoff run --release`, which allow nothing open
-(run 41). The survivor proofs stand in for the check's cut-off proofs, and
-they came after run 39's commit, so run 39's own checks did not include
-them. The next `make signoff` runs them with the other own checks.
+(run 41). The survivor proofs stand in for the check's cut-off proofs. Run
+42 ran `make signoff` again on run 39's build at `2a32858`, with the survivor
+proofs among the own checks: the same layout and verdict, every own and view
+check passed, and the target now ends in FAIL while the verdict is OPEN.
 
 These weaknesses are known and not covered by a check:
 
