@@ -33,6 +33,6 @@ Cell area                       1,013,762   1,013,762 um2
 Mutants, all and control        26 and 18   26 and 18 of 30 and 20
 ==============================  ==========  ==========
 
-The tree has no ``../shared`` beside it, so the lock check had nothing to
-compare and reads not applicable, as in run 25 for release 1.1. The
+The tree under ``build/release-2`` has no lock folder beside it, so the lock
+check had nothing to compare and reads not applicable, as in run 25 for release 1.1. The
 mutants check passed although the machine carried two other flows.
