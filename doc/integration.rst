@@ -11,9 +11,12 @@ Release 3.0
 
 Release 3.0 is the 150 MHz grade of ``bdm``. It runs ``clk_core`` at
 6.667 ns from the chip PLL, with ``clk_smp`` (60 MHz), ``hclk`` (50 MHz)
-and both scan modes (25 MHz) as before. Its function, registers, ports,
-pins, pin order, outline and supply pins are those of releases 1.1 and 2.0,
-so either grade fits the same slot. A burst pair takes 5,527 core cycles
+and both scan modes (25 MHz) as before. Its registers, ports, pins, pin
+order, outline and supply pins are those of releases 1.1 and 2.0, so either
+grade fits the same slot. Its function differs from theirs in three repairs,
+which the release notes list: a start that meets a full event queue, the
+pilot at a negative bank lag, and ``amp_b`` taken from beam B's own power. A
+burst pair takes 5,522 core cycles
 (5,524 in release 2.0), 36.8 us at 150 MHz against 46.0 us at 120 MHz, so
 bursts may fill up to 45% of each beam's sample stream.
 

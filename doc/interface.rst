@@ -173,25 +173,28 @@ Word   Bits    Field
 7      15:0    Core cycles from starting the pair to writing the result (saturated)
 =====  ======  ===================================================================
 
-Unused bits read as 0.
+Unused bits read as 0. A record whose status is not OK carries only the
+burst number, status, start difference and noise estimates, and every other
+field reads 0.
 
 Requests that meet
 ------------------
 
-===========================================================  ===========================================================
-Case                                                         Outcome
-===========================================================  ===========================================================
-``DESC`` write while four descriptors wait                   ERROR, the queue is unchanged
-``RESULT_POP`` or ``RESULTn`` read with no result waiting    ERROR
-``CONTROL.ENABLE`` cleared during a burst                    The open burst completes. Later starts are ignored
-``CONTROL`` written while the sequencer runs                 Takes effect at once, the pair in flight is unaffected
-A start in one beam while the other beam's start is pending  Joins if within 64 samples, else that beam is missing
-A start in a beam that is counting a burst                   Ignored
-Starts of both beams in the same valid cycle                 Join with a start difference of 0
-A descriptor and an event arriving in the same cycle         Order is free, the sequencer pairs them in order
-A result written and popped in the same cycle                Order is free, the level counts both
-Any reset input low during a transfer                        Logic reset, queues emptied, see the specification
-A transfer while the logic is in reset                       ERROR, except reads of ``ID`` and ``STATUS``
-A transfer on the first edge after ``hresetn`` rises         Answered as in reset, with ``IN_RESET`` and ``RESET_SEEN`` set
-A transfer just after ``rst_core_n`` or ``rst_smp_n`` falls  Answered as before the reset within the specification's window, then ERROR. A ``RESULTn`` read returns the queued record (release 1.1; release 1.0 gave zeros). A descriptor it queued is lost
-===========================================================  ===========================================================
+========================================================================================================  ===========================================================
+Case                                                                                                      Outcome
+========================================================================================================  ===========================================================
+``DESC`` write while four descriptors wait                                                                ERROR, the queue is unchanged
+``RESULT_POP`` or ``RESULTn`` read with no result waiting                                                 ERROR
+``CONTROL.ENABLE`` cleared during a burst                                                                 The open burst completes. Later starts are ignored
+``CONTROL`` written while the sequencer runs                                                              Takes effect at once, the pair in flight is unaffected
+A start within four ``clk_smp`` edges after a ``CONTROL.ENABLE`` write, a pair's release or an event pop  Order is free, the start sees the state before or after it
+A start in one beam while the other beam's start is pending                                               Joins if within 64 samples, else that beam is missing
+A start in a beam that is counting a burst                                                                Ignored
+Starts of both beams in the same valid cycle                                                              Join with a start difference of 0
+A descriptor and an event arriving in the same cycle                                                      Order is free, the sequencer pairs them in order
+A result written and popped in the same cycle                                                             Order is free, the level counts both
+Any reset input low during a transfer                                                                     Logic reset, queues emptied, see the specification
+A transfer while the logic is in reset                                                                    ERROR, except reads of ``ID`` and ``STATUS``
+A transfer on the first edge after ``hresetn`` rises                                                      Answered as in reset, with ``IN_RESET`` and ``RESET_SEEN`` set
+A transfer just after ``rst_core_n`` or ``rst_smp_n`` falls                                               Answered as before the reset within the specification's window, then ERROR. A ``RESULTn`` read returns the queued record (release 1.1; release 1.0 gave zeros). A descriptor it queued is lost
+========================================================================================================  ===========================================================

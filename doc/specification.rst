@@ -108,10 +108,13 @@ Bank control
 It holds, for each of the two bank pairs, whether the pair is free, and it
 numbers bursts with an 8-bit counter that starts at 0 after reset.
 
-A start in either beam, while no burst is open, opens a burst. It takes the
-next burst number and claims the lowest free pair. If no pair is free, or
+A start in either beam, while no burst is open, opens a burst. A burst stays
+open through the cycle of its last sample, and a start that does not join the
+open burst is ignored. The new burst takes the next burst number and claims
+the lowest free pair. If no pair is free, or
 ``CONTROL.ENABLE`` is low, or the event queue has no free entry, the start
-is handled as follows:
+is handled as follows. An entry of the event queue is taken from the cycle in
+which the burst that writes it ends.
 
 ==========================================  ==========================================
 Condition at the first start                Outcome
@@ -139,7 +142,7 @@ The allocator then writes one event into the event queue to ``clk_core``:
 Field           Bits   Meaning
 ==============  =====  =========================================================
 ``number``      8      Burst number
-``status``      2      0 captured, 1 dropped, 2 beam A missing, 3 beam B missing
+``status``      2      0 captured, 1 dropped (also when a beam is missing), 2 beam A missing, 3 beam B missing
 ``pair``        1      Bank pair (0 for a dropped burst)
 ``offset``      8      Start difference ``s``, signed (0 unless both joined)
 ``noise_a``     24     Beam A noise estimate at its start (0 if missing)
@@ -250,7 +253,7 @@ result with status WINDOW_ERROR and releases the pair. Otherwise all reads of
 the search lie within -64 to 1,022, and a read below 0 gives a zero sample.
 
 The sequencer counts the cycles from popping the event to writing the
-result, and returns the count (saturated to 16 bits) in the result. It
+result, and returns the count (saturated to 16 bits) in an OK result. It
 waits while the result queue is full. The pair is released on the next
 cycle, so a pair takes one cycle more than its count. The throughput figure
 is the time from popping the event to releasing the pair, which the
@@ -315,7 +318,7 @@ During the first pass it also sums beam A's unique-word power ``P_A = sum over
 n = 0..127 of |A12[n]|^2`` (31 bits, unsigned).
 
 After the last pass the kept ``C`` goes through the CORDIC, which gives the
-phase ``phi = angle(C)`` (16 bits) and the magnitude ``|C|``.
+phase ``phi = angle(C)`` (16 bits).
 
 CORDIC
 ~~~~~~
@@ -347,26 +350,30 @@ derotates it. It runs a pilot pass, then the combine stream.
 Pilot pass
 ~~~~~~~~~~
 
-For ``n`` = 0 to 127, with ``b = B12[n + L]`` (0 outside the bank), ``a =
-A12[n]``, ``phase = (inc_k * n) mod 65536`` and ``(c, s)`` from ``TABLE10``:
+The pilot covers the 128 samples from ``n0 = max(0, -L)``, so that beam B
+lies inside its bank for every one of them. For ``n`` = ``n0`` to ``n0 +
+127``, with ``b = B12[n + L]``, ``a = A12[n]``, ``phase = (inc_k * n) mod
+65536`` and ``(c, s)`` from ``TABLE10``:
 
 | ``d_re = rnd(b_re*c + b_im*s, 9)``
 | ``d_im = rnd(b_im*c - b_re*s, 9)``
 | ``p = d * conj(a)``, that is ``p_re = d_re*a_re + d_im*a_im`` and ``p_im =
   d_im*a_re - d_re*a_im``
 
-``z1`` is the sum of ``p`` over ``n`` = 0 to 63 and ``z2`` over 64 to 127
-(each 32 bits, signed). The CORDIC (``WIDTH`` = 32) gives ``phi1 =
-angle(z1)`` and ``phi2 = angle(z2)``. Then
+``z1`` is the sum of ``p`` over ``n`` = ``n0`` to ``n0 + 63`` and ``z2``
+over ``n0 + 64`` to ``n0 + 127`` (each 32 bits, signed). The CORDIC (``WIDTH``
+= 32) gives ``phi1 = angle(z1)`` and ``phi2 = angle(z2)``. Then
 
 | ``delta = phi2 - phi1``, taken as signed 16 bits
 | ``inc_fine = delta >> 6`` (arithmetic, signed 16 bits)
-| ``theta0 = (phi1 - 32 * inc_fine) mod 65536``
+| ``theta0 = (phi1 - (n0 + 32) * inc_fine) mod 65536``
 | ``inc = (inc_k + inc_fine) mod 65536``
 
-Where ``z1`` or ``z2`` is 0, because beam B lies outside the bank for that
-half, the pilot can't measure a frequency. ``inc_fine`` is then 0 and
-``theta0`` is ``angle(z1 + z2)``.
+Where ``z1`` or ``z2`` is 0, the pilot can't measure a frequency.
+``inc_fine`` is then 0 and ``theta0`` is ``angle(z1 + z2)``.
+
+The pilot also sums beam B's power ``P_B``, the sum of ``|b|^2`` over the
+same 128 samples (31 bits, unsigned).
 
 The pilot removes the frequency error left between bins. A residual of half
 a bin (1/512 cycle per sample) would otherwise turn the phase of beam B by
@@ -413,15 +420,16 @@ Estimates
 ``bdm_combiner`` computes the estimates once per burst on one shared
 sequential divider (40-bit dividend, 25-bit divisor, unsigned, quotient
 ``floor``) and a sequential integer square root. With ``N_A`` and ``N_B`` the
-noise estimates of the event, ``|C|`` the peak magnitude and ``P_A`` the
-unique-word power:
+noise estimates of the event, ``P_A`` beam A's unique-word power and ``P_B``
+beam B's pilot power:
 
 =============  ========================================================================  ======
 Figure         Definition                                                                Bits
 =============  ========================================================================  ======
 ``mean_a``     ``P_A >> 7``                                                              24
 ``amp_a``      ``floor(sqrt(max(mean_a - N_A, 0)))``                                     12
-``amp_b``      0 if ``amp_a`` is 0, else ``usat((|C| << 5) / amp_a, 16)``                16
+``mean_b``     ``P_B >> 7``                                                              24
+``amp_b``      ``floor(sqrt(max(mean_b - N_B, 0)))``                                     12
 ``w_a``        ``usat((amp_a << 16) / max(N_A, 1), 24)``                                 24
 ``w_b``        ``usat((amp_b << 16) / max(N_B, 1), 24)``                                 24
 ``weight_a``   32768 if ``w_a + w_b`` is 0, else ``((w_a << 15) / (w_a + w_b))``         16
@@ -431,9 +439,10 @@ Figure         Definition                                                       
 ``snr``        ``usat(snr_a + snr_b, 16)``, unsigned with 8 fraction bits                16
 =============  ========================================================================  ======
 
-The factor of 32 in ``amp_b`` converts ``|C|``, a sum of 6-bit by 8-bit
-products over 128 samples, to 12-bit units (``64 * 64 / 128``). A dividend
-that exceeds 40 bits is never formed: every operand above fits.
+Each beam's amplitude is taken from its own power over 128 samples, so a
+weak beam gets a small weight and leaves the other beam's weight as it is. A
+dividend that exceeds 40 bits is never formed, because every operand above
+fits.
 
 Combiner
 --------
@@ -459,12 +468,14 @@ noise estimates are filled, and every other field is 0.
 Throughput
 ----------
 
-A burst pair takes 5,527 core cycles in release 3.0 (5,524 in release 2.0),
+A burst pair takes 5,522 core cycles in release 3.0 (5,524 in release 2.0),
 from the pop of its event to the release of its pair, against the limit of
 5,600. The steps on that path follow one another as in the cycle ledger
-below, measured on the workload run of the testbench. The pilot pass runs
-beside the estimates and ends over 100 cycles before them, which keeps it off
-the path.
+below, measured on the workload run of the testbench. The pilot pass starts
+with the estimates, which wait for its beam-B power after its 128 reads. Its
+two CORDIC runs end over 100 cycles before the estimates, which keeps them
+off the path. With ``LAGS`` = 16 a pair takes 3,498 cycles, and with ``LAGS``
+= 4 it takes 9,606, which misses the limit.
 
 =========================  ===========  ===========  =====  ===============================================
 Step                       Release 2.0  Release 3.0  Added  Reason
@@ -474,13 +485,21 @@ Search                     4,112        4,114        2      32 passes of 128 cyc
                                                             and drain, one cycle longer for the five-cycle
                                                             read and one for the lanes' product stage
 Peak                       64           64           0      Squarer on the last dump (21), CORDIC (43)
-Estimates                  303          303          0      Square root, six divisions of 42 cycles and
-                                                            two squares of 18, each a one-cycle loop
+Estimates                  303          298          -5     Release 2.0 takes a root, six divisions of 42
+                                                            and two squares of 18. Release 3.0 waits 140
+                                                            cycles for ``P_B`` from the pilot's reads,
+                                                            while the ``amp_a`` root, two divisions and a
+                                                            square run, then takes the ``amp_b`` root (12),
+                                                            three divisions of 42 and a square of 18, each
+                                                            a one-cycle loop. The ``weight_a`` division
+                                                            takes one cycle instead of 42 when ``w_a +
+                                                            w_b`` is 0, so the pair is then 41 cycles
+                                                            shorter
 Stream start               1            1            0
 Combine stream             1,040        1,041        1      1,024 symbols and the read, queue and pipeline
                                                             latency, one cycle longer for the five-cycle read
 Result and release         2            2            0
-Total                      5,524        5,527        3
+Total                      5,524        5,522        -2
 =========================  ===========  ===========  =====  ===============================================
 
 The interleaved read never waits on these paths: every run of consecutive
@@ -587,7 +606,9 @@ Each reset input must be held low for at least 80 ns, four cycles of
 ``hclk``, the slowest clock, so that every other domain's synchronizer sees it.
 All three clocks must run while any reset input is low and for at least 5
 cycles of each clock after the last reset input rises, and the logic leaves
-reset within those 5 cycles. A reset reaches another domain only on that
+reset within those 5 cycles. Outside these windows any clock may stop.
+Nothing is lost, and each crossing completes on its receiving clock's next
+edges. A reset reaches another domain only on that
 domain's own edges: two for the stages of the peer synchronizer, one more
 when its first stage goes metastable, and two for the reset synchronizer. A
 domain whose clock is stopped misses a reset of another domain, and its end
