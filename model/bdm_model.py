@@ -11,6 +11,7 @@ BIN_COUNT = 4
 LAGS = 8
 LAG_LOW_MIN = -64
 LAG_LOW_MAX = 832
+EVENT_QUEUE_DEPTH = 4
 SEGMENT = 64
 TRACK_KP = 1
 TRACK_KI = 10
@@ -163,14 +164,15 @@ class Event:
 class FrontEnd:
     """Capture and bank control of one segment, one call per clk_smp line.
 
-    The pair_free and event_room callbacks answer what only the core's timing
-    can tell: whether a bank pair is free and whether the event queue has room
-    at a given line. Enable is taken as set throughout.
+    The pair_free and popped callbacks answer what only the core's timing can
+    tell: whether a bank pair is free at a given line, and whether the core
+    has popped a given event by then. Enable is taken as set throughout.
     """
 
-    def __init__(self, pair_free=None, event_room=None):
+    def __init__(self, pair_free=None, popped=None):
         self.pair_free = pair_free or (lambda line: True)
-        self.event_room = event_room or (lambda line: True)
+        self.popped = popped or (lambda number, line: True)
+        self.queued = []
         self.beams = {"a": Beam(), "b": Beam()}
         self.number = 0
         self.open = False
@@ -190,8 +192,13 @@ class FrontEnd:
         beam.bank = []
         beam.noise = beam.tracker.estimate
 
+    def queue_full(self, line):
+        while len(self.queued) >= EVENT_QUEUE_DEPTH and self.popped(self.queued[0], line):
+            self.queued.pop(0)
+        return len(self.queued) >= EVENT_QUEUE_DEPTH
+
     def _open(self, line, starts):
-        if not self.event_room(line):
+        if self.queue_full(line):
             return
         self.open = True
         self.open_line = line
@@ -279,6 +286,8 @@ class FrontEnd:
             open_line=self.open_line,
             end_line=line,
         )
+        # take the event queue entry on the closing line
+        self.queued.append(self.number)
         self.number = (self.number + 1) & 0xFF
         self.open = False
         beam_a.clear()
@@ -410,29 +419,33 @@ def b12_at(bank_b, index):
 
 def pilot(bank_a, bank_b, lag, k, rotation_sign=1, empty_half_rule=True):
     increment = bin_increment(k)
+    n0 = max(0, -lag)
     sums = [[0, 0], [0, 0]]
-    for n in range(UNIQUE_WORD):
-        d_re, d_im = derotate(b12_at(bank_b, n + lag), (increment * n) % 65536, rotation_sign)
+    power_b = 0
+    for n in range(n0, n0 + UNIQUE_WORD):
+        b = b12_at(bank_b, n + lag)
+        d_re, d_im = derotate(b, (increment * n) % 65536, rotation_sign)
         a_re, a_im = x12(bank_a[n])
-        half = sums[n // 64]
+        half = sums[(n - n0) // 64]
         half[0] += d_re * a_re + d_im * a_im
         half[1] += d_im * a_re - d_re * a_im
+        power_b += b[0] * b[0] + b[1] * b[1]
     z1 = (wrap(sums[0][0], 32), wrap(sums[0][1], 32))
     z2 = (wrap(sums[1][0], 32), wrap(sums[1][1], 32))
     phi1, _ = cordic(z1[0], z1[1], 32)
     phi2, _ = cordic(z2[0], z2[1], 32)
     delta = wrap(phi2 - phi1, 16)
     inc_fine = delta >> 6
-    theta0 = (phi1 - 32 * inc_fine) % 65536
+    theta0 = (phi1 - (n0 + 32) * inc_fine) % 65536
 
-    # fall back to the phase alone when beam B misses a half
+    # fall back to the phase alone when a half sums to 0
     if empty_half_rule and (z1 == (0, 0) or z2 == (0, 0)):
         inc_fine = 0
         theta0, _ = cordic(wrap(z1[0] + z2[0], 32), wrap(z1[1] + z2[1], 32), 32)
 
     inc = (increment + inc_fine) % 65536
-    return {"z1": z1, "z2": z2, "phi1": phi1, "phi2": phi2, "delta": delta,
-            "inc_fine": inc_fine, "theta0": theta0, "inc": inc}
+    return {"n0": n0, "z1": z1, "z2": z2, "phi1": phi1, "phi2": phi2, "delta": delta,
+            "inc_fine": inc_fine, "theta0": theta0, "inc": inc, "power_b": power_b}
 
 
 # Estimates
@@ -441,10 +454,11 @@ def isqrt(value):
     return math.isqrt(value) if value > 0 else 0
 
 
-def estimates(power_a, magnitude, noise_a, noise_b):
+def estimates(power_a, power_b, noise_a, noise_b):
     mean_a = power_a >> 7
     amp_a = isqrt(max(mean_a - noise_a, 0))
-    amp_b = 0 if amp_a == 0 else usat((magnitude << 5) // amp_a, 16)
+    mean_b = power_b >> 7
+    amp_b = isqrt(max(mean_b - noise_b, 0))
     w_a = usat((amp_a << 16) // max(noise_a, 1), 24)
     w_b = usat((amp_b << 16) // max(noise_b, 1), 24)
     if w_a + w_b == 0:
@@ -455,7 +469,7 @@ def estimates(power_a, magnitude, noise_a, noise_b):
     snr_a = usat((amp_a * amp_a << 8) // max(noise_a, 1), 16)
     snr_b = usat((amp_b * amp_b << 8) // max(noise_b, 1), 16)
     snr = usat(snr_a + snr_b, 16)
-    return {"mean_a": mean_a, "amp_a": amp_a, "amp_b": amp_b, "w_a": w_a, "w_b": w_b,
+    return {"mean_a": mean_a, "amp_a": amp_a, "mean_b": mean_b, "amp_b": amp_b, "w_a": w_a, "w_b": w_b,
             "weight_a": weight_a, "weight_b": weight_b, "snr_a": snr_a, "snr_b": snr_b, "snr": snr}
 
 
@@ -531,12 +545,12 @@ def process_event(event, base, lags=LAGS, rotation_sign=1, kp=TRACK_KP, ki=TRACK
     table = correlate(event.bank_a, event.bank_b, lag_low)
     (lag, k, c_re, c_im), best = find_peak(table, lag_low, lags)
     ties = sum(1 for value in table.values() if value[0] ** 2 + value[1] ** 2 == best)
-    phase, magnitude = cordic(c_re, c_im, 22)
+    phase, _ = cordic(c_re, c_im, 22)
     power_a = unique_word_power(event.bank_a)
 
     # pilot and estimates
     fine = pilot(event.bank_a, event.bank_b, lag, k, rotation_sign, empty_half_rule)
-    figures = estimates(power_a, magnitude, event.noise_a, event.noise_b)
+    figures = estimates(power_a, fine["power_b"], event.noise_a, event.noise_b)
 
     # combine stream
     symbols, derotated, alone, errors = combine(event.bank_a, event.bank_b, lag, fine["theta0"], fine["inc"],
@@ -549,6 +563,6 @@ def process_event(event, base, lags=LAGS, rotation_sign=1, kp=TRACK_KP, ki=TRACK
     details.update(fine)
     details.update(figures)
     details.update({"lag": lag, "bin": k, "peak": (c_re, c_im), "peak_power": best,
-                    "peak_ties": ties, "magnitude": magnitude, "power_a": power_a,
+                    "peak_ties": ties, "power_a": power_a,
                     "derotated": derotated, "errors": errors, "table": table})
     return result, symbols, details

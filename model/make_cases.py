@@ -122,14 +122,13 @@ class CoreTiming:
             return False
         raise AmbiguousTiming("pair state at line %d depends on core timing" % line)
 
-    def event_room(self, line):
-        waiting = 0
-        for number, (written, _) in self.event.items():
-            if written <= line and self.start[number][1] + self.margin >= line:
-                waiting += 1
-        if waiting >= QUEUE_DEPTH:
-            raise AmbiguousTiming("event queue may be full at line %d" % line)
-        return True
+    def popped(self, number, line):
+        earliest, latest = self.start[number]
+        if latest + self.margin < line:
+            return True
+        if earliest >= line + self.margin:
+            return False
+        raise AmbiguousTiming("event %d may or may not have left the queue at line %d" % (number, line))
 
     def outcome_before(self, number, boundary, search_min):
         """True if the result is out before the boundary, False if it can't be."""
@@ -145,7 +144,7 @@ class CoreTiming:
 class Burst:
     def __init__(self, base, delay=0, offset=0, freq=0.0, phase=0.0, a_power=1.0, b_power=0.5,
                  a_noise=0.05, b_noise=0.05, a_start=True, b_start=True, a_signal=True, b_signal=True,
-                 spacing=RATED_SPACING, note=""):
+                 spacing=RATED_SPACING, a_gap_noise=None, b_gap_noise=None, ignored=False, note=""):
         self.base = base
         self.delay = delay
         self.offset = offset
@@ -160,6 +159,9 @@ class Burst:
         self.a_signal = a_signal
         self.b_signal = b_signal
         self.spacing = spacing
+        self.a_gap_noise = a_gap_noise
+        self.b_gap_noise = b_gap_noise
+        self.ignored = ignored
         self.note = note
 
 
@@ -207,17 +209,23 @@ def synthesize(segment, rng):
     levels = []
     region = 0
     for burst, at in zip(segment.bursts, starts):
-        levels.append((region, burst.a_noise, burst.b_noise))
+        levels.append((region, burst, at))
         region = max(at + bdm.BANK_SIZE, at + burst.delay + bdm.BANK_SIZE, at + burst.offset + bdm.BANK_SIZE)
 
-    # add noise
+    # add noise, at the gap level outside each beam's copy where one is given
     a_stream = []
     b_stream = []
     level = 0
     for i in range(length):
         while level + 1 < len(levels) and levels[level + 1][0] <= i:
             level += 1
-        _, a_noise, b_noise = levels[level]
+        _, burst, at = levels[level]
+        a_noise = burst.a_noise
+        if burst.a_gap_noise is not None and not at <= i < at + bdm.BANK_SIZE:
+            a_noise = burst.a_gap_noise
+        b_noise = burst.b_noise
+        if burst.b_gap_noise is not None and not at + burst.delay <= i < at + burst.delay + bdm.BANK_SIZE:
+            b_noise = burst.b_gap_noise
         a_sigma = UNIT * math.sqrt(a_noise / 2.0)
         b_sigma = UNIT * math.sqrt(b_noise / 2.0)
         a_stream.append(complex(rng.gauss(0.0, a_sigma), rng.gauss(0.0, a_sigma)))
@@ -283,8 +291,22 @@ def run_case(case, lags, pair_max, pair_min, search_min, seed):
         outcome.desc_lines.append(desc_line)
         holds = {number: line_of[sample] for number, (_, sample) in segment.holds.items()}
         timing = CoreTiming(pair_min, pair_max, desc_line, holds)
-        front = bdm.FrontEnd(timing.pair_free, timing.event_room)
-        front.on_open = timing.opened
+        front = bdm.FrontEnd(timing.pair_free, timing.popped)
+
+        # find each burst by the line of its first start
+        burst_at_line = {}
+        for position, (burst, start) in enumerate(zip(segment.bursts, truth)):
+            firsts = [start["at"]] if burst.a_start else []
+            if burst.b_start:
+                firsts.append(start["at"] + burst.offset)
+            burst_at_line[line_of[min(firsts)]] = position
+        burst_of = {}
+
+        def opened(number, line, dropped):
+            burst_of[number] = burst_at_line[line]
+            timing.opened(number, line, dropped)
+
+        front.on_open = opened
 
         # run capture and bank control
         events = []
@@ -292,25 +314,36 @@ def run_case(case, lags, pair_max, pair_min, search_min, seed):
             event = front.step(number, *line)
             if event is None:
                 continue
-            base = segment.bursts[event.number].base
+            base = segment.bursts[burst_of[event.number]].base
             long = event.status == bdm.STATUS_OK and bdm.window_ok(base - event.offset)
             timing.closed(event.number, event.end_line, long)
             events.append(event)
 
+        # hold the model to the plan of ignored starts
+        numbered = set(burst_of.values())
+        for position, burst in enumerate(segment.bursts):
+            if burst.ignored == (position in numbered):
+                raise ValueError("case %s segment %d burst %d: planned %s, but the model %s it" % (
+                    case.name, index, position, "ignored" if burst.ignored else "numbered",
+                    "numbered" if burst.ignored else "ignored"))
+
         # keep only results that certainly leave before the reset
-        boundary = len(lines) if segment.cut is not None else None
+        boundary = len(lines) if segment.cut is not None or segment.reset else None
         first_line = len(outcome.lines)
+        bases = [burst.base for burst in segment.bursts if not burst.ignored]
         outcome.segment_starts.append(first_line)
-        outcome.segment_descriptors.append((len(outcome.descriptors),
-                                            len(outcome.descriptors) + len(segment.bursts)))
-        outcome.descriptors.extend(burst.base for burst in segment.bursts)
+        outcome.segment_descriptors.append((len(outcome.descriptors), len(outcome.descriptors) + len(bases)))
+        outcome.descriptors.extend(bases)
         outcome.lines.extend(lines)
         results = 0
         symbols = 0
         for event in events:
             if boundary is not None and not timing.outcome_before(event.number, boundary, search_min):
+                if segment.cut is None:
+                    raise AmbiguousTiming("burst %d can't be out before the reset" % event.number)
                 continue
-            burst = segment.bursts[event.number]
+            position = burst_of[event.number]
+            burst = segment.bursts[position]
             result, burst_symbols, details = bdm.process_event(event, burst.base, lags)
             if details.get("peak_ties", 1) > 1:
                 raise AmbiguousTiming("burst %d has a tied peak, so the pass order decides it" % event.number)
@@ -323,7 +356,7 @@ def run_case(case, lags, pair_max, pair_min, search_min, seed):
             results += 1
             symbols += len(burst_symbols)
             outcome.reports.append(report_line(index, event, burst, result, details,
-                                               truth[event.number], first_line))
+                                               truth[position], first_line))
         outcome.segment_counts.append((results, symbols))
     return outcome
 
@@ -641,9 +674,84 @@ def low_level_case(rng):
     return Case("low_level", summary, [Segment(bursts, lead=800)], spacing_hint=RATED_SPACING)
 
 
+def queue_full_start_case(rng):
+    def plain(base, delay, spacing, **extra):
+        return Burst(base=base, delay=delay, offset=0, freq=rng.uniform(-0.005, 0.005), phase=rng.random(),
+                     a_power=0.8, b_power=0.5, a_noise=0.05, b_noise=0.05, spacing=spacing, **extra)
+
+    lead = 600
+    spacing = bdm.BANK_SIZE + 30
+    segments = []
+    for edge, first_bases, hold, trail in ((1, (-20, -30), 3600, 6000), (2, (900, -100), 800, 256)):
+        bursts = [
+            plain(first_bases[0], 7, spacing),
+            plain(first_bases[1], -5, spacing),
+            plain(-10, 3, spacing, note="no pair free"),
+            plain(-25, -2, spacing, note="no pair free, fills the event queue"),
+            Burst(base=0, delay=0, spacing=bdm.BANK_SIZE - 1 + edge, freq=0.002, phase=rng.random(), a_power=0.1,
+                  b_power=0.1, a_noise=0.05, b_noise=0.05, ignored=True),
+            plain(-15, 9, bdm.BANK_SIZE - 1 + 150),
+        ]
+        ignored_end = bursts_start(bursts, lead, 4) + bdm.BANK_SIZE
+
+        # Hold the lines between the ignored burst and the next one invalid, so that the next burst's noise
+        # estimates still cover the ignored samples while it waits for a free pair.
+        segments.append(Segment(bursts, lead=lead, trail=trail, desc_line=ignored_end + 16,
+                                gaps=[(ignored_end + 80, hold)], reset="rst_smp_n" if edge == 1 else None))
+    summary = ["Start while the event queue is full: bursts 0 to 3 arrive before any descriptor, 30 samples "
+               "apart. Bursts 0 and 1 take both pairs, 2 and 3 are dropped, and their four events fill the "
+               "queue.",
+               "A weaker burst then starts in both beams on the first clk_smp edge after the last sample of "
+               "burst 3 (segment 0) or on the second edge (segment 1). It must be ignored, so it takes no "
+               "number and its samples count as noise.",
+               "Descriptors follow, and the next burst, which arrives once a pair is free, must be burst 4. "
+               "Its noise estimates include the ignored samples. In segment 1 the descriptors of bursts 0 "
+               "and 1 put the window outside the bank, so both pairs come back at once and burst 4 follows "
+               "sooner."]
+    return Case("queue_full_start", summary, segments)
+
+
+def negative_lags_case(rng):
+    # (bank lag, lag_low, gap before the burst)
+    layout = [(-60, -64, 0), (-36, -60, 1300), (-10, -40, 1300), (40, 10, 2100)]
+    bursts = []
+    for lag, lag_low, gap in layout:
+        bursts.append(Burst(base=lag_low, delay=lag, offset=0, freq=-1.0 / 256, phase=rng.random(), a_power=0.36,
+                            b_power=0.36, a_noise=0.00125, b_noise=0.00125, spacing=bdm.BANK_SIZE + gap,
+                            note="L = %d" % lag))
+
+    # Beam B's copy starts up to 60 samples before its start marker. The lead and gaps keep those samples
+    # in the noise tracker's unfinished group at every start, so that noise_b stays the noise alone.
+    summary = ["Negative bank lags: beam B carries each symbol 60, 36 and 10 samples before beam A, with both "
+               "starts on the same cycle (s = 0), and 40 samples after it in burst 3.",
+               "Both beams have amplitude 6,000 with noise 250 rms per component, and beam B is offset by "
+               "-1/256 cycle per sample, midway between bins 0 and 1. The pilot must run from n0 = -L, so "
+               "that inc_fine and theta0 are right, and amp_b comes from beam B's own power."]
+    return Case("negative_lags", summary, [Segment(bursts, lead=600)])
+
+
+def weak_beam_a_case(rng):
+    # (true delay, phase increment of beam B per sample)
+    layout = [(100, 128 + 40), (250, -128 - 48), (400, 128 - 24)]
+    bursts = []
+    gap = 1300
+    previous = 0
+    for delay, increment in layout:
+        bursts.append(Burst(base=delay - 20, delay=delay, offset=0, freq=increment / 65536.0, phase=rng.random(),
+                            a_power=0.0036, a_noise=0.0128, a_gap_noise=0.02, b_power=0.64, b_noise=0.0008,
+                            spacing=previous + bdm.BANK_SIZE + gap))
+        previous = delay
+    summary = ["Weak beam A: beam A has amplitude 600 with noise 800 rms per component in the burst and 1,000 rms "
+               "in the 1,300 samples before it, so amp_a is 0. Beam B has amplitude 8,000 with noise 200 rms, "
+               "in bins 1 and 2 with a residual of up to 48 phase units per sample.",
+               "Both starts are on the same cycle (s = 0), and the true delays are 100, 250 and 400. Beam B "
+               "takes the whole weight, and snr comes from beam B alone."]
+    return Case("weak_beam_a", summary, [Segment(bursts, lead=gap)])
+
+
 CASES = [workload_case, unequal_snr_case, edge_lags_case, drops_case, freq_between_bins_case,
          start_offset_case, window_error_case, reset_mid_burst_case, reset_mid_search_case,
-         low_level_case]
+         low_level_case, queue_full_start_case, negative_lags_case, weak_beam_a_case]
 
 
 def main():

@@ -17,7 +17,6 @@ TRACKING_SIGN = 1
 TRACK_SHIFTS = (bdm.TRACK_KP, bdm.TRACK_KI)
 TRACKING_LIMIT = 25.0
 EMPTY_HALF_RULE = True
-EDGE_LOSS_LIMIT = 1.0
 
 
 # Burst synthesis
@@ -175,23 +174,83 @@ def test_phase_tracking():
     assert not failures, "; ".join(failures)
 
 
-def test_lowest_bank_lag():
-    lag = -64
-    event, symbols = make_banks(40, lag, -3.0 / 512, 0.4, 0.8, 0.04, 0.6, 0.04)
-    result, outputs, details = run_tracked(event, lag)
-    snr_a, snr_b, snr_y = beam_snrs(event, symbols, outputs, details["derotated"])
-    print("  lag %d: delay %d bin %d inc_fine %d alone %d, z1 %s, combined %.2f dB (A %.2f, B %.2f)" % (
-        lag, result.delay, result.bin, result.inc_fine, result.alone, details["z1"], decibels(snr_y),
-        decibels(snr_a), decibels(snr_b)))
-    assert result.delay == lag and result.alone == 64
-
-    # collect both faults, since a missed rule shows in each
+def test_negative_lags():
+    freq = -2.0 / 512
+    phase = 0.15
     failures = []
-    if result.inc_fine != 0:
-        failures.append("inc_fine %d with beam B missing the first half" % result.inc_fine)
-    if decibels(snr_y) < decibels(snr_a) - EDGE_LOSS_LIMIT:
-        failures.append("combined %.2f dB, more than %.1f dB below beam A alone at %.2f dB" % (
-            decibels(snr_y), EDGE_LOSS_LIMIT, decibels(snr_a)))
+    for seed, lag in enumerate((-64, -60, -36, -10, 40)):
+        event, symbols = make_banks(40 + seed, lag, freq, phase, 0.36, 0.00125, 0.36, 0.00125)
+        lag_low = max(bdm.LAG_LOW_MIN, lag - 20)
+        result, outputs, details = run_tracked(event, lag_low)
+        snr_a, snr_b, snr_y = beam_snrs(event, symbols, outputs, details["derotated"])
+        expected_fine = round((freq - (2 * result.bin - 3) / 512.0) * 65536)
+        theta_error = phase_error(details["theta0"], round(phase * 65536))
+        amplitude = UNIT * math.sqrt(0.36) / 16
+        print("  lag %d: n0 %d bin %d inc_fine %d (expected %d) theta0 error %d amp_a %d amp_b %d (planted %.0f), "
+              "combined %.2f dB (A %.2f, B %.2f)" % (
+                  lag, details["n0"], result.bin, result.inc_fine, expected_fine, theta_error, result.amp_a,
+                  result.amp_b, amplitude, decibels(snr_y), decibels(snr_a), decibels(snr_b)))
+        assert result.delay == lag and result.alone == abs(lag)
+        assert details["n0"] == max(0, -lag)
+
+        # collect every fault, since a wrong window shows in several figures
+        if abs(result.inc_fine - expected_fine) > 4:
+            failures.append("lag %d: inc_fine %d, expected %d" % (lag, result.inc_fine, expected_fine))
+        if theta_error > 800:
+            failures.append("lag %d: theta0 %d phase units from the planted phase" % (lag, theta_error))
+        if abs(result.amp_b - amplitude) > 0.05 * amplitude:
+            failures.append("lag %d: amp_b %d against %.0f planted" % (lag, result.amp_b, amplitude))
+        if decibels(snr_y) < decibels(max(snr_a, snr_b)) + 2.0:
+            failures.append("lag %d: combined %.2f dB gains under 2 dB on the better beam at %.2f dB" % (
+                lag, decibels(snr_y), decibels(max(snr_a, snr_b))))
+    assert not failures, "; ".join(failures)
+
+
+def test_empty_half():
+    lag = 20
+    event, _ = make_banks(45, lag, 1.0 / 512, 0.4, 0.8, 0.001, 0.6, 0.001)
+
+    # blank beam B under the first half of the pilot, so that z1 sums to 0
+    for index in range(lag, lag + 64):
+        event.bank_b[index] = (0, 0)
+    fine = bdm.pilot(event.bank_a, event.bank_b, lag, 2, ROTATION_SIGN, EMPTY_HALF_RULE)
+    angle, _ = bdm.cordic(fine["z2"][0], fine["z2"][1], 32)
+    print("  z1 %s z2 %s: inc_fine %d theta0 %d, angle(z2) %d" % (
+        fine["z1"], fine["z2"], fine["inc_fine"], fine["theta0"], angle))
+    assert fine["z1"] == (0, 0)
+    assert fine["inc_fine"] == 0, "inc_fine %d with an empty half" % fine["inc_fine"]
+    assert fine["theta0"] == angle
+
+
+def test_weak_beam_a():
+    rng = random.Random(50)
+    tracker = bdm.NoiseTracker()
+    sigma = UNIT * math.sqrt(0.02 / 2.0)
+    for _ in range(bdm.NOISE_GROUP):
+        tracker.add(quantize(complex(rng.gauss(0.0, sigma), rng.gauss(0.0, sigma))))
+    failures = []
+    for seed, lag in enumerate((100, 250, 400)):
+        event, symbols = make_banks(51 + seed, lag, (128 + 40) / 65536.0, 0.6, 0.0036, 0.0128, 0.64, 0.0008)
+
+        # beam A's noise was measured at 1,000 rms, above its power in the burst
+        event.noise_a = tracker.estimate
+        result, outputs, details = run_tracked(event, lag - 30)
+        snr_a, snr_b, snr_y = beam_snrs(event, symbols, outputs, details["derotated"])
+        print("  lag %d: mean_a %d noise_a %d amp_a %d amp_b %d weight_a %d snr field %.2f dB, "
+              "combined %.2f dB (A %.2f, B %.2f)" % (
+                  lag, details["mean_a"], event.noise_a, result.amp_a, result.amp_b, result.weight_a,
+                  decibels(result.snr / 256.0), decibels(snr_y), decibels(snr_a), decibels(snr_b)))
+        assert result.delay == lag
+        if result.amp_a != 0 or result.weight_a != 0:
+            failures.append("lag %d: amp_a %d weight_a %d with beam A below its noise" % (
+                lag, result.amp_a, result.weight_a))
+        if abs(result.amp_b - 500) > 25:
+            failures.append("lag %d: amp_b %d against 500 planted" % (lag, result.amp_b))
+        if result.snr != 65535:
+            failures.append("lag %d: snr %d, beam B alone should saturate it" % (lag, result.snr))
+        if decibels(snr_y) < decibels(snr_b) - 0.5:
+            failures.append("lag %d: combined %.2f dB, more than 0.5 dB below beam B alone" % (
+                lag, decibels(snr_y)))
     assert not failures, "; ".join(failures)
 
 
@@ -203,11 +262,11 @@ def test_cordic_zero():
 
 
 def test_bank_control():
-    def run(a_starts, b_starts, length=1400):
-        front = bdm.FrontEnd()
+    def run(a_starts, b_starts, length=1400, popped=None, loud=()):
+        front = bdm.FrontEnd(popped=popped)
         events = []
         for line in range(length):
-            sample = (line % 7, -(line % 5))
+            sample = (1600, 0) if line in loud else (line % 7, -(line % 5))
             event = front.step(line, 1, int(line in a_starts), sample, 1, int(line in b_starts), sample)
             if event is not None:
                 events.append(event)
@@ -224,6 +283,29 @@ def test_bank_control():
     assert early[0].status == bdm.STATUS_OK and early[0].offset == -63
     assert same[0].offset == 0 and same[0].end_line == 300 + bdm.BANK_SIZE - 1
     assert joined[0].noise_a == joined[0].noise_b
+
+    # fill the event queue, then start on each of the first three edges after
+    spacing = bdm.BANK_SIZE + 30
+    fill = [300 + number * spacing for number in range(4)]
+    last = fill[-1] + bdm.BANK_SIZE - 1
+    for edge in (1, 2, 3):
+        late = last + edge
+        loud = set(range(late, late + bdm.BANK_SIZE))
+        events = run(set(fill) | {late}, set(fill) | {late}, length=late + 2 * bdm.BANK_SIZE,
+                     popped=lambda number, line: False, loud=loud)
+        print("  full queue, start on edge %d after the fourth burst: %d events" % (edge, len(events)))
+        assert [event.number for event in events] == [0, 1, 2, 3], "a start into a full queue took a number"
+
+    # pop the first event after the ignored burst, and the next burst takes number 4
+    late = last + 1
+    front_line = late + bdm.BANK_SIZE
+    events = run(set(fill) | {late, front_line}, set(fill) | {late, front_line}, length=front_line + 1200,
+                 popped=lambda number, line: line >= late + bdm.BANK_SIZE, loud=set(range(late, late + bdm.BANK_SIZE)))
+    print("  queue drained: numbers %s, noise at the next start %d" % ([event.number for event in events],
+                                                                     events[-1].noise_a))
+    assert [event.number for event in events] == [0, 1, 2, 3, 4]
+    assert events[4].open_line == front_line
+    assert events[4].noise_a == 10000, "the ignored burst's samples were not counted as noise"
 
 
 def main():
@@ -242,7 +324,7 @@ def main():
 
     failures = 0
     for test in (test_clean_burst, test_unequal_snr_weights, test_frequency_between_bins, test_phase_tracking,
-                 test_lowest_bank_lag, test_cordic_zero, test_bank_control):
+                 test_negative_lags, test_empty_half, test_weak_beam_a, test_cordic_zero, test_bank_control):
         print("%s" % test.__name__, flush=True)
         try:
             test()
