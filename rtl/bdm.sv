@@ -96,8 +96,8 @@ module bdm #(
   logic [66:0]        event_data;
   logic               event_empty;
   logic               event_pop;
-  // verilator lint_off UNUSEDSIGNAL
   logic [2:0]         event_write_level;
+  // verilator lint_off UNUSEDSIGNAL
   logic [2:0]         event_read_level;
   // verilator lint_on UNUSEDSIGNAL
   logic               desc_valid;
@@ -158,8 +158,9 @@ module bdm #(
   logic signed [10:0] peak_lag;
   logic [1:0]         peak_bin;
   logic [15:0]        peak_phase;
-  logic [20:0]        peak_magnitude;
   logic [30:0]        power_a;
+  logic [30:0]        power_b;
+  logic               power_b_ready;
 
   // Alignment and combining
   logic               pilot_start;
@@ -182,7 +183,7 @@ module bdm #(
   logic [23:0]        noise_a;
   logic [23:0]        noise_b;
   logic [11:0]        amp_a;
-  logic [15:0]        amp_b;
+  logic [11:0]        amp_b;
   logic [15:0]        weight_a;
   logic [15:0]        snr;
   logic [10:0]        alone_count;
@@ -328,7 +329,8 @@ module bdm #(
     .control_enable(control_enable),
     .event_write(event_write),
     .event_data(event_write_data),
-    .event_full(event_full)
+    .event_full(event_full),
+    .event_level(event_write_level)
   );
 
   // Event queue to the core clock
@@ -471,7 +473,6 @@ module bdm #(
     .peak_lag(peak_lag),
     .peak_bin(peak_bin),
     .peak_phase(peak_phase),
-    .peak_magnitude(peak_magnitude),
     .power_a(power_a)
   );
 
@@ -487,6 +488,8 @@ module bdm #(
     .pilot_done(pilot_done),
     .inc_fine(inc_fine),
     .theta0(theta0),
+    .power_b(power_b),
+    .power_b_ready(power_b_ready),
     .stream_start(stream_start),
     .a_read_en(aligner_a_read_en),
     .a_read_pair(aligner_a_read_pair),
@@ -515,8 +518,9 @@ module bdm #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .estimate_start(estimate_start),
-    .peak_magnitude(peak_magnitude),
     .power_a(power_a),
+    .power_b(power_b),
+    .power_b_ready(power_b_ready),
     .noise_a(noise_a),
     .noise_b(noise_b),
     .estimate_done(estimate_done),

@@ -12,6 +12,8 @@ module bdm_aligner (
   output logic               pilot_done,
   output logic        [15:0] inc_fine,
   output logic        [15:0] theta0,
+  output logic        [30:0] power_b,
+  output logic               power_b_ready,
 
   input  logic               stream_start,
 
@@ -94,6 +96,12 @@ module bdm_aligner (
   logic               run_pair;
   logic        [1:0]  run_bin;
   logic signed [10:0] run_lag;
+  logic        [6:0]  run_start;
+  logic        [9:0]  pilot_last;
+  logic               pilot_begin;
+  logic        [8:0]  start_triple;
+  logic        [8:0]  start_steps;
+  logic        [15:0] start_phase;
   logic        [15:0] increment;
   logic        [15:0] phase;
   logic        [15:0] phase_step;
@@ -156,6 +164,11 @@ module bdm_aligner (
   logic signed [11:0] a_im_3;
   logic signed [11:0] b_re_3;
   logic signed [11:0] b_im_3;
+  logic signed [17:0] re_square_high_2;
+  logic signed [18:0] re_square_low_2;
+  logic signed [17:0] im_square_high_2;
+  logic signed [18:0] im_square_low_2;
+  logic        [23:0] power_3;
 
   logic               valid_4;
   logic               last_4;
@@ -211,6 +224,8 @@ module bdm_aligner (
   logic               cordic_zero;
   logic        [15:0] phi1;
   logic               first_zero;
+  logic               pilot_settle;
+  logic        [15:0] theta_offset;
   logic signed [15:0] delta;
   logic signed [15:0] error;
 
@@ -231,7 +246,7 @@ module bdm_aligner (
   );
 
   // Gate the pilot results, which change only on the start, a CORDIC result of the pilot and its finish
-  assign result_enable = pilot_start || (pilot_active && cordic_done) || pilot_finish;
+  assign result_enable = pilot_start || (pilot_active && cordic_done) || pilot_finish || pilot_settle;
 
   bdm_clock_gate u_result_clock_gate (
     .clk(clk),
@@ -246,11 +261,15 @@ module bdm_aligner (
       run_pair <= 1'b0;
       run_bin <= 2'd0;
       run_lag <= 11'sd0;
+      run_start <= 7'd0;
+      pilot_last <= 10'd0;
       streaming <= 1'b0;
     end else if (pilot_start) begin
       run_pair <= pair;
       run_bin <= bin;
       run_lag <= lag;
+      run_start <= lag[10] ? 7'(-lag) : 7'd0;
+      pilot_last <= lag[10] ? 10'(-lag) + 10'd127 : 10'd127;
     end else if (stream_start) begin
       streaming <= 1'b1;
     end else if (symbol_valid && symbol_ready && symbol_last) begin
@@ -259,7 +278,7 @@ module bdm_aligner (
   end
 
   // Issue one read pair a cycle while credit remains
-  assign issue_last = issue_index == (streaming ? 10'd1023 : 10'd127);
+  assign issue_last = issue_index == (streaming ? 10'd1023 : pilot_last);
   assign b_in_bank = b_position[11:10] == 2'b00;
   assign read_hold = (a_read_en && a_read_wait) || (b_read_en && b_read_wait);
   assign issue = issue_active && !reserved[3] && !read_hold;
@@ -271,8 +290,8 @@ module bdm_aligner (
       b_position <= 12'sd0;
     end else if (pilot_start) begin
       issue_active <= 1'b1;
-      issue_index <= 10'd0;
-      b_position <= 12'(lag);
+      issue_index <= lag[10] ? 10'(-lag) : 10'd0;
+      b_position <= lag[10] ? 12'sd0 : 12'(lag);
     end else if (stream_start) begin
       issue_active <= 1'b1;
       issue_index <= 10'd0;
@@ -385,14 +404,36 @@ module bdm_aligner (
     end
   end
 
+  // Start the pilot's NCO at inc_k * n0, that is (2 * k - 3) * n0 steps of 128
+  assign start_triple = {2'd0, run_start} + {1'b0, run_start, 1'b0};
+
+  always_comb begin
+    case (run_bin)
+      2'd0: start_steps = 9'd0 - start_triple;
+      2'd1: start_steps = 9'd0 - {2'd0, run_start};
+      2'd2: start_steps = {2'd0, run_start};
+      default: start_steps = start_triple;
+    endcase
+  end
+
+  assign start_phase = {start_steps, 7'd0};
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_begin <= 1'b0;
+    end else begin
+      pilot_begin <= pilot_start;
+    end
+  end
+
   // Step the NCO for every sample taken, with the tracking correction on the last step of a segment
   assign phase_step = boundary ? boundary_increment : increment;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 16'd0;
-    end else if (pilot_start) begin
-      phase <= 16'd0;
+    end else if (pilot_begin) begin
+      phase <= start_phase;
     end else if (stream_start) begin
       phase <= theta0;
     end else if (pop) begin
@@ -551,6 +592,37 @@ module bdm_aligner (
     end
   end
 
+  // Sum beam B's power over the pilot, squaring the upper and lower six bits apart to keep each product short
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      re_square_high_2 <= 18'sd0;
+      re_square_low_2 <= 19'sd0;
+      im_square_high_2 <= 18'sd0;
+      im_square_low_2 <= 19'sd0;
+      power_3 <= 24'd0;
+    end else if (!streaming) begin
+      re_square_high_2 <= b_re_1 * signed'(b_re_1[11:6]);
+      re_square_low_2 <= b_re_1 * signed'({1'b0, b_re_1[5:0]});
+      im_square_high_2 <= b_im_1 * signed'(b_im_1[11:6]);
+      im_square_low_2 <= b_im_1 * signed'({1'b0, b_im_1[5:0]});
+      power_3 <= 24'((25'(re_square_high_2) <<< 6) + 25'(re_square_low_2) + (25'(im_square_high_2) <<< 6) +
+                     25'(im_square_low_2));
+    end
+  end
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_b <= 31'd0;
+      power_b_ready <= 1'b0;
+    end else if (pilot_start) begin
+      power_b <= 31'd0;
+      power_b_ready <= 1'b0;
+    end else if (valid_3 && !streaming) begin
+      power_b <= power_b + 31'(power_3);
+      power_b_ready <= last_3;
+    end
+  end
+
   // Symbol output
   assign symbol_valid = valid_5 && streaming;
   assign symbol_a_re = a_re_5;
@@ -656,22 +728,29 @@ module bdm_aligner (
     if (!rst_n) begin
       pilot_active <= 1'b0;
       pilot_finish <= 1'b0;
+      pilot_settle <= 1'b0;
       phi1 <= 16'd0;
       first_zero <= 1'b0;
       inc_fine <= 16'd0;
+      theta_offset <= 16'd0;
       theta0 <= 16'd0;
     end else begin
       pilot_finish <= 1'b0;
+      pilot_settle <= 1'b0;
       if (pilot_start) begin
         pilot_active <= 1'b1;
-      end else if (pilot_finish) begin
-        theta0 <= phi1 - {inc_fine[10:0], 5'd0};
+      end else if (pilot_settle) begin
+        theta0 <= phi1 - theta_offset;
         pilot_active <= 1'b0;
+      end else if (pilot_finish) begin
+        // Take the phase back from the centre of the first half, n0 + 32 samples in
+        theta_offset <= 16'(inc_fine * {9'd0, run_start + 7'd32});
+        pilot_settle <= 1'b1;
       end else if (pilot_active && cordic_done && cordic_segment == 4'd0) begin
         phi1 <= cordic_angle;
         first_zero <= cordic_zero;
       end else if (pilot_active && cordic_done) begin
-        // A half without beam B measures no frequency, so the phase of the other half is taken alone
+        // A zero half measures no frequency, so the phase of the other half is taken alone
         if (first_zero) begin
           phi1 <= cordic_angle;
           inc_fine <= 16'd0;
@@ -690,7 +769,7 @@ module bdm_aligner (
     if (!rst_n) begin
       pilot_done <= 1'b0;
     end else begin
-      pilot_done <= pilot_finish && !pilot_start;
+      pilot_done <= pilot_settle && !pilot_start;
     end
   end
 

@@ -30,7 +30,8 @@ module bdm_bank_control (
   input  logic        control_enable,
   output logic        event_write,
   output logic [66:0] event_data,
-  input  logic        event_full
+  input  logic        event_full,
+  input  logic [2:0]  event_level
 );
 
   localparam logic [1:0] STATUS_CAPTURED = 2'd0;
@@ -58,6 +59,8 @@ module bdm_bank_control (
   logic [23:0] noise_b_q;
   logic        burst_end;
   logic        no_burst;
+  logic [3:0]  event_taken;
+  logic        event_room;
   logic        open_first;
   logic        first_dropped;
   logic        first_pair;
@@ -97,9 +100,13 @@ module bdm_bank_control (
                    & (~joined_b_q | done_b_q | b_burst_done);
   assign no_burst = ~burst_open_q | burst_end;
 
+  // Count the queue entries taken, the waiting event and the ending burst's among them
+  assign event_taken = 4'(event_level) + 4'(event_write_q) + 4'(burst_end);
+  assign event_room = event_taken < 4'd4;
+
   // Open a burst on the first start
   assign free = ~claimed_q;
-  assign open_first = no_burst & (a_start_seen | b_start_seen) & enable_synced & ~event_full;
+  assign open_first = no_burst & (a_start_seen | b_start_seen) & enable_synced & event_room;
   assign first_dropped = (free == 2'b00);
   assign first_pair = ~free[0] & free[1];
   assign claim = (open_first & ~first_dropped) ? {first_pair, ~first_pair} : 2'b00;
@@ -216,7 +223,7 @@ module bdm_bank_control (
   assign end_noise_b = ~joined_b_q ? 24'd0 : (b_burst_done ? b_noise : noise_b_q);
 
   // Hold the event until the queue takes it
-  // A start is admitted while the queue has room, so at most one event ever waits here.
+  // A burst opens only with an entry free for its event, so the queue takes this one on the next edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_write_q <= 1'b0;

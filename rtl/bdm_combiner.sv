@@ -6,13 +6,14 @@ module bdm_combiner (
   input  logic               scan_en,
 
   input  logic               estimate_start,
-  input  logic        [20:0] peak_magnitude,
   input  logic        [30:0] power_a,
+  input  logic        [30:0] power_b,
+  input  logic               power_b_ready,
   input  logic        [23:0] noise_a,
   input  logic        [23:0] noise_b,
   output logic               estimate_done,
   output logic        [11:0] amp_a,
-  output logic        [15:0] amp_b,
+  output logic        [11:0] amp_b,
   output logic        [15:0] weight_a,
   output logic        [15:0] snr,
 
@@ -38,13 +39,14 @@ module bdm_combiner (
 
   typedef enum logic [3:0] {
     STEP_IDLE,
-    STEP_ROOT,
-    STEP_AMP_B,
+    STEP_ROOT_A,
     STEP_W_A,
-    STEP_W_B,
-    STEP_WEIGHT,
     STEP_SQUARE_A,
     STEP_SNR_A,
+    STEP_WAIT_B,
+    STEP_ROOT_B,
+    STEP_W_B,
+    STEP_WEIGHT,
     STEP_SQUARE_B,
     STEP_SNR_B,
     STEP_FINISH
@@ -55,9 +57,13 @@ module bdm_combiner (
   logic        [5:0]  count;
 
   logic        [23:0] mean_a;
-  logic        [24:0] radicand_difference;
-  logic        [23:0] radicand;
+  logic        [24:0] radicand_difference_a;
+  logic        [23:0] radicand_a;
+  logic        [23:0] mean_b;
+  logic        [24:0] radicand_difference_b;
+  logic        [23:0] radicand_b;
   logic        [23:0] root_bits;
+  logic        [11:0] root_value;
   logic        [12:0] root_remainder;
   logic        [14:0] root_partial;
   logic        [14:0] root_trial;
@@ -135,15 +141,19 @@ module bdm_combiner (
 
   // Form the operands of each step
   assign mean_a = 24'(power_a >> 7);
-  assign radicand_difference = {1'b0, mean_a} - {1'b0, noise_a};
-  assign radicand = radicand_difference[24] ? 24'd0 : radicand_difference[23:0];
+  assign radicand_difference_a = {1'b0, mean_a} - {1'b0, noise_a};
+  assign radicand_a = radicand_difference_a[24] ? 24'd0 : radicand_difference_a[23:0];
+  assign mean_b = 24'(power_b >> 7);
+  assign radicand_difference_b = {1'b0, mean_b} - {1'b0, noise_b};
+  assign radicand_b = radicand_difference_b[24] ? 24'd0 : radicand_difference_b[23:0];
   assign divisor_a = noise_a == 24'd0 ? 24'd1 : noise_a;
   assign divisor_b = noise_b == 24'd0 ? 24'd1 : noise_b;
   assign weight_sum = {1'b0, w_a} + {1'b0, w_b};
 
   // Restoring square root, two radicand bits a cycle
+  assign root_value = step == STEP_ROOT_B ? amp_b : amp_a;
   assign root_partial = {root_remainder, root_bits[23:22]};
-  assign root_trial = {1'b0, amp_a, 2'b01};
+  assign root_trial = {1'b0, root_value, 2'b01};
   assign root_difference = {1'b0, root_partial} - {1'b0, root_trial};
   assign root_fits = !root_difference[15];
 
@@ -156,7 +166,7 @@ module bdm_combiner (
   assign fits = !trial[26];
 
   // Shift-and-add square in the quotient register, one multiplier bit a cycle
-  assign multiplicand = step == STEP_SQUARE_A ? {4'd0, amp_a} : amp_b;
+  assign multiplicand = {4'd0, step == STEP_SQUARE_A ? amp_a : amp_b};
   assign product_sum = {1'b0, quotient[31:16]} + (quotient[0] ? {1'b0, multiplicand} : 17'd0);
 
   assign snr_sum = {1'b0, snr_a} + {1'b0, snr_b};
@@ -182,7 +192,7 @@ module bdm_combiner (
       remainder <= 26'sd0;
       divisor <= 25'd0;
       amp_a <= 12'd0;
-      amp_b <= 16'd0;
+      amp_b <= 12'd0;
       w_a <= 24'd0;
       w_b <= 24'd0;
       weight_a <= 16'd0;
@@ -195,16 +205,16 @@ module bdm_combiner (
       case (step)
         STEP_IDLE: begin
           if (estimate_start) begin
-            root_bits <= radicand;
+            root_bits <= radicand_a;
             root_remainder <= 13'd0;
             amp_a <= 12'd0;
             count <= 6'd11;
-            step <= STEP_ROOT;
+            step <= STEP_ROOT_A;
           end
         end
 
         // amp_a = floor(sqrt(max(mean_a - N_A, 0)))
-        STEP_ROOT: begin
+        STEP_ROOT_A: begin
           root_bits <= {root_bits[21:0], 2'b00};
           if (root_fits) begin
             root_remainder <= root_difference[12:0];
@@ -215,24 +225,6 @@ module bdm_combiner (
           end
           count <= count - 6'd1;
           if (count == 6'd0) begin
-            step <= STEP_AMP_B;
-          end
-        end
-
-        // amp_b = (|C| << 5) / amp_a
-        STEP_AMP_B: begin
-          if (!running && amp_a == 12'd0) begin
-            amp_b <= 16'd0;
-            step <= STEP_W_A;
-          end else if (!running) begin
-            quotient <= {14'd0, peak_magnitude, 5'd0};
-            divisor <= {13'd0, amp_a};
-            remainder <= 26'sd0;
-            count <= 6'd39;
-            running <= 1'b1;
-          end else if (count == 6'd63) begin
-            amp_b <= |quotient[39:16] ? 16'hffff : quotient[15:0];
-            running <= 1'b0;
             step <= STEP_W_A;
           end
         end
@@ -247,39 +239,6 @@ module bdm_combiner (
             running <= 1'b1;
           end else if (count == 6'd63) begin
             w_a <= |quotient[39:24] ? 24'hffffff : quotient[23:0];
-            running <= 1'b0;
-            step <= STEP_W_B;
-          end
-        end
-
-        // w_b = (amp_b << 16) / max(N_B, 1)
-        STEP_W_B: begin
-          if (!running) begin
-            quotient <= {8'd0, amp_b, 16'd0};
-            divisor <= {1'b0, divisor_b};
-            remainder <= 26'sd0;
-            count <= 6'd39;
-            running <= 1'b1;
-          end else if (count == 6'd63) begin
-            w_b <= |quotient[39:24] ? 24'hffffff : quotient[23:0];
-            running <= 1'b0;
-            step <= STEP_WEIGHT;
-          end
-        end
-
-        // weight_a = (w_a << 15) / (w_a + w_b)
-        STEP_WEIGHT: begin
-          if (!running && w_a == 24'd0 && w_b == 24'd0) begin
-            weight_a <= 16'd32768;
-            step <= STEP_SQUARE_A;
-          end else if (!running) begin
-            quotient <= {1'b0, w_a, 15'd0};
-            divisor <= weight_sum;
-            remainder <= 26'sd0;
-            count <= 6'd39;
-            running <= 1'b1;
-          end else if (count == 6'd63) begin
-            weight_a <= quotient[15:0];
             running <= 1'b0;
             step <= STEP_SQUARE_A;
           end
@@ -308,6 +267,66 @@ module bdm_combiner (
           end else if (count == 6'd63) begin
             snr_a <= |quotient[39:16] ? 16'hffff : quotient[15:0];
             running <= 1'b0;
+            step <= STEP_WAIT_B;
+          end
+        end
+
+        // Wait for beam B's power from the pilot
+        STEP_WAIT_B: begin
+          if (power_b_ready) begin
+            root_bits <= radicand_b;
+            root_remainder <= 13'd0;
+            amp_b <= 12'd0;
+            count <= 6'd11;
+            step <= STEP_ROOT_B;
+          end
+        end
+
+        // amp_b = floor(sqrt(max(mean_b - N_B, 0)))
+        STEP_ROOT_B: begin
+          root_bits <= {root_bits[21:0], 2'b00};
+          if (root_fits) begin
+            root_remainder <= root_difference[12:0];
+            amp_b <= {amp_b[10:0], 1'b1};
+          end else begin
+            root_remainder <= root_partial[12:0];
+            amp_b <= {amp_b[10:0], 1'b0};
+          end
+          count <= count - 6'd1;
+          if (count == 6'd0) begin
+            step <= STEP_W_B;
+          end
+        end
+
+        // w_b = (amp_b << 16) / max(N_B, 1)
+        STEP_W_B: begin
+          if (!running) begin
+            quotient <= {12'd0, amp_b, 16'd0};
+            divisor <= {1'b0, divisor_b};
+            remainder <= 26'sd0;
+            count <= 6'd39;
+            running <= 1'b1;
+          end else if (count == 6'd63) begin
+            w_b <= |quotient[39:24] ? 24'hffffff : quotient[23:0];
+            running <= 1'b0;
+            step <= STEP_WEIGHT;
+          end
+        end
+
+        // weight_a = (w_a << 15) / (w_a + w_b)
+        STEP_WEIGHT: begin
+          if (!running && w_a == 24'd0 && w_b == 24'd0) begin
+            weight_a <= 16'd32768;
+            step <= STEP_SQUARE_B;
+          end else if (!running) begin
+            quotient <= {1'b0, w_a, 15'd0};
+            divisor <= weight_sum;
+            remainder <= 26'sd0;
+            count <= 6'd39;
+            running <= 1'b1;
+          end else if (count == 6'd63) begin
+            weight_a <= quotient[15:0];
+            running <= 1'b0;
             step <= STEP_SQUARE_B;
           end
         end
@@ -315,7 +334,7 @@ module bdm_combiner (
         // amp_b * amp_b
         STEP_SQUARE_B: begin
           if (!running) begin
-            quotient <= {24'd0, amp_b};
+            quotient <= {28'd0, amp_b};
             count <= 6'd15;
             running <= 1'b1;
           end else if (count == 6'd63) begin

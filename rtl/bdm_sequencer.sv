@@ -30,7 +30,7 @@ module bdm_sequencer (
   output logic        [23:0] noise_a,
   output logic        [23:0] noise_b,
   input  logic        [11:0] amp_a,
-  input  logic        [15:0] amp_b,
+  input  logic        [11:0] amp_b,
   input  logic        [15:0] weight_a,
   input  logic        [15:0] snr,
   input  logic        [10:0] alone_count,
@@ -88,7 +88,7 @@ module bdm_sequencer (
     5'd0, alone_count, weight_a,
     8'd0, noise_b,
     8'd0, noise_a,
-    amp_b, 4'd0, amp_a,
+    4'd0, amp_b, 4'd0, amp_a,
     inc_fine, peak_phase,
     8'd0, offset, 2'd0, peak_bin, delay,
     snr, 5'd0, status, number
