@@ -1,4 +1,4 @@
-# Survivor 2 proof
+# Survivor 4 proof
 
 [options]
 mode prove
