@@ -143,10 +143,12 @@ reason = "sg13g2_dllrq_1 lockup latches where a chain changes clock tree or ente
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", 
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]",
   "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
   "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
-  "ahb_hwdata[2*]", "ahb_hwdata[3*]",
+  "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+  "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+  "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
 ]
 reason = "the slave takes single transfers of registers at most 12 bits wide, so burst type, protection, the low transfer-type bit and the upper write data are not used"
 
