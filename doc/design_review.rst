@@ -15,7 +15,9 @@ to R6-5, and its clock-gating cases are listed after the table. A review of
 the plan to rebuild release 2.0 exactly, time its scan capture cycles and
 run the kit's complete DRC deck found R7-1 to R7-5, and the findings of
 those checks follow the clock-gating cases. A review of the plan of release
-3.0, the 150 MHz grade, found R8-1 to R8-4. The last
+3.0, the 150 MHz grade, found R8-1 to R8-4. Simulation of release 3.0's RTL
+at its ports found the function faults R9-1 to R9-3, and a reading of its
+configuration found R9-4. The last
 column names the bench case or run, or the flow run or script, that covers
 it.
 
@@ -277,7 +279,7 @@ it.
      - The cycle ledger charged the wrong units: overlapping the correlator's passes pays for nothing, a register in the divider step adds 40 cycles to each of six divisions, and a pipelined CORDIC iteration would take 72 of the 76 spare cycles.
      - high
      - The ledger follows the critical path of a pair and charges a register inside an iterative unit once per iteration. The divider and square-root steps and the CORDIC keep one cycle an iteration with a faster form; only feed-forward paths (the lane products and the split products) get stages. The tracking CORDIC finishes in 43 of its 55 cycles, and the aligner's read loop takes 7 cycles.
-     - the ledger in the specification; the locked bench's 5,527 cycles a pair at 6.667 ns; the extra bench's word-7 rule (3 cycles a pair)
+     - the ledger in the specification; the locked bench's 5,522 cycles a pair at 6.667 ns; the extra bench's word-7 rule
    * - R8-2
      - A load enable taken one register early captures the macro's word on the first edge after the read. The kit's model, gate simulation without delays, the multicycle and a proof of no read between read and capture all pass it, while the word settles 7.04 ns after the edge at slow.
      - medium
@@ -293,6 +295,26 @@ it.
      - low
      - The comparison masks word 7 and holds it to release 2.0's count plus the ledger's three cycles, and to 5,600. The idle checks take each tail from a parameter, set from the 3.0 pipeline.
      - ``tb/bdm_r20_check.sv`` and ``tb/bdm_gating_idle.sv`` in the extra bench
+   * - R9-1
+     - Four events fill the event queue while no descriptor is written. A start on the first or second ``clk_smp`` edge after the last sample of the fourth burst opens a dropped burst and takes number 4, because the admission tested only the queue's write-side full flag while the ending burst's event was still on its way in. Every later burst is paired with the wrong descriptor.
+     - high
+     - A first start is admitted only while the queue's write level, the waiting event and the ending burst's event leave an entry free. The specification counts an entry as taken from the cycle in which its burst ends.
+     - ``queue_full_start``; the model's own test of bank control
+   * - R9-2
+     - At a bank lag of -60 the pilot's first half held only 4 products, so its centre moved and ``inc_fine`` measured half of the residual. ``amp_b`` was scaled from a correlation over 68 products as if over 128. The combined burst fell 5 to 6 dB below beam A alone.
+     - high
+     - The pilot covers the 128 samples from ``n0 = max(0, -L)``, so both halves lie inside the bank, and ``theta0`` is taken back ``n0 + 32`` samples. ``amp_b`` comes from beam B's own power (R9-3).
+     - ``negative_lags`` (L = -60, -36, -10 and 40); the model's test of negative lags
+   * - R9-3
+     - With beam A at -5.5 dB and beam B at 29 dB, ``amp_a`` is 0 and ``amp_b``, measured through ``amp_a``, is 0 too, so both weights go to beam A and the decoder gets beam A alone.
+     - high
+     - ``amp_b`` is the root of beam B's pilot power less its noise estimate, as ``amp_a`` is for beam A, so each weight follows its own beam. The correlation magnitude is no longer used.
+     - ``weak_beam_a``
+   * - R9-4
+     - The unread-input entry listed ``ahb_hwdata[2*]`` and ``ahb_hwdata[3*]``, which also match bits 2 and 3, the live bits 3:2 of the ``DESC`` search base. An unread bit there would move every search window by 4 or 8 samples unseen.
+     - medium
+     - The entry lists bits 12 to 31 one by one.
+     - sign-off's structure check
 
 Clock-gating cases
 ------------------
@@ -326,14 +348,21 @@ hides. Each case has the run, check or argument that covers it.
 Mutants of release 3.0
 ----------------------
 
-Release 3.0's RTL brings a new draw. The mutants check catches 22 of 30 in
-every run so far (runs 37, 38 and 39 and the runs beside them), below the
-bar of 26, and 18 of 20 control mutants, above the bar of 14. Each of the
-eight survivors changes no output. Six are registers that lose their reset,
-whose proof that they change no output does not end within the check's 20 s
-of processor time on release 3.0's RTL. Release 2.0's proof of
-``im_square_q`` took 10 to 13 s. The bench cannot catch any of them, so the
-miss stands in ``tb/pending``.
+Release 3.0's RTL with the fixes of R9-1 to R9-3 brings a new draw. The
+mutants check catches 23 of 30, below the bar of 26, with 2 others proved
+equivalent and 1 set aside by rule and drawn again. It catches 18 of 20
+control mutants, above the bar of 14. The two control survivors are 96
+(``peak_valid`` stuck at 0 where it sets the sequencer's ``pilot_seen``) and
+104 (bit 1 of ``iteration + 1`` inverted in the aligner's CORDIC). Each of
+the seven survivors of the draw changes no output. Six are registers that
+lose their reset, whose proof that they change no output does not end within
+the check's 20 s of processor time. Release 2.0's proof of ``im_square_q``
+took 10 to 13 s. The bench cannot catch any of them, so the miss stands in
+``tb/pending``.
+
+The survivors carry their numbers in the new draw. Survivors 5, 22 and 23 of
+the earlier draw are now 4, 5 and 22, and its survivor 2 (the peak CORDIC's
+``triple`` loaded on every cycle) is no longer drawn.
 
 ``make proof-survivors`` is the own check that stands in. For each survivor
 it builds a miter of the original RTL and a copy with that one mutation,
@@ -353,12 +382,12 @@ which an output shows at once, and the proof fails on it.
    * - Survivor
      - Why it changes no output
      - Own proof
-   * - 2, peak CORDIC ``triple`` loaded on every cycle
-     - ``triple`` is read only in the scale phase, and ``x_value`` does not change between the triple phase and the end of the scale phase, so it holds three times the same ``x_value`` whenever it is read.
-     - ``bdm_cordic`` alone, no assumption
-   * - 5, the aligner's beam A read offered while beam B waits
-     - The buffers never wait on the readers' access patterns: every run of indices alternates between the two macros of a pair, and each run starts at least a cycle after the last read of its first macro.
+   * - 4, the aligner's beam A read offered while beam B waits
+     - The buffers never wait on the readers' access patterns: every run of indices, a pilot's from ``n0`` included, alternates between the two macros of a pair, and each run starts at least a cycle after the last read of its first macro.
      - Both sample buffers and the aligner. The sequencer is assumed to start a run only while it gives both read ports to the aligner and the aligner and both read sides are idle, and to take the ports back only once no run is active and no request is presented. ``clk_smp`` ticks with ``clk_core``.
+   * - 5, the peak CORDIC's ``phase`` never reset
+     - The CORDIC returns to idle within 43 cycles of a reset, and no search can start that soon.
+     - ``u_peak_search``, ``u_sequencer`` and ``u_combiner``, with ``scan_en`` low, and no event, dump or power sample for 43 cycles after each core reset (42 fails)
    * - 7, ``u_capture_a.im_square_q`` never reset
      - It is read only behind the noise pipeline's valid flags, which are reset and rise on the edge that loads it.
      - ``u_capture_a``, no assumption
@@ -371,16 +400,13 @@ which an output shows at once, and the proof fails on it.
    * - 21, ``u_correlator.dump_bin`` never reset
      - It is read only with ``dump_valid``, which is reset.
      - ``u_correlator`` and ``u_peak_search``, no assumption
-   * - 22, the peak CORDIC's ``phase`` never reset
-     - The CORDIC returns to idle within 43 cycles of a reset, and no search can start that soon.
-     - ``u_peak_search``, ``u_sequencer`` and ``u_combiner``, with ``scan_en`` low, and no event, dump or power sample for 43 cycles after each core reset (42 fails)
-   * - 23, ``u_aligner.last_1`` never reset
+   * - 22, ``u_aligner.last_1`` never reset
      - It travels with ``valid_1``, which is reset, and every later stage reads it only behind its valid flag.
      - ``u_aligner`` and ``u_combiner``, no assumption
 
-Survivors 2, 7, 21 and 23 were in release 2.0's draw as well (R5-5), and 22
-as R6-4. The assumptions of survivors 5 and 22 are not proved at the top
-level, which would need all three clock domains.
+Survivors 7, 21 and 22 were in release 2.0's draw as well (R5-5), and 5 as
+R6-4. The assumptions of survivors 4 and 5 are not proved at the top level,
+which would need all three clock domains.
 
 Findings of scan capture and the complete deck
 ----------------------------------------------
