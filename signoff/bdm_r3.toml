@@ -159,11 +159,14 @@ stage = "layout"
 reason = "scan chains are stitched after global placement"
 
 # Release 2.0 comparison, read checks and clock-gate idle checks
-# tb/bdm_r20_check.sv drives release 2.0's RTL beside dut and compares every
-# decoder symbol and every result record read over the bus in order. Word 7
-# is held to the cycle ledger instead. tb/bdm_read_check.sv holds each macro
-# to its two-cycle read, and tb/bdm_gating_idle.sv holds every gate added in
-# release 2.0 to its idle phase, with the tails of release 3.0.
+# tb/bdm_r20_check.sv drives release 2.0's RTL beside dut and compares, in
+# order, the framing of every decoder symbol and every result record read
+# over the bus, in the fields that beam B's pilot power leaves as they were
+# (snr, amp_b, weight_a, and inc_fine at a negative bank lag, are left out).
+# Word 7 of a combined pair is held to the cycle ledger instead.
+# tb/bdm_read_check.sv holds each macro to its two-cycle read, and
+# tb/bdm_gating_idle.sv holds every gate added in release 2.0 to its idle
+# phase, with the tails of release 3.0.
 # Runs of the locked bench left out, because their outputs depend on timing:
 # - the drops case, whose decoder hold starts at a symbol of dut, so release
 #   2.0 frees the pair of burst 5 earlier and captures burst 7, which dut drops
@@ -173,6 +176,7 @@ reason = "scan chains are stitched after global placement"
 #   release 2.0 may already hold a result that dut does not
 # - the second window run, to keep the bench within its time, since the first
 #   covers the same steps
+# - the queue_full_start case, where release 2.0 still opens a dropped burst
 [[extra_bench]]
 top = "bdm_tb"
 files = [
@@ -184,6 +188,7 @@ plusargs = [
   "+test=workload +case=workload",
   "+test=case +case=unequal_snr,start_offset",
   "+test=case +case=edge_lags,low_level,freq_between_bins,window_error",
+  "+test=case +case=negative_lags,weak_beam_a",
   "+test=case +case=reset_mid_burst,reset_mid_search",
   "+test=case +case=start_offset,reset_mid_search +ready=random +ready_pct=70 +drift_ps=3 +segment_reset=hresetn +seed=6",
   "+test=sweep +case=start_offset +seed=4",

@@ -205,6 +205,7 @@ module bdm_gating_idle_aligner #(
   logic [2:0] next_entry;
   logic       in_pilot;
   logic       in_stream;
+  logic       pilot_settle;
   logic       last_symbol;
   logic       arrival;
 
@@ -231,6 +232,13 @@ module bdm_gating_idle_aligner #(
         stream_tail <= stream_tail - 1;
     end
 
+  // Take theta0's stage, the cycle after pilot_finish
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      pilot_settle <= 1'b0;
+    else
+      pilot_settle <= pilot_finish;
+
   assign in_pilot = pilot_start || (pilot_open && !pilot_done);
   assign in_stream = stream_start || stream_open || stream_tail != 0;
 
@@ -249,7 +257,7 @@ module bdm_gating_idle_aligner #(
 
   bdm_gating_idle_gate u_result_clock_gate (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(result_enable),
-    .idle(!pilot_start && !(in_pilot && cordic_done) && !pilot_finish), .gated_clk(result_clk));
+    .idle(!pilot_start && !(in_pilot && cordic_done) && !pilot_finish && !pilot_settle), .gated_clk(result_clk));
 
   for (genvar i = 0; i < 8; i++) begin : g_entry
     bdm_gating_idle_gate u_entry_clock_gate (

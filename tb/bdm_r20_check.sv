@@ -1,4 +1,4 @@
-// Release 2.0 comparison in order
+// Release 2.0 comparison of kept fields
 `timescale 1ns/1ps
 
 module bdm_r20_check (
@@ -40,11 +40,17 @@ module bdm_r20_check (
 );
 
   // Release 3.0 cycle ledger
-  // Core cycles that release 3.0 adds to every combined pair, fewest and most, as the specification's ledger gives
-  // them: the two-cycle macro read adds one cycle to the search and one to the stream, and the correlator's product
-  // stage one to the search.
-  localparam int PAIR_ADDITION [2] = '{3, 3};
+  // Core cycles that release 3.0 adds to a combined pair that runs every division, fewest and most. The two-cycle
+  // macro read adds one cycle to the search and one to the stream, and the correlator's product stage one to the
+  // search, which gives 3. The estimates then take 5 cycles fewer (297 against 302 from their start). Release 2.0
+  // runs a square root, six divisions of 42 and two squares of 18. Release 3.0 runs beam A's root, w_a, square and
+  // snr_a, then waits for beam B's pilot power, which comes 139 cycles after the start, and ends 158 cycles later
+  // after beam B's root, w_b, weight_a, beam B's square, snr_b and the finish. The pair thus takes 2 cycles fewer.
+  localparam int PAIR_ADDITION [2] = '{-2, -2};
   localparam int PAIR_CYCLE_LIMIT = 5600;
+
+  // A division skipped on a zero operand takes 1 cycle in place of 42
+  localparam int SKIP_SAVING = 41;
 
   localparam logic [11:0] ADDR_POP     = 12'h014;
   localparam logic [11:0] ADDR_RESULT0 = 12'h020;
@@ -119,6 +125,7 @@ module bdm_r20_check (
   int     addition_low = 0;
   int     addition_high = 0;
   int     mismatches = 0;
+  int     inc_fine_skipped = 0;
 
   // Start once the bench has released all three resets
   // Registers without a reset start apart in the two copies, so nothing is taken before every reset input has
@@ -126,7 +133,7 @@ module bdm_r20_check (
   always @(posedge rst_core_n or posedge rst_smp_n or posedge hresetn)
     if (rst_core_n && rst_smp_n && hresetn && !armed) begin
       armed = 1'b1;
-      $display("[%0.3f us] release 2.0 check: comparing symbols and result records in order from here",
+      $display("[%0.3f us] release 2.0 check: comparing symbol framing and the kept fields of result records in order from here",
                $realtime / 1000.0);
     end
 
@@ -135,21 +142,23 @@ module bdm_r20_check (
     $error("release 2.0 check: %s at %0.3f us", message, $realtime / 1000.0);
   endfunction
 
-  // Compare the symbols in order
+  // Compare the framing of the symbols in order
+  // Release 3.0 weights beam B by its own pilot power, so dec_data and dec_snr are left out and only dec_first
+  // and dec_last are held to release 2.0. They are kept in the queues for the messages.
   function automatic void compare_symbols();
     while (symbol_queue[0].size() > 0 && symbol_queue[1].size() > 0) begin
       logic [49:0] seen;
       logic [49:0] expected;
       seen = symbol_queue[0].pop_front();
       expected = symbol_queue[1].pop_front();
-      if (seen !== expected)
-        mismatch($sformatf("symbol %0d differs: dut data 0x%08x snr 0x%04x first %0d last %0d, release 2.0 data 0x%08x snr 0x%04x first %0d last %0d",
-                           symbols_compared, seen[31:0], seen[47:32], seen[49], seen[48],
-                           expected[31:0], expected[47:32], expected[49], expected[48]));
+      if (seen[49:48] !== expected[49:48])
+        mismatch($sformatf("symbol %0d framing differs: dut first %0d last %0d, release 2.0 first %0d last %0d (dut data 0x%08x snr 0x%04x, release 2.0 data 0x%08x snr 0x%04x)",
+                           symbols_compared, seen[49], seen[48], expected[49], expected[48],
+                           seen[31:0], seen[47:32], expected[31:0], expected[47:32]));
       symbols_compared++;
       if (seen[48] && expected[48]) begin
         bursts_compared++;
-        $display("[%0.3f us] release 2.0 check: burst %0d of symbols equal, %0d symbols so far",
+        $display("[%0.3f us] release 2.0 check: burst %0d framed alike, %0d symbols so far",
                  $realtime / 1000.0, bursts_compared, symbols_compared);
       end
     end
@@ -188,12 +197,40 @@ module bdm_r20_check (
     end
   end
 
+  // Count the divisions that a copy skipped
+  // Release 2.0 skips the amp_b division where amp_a is 0, and both releases skip the weight_a division where
+  // w_a and w_b are both 0. A weak beam A thus skips two divisions in release 2.0 and at most one in release 3.0,
+  // whose amp_b does not depend on amp_a. The fields come from each copy's own record, and no skip is counted
+  // where words 3 to 5 were not read.
+  function automatic int skipped_divisions(record_t record, bit reference);
+    longint amp_a;
+    longint amp_b;
+    longint noise_a;
+    longint noise_b;
+    int     skipped;
+    amp_a = longint'(record.words[96 +: 12]);
+    amp_b = longint'(record.words[112 +: 16]);
+    noise_a = longint'(record.words[128 +: 24]);
+    noise_b = longint'(record.words[160 +: 24]);
+    skipped = 0;
+    if (!(record.words_read[3] && record.words_read[4] && record.words_read[5]))
+      return 0;
+    if (reference && amp_a == 0)
+      skipped++;
+    if ((amp_a << 16) < (noise_a > 0 ? noise_a : 1) && (amp_b << 16) < (noise_b > 0 ? noise_b : 1))
+      skipped++;
+    return skipped;
+  endfunction
+
   // Hold word 7 to the ledger
-  // A combined pair takes the ledger's addition more in release 3.0, once the decoder stalls are taken out of
-  // both counts. Any other result takes the same count in both releases.
+  // A combined pair takes the ledger's addition more in release 3.0 (fewer where it is negative), once the decoder
+  // stalls are taken out of both counts and the skipped divisions are credited. Any other result takes the same
+  // count in both releases.
   function automatic void check_cycles(record_t seen, record_t expected);
     int seen_cycles;
     int expected_cycles;
+    int seen_skipped;
+    int expected_skipped;
     int addition;
     int status;
     seen_cycles = int'(seen.words[224 +: 16]);
@@ -209,22 +246,44 @@ module bdm_r20_check (
       seen_cycles -= stall_queue[0].pop_front();
     if (stall_queue[1].size() > 0)
       expected_cycles -= stall_queue[1].pop_front();
-    addition = seen_cycles - expected_cycles;
+    seen_skipped = skipped_divisions(seen, 1'b0);
+    expected_skipped = skipped_divisions(expected, 1'b1);
+    addition = seen_cycles - expected_cycles + SKIP_SAVING * (seen_skipped - expected_skipped);
     if (pairs_timed == 0 || addition < addition_low)
       addition_low = addition;
     if (pairs_timed == 0 || addition > addition_high)
       addition_high = addition;
     pairs_timed++;
     if (addition < PAIR_ADDITION[0] || addition > PAIR_ADDITION[1])
-      mismatch($sformatf("result %0d (burst %0d) takes %0d core cycles, release 2.0 %0d, so %0d more against the ledger's %0d to %0d",
-                         records_compared, seen.words[7:0], seen_cycles, expected_cycles, addition,
-                         PAIR_ADDITION[0], PAIR_ADDITION[1]));
+      mismatch($sformatf("result %0d (burst %0d) takes %0d core cycles with %0d divisions skipped, release 2.0 %0d with %0d, an addition of %0d against the ledger's %0d to %0d",
+                         records_compared, seen.words[7:0], seen_cycles, seen_skipped, expected_cycles,
+                         expected_skipped, addition, PAIR_ADDITION[0], PAIR_ADDITION[1]));
     if (seen_cycles > PAIR_CYCLE_LIMIT)
       mismatch($sformatf("result %0d (burst %0d) takes %0d core cycles, over the %0d of a pair",
                          records_compared, seen.words[7:0], seen_cycles, PAIR_CYCLE_LIMIT));
   endfunction
 
-  // Compare the records in order, word 7 masked
+  // Select the bits of each word that release 3.0 keeps
+  // snr, amp_b and weight_a follow beam B's pilot power, and so does inc_fine where the bank lag L is negative,
+  // because the pilot then starts -L samples in. L is taken from word 1 of dut, and inc_fine is left out when
+  // that word was not read.
+  function automatic logic [31:0] kept_bits(int word, record_t record);
+    logic signed [11:0] delay;
+    logic signed [7:0]  offset;
+    int                 lag;
+    delay = record.words[32 +: 12];
+    offset = record.words[48 +: 8];
+    lag = int'(delay) - int'(offset);
+    case (word)
+      0:       return 32'h0000_ffff;
+      2:       return (record.words_read[1] && lag >= 0) ? 32'hffff_ffff : 32'h0000_ffff;
+      3:       return 32'h0000_ffff;
+      6:       return 32'hffff_0000;
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
+
+  // Compare the kept fields of the records in order, word 7 apart
   function automatic void compare_records();
     while (record_queue[0].size() > 0 && record_queue[1].size() > 0) begin
       record_t seen;
@@ -235,12 +294,17 @@ module bdm_r20_check (
       detail = "";
       if (seen.words_read != expected.words_read)
         detail = $sformatf(" words read 0x%02x, release 2.0 0x%02x", seen.words_read, expected.words_read);
-      for (int word = 0; word < 7; word++)
-        if (seen.words_read[word] && seen.words[word * 32 +: 32] !== expected.words[word * 32 +: 32])
-          detail = {detail, $sformatf(" word %0d 0x%08x, release 2.0 0x%08x", word, seen.words[word * 32 +: 32],
-                                      expected.words[word * 32 +: 32])};
+      if (seen.words_read[2] && kept_bits(2, seen) != 32'hffff_ffff)
+        inc_fine_skipped++;
+      for (int word = 0; word < 7; word++) begin
+        logic [31:0] kept;
+        kept = kept_bits(word, seen);
+        if (seen.words_read[word] && (seen.words[word * 32 +: 32] & kept) !== (expected.words[word * 32 +: 32] & kept))
+          detail = {detail, $sformatf(" word %0d 0x%08x, release 2.0 0x%08x, compared bits 0x%08x", word,
+                                      seen.words[word * 32 +: 32], expected.words[word * 32 +: 32], kept)};
+      end
       if (detail != "")
-        mismatch($sformatf("result %0d differs:%s", records_compared, detail));
+        mismatch($sformatf("result %0d differs in a kept field:%s", records_compared, detail));
       else if (seen.words_read[0] && seen.words_read[7])
         check_cycles(seen, expected);
       $display("[%0.3f us] release 2.0 check: result %0d compared, burst %0d status %0d, word 7 %0d and %0d in release 2.0",
@@ -289,9 +353,9 @@ module bdm_r20_check (
 
   // Fail on outputs that one copy gave and the other did not
   final begin
-    $display("release 2.0 check: %0d result records and %0d symbols (%0d bursts) compared, %0d pairs timed, %0d to %0d core cycles added against the ledger's %0d to %0d, mismatches %0d",
-             records_compared, symbols_compared, bursts_compared, pairs_timed, addition_low, addition_high,
-             PAIR_ADDITION[0], PAIR_ADDITION[1], mismatches);
+    $display("release 2.0 check: %0d result records compared in their kept fields (inc_fine left out in %0d, at a negative lag or without word 1) and %0d symbols (%0d bursts) in their framing, %0d pairs timed, %0d to %0d core cycles added (skipped divisions credited) against the ledger's %0d to %0d, mismatches %0d",
+             records_compared, inc_fine_skipped, symbols_compared, bursts_compared, pairs_timed, addition_low,
+             addition_high, PAIR_ADDITION[0], PAIR_ADDITION[1], mismatches);
     if (symbol_queue[0].size() > 0 || symbol_queue[1].size() > 0)
       $error("release 2.0 check: %0d symbols of dut and %0d of release 2.0 were not matched at the end",
              symbol_queue[0].size(), symbol_queue[1].size());
