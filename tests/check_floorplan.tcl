@@ -21,6 +21,31 @@ proc expect {condition message} {
   }
 }
 
+# Read the project's own rows of tb/pending, a key without a colon and its reason
+set pending [dict create]
+if {[file exists tb/pending]} {
+  set handle [open tb/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^([^\s:]+)\s+(.+)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $handle
+}
+
+# A miss that stands in tb/pending under its key is reported and not counted, and a row that no longer misses fails
+proc expect_listed {key condition message} {
+  upvar #0 pending pending
+  set met [uplevel 1 [list expr $condition]]
+  if {![dict exists $pending $key]} {
+    expect $met $message
+  } elseif {$met} {
+    miss "$message, but tb/pending still lists $key"
+  } else {
+    puts "check: MISS $message (listed in tb/pending as $key)"
+  }
+}
+
 # Read the floorplan, before placement, and the placed database
 foreach file [list $results/2_floorplan.odb $placed_file] {
   if {![file exists $file]} {
@@ -66,7 +91,7 @@ proc utilization {target_block} {
 set floorplan_utilization [utilization [[$floorplan_db getChip] getBlock]]
 set placed_utilization [utilization $block]
 puts [format "check: utilization %.1f%% at the floorplan, %.1f%% placed" $floorplan_utilization $placed_utilization]
-expect {abs($floorplan_utilization - 52.0) <= 1.5} "floorplan utilization within 1.5 points of 52%"
+expect_listed floorplan-utilization {abs($floorplan_utilization - 52.0) <= 1.5} "floorplan utilization within 1.5 points of 52%"
 
 # Macros: two columns of four, flush with the north edge
 set beam_a {}
