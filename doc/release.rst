@@ -5,9 +5,9 @@ Release 3.0
 -----------
 
 Release 3.0 is the 150 MHz grade of ``bdm``: ``clk_core`` at 6.667 ns, with
-``clk_smp``, ``hclk`` and both scan modes as in release 2.0. Its function,
-ports, pins, pin order, outline and supply pins are those of releases 1.1
-and 2.0, and it keeps the eight macros in their columns, the clock gates,
+``clk_smp``, ``hclk`` and both scan modes as in release 2.0. Its ports,
+pins, pin order, outline and supply pins are those of releases 1.1 and 2.0,
+its function is theirs with the three repairs below, and it keeps the eight macros in their columns, the clock gates,
 the spare cells and the decoupling fill. Its limits are the locked
 ``signoff/bdm_150.limits.toml``, and its configuration is
 ``signoff/bdm_r3.toml`` (``bdm-r3``).
@@ -54,14 +54,46 @@ The read never waits on the workload, since every run of indices alternates
 between the two macros of a pair. Placed, every endpoint of release 3.0's
 RTL meets (+0.055 ns, run 35).
 
+Function repairs
+~~~~~~~~~~~~~~~~
+
+Simulation of release 3.0's RTL at its ports found three faults, which
+releases 1.0 to 2.0 share (R9-1 to R9-3 in the design review). The
+specification, the reference model and its cases changed with the RTL, and
+each fault has a case that fails on the RTL before the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Fault
+     - Repair
+     - Case
+   * - A start on the first or second ``clk_smp`` edge after the burst that fills the event queue opens a dropped burst and takes a number
+     - The admission counts the waiting event and the ending burst's event as taken
+     - ``queue_full_start``
+   * - At a negative bank lag the pilot measures part of the residual frequency, and ``amp_b`` is scaled as if 128 products were summed
+     - The pilot covers the 128 samples from ``n0 = max(0, -L)``, inside the bank
+     - ``negative_lags``
+   * - A weak beam A sets ``amp_b`` and beam B's weight to 0
+     - ``amp_b`` comes from beam B's own pilot power less its noise estimate
+     - ``weak_beam_a``
+
+Results differ from release 2.0's in ``amp_b``, ``weight_a``, ``snr`` and
+every combined symbol, and in ``inc_fine`` where ``L`` is negative. The
+extra bench compares the other fields and the symbols' framing with release
+2.0.
+
 Cycle ledger
 ~~~~~~~~~~~~
 
-A pair takes 5,527 core cycles against 5,524 in release 2.0 and the limit
+A pair takes 5,522 core cycles against 5,524 in release 2.0 and the limit
 of 5,600: one more in the search and one more in the stream for the
-five-cycle read, and one more in the search for the lane products. The
-specification's throughput section gives the ledger step by step, and the
-extra bench holds every pair's word 7 to release 2.0's count plus three.
+five-cycle read, one more in the search for the lane products, and five
+fewer in the estimates, which take ``amp_b`` from a square root in place of
+a division. The specification's throughput section gives the ledger step
+by step, and the extra bench holds every pair's word 7 to release 2.0's
+count less two.
 
 Clock schedule
 ~~~~~~~~~~~~~~
@@ -77,45 +109,48 @@ target and gives the figures as built.
 Sign-off
 ~~~~~~~~
 
-Run 39 built release 3.0 with ``make signoff`` from an empty build folder
-at one commit and gave SIGNOFF OPEN ``bdm-r3``. In the functional, scan
-shift and scan capture modes with the complete DRC deck, 31 checks passed,
-the rebuilt check among them, so the layout is that of run 38 and of
-``flow/release_3_0_base.txt``. The mutants check stands open (22 of 30
-against a bar of 26, ``tb/pending``), and the release bars fail on it (run
-41). Every own check and view check passed. Release 3.0 is therefore not
-signed off. The eight survivors change no output, and ``make
-proof-survivors`` proves each equal to the RTL, four of them under the
-assumptions that the design review lists.
+Run 43 built the repaired RTL to GDS, with the flow from an empty build
+folder and the ECO, sign-off, own checks and views at one commit, and gave
+no verdict before this landing. Every check that had ended passed except
+rebuilt, antenna and electrical, the mutants check stood open on its
+'tool:' row, and the kit's complete DRC deck was still running after 70
+min, with the own checks and views to follow it. Timing met in the functional, scan shift and scan capture
+modes at every corner. Two antenna nets and one capture channel buffer over
+its fanout limit stand open for an ECO, beside the mutants check (23 of 30
+against a bar of 26), so release 3.0 is not signed off. The seven survivors
+change no output, and ``make proof-survivors`` proves each equal to the
+RTL, two of them under the assumptions that the design review lists.
 
 =======================================  ===================  ===================
 Figure                                   Release 3.0          Release 2.0
 =======================================  ===================  ===================
-Setup, slow, functional                  +0.170 ns            +0.716 ns
-Hold, fast                               +0.052 ns            +0.050 ns
-Power on the workload                    38.11 mW (150 MHz)   31.92 mW (120 MHz)
-Core cycles per pair                     5,527                5,524
-Placed cells                             68,010               63,252
-Hold cells                               940 (1.42%)          645 (1.05%)
-clk_core mean latency, skew              2.159, 0.518 ns      2.118, 0.525 ns
-Static IR drop                           0.105%               0.093%
+Setup, slow, functional                  +0.374 ns            +0.716 ns
+Hold, fast, functional / scan capture    +0.041 / +0.014 ns   +0.050 ns
+Power on the workload                    38.84 mW (150 MHz)   31.92 mW (120 MHz)
+Core cycles per pair                     5,522                5,524
+Cell area                                1,134,706 um2        1,013,762 um2
+Static IR drop                           0.11%                0.093%
 =======================================  ===================  ===================
 
-Power rises by a fifth, less than the clock's quarter, because the macros
-draw less per access: clock tree and gates 13.07 mW, registers 14.92 mW,
+Before the repairs (run 38) power rose by a fifth over release 2.0, less
+than the clock's quarter, because the macros draw less per access: clock
+tree and gates 13.07 mW, registers 14.92 mW,
 logic 8.72 mW and macros 1.40 mW, with 0.09 mW of leakage among them.
 
 The last fixes came from run 37 and went into the constraints and the ECO:
 no shift-mode hold check on D for the two pin-side first stages, weak clock
 drivers strengthened, and early gated branches of ``clk_smp`` delayed.
 
+Release 2.0
+-----------
 
 Release 2.0 is the power-recovery release of ``bdm``. Its function, ports,
 pins, outline, supply pins and SDC budgets are those of release 1.1, and
 every target of release 1.1 holds. It has a new netlist and a new layout,
 and draws 31.92 mW on the workload where release 1.1 draws 63.89 mW, against
 a target of at most 57.5 mW (10% below release 1.1). It also carries spare
-cells for metal-only ECOs and decoupling fill.
+cells for metal-only ECOs and decoupling fill. It carries the three
+function faults that release 3.0 repairs (R9-1 to R9-3).
 
 Base of record
 ~~~~~~~~~~~~~~
@@ -312,7 +347,8 @@ Release 1.1
 -----------
 
 Release 1.1 corrects one functional fault of release 1.0 (R5-1 in the
-design review). A ``RESULT`` read on the first or second ``hclk`` edge
+design review), and carries the three that release 3.0 repairs (R9-1 to
+R9-3). A ``RESULT`` read on the first or second ``hclk`` edge
 after ``rst_core_n`` or ``rst_smp_n`` fell was answered OKAY with zeros in
 place of the queued record, because the writing side's reset cleared the
 queue words before the reading side saw the reset. The words of all three
@@ -394,7 +430,8 @@ empty ``build/`` at commit ``8857e93`` (run 17), on the 2:1 die of
 2,872.80 x 1,436.40 um. Sign-off gave SIGNOFF PASS on it, every check of the
 project's own and every check of the views passed, and
 ``signoff run signoff/bdm.toml --release`` passed on the same layout with
-nothing open (run 18).
+nothing open (run 18). It carries the three function faults that release
+3.0 repairs (R9-1 to R9-3).
 
 Views of release 1.0
 ~~~~~~~~~~~~~~~~~~~~

@@ -27,9 +27,10 @@ runs four steps on the pair:
 1. Search. Beam A's unique word (its first 128 samples) is correlated against
    beam B over 64 lags and 4 frequency bins, on samples rounded to 6 bits.
 2. Peak. The largest magnitude gives the lag, the bin and the phase.
-3. Fine frequency and estimates. A pilot pass over the unique word measures
-   the remaining frequency error, and the amplitudes, weights and SNR are
-   computed from the peak, beam A's unique-word power and both noise powers.
+3. Fine frequency and estimates. A pilot pass over 128 samples of both beams
+   measures the remaining frequency error and beam B's power, and the
+   amplitudes, weights and SNR are computed from each beam's power and noise
+   power.
 4. Combine. The 1,024 samples of beam A and the aligned, derotated samples of
    beam B are weighted, summed and sent to the decoder port.
 
