@@ -113,8 +113,8 @@ Run 43 built the repaired RTL to GDS, with the flow from an empty build
 folder and the ECO, sign-off, own checks and views at one commit, and gave
 no verdict before this landing. Every check that had ended passed except
 rebuilt, antenna and electrical, the mutants check stood open on its
-'tool:' row, and the kit's complete DRC deck was still running after 70
-min, with the own checks and views to follow it. Timing met in the functional, scan shift and scan capture
+'tool:' row, the kit's complete DRC deck passed, and the faults and record
+checks, the own checks and the views had not finished. Timing met in the functional, scan shift and scan capture
 modes at every corner. Two antenna nets and one capture channel buffer over
 its fanout limit stand open for an ECO, beside the mutants check (23 of 30
 against a bar of 26), so release 3.0 is not signed off. The seven survivors

@@ -36,6 +36,8 @@ include ``design.json`` and every sign-off configuration.
    PASS  ir           2 of 2 items passed, 3271 s
    PASS  rtl          7 of 7 items passed, 4157 s
    OPEN  mutants      1 of 2 items passed, 4307 s
+   PASS  drc          3 of 3 items passed, 4927 s
+   PASS  goals        3 of 3 items passed, 0 s
 
 Placement to routing
 --------------------
@@ -97,9 +99,10 @@ capture at fast, at ``u_sequencer.lag_low[0]``. The power is the sum of
 sign-off's instance powers on the workload. The hold figures in the first
 column are the worst of all modes.
 
-Not finished when this record was written: the kit's complete DRC deck
-(still running after 70 min), and with it the verdict, the record of
-``runs/signoff.csv``, the own checks and the views. The mutants check caught
+Not finished when this record was written: the faults and record checks,
+and with them the verdict and ``runs/signoff.csv``, the own checks and the
+views. The kit's complete DRC deck passed (``PASS  drc          3 of 3 items
+passed, 4927 s``). The mutants check caught
 23 of 30 and 18 of 20, with the seven survivors that ``make
 proof-survivors`` proves equal to the RTL.
 

@@ -18,8 +18,9 @@ Release 3.0 is **not signed off**. Run 43 built the repaired RTL to GDS,
 with synthesis to the routed database from an empty build folder and the
 ECO, sign-off, own checks and views at commit `4169a34`, and gave
 no verdict before this landing. Every check that had ended passed except
-rebuilt, antenna and electrical, and the kit's complete DRC deck was still
-running after 70 min, with the own checks and views to follow it. The mutants check catches 23 of 30 against a bar of 26 and
+rebuilt, antenna and electrical, the kit's complete DRC deck among those
+that passed, and the faults and record checks, the own checks and the views
+had not finished. The mutants check catches 23 of 30 against a bar of 26 and
 stands as a 'tool:' row of `tb/pending`: its seven survivors change no
 output, and six of them are registers that lose their reset, whose proof the
 check cuts off at 20 s of processor time. The own check `make
@@ -82,7 +83,7 @@ power on the workload run's activity at the typical corner.
 
 | Target | Limit | Release 3.0 (run 43) | Release 2.0 (run 40) |
 |---|---|---|---|
-| Verdict of `make signoff` | SIGNOFF PASS | no verdict at landing: rebuilt, antenna and electrical failed, mutants open, DRC still running | PASS |
+| Verdict of `make signoff` | SIGNOFF PASS | no verdict at landing: rebuilt, antenna and electrical failed, mutants open; faults and record not finished | PASS |
 | clk_core period, setup uncertainty | 6.667 ns, 0.2 ns (3.0); 8.333 ns, 0.25 ns (2.0) | 6.667 ns, 0.2 ns | 8.333 ns, 0.25 ns |
 | Decoder port budget, `rst_core_n` budget | 2.64 ns, 1.333 ns (3.0); 3.3 ns, 1.667 ns (2.0) | 2.64 ns, 1.333 ns | 3.3 ns, 1.667 ns |
 | Setup, slow corner, functional | 0 ns | +0.374 ns (a first stage of `u_sync_core_from_smp`) | +0.716 ns |
@@ -103,7 +104,7 @@ power on the workload run's activity at the typical corner.
 | Antennas | clean | 2 nets over the Metal3 ratio (open, `tb/pending`) | clean |
 | Fanout | at most 8 | 16 at one capture channel buffer (open, `tb/pending`) | pass |
 | Static IR drop per rail, at the chip's feed points | at most 2.5% | 0.11% (VDD), 0.10% (VSS) | 0.093% |
-| DRC, the kit's complete deck | clean | not finished at landing | clean |
+| DRC, the kit's complete deck | clean | clean | clean |
 | Rebuilt layout equal to the base list | pass | pass against the list that run 43 wrote (`--only rebuilt`) | pass |
 | Own checks and views (clock targets, hold buffers, slew, TopMetal2, views) | pass | not run at landing | pass |
 
@@ -118,7 +119,7 @@ the clock schedule derived again for 6.667 ns. The three function repairs
 (R9-1 to R9-3) are closed in the specification, the model, the cases, the
 RTL and the extra bench, and the unread-input entry names each unused bit
 (R9-4). In run 43 every timing check passed in the three modes at every
-corner, and so did design, size, structure, placement, equivalence, bench, crossings, extraction, grid, coverage, macros, constraints, clocks, exceptions, SDC, power, LVS, routing, gate simulation, IR drop and the RTL comparison. `make release-2.0` rebuilds and signs
+corner, and so did design, size, structure, placement, equivalence, bench, crossings, extraction, grid, coverage, macros, constraints, clocks, exceptions, SDC, power, LVS, routing, gate simulation, IR drop and the RTL comparison, and the kit's complete DRC deck. `make release-2.0` rebuilds and signs
 off release 2.0 (runs 36 and 40), which carries the three faults.
 
 Open, the first four as rows of `tb/pending`:
@@ -132,7 +133,7 @@ Open, the first four as rows of `tb/pending`:
 - Mutants: 23 of 30 against 26, a 'tool:' row. The survivor proofs stand in
   for the check's cut-off proofs.
 - Floorplan utilization: 54.2% against 52% within 1.5 points, an own check.
-- Not finished at landing: the kit's complete DRC deck, the own checks and the hand-off views of run 43.
+- Not finished at landing: sign-off's faults and record checks, the own checks and the hand-off views of run 43.
 
 Each of the first two needs an ECO on the routed database and a sign-off
 run after it. With them open, `signoff run --release` cannot pass.
