@@ -11,16 +11,6 @@ read_db $::env(ECO_SOURCE_ODB)
 set block [ord::get_db_block]
 set_thread_count $::env(ECO_THREADS)
 
-# Sign-off's parasitics
-# Repair at global route saw the SRAM clock branches and a few long nets
-# more kindly than extraction does, so the last misses are mended here on
-# the extracted wires, with a small margin.
-read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(ECO_SET_RC)
-set ::clock_tree_built 1
-
 # Note every cell and its pins, to find the nets that the ECO touches
 proc net_signatures {} {
   set signatures [dict create]
@@ -50,6 +40,19 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# Share out the loads of nets over the fanout limit
+source [file join $::env(ECO_FLOW_DIR) eco_fanout.tcl]
+
+# Sign-off's parasitics
+# Repair at global route saw the SRAM clock branches and a few long nets
+# more kindly than extraction does, so the last misses are mended here on
+# the extracted wires, with a small margin.
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(ECO_SET_RC)
+set ::clock_tree_built 1
 
 # Count the hold cells in the database
 # The resizer's RSZ-0032 count restarts whenever it backs out a buffer, so
@@ -199,9 +202,22 @@ set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 
 detailed_route {*}$route_args
 
 # Repair antennas on the rerouted nets
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# Each round's route can leave a new violation on a net that it moved, as
+# the long Metal3 runs from the south AHB pins to their input buffers did in
+# run 43, so the rounds go on while any net is left, six at most, and the
+# diodes leave a margin of 20% below the ratio. A net still left after the
+# last round is reported here and by sign-off's antenna check.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 6} {
+  repair_antennas -ratio_margin 20
   detailed_route {*}$route_args
+  incr antenna_rounds
+}
+set antenna_left [check_antennas -report_violating_nets]
+if {$antenna_left} {
+  utl::warn FLW 9714 "$antenna_left antenna violations left after $antenna_rounds rounds of repair"
+} else {
+  utl::info FLW 9714 "No antenna violation left after $antenna_rounds rounds of repair"
 }
 
 # Fill and connect the supplies

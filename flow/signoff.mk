@@ -57,7 +57,7 @@ LIBERTY_FILES = $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
 # Inputs of the ECO
 # Sign-off's extraction reads bdm.toml, every file that it includes and the
 # design file, so every TOML file in signoff/ counts.
-ECO_INPUTS = flow/eco.tcl flow/eco_branches.tcl flow/fastroute.tcl flow/config.mk flow/route.mk flow/flow.mk flow/signoff.mk \
+ECO_INPUTS = flow/eco.tcl flow/eco_branches.tcl flow/eco_fanout.tcl flow/fastroute.tcl flow/config.mk flow/route.mk flow/flow.mk flow/signoff.mk \
 	constraints/bdm_func.sdc constraints/bdm_shift.sdc $(wildcard signoff/*.toml) design.json \
 	$(ROUTED_ODB) $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 6_final.sdc bdm_pin_order.txt bdm_scan_chains.txt) \
 	$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(PLATFORM_DIR)/setRC.tcl
