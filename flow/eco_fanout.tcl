@@ -75,7 +75,8 @@ foreach entry $crowded {
     $copy setLocation $bx $by
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $input_net
-    set output_net [odb::dbNet_create $block $name]
+    # A net named like its cell would make the written netlist unreadable.
+    set output_net [odb::dbNet_create $block ${name}_net]
     $output_net setSigType [$net getSigType]
     [$copy findITerm X] connect $output_net
     foreach member $members {
