@@ -53,5 +53,6 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 40     ``259cbf1``, release tree, 2.0      sign-off     +0.716     0          +0.050    0         0      1,013,762 um2             :doc:`r040-release-2-0-rebuilt-again`
 41     ``7b2423e``, on run 39              release      +0.170     0          +0.052    0         0      1,091,013 um2             :doc:`r041-release-3-0-release-bars`
 42     ``2a32858``, on run 39              sign-off     +0.170     0          +0.052    0         0      1,091,013 um2             :doc:`r042-release-3-0-final-commit`
-43     ``4169a34``, ``r3_eco``             sign-off     +0.374     0          +0.014    0         0      1,134,706 um2                 :doc:`r043-release-3-0-repaired`
+43     ``4169a34``, ``r3_eco``             sign-off     +0.374     0          +0.014    0         0      1,134,706 um2             :doc:`r043-release-3-0-repaired`
+44     ``3c3d5be``, ``r3_eco``             sign-off     +0.374     0          +0.014    0         0      1,134,724 um2             :doc:`r044-release-3-0-eco`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================
