@@ -12,21 +12,29 @@ grade. Both fit the same slot: pins, pin order, outline and supply pins are
 those of release 1.1. Release 3.0 also repairs three faults of the function
 that releases 1.0 to 2.0 carry (see below).
 
-![Routed layout of release 3.0, run 43; red circles mark the buffers of the two reset first stages at their pins](doc/layout.png)
+![Routed layout of release 3.0, run 44; red circles mark the copied capture channel buffer and the two new antenna diodes](doc/layout.png)
 
-Release 3.0 is **not signed off**. Run 43 built the repaired RTL to GDS,
-with synthesis to the routed database from an empty build folder and the
-ECO, sign-off, own checks and views at commit `4169a34`, and gave
-no verdict before this landing. Every check that had ended passed except
-rebuilt, antenna and electrical, the kit's complete DRC deck among those
-that passed, and the faults and record checks, the own checks and the views
-had not finished. The mutants check catches 23 of 30 against a bar of 26 and
-stands as a 'tool:' row of `tb/pending`: its seven survivors change no
-output, and six of them are registers that lose their reset, whose proof the
-check cuts off at 20 s of processor time. The own check `make
-proof-survivors` proves all seven equal to the RTL by k-induction, two of
-them under stated assumptions (design review, "Mutants of release 3.0").
-The own checks and the hand-off views of run 43 had not run when this landed, so the clock, hold-buffer, slew, TopMetal2 and view figures of release 3.0 are not measured on the repaired layout.
+Release 3.0 is **not signed off**: `make signoff` gives SIGNOFF OPEN, with
+30 checks passed and one open, the mutants check (run 44, at commit
+`3c3d5be`). Run 44 is the ECO of the repaired RTL's layout. Synthesis to
+the routed database is run 43's, from an empty build folder at the RTL of
+`97c22c8`, and the ECO, sign-off, own checks and views ran at `3c3d5be`,
+whose ECO differs from run 43's by the fanout split of
+`flow/eco_fanout.tcl` and by antenna rounds that go on until no net is left
+(`a13f5ce`, `face286`). Every timing, electrical, antenna, DRC (the kit's
+complete deck), LVS, equivalence, gate simulation, IR drop, rebuilt, lock
+and faults check passed. The mutants check catches 23 of 30 against a bar
+of 26 and stands as a 'tool:' row of `tb/pending`: its seven survivors
+change no output, and six of them are registers that lose their reset,
+whose proof the check cuts off at 20 s of processor time. The own check
+`make proof-survivors` proves all seven equal to the RTL by k-induction,
+two of them under stated assumptions (design review, "Mutants of release
+3.0"). Tried again in this run's session at patience 16, the check still
+ran each proof under a 20 s processor limit and gave the same result.
+The own checks (clock targets and skew schedule, hold buffers, TopMetal2,
+four-state, scan shift, pin outline, flow check and both proofs) and the
+hand-off views with their checks passed on run 44's layout, so `make
+signoff` fails only on the verdict, which is OPEN and not PASS.
 
 Simulation of the RTL at its ports found three faults of the function,
 which the specification, the reference model, its cases and the RTL now
@@ -74,23 +82,24 @@ Figures below name the run in `runs/` that made them.
 
 ## Targets and results
 
-Release 3.0's figures are from run 43, the repaired RTL's first layout
-(synthesis to routing from an empty build folder at the RTL of `97c22c8`,
-ECO and sign-off at `4169a34`, layout variant `r3_eco`), and release
+Release 3.0's figures are from run 44, the ECO of the repaired RTL's layout
+(synthesis to routing from an empty build folder at the RTL of `97c22c8` in
+run 43, ECO, sign-off, own checks and views at `3c3d5be`, layout variant
+`r3_eco`), and release
 2.0's from run 40, its rebuild from its own commit, which equals run 32's
 base of record. Timing figures rest on sign-off's extracted parasitics, and
 power on the workload run's activity at the typical corner.
 
-| Target | Limit | Release 3.0 (run 43) | Release 2.0 (run 40) |
+| Target | Limit | Release 3.0 (run 44) | Release 2.0 (run 40) |
 |---|---|---|---|
-| Verdict of `make signoff` | SIGNOFF PASS | no verdict at landing: rebuilt, antenna and electrical failed, mutants open; faults and record not finished | PASS |
+| Verdict of `make signoff` | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, mutants open | PASS |
 | clk_core period, setup uncertainty | 6.667 ns, 0.2 ns (3.0); 8.333 ns, 0.25 ns (2.0) | 6.667 ns, 0.2 ns | 8.333 ns, 0.25 ns |
 | Decoder port budget, `rst_core_n` budget | 2.64 ns, 1.333 ns (3.0); 3.3 ns, 1.667 ns (2.0) | 2.64 ns, 1.333 ns | 3.3 ns, 1.667 ns |
 | Setup, slow corner, functional | 0 ns | +0.374 ns (a first stage of `u_sync_core_from_smp`) | +0.716 ns |
-| Hold, slow / typical / fast, functional | 0 ns | +0.169 / +0.090 / +0.041 ns | +0.156 / +0.085 / +0.050 ns |
+| Hold, slow / typical / fast, functional | 0 ns | +0.168 / +0.090 / +0.045 ns | +0.156 / +0.085 / +0.050 ns |
 | Hold, fast, scan capture | 0 ns | +0.014 ns | \- |
 | Throughput, core cycles per pair | at most 5,600 | 5,522 | 5,524 |
-| Power, workload | at most 57.5 mW | 38.84 mW at 150 MHz | 31.92 mW |
+| Power, workload | at most 57.5 mW | 38.86 mW at 150 MHz | 31.92 mW |
 | Bench on RTL, synthesized and final netlists | pass | pass, 12 runs at 6.667 ns, three new cases among them | pass, 12 runs |
 | Kept fields equal to release 2.0 in order, word 7 to the ledger (extra bench) | pass | pass, 8 runs, 2 cycles a pair fewer | \- |
 | Sample buffer read proof and its two faults | pass, faults fail it | pass; `read_twice` and `capture_early` fail it, `capture_early` fails the bench | \- |
@@ -101,12 +110,12 @@ power on the workload run's activity at the typical corner.
 | Die | 2:1, at most 4,126,500 um2 | 2,872.80 x 1,436.40 um, 4,126,490 um2 | the same |
 | Structure, with each unread bit named | pass | pass, 28 unread inputs listed | pass |
 | Equivalence, crossings, LVS, placement, routing, grid, gate simulation | pass | pass | pass |
-| Antennas | clean | 2 nets over the Metal3 ratio (open, `tb/pending`) | clean |
-| Fanout | at most 8 | 16 at one capture channel buffer (open, `tb/pending`) | pass |
+| Antennas | clean | clean (2 nets mended by the ECO's diodes) | clean |
+| Fanout | at most 8 | pass (one capture channel buffer copied by the ECO) | pass |
 | Static IR drop per rail, at the chip's feed points | at most 2.5% | 0.11% (VDD), 0.10% (VSS) | 0.093% |
 | DRC, the kit's complete deck | clean | clean | clean |
-| Rebuilt layout equal to the base list | pass | pass against the list that run 43 wrote (`--only rebuilt`) | pass |
-| Own checks and views (clock targets, hold buffers, slew, TopMetal2, views) | pass | not run at landing | pass |
+| Rebuilt layout equal to the base list | pass | pass, against the list of this ECO's result (`7cbb0aa`) | pass |
+| Own checks and views (clock targets, hold buffers, slew, TopMetal2, views) | pass | pass | pass |
 
 ## Status
 
@@ -118,25 +127,25 @@ reset first stages at their pins with the `hclk` tree brought in early
 the clock schedule derived again for 6.667 ns. The three function repairs
 (R9-1 to R9-3) are closed in the specification, the model, the cases, the
 RTL and the extra bench, and the unread-input entry names each unused bit
-(R9-4). In run 43 every timing check passed in the three modes at every
-corner, and so did design, size, structure, placement, equivalence, bench, crossings, extraction, grid, coverage, macros, constraints, clocks, exceptions, SDC, power, LVS, routing, gate simulation, IR drop and the RTL comparison, and the kit's complete DRC deck. `make release-2.0` rebuilds and signs
-off release 2.0 (runs 36 and 40), which carries the three faults.
+(R9-4). In run 44 every timing check passed in the three modes at every
+corner, and so did lock, rebuilt, design, size, structure, placement,
+equivalence, antennas, bench, crossings, grid, coverage, macros, extraction,
+electrical, constraints, clocks, exceptions, SDC, power, LVS, routing, gate
+simulation, IR drop, the RTL comparison, goals, faults and the kit's
+complete DRC deck. The ECO of run 44 mended run 43's two antenna nets and
+its capture channel buffer over the fanout limit. `make release-2.0`
+rebuilds and signs off release 2.0 (runs 36 and 40), which carries the
+three faults.
 
-Open, the first four as rows of `tb/pending`:
+Open, as rows of `tb/pending`:
 
-- Antennas: two input nets, `ahb_hwdata[5]` and `ahb_hwdata[7]`, break the
-  Metal3 ratio (569 and 549 against 200) after the ECO's three rounds of
-  antenna repair.
-- Fanout: the channel buffer of one capture channel drives 16 leaf trim
-  cells against a limit of 8, since the repaired layout places 16 clusters
-  of capture registers nearest that channel.
 - Mutants: 23 of 30 against 26, a 'tool:' row. The survivor proofs stand in
-  for the check's cut-off proofs.
+  for the check's cut-off proofs. This is the one item that keeps
+  `make signoff` at SIGNOFF OPEN.
 - Floorplan utilization: 54.2% against 52% within 1.5 points, an own check.
-- Not finished at landing: sign-off's faults and record checks, the own checks and the hand-off views of run 43.
 
-Each of the first two needs an ECO on the routed database and a sign-off
-run after it. With them open, `signoff run --release` cannot pass.
+No rebuild from an empty folder has yet been compared with run 44's base
+list.
 
 These weaknesses are known and not covered by a check:
 
@@ -172,7 +181,9 @@ These weaknesses are known and not covered by a check:
   cycles rather than a proof, and compares the functional mode alone.
 - The ECO repairs on sign-off's parasitics, and the cells it adds are
   timed on estimates until the next extraction, so its result stands only
-  once sign-off has run on it.
+  once sign-off has run on it. The nets that its fanout split changes are
+  timed in the ECO on their old extracted wires, and the copy's new net on
+  pin loads alone.
 - The reset sweep runs on one seed in the bench. Resets during a search or
   combine stream, or with a full queue, are not swept.
 - The Liberty views carry only the latest clock-to-output time, which the
@@ -269,10 +280,12 @@ on a 15-core machine beside `make release-2.0` (run 39): about 1 h to the
 routed database, 30 min for the extraction and ECO, 40 min for sign-off and 20 min for the
 own checks and views. `make release-2.0` took 2 h 17 min beside it (run 40).
 Run 43 took 2 h 44 min to the routed database and 1 h 30 min for the ECO
-beside the bench, mutants and CI runs, and its sign-off about an hour. The
-CI rehearsal (`.ci/run` with `HOME` unset, in a clean clone of `4169a34`)
-passed in 29 min beside the ECO, over the 20 minutes that CI aims at, since
-the bench runs now take about 55 s and the mutants check 15 min.
+beside the bench, mutants and CI runs. In run 44 the ECO on that routed
+database took 1 h 16 min and the sign-off run 1 h 31 min, of which the kit's
+complete DRC deck took 80 min. The CI rehearsal (`.ci/run` with `HOME`
+unset, in a clean clone of `face286`) passed in 26 min beside the ECO, over
+the 20 minutes that CI aims at, since the bench runs now take about 59 s and
+the mutants check 15 min.
 
 The ECO, the own checks and the views are redone when the content of one of
 their inputs changes, and kept when only dates differ (`build/stamps`). The
