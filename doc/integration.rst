@@ -40,10 +40,9 @@ What does not change: the LEF, pins and their shapes, pin order, outline
 and supply pins (``make pin-outline`` against ``flow/release_1_1_pins.txt``),
 the ``smp_*``, ``ahb_*``, ``hresetn``, ``rst_smp_n`` and scan budgets, the
 other clocks and both scan modes, the eight chains and the capture mask's
-form. The decoder port sees each symbol a few cycles later than in release
-2.0, since the read takes five cycles and the correlator one more stage, and
-the result word 7 of a pair counts three more cycles. Every other output
-equals release 2.0's, record by record and symbol by symbol.
+form. The decoder port and the result records differ from release 2.0's in
+their timing and in the fields and symbols that the release notes list under
+Function repairs.
 
 Release 2.0
 -----------
