@@ -39,7 +39,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=case +case=unequal_snr,start_offset,drops,edge_lags,low_level,freq_between_bins,window_error",
-      "+test=case +case=queue_full_start,negative_lags,weak_beam_a",
+      "+test=case +case=queue_full_start,negative_lags,weak_beam_a,missed_window",
       "+test=case +case=reset_mid_burst,reset_mid_search",
       "+test=case +case=start_offset,reset_mid_search +ready=random +ready_pct=70 +drift_ps=3 +segment_reset=hresetn +seed=6",
       "+test=ahb +case=start_offset +seed=7",

@@ -28,9 +28,9 @@ runs four steps on the pair:
    beam B over 64 lags and 4 frequency bins, on samples rounded to 6 bits.
 2. Peak. The largest magnitude gives the lag, the bin and the phase.
 3. Fine frequency and estimates. A pilot pass over 128 samples of both beams
-   measures the remaining frequency error and beam B's power, and the
-   amplitudes, weights and SNR are computed from each beam's power and noise
-   power.
+   measures the remaining frequency error. The amplitudes, weights and SNR
+   are computed from beam A's power, the magnitude of the correlation peak
+   and each beam's noise power.
 4. Combine. The 1,024 samples of beam A and the aligned, derotated samples of
    beam B are weighted, summed and sent to the decoder port.
 
@@ -373,9 +373,6 @@ over ``n0 + 64`` to ``n0 + 127`` (each 32 bits, signed). The CORDIC (``WIDTH``
 Where ``z1`` or ``z2`` is 0, the pilot can't measure a frequency.
 ``inc_fine`` is then 0 and ``theta0`` is ``angle(z1 + z2)``.
 
-The pilot also sums beam B's power ``P_B``, the sum of ``|b|^2`` over the
-same 128 samples (31 bits, unsigned).
-
 The pilot removes the frequency error left between bins. A residual of half
 a bin (1/512 cycle per sample) would otherwise turn the phase of beam B by
 two cycles over the burst, and the beams would cancel in parts of it.
@@ -420,17 +417,19 @@ Estimates
 
 ``bdm_combiner`` computes the estimates once per burst on one shared
 sequential divider (40-bit dividend, 25-bit divisor, unsigned, quotient
-``floor``) and a sequential integer square root. With ``N_A`` and ``N_B`` the
-noise estimates of the event, ``P_A`` beam A's unique-word power and ``P_B``
-beam B's pilot power:
+``floor``), a sequential integer square root and a sequential multiplier.
+With ``N_A`` and ``N_B`` the noise estimates of the event, ``P_A`` beam A's
+unique-word power, ``|C|`` the CORDIC magnitude of the peak's ``C`` (21 bits)
+and ``L`` the peak's bank lag:
 
 =============  ========================================================================  ======
 Figure         Definition                                                                Bits
 =============  ========================================================================  ======
 ``mean_a``     ``P_A >> 7``                                                              24
 ``amp_a``      ``floor(sqrt(max(mean_a - N_A, 0)))``                                     12
-``mean_b``     ``P_B >> 7``                                                              24
-``amp_b``      ``floor(sqrt(max(mean_b - N_B, 0)))``                                     12
+``r_a``        ``floor(sqrt(mean_a))``                                                   12
+``m``          ``128 + min(L, 0)``, the products of ``C`` that lie in the bank           8
+``amp_b``      ``usat((|C| << 12) / max(m * r_a, 1), 12)``                               12
 ``w_a``        ``usat((amp_a << 16) / max(N_A, 1), 24)``                                 24
 ``w_b``        ``usat((amp_b << 16) / max(N_B, 1), 24)``                                 24
 ``weight_a``   32768 if ``w_a + w_b`` is 0, else ``((w_a << 15) / (w_a + w_b))``         16
@@ -440,8 +439,16 @@ Figure         Definition                                                       
 ``snr``        ``usat(snr_a + snr_b, 16)``, unsigned with 8 fraction bits                16
 =============  ========================================================================  ======
 
-Each beam's amplitude is taken from its own power over 128 samples, so a
-weak beam gets a small weight and leaves the other beam's weight as it is. A
+``amp_a`` is beam A's amplitude, taken from its unique-word power less its
+noise. ``amp_b`` is beam B's amplitude at the correlation peak: ``|C|``
+divided by the number of products ``m`` and by beam A's rms ``r_a``, with
+``<< 12`` for the 6-bit samples of the search against the 12-bit samples of
+``r_a``. Where the window holds beam B's copy and beam A is strong, ``amp_b``
+is beam B's amplitude. Where nothing in the window correlates with beam A,
+``|C|`` is a peak of noise, and ``amp_b`` and beam B's weight stay small.
+``r_a`` includes beam A's noise, so a weak beam A does not set ``amp_b`` to 0
+and beam B keeps its weight. At a negative bank lag ``C`` sums only the ``m``
+products whose beam-B sample lies in the bank, and ``m`` counts them. A
 dividend that exceeds 40 bits is never formed, because every operand above
 fits.
 

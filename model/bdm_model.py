@@ -421,7 +421,6 @@ def pilot(bank_a, bank_b, lag, k, rotation_sign=1, empty_half_rule=True):
     increment = bin_increment(k)
     n0 = max(0, -lag)
     sums = [[0, 0], [0, 0]]
-    power_b = 0
     for n in range(n0, n0 + UNIQUE_WORD):
         b = b12_at(bank_b, n + lag)
         d_re, d_im = derotate(b, (increment * n) % 65536, rotation_sign)
@@ -429,7 +428,6 @@ def pilot(bank_a, bank_b, lag, k, rotation_sign=1, empty_half_rule=True):
         half = sums[(n - n0) // 64]
         half[0] += d_re * a_re + d_im * a_im
         half[1] += d_im * a_re - d_re * a_im
-        power_b += b[0] * b[0] + b[1] * b[1]
     z1 = (wrap(sums[0][0], 32), wrap(sums[0][1], 32))
     z2 = (wrap(sums[1][0], 32), wrap(sums[1][1], 32))
     phi1, _ = cordic(z1[0], z1[1], 32)
@@ -445,7 +443,7 @@ def pilot(bank_a, bank_b, lag, k, rotation_sign=1, empty_half_rule=True):
 
     inc = (increment + inc_fine) % 65536
     return {"n0": n0, "z1": z1, "z2": z2, "phi1": phi1, "phi2": phi2, "delta": delta,
-            "inc_fine": inc_fine, "theta0": theta0, "inc": inc, "power_b": power_b}
+            "inc_fine": inc_fine, "theta0": theta0, "inc": inc}
 
 
 # Estimates
@@ -454,11 +452,20 @@ def isqrt(value):
     return math.isqrt(value) if value > 0 else 0
 
 
-def estimates(power_a, power_b, noise_a, noise_b):
+def bank_products(lag):
+    return UNIQUE_WORD + min(lag, 0)
+
+
+def estimates(power_a, magnitude, lag, noise_a, noise_b):
     mean_a = power_a >> 7
     amp_a = isqrt(max(mean_a - noise_a, 0))
-    mean_b = power_b >> 7
-    amp_b = isqrt(max(mean_b - noise_b, 0))
+
+    # beam B at the peak
+    rms_a = isqrt(mean_a)
+    products = bank_products(lag)
+    scale = products * rms_a
+    amp_b = usat((magnitude << 12) // max(scale, 1), 12)
+
     w_a = usat((amp_a << 16) // max(noise_a, 1), 24)
     w_b = usat((amp_b << 16) // max(noise_b, 1), 24)
     if w_a + w_b == 0:
@@ -469,7 +476,8 @@ def estimates(power_a, power_b, noise_a, noise_b):
     snr_a = usat((amp_a * amp_a << 8) // max(noise_a, 1), 16)
     snr_b = usat((amp_b * amp_b << 8) // max(noise_b, 1), 16)
     snr = usat(snr_a + snr_b, 16)
-    return {"mean_a": mean_a, "amp_a": amp_a, "mean_b": mean_b, "amp_b": amp_b, "w_a": w_a, "w_b": w_b,
+    return {"mean_a": mean_a, "amp_a": amp_a, "rms_a": rms_a, "products": products, "scale": scale,
+            "magnitude": magnitude, "amp_b": amp_b, "w_a": w_a, "w_b": w_b,
             "weight_a": weight_a, "weight_b": weight_b, "snr_a": snr_a, "snr_b": snr_b, "snr": snr}
 
 
@@ -545,12 +553,12 @@ def process_event(event, base, lags=LAGS, rotation_sign=1, kp=TRACK_KP, ki=TRACK
     table = correlate(event.bank_a, event.bank_b, lag_low)
     (lag, k, c_re, c_im), best = find_peak(table, lag_low, lags)
     ties = sum(1 for value in table.values() if value[0] ** 2 + value[1] ** 2 == best)
-    phase, _ = cordic(c_re, c_im, 22)
+    phase, magnitude = cordic(c_re, c_im, 22)
     power_a = unique_word_power(event.bank_a)
 
     # pilot and estimates
     fine = pilot(event.bank_a, event.bank_b, lag, k, rotation_sign, empty_half_rule)
-    figures = estimates(power_a, fine["power_b"], event.noise_a, event.noise_b)
+    figures = estimates(power_a, magnitude, lag, event.noise_a, event.noise_b)
 
     # combine stream
     symbols, derotated, alone, errors = combine(event.bank_a, event.bank_b, lag, fine["theta0"], fine["inc"],

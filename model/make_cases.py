@@ -726,7 +726,8 @@ def negative_lags_case(rng):
                "starts on the same cycle (s = 0), and 40 samples after it in burst 3.",
                "Both beams have amplitude 6,000 with noise 250 rms per component, and beam B is offset by "
                "-1/256 cycle per sample, midway between bins 0 and 1. The pilot must run from n0 = -L, so "
-               "that inc_fine and theta0 are right, and amp_b comes from beam B's own power."]
+               "that inc_fine and theta0 are right, and amp_b must divide the peak by the 128 + L products that "
+               "lie in the bank."]
     return Case("negative_lags", summary, [Segment(bursts, lead=600)])
 
 
@@ -749,9 +750,30 @@ def weak_beam_a_case(rng):
     return Case("weak_beam_a", summary, [Segment(bursts, lead=gap)])
 
 
+def missed_window_case(rng):
+    # (true delay, phase increment of beam B per sample)
+    layout = [(200, -128 + 36), (350, -128 - 52), (500, -128 + 12)]
+    bursts = []
+    gap = 1300
+    previous = 0
+    for delay, increment in layout:
+        bursts.append(Burst(base=delay + 100, delay=delay, offset=0, freq=increment / 65536.0, phase=rng.random(),
+                            a_power=0.36, a_noise=0.0018, b_power=0.36, b_noise=0.0018,
+                            spacing=previous + bdm.BANK_SIZE + gap))
+        previous = delay
+    summary = ["Missed window: both beams have amplitude 6,000 with noise 300 rms per component (23.0 dB), and beam "
+               "B carries beam A's symbols at a constant phase, in bin 1 with a residual of up to 52 phase units "
+               "per sample.",
+               "Both starts are on the same cycle (s = 0), and the true delays are 200, 350 and 500. The bases are "
+               "300, 450 and 600, so the window covers delays 100 to 163 above the true one and holds no copy of "
+               "beam B. The peak is one of noise, so beam B keeps under a quarter of the weight, and the combined "
+               "symbols lose 8 to 10 dB on beam A alone instead of the 22 dB of an even split."]
+    return Case("missed_window", summary, [Segment(bursts, lead=gap)])
+
+
 CASES = [workload_case, unequal_snr_case, edge_lags_case, drops_case, freq_between_bins_case,
          start_offset_case, window_error_case, reset_mid_burst_case, reset_mid_search_case,
-         low_level_case, queue_full_start_case, negative_lags_case, weak_beam_a_case]
+         low_level_case, queue_full_start_case, negative_lags_case, weak_beam_a_case, missed_window_case]
 
 
 def main():

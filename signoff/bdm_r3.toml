@@ -161,7 +161,7 @@ reason = "scan chains are stitched after global placement"
 # Release 2.0 comparison, read checks and clock-gate idle checks
 # tb/bdm_r20_check.sv drives release 2.0's RTL beside dut and compares, in
 # order, the framing of every decoder symbol and every result record read
-# over the bus, in the fields that beam B's pilot power leaves as they were
+# over the bus, in the fields that release 3.0's repairs leave as they were
 # (snr, amp_b, weight_a, and inc_fine at a negative bank lag, are left out).
 # Word 7 of a combined pair is held to the cycle ledger instead.
 # tb/bdm_read_check.sv holds each macro to its two-cycle read, and
@@ -188,7 +188,7 @@ plusargs = [
   "+test=workload +case=workload",
   "+test=case +case=unequal_snr,start_offset",
   "+test=case +case=edge_lags,low_level,freq_between_bins,window_error",
-  "+test=case +case=negative_lags,weak_beam_a",
+  "+test=case +case=negative_lags,weak_beam_a,missed_window",
   "+test=case +case=reset_mid_burst,reset_mid_search",
   "+test=case +case=start_offset,reset_mid_search +ready=random +ready_pct=70 +drift_ps=3 +segment_reset=hresetn +seed=6",
   "+test=sweep +case=start_offset +seed=4",
