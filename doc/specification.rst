@@ -476,14 +476,14 @@ noise estimates are filled, and every other field is 0.
 Throughput
 ----------
 
-A burst pair takes 5,522 core cycles in release 3.0 (5,524 in release 2.0),
+A burst pair takes 5,557 core cycles in release 3.0 (5,524 in release 2.0),
 from the pop of its event to the release of its pair, against the limit of
 5,600. The steps on that path follow one another as in the cycle ledger
 below, measured on the workload run of the testbench. The pilot pass starts
-with the estimates, which wait for its beam-B power after its 128 reads. Its
-two CORDIC runs end over 100 cycles before the estimates, which keeps them
-off the path. With ``LAGS`` = 16 a pair takes 3,498 cycles, and with ``LAGS``
-= 4 it takes 9,606, which misses the limit.
+with the estimates, and its reads and two CORDIC runs end well before them,
+which keeps the pilot off the path. Only the search depends on ``LAGS``, so
+by the ledger a pair takes 3,533 cycles with ``LAGS`` = 16 and 9,641 with
+``LAGS`` = 4, which misses the limit.
 
 =========================  ===========  ===========  =====  ===============================================
 Step                       Release 2.0  Release 3.0  Added  Reason
@@ -493,21 +493,19 @@ Search                     4,112        4,114        2      32 passes of 128 cyc
                                                             and drain, one cycle longer for the five-cycle
                                                             read and one for the lanes' product stage
 Peak                       64           64           0      Squarer on the last dump (21), CORDIC (43)
-Estimates                  303          298          -5     Release 2.0 takes a root, six divisions of 42
-                                                            and two squares of 18. Release 3.0 waits 140
-                                                            cycles for ``P_B`` from the pilot's reads,
-                                                            while the ``amp_a`` root, two divisions and a
-                                                            square run, then takes the ``amp_b`` root (12),
-                                                            three divisions of 42 and a square of 18, each
-                                                            a one-cycle loop. The ``weight_a`` division
-                                                            takes one cycle instead of 42 when ``w_a +
-                                                            w_b`` is 0, so the pair is then 41 cycles
-                                                            shorter
+Estimates                  303          333          30     Release 2.0 takes a root, six divisions of 42
+                                                            and two squares of 18. Release 3.0 takes the
+                                                            same, with the root of ``mean_a`` (12) and the
+                                                            product ``m * r_a`` (18) ahead of the ``amp_b``
+                                                            division, each a one-cycle loop. The
+                                                            ``weight_a`` division takes one cycle instead
+                                                            of 42 when ``w_a + w_b`` is 0, so the pair is
+                                                            then 41 cycles shorter
 Stream start               1            1            0
 Combine stream             1,040        1,041        1      1,024 symbols and the read, queue and pipeline
                                                             latency, one cycle longer for the five-cycle read
 Result and release         2            2            0
-Total                      5,524        5,522        -2
+Total                      5,524        5,557        33
 =========================  ===========  ===========  =====  ===============================================
 
 The interleaved read never waits on these paths: every run of consecutive

@@ -158,9 +158,8 @@ module bdm #(
   logic signed [10:0] peak_lag;
   logic [1:0]         peak_bin;
   logic [15:0]        peak_phase;
+  logic [20:0]        peak_magnitude;
   logic [30:0]        power_a;
-  logic [30:0]        power_b;
-  logic               power_b_ready;
 
   // Alignment and combining
   logic               pilot_start;
@@ -473,6 +472,7 @@ module bdm #(
     .peak_lag(peak_lag),
     .peak_bin(peak_bin),
     .peak_phase(peak_phase),
+    .peak_magnitude(peak_magnitude),
     .power_a(power_a)
   );
 
@@ -488,8 +488,6 @@ module bdm #(
     .pilot_done(pilot_done),
     .inc_fine(inc_fine),
     .theta0(theta0),
-    .power_b(power_b),
-    .power_b_ready(power_b_ready),
     .stream_start(stream_start),
     .a_read_en(aligner_a_read_en),
     .a_read_pair(aligner_a_read_pair),
@@ -518,9 +516,9 @@ module bdm #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .estimate_start(estimate_start),
+    .peak_magnitude(peak_magnitude),
+    .peak_lag(peak_lag),
     .power_a(power_a),
-    .power_b(power_b),
-    .power_b_ready(power_b_ready),
     .noise_a(noise_a),
     .noise_b(noise_b),
     .estimate_done(estimate_done),

@@ -12,8 +12,6 @@ module bdm_aligner (
   output logic               pilot_done,
   output logic        [15:0] inc_fine,
   output logic        [15:0] theta0,
-  output logic        [30:0] power_b,
-  output logic               power_b_ready,
 
   input  logic               stream_start,
 
@@ -164,11 +162,6 @@ module bdm_aligner (
   logic signed [11:0] a_im_3;
   logic signed [11:0] b_re_3;
   logic signed [11:0] b_im_3;
-  logic signed [17:0] re_square_high_2;
-  logic signed [18:0] re_square_low_2;
-  logic signed [17:0] im_square_high_2;
-  logic signed [18:0] im_square_low_2;
-  logic        [23:0] power_3;
 
   logic               valid_4;
   logic               last_4;
@@ -589,37 +582,6 @@ module bdm_aligner (
                      23'sd256) >>> 9);
       a_re_5 <= a_re_4;
       a_im_5 <= a_im_4;
-    end
-  end
-
-  // Sum beam B's power over the pilot, squaring the upper and lower six bits apart to keep each product short
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      re_square_high_2 <= 18'sd0;
-      re_square_low_2 <= 19'sd0;
-      im_square_high_2 <= 18'sd0;
-      im_square_low_2 <= 19'sd0;
-      power_3 <= 24'd0;
-    end else if (!streaming) begin
-      re_square_high_2 <= b_re_1 * signed'(b_re_1[11:6]);
-      re_square_low_2 <= b_re_1 * signed'({1'b0, b_re_1[5:0]});
-      im_square_high_2 <= b_im_1 * signed'(b_im_1[11:6]);
-      im_square_low_2 <= b_im_1 * signed'({1'b0, b_im_1[5:0]});
-      power_3 <= 24'((25'(re_square_high_2) <<< 6) + 25'(re_square_low_2) + (25'(im_square_high_2) <<< 6) +
-                     25'(im_square_low_2));
-    end
-  end
-
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      power_b <= 31'd0;
-      power_b_ready <= 1'b0;
-    end else if (pilot_start) begin
-      power_b <= 31'd0;
-      power_b_ready <= 1'b0;
-    end else if (valid_3 && !streaming) begin
-      power_b <= power_b + 31'(power_3);
-      power_b_ready <= last_3;
     end
   end
 

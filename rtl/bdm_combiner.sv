@@ -6,9 +6,9 @@ module bdm_combiner (
   input  logic               scan_en,
 
   input  logic               estimate_start,
+  input  logic        [20:0] peak_magnitude,
+  input  logic signed [10:0] peak_lag,
   input  logic        [30:0] power_a,
-  input  logic        [30:0] power_b,
-  input  logic               power_b_ready,
   input  logic        [23:0] noise_a,
   input  logic        [23:0] noise_b,
   output logic               estimate_done,
@@ -43,8 +43,9 @@ module bdm_combiner (
     STEP_W_A,
     STEP_SQUARE_A,
     STEP_SNR_A,
-    STEP_WAIT_B,
-    STEP_ROOT_B,
+    STEP_RMS_A,
+    STEP_SCALE,
+    STEP_AMP_B,
     STEP_W_B,
     STEP_WEIGHT,
     STEP_SQUARE_B,
@@ -59,9 +60,8 @@ module bdm_combiner (
   logic        [23:0] mean_a;
   logic        [24:0] radicand_difference_a;
   logic        [23:0] radicand_a;
-  logic        [23:0] mean_b;
-  logic        [24:0] radicand_difference_b;
-  logic        [23:0] radicand_b;
+  logic        [7:0]  products;
+  logic        [18:0] scale;
   logic        [23:0] root_bits;
   logic        [11:0] root_value;
   logic        [12:0] root_remainder;
@@ -143,15 +143,17 @@ module bdm_combiner (
   assign mean_a = 24'(power_a >> 7);
   assign radicand_difference_a = {1'b0, mean_a} - {1'b0, noise_a};
   assign radicand_a = radicand_difference_a[24] ? 24'd0 : radicand_difference_a[23:0];
-  assign mean_b = 24'(power_b >> 7);
-  assign radicand_difference_b = {1'b0, mean_b} - {1'b0, noise_b};
-  assign radicand_b = radicand_difference_b[24] ? 24'd0 : radicand_difference_b[23:0];
+  // The peak's products that lie in the bank, 128 + min(L, 0), where L is at least -64
+  assign products = peak_lag[10] ? 8'(11'(peak_lag) + 11'd128) : 8'd128;
+  // The scale m * r_a from the square step, at least 1
+  assign scale = quotient[18:0] == 19'd0 ? 19'd1 : quotient[18:0];
   assign divisor_a = noise_a == 24'd0 ? 24'd1 : noise_a;
   assign divisor_b = noise_b == 24'd0 ? 24'd1 : noise_b;
   assign weight_sum = {1'b0, w_a} + {1'b0, w_b};
 
   // Restoring square root, two radicand bits a cycle
-  assign root_value = step == STEP_ROOT_B ? amp_b : amp_a;
+  // The root of mean_a is formed in amp_b, which the amp_b division then replaces
+  assign root_value = step == STEP_RMS_A ? amp_b : amp_a;
   assign root_partial = {root_remainder, root_bits[23:22]};
   assign root_trial = {1'b0, root_value, 2'b01};
   assign root_difference = {1'b0, root_partial} - {1'b0, root_trial};
@@ -165,7 +167,7 @@ module bdm_combiner (
   assign trial = partial + divisor_term + 27'(!remainder[25]);
   assign fits = !trial[26];
 
-  // Shift-and-add square in the quotient register, one multiplier bit a cycle
+  // Shift-and-add product in the quotient register, one multiplier bit a cycle
   assign multiplicand = {4'd0, step == STEP_SQUARE_A ? amp_a : amp_b};
   assign product_sum = {1'b0, quotient[31:16]} + (quotient[0] ? {1'b0, multiplicand} : 17'd0);
 
@@ -267,23 +269,16 @@ module bdm_combiner (
           end else if (count == 6'd63) begin
             snr_a <= |quotient[39:16] ? 16'hffff : quotient[15:0];
             running <= 1'b0;
-            step <= STEP_WAIT_B;
-          end
-        end
-
-        // Wait for beam B's power from the pilot
-        STEP_WAIT_B: begin
-          if (power_b_ready) begin
-            root_bits <= radicand_b;
+            root_bits <= mean_a;
             root_remainder <= 13'd0;
             amp_b <= 12'd0;
             count <= 6'd11;
-            step <= STEP_ROOT_B;
+            step <= STEP_RMS_A;
           end
         end
 
-        // amp_b = floor(sqrt(max(mean_b - N_B, 0)))
-        STEP_ROOT_B: begin
+        // r_a = floor(sqrt(mean_a)), beam A's rms over its unique word, formed in amp_b
+        STEP_RMS_A: begin
           root_bits <= {root_bits[21:0], 2'b00};
           if (root_fits) begin
             root_remainder <= root_difference[12:0];
@@ -294,6 +289,33 @@ module bdm_combiner (
           end
           count <= count - 6'd1;
           if (count == 6'd0) begin
+            step <= STEP_SCALE;
+          end
+        end
+
+        // m * r_a, with m = 128 + min(L, 0)
+        STEP_SCALE: begin
+          if (!running) begin
+            quotient <= {32'd0, products};
+            count <= 6'd15;
+            running <= 1'b1;
+          end else if (count == 6'd63) begin
+            running <= 1'b0;
+            step <= STEP_AMP_B;
+          end
+        end
+
+        // amp_b = usat((|C| << 12) / max(m * r_a, 1), 12)
+        STEP_AMP_B: begin
+          if (!running) begin
+            quotient <= {7'd0, peak_magnitude, 12'd0};
+            divisor <= {6'd0, scale};
+            remainder <= 26'sd0;
+            count <= 6'd39;
+            running <= 1'b1;
+          end else if (count == 6'd63) begin
+            amp_b <= |quotient[39:12] ? 12'hfff : quotient[11:0];
+            running <= 1'b0;
             step <= STEP_W_B;
           end
         end
@@ -368,7 +390,7 @@ module bdm_combiner (
       // Iterate the divider or the multiplier of the step that runs
       if (running && count != 6'd63) begin
         count <= count - 6'd1;
-        if (step == STEP_SQUARE_A || step == STEP_SQUARE_B) begin
+        if (step == STEP_SQUARE_A || step == STEP_SCALE || step == STEP_SQUARE_B) begin
           quotient <= {8'd0, product_sum, quotient[15:1]};
         end else begin
           remainder <= trial[25:0];

@@ -18,6 +18,7 @@ module bdm_peak_search #(
   output logic signed [10:0]    peak_lag,
   output logic [1:0]            peak_bin,
   output logic [15:0]           peak_phase,
+  output logic [20:0]           peak_magnitude,
   output logic [30:0]           power_a
 );
 
@@ -70,6 +71,7 @@ module bdm_peak_search #(
   logic signed [21:0]  kept_im;
   logic                cordic_start;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0]         cordic_magnitude;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]          power_count;
   logic [23:0]         power_term;
@@ -256,11 +258,14 @@ module bdm_peak_search #(
     .y(kept_im),
     .done(peak_valid),
     .angle(peak_phase),
+    .magnitude(cordic_magnitude),
     // verilator lint_off PINCONNECTEMPTY
-    .magnitude(),
     .zero_input()
     // verilator lint_on PINCONNECTEMPTY
   );
+
+  // The peak magnitude is below 2**20, since each part of every sum is at most 2**19
+  assign peak_magnitude = 21'(cordic_magnitude);
 
   // Sum the power of beam A over the first pass, where all ones stands for 2**23
   assign power_term = 24'(a_power) + 24'(&a_power);

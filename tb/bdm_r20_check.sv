@@ -42,11 +42,11 @@ module bdm_r20_check (
   // Release 3.0 cycle ledger
   // Core cycles that release 3.0 adds to a combined pair that runs every division, fewest and most. The two-cycle
   // macro read adds one cycle to the search and one to the stream, and the correlator's product stage one to the
-  // search, which gives 3. The estimates then take 5 cycles fewer (297 against 302 from their start). Release 2.0
-  // runs a square root, six divisions of 42 and two squares of 18. Release 3.0 runs beam A's root, w_a, square and
-  // snr_a, then waits for beam B's pilot power, which comes 139 cycles after the start, and ends 158 cycles later
-  // after beam B's root, w_b, weight_a, beam B's square, snr_b and the finish. The pair thus takes 2 cycles fewer.
-  localparam int PAIR_ADDITION [2] = '{-2, -2};
+  // search, which gives 3. The estimates then take 30 cycles more (332 against 302 from their start). Release 2.0
+  // runs a square root, six divisions of 42 and two squares of 18. Release 3.0 runs the same divisions and squares,
+  // and adds the root of mean_a (12) and the product m * r_a (18) after snr_a, ahead of the amp_b division. It
+  // no longer waits for the pilot pass, which ends earlier. The pair thus takes 33 cycles more.
+  localparam int PAIR_ADDITION [2] = '{33, 33};
   localparam int PAIR_CYCLE_LIMIT = 5600;
 
   // A division skipped on a zero operand takes 1 cycle in place of 42
@@ -143,7 +143,7 @@ module bdm_r20_check (
   endfunction
 
   // Compare the framing of the symbols in order
-  // Release 3.0 weights beam B by its own pilot power, so dec_data and dec_snr are left out and only dec_first
+  // The weights of release 3.0 differ from release 2.0's, so dec_data and dec_snr are left out and only dec_first
   // and dec_last are held to release 2.0. They are kept in the queues for the messages.
   function automatic void compare_symbols();
     while (symbol_queue[0].size() > 0 && symbol_queue[1].size() > 0) begin
@@ -264,9 +264,9 @@ module bdm_r20_check (
   endfunction
 
   // Select the bits of each word that release 3.0 keeps
-  // snr, amp_b and weight_a follow beam B's pilot power, and so does inc_fine where the bank lag L is negative,
-  // because the pilot then starts -L samples in. L is taken from word 1 of dut, and inc_fine is left out when
-  // that word was not read.
+  // snr, amp_b and weight_a follow release 3.0's amp_b, which divides the peak by beam A's rms and by the products
+  // in the bank. inc_fine differs where the bank lag L is negative, because the pilot then starts -L samples in.
+  // L is taken from word 1 of dut, and inc_fine is left out when that word was not read.
   function automatic logic [31:0] kept_bits(int word, record_t record);
     logic signed [11:0] delay;
     logic signed [7:0]  offset;
