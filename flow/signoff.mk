@@ -1,6 +1,6 @@
 # Illinois-BDM routing, sign-off and hand-off
 
-ROUTE_CORES ?= 6
+ROUTE_CORES ?= 12
 ORFS_ROUTE   = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/bdm/$(FLOW_VARIANT)
 ROUTED_ODB   = $(FLOW_RESULTS)/6_final.odb
@@ -32,7 +32,7 @@ ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_EXTRACT  = build/signoff/bdm-$(FLOW_VARIANT)-extracted
-ECO_THREADS ?= 6
+ECO_THREADS ?= 12
 # The fill of flow/config.mk, decoupling cells first
 ECO_FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 ORFS_ECO     = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
