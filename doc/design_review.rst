@@ -16,8 +16,8 @@ the plan to rebuild release 2.0 exactly, time its scan capture cycles and
 run the kit's complete DRC deck found R7-1 to R7-5, and the findings of
 those checks follow the clock-gating cases. A review of the plan of release
 3.0, the 150 MHz grade, found R8-1 to R8-4. Simulation of release 3.0's RTL
-at its ports found the function faults R9-1 to R9-3, and a reading of its
-configuration found R9-4. The last
+at its ports found the function faults R9-1 to R9-3 and R9-5, and a reading
+of its configuration found R9-4. The last
 column names the bench case or run, or the flow run or script, that covers
 it.
 
@@ -279,7 +279,7 @@ it.
      - The cycle ledger charged the wrong units: overlapping the correlator's passes pays for nothing, a register in the divider step adds 40 cycles to each of six divisions, and a pipelined CORDIC iteration would take 72 of the 76 spare cycles.
      - high
      - The ledger follows the critical path of a pair and charges a register inside an iterative unit once per iteration. The divider and square-root steps and the CORDIC keep one cycle an iteration with a faster form; only feed-forward paths (the lane products and the split products) get stages. The tracking CORDIC finishes in 43 of its 55 cycles, and the aligner's read loop takes 7 cycles.
-     - the ledger in the specification; the locked bench's 5,522 cycles a pair at 6.667 ns; the extra bench's word-7 rule
+     - the ledger in the specification; the locked bench's 5,557 cycles a pair at 6.667 ns; the extra bench's word-7 rule
    * - R8-2
      - A load enable taken one register early captures the macro's word on the first edge after the read. The kit's model, gate simulation without delays, the multicycle and a proof of no read between read and capture all pass it, while the word settles 7.04 ns after the edge at slow.
      - medium
@@ -303,18 +303,23 @@ it.
    * - R9-2
      - At a bank lag of -60 the pilot's first half held only 4 products, so its centre moved and ``inc_fine`` measured half of the residual. ``amp_b`` was scaled from a correlation over 68 products as if over 128. The combined burst fell 5 to 6 dB below beam A alone.
      - high
-     - The pilot covers the 128 samples from ``n0 = max(0, -L)``, so both halves lie inside the bank, and ``theta0`` is taken back ``n0 + 32`` samples. ``amp_b`` comes from beam B's own power (R9-3).
+     - The pilot covers the 128 samples from ``n0 = max(0, -L)``, so both halves lie inside the bank, and ``theta0`` is taken back ``n0 + 32`` samples. ``amp_b`` divides the peak's magnitude by ``m = 128 + L``, the products that lie in the bank.
      - ``negative_lags`` (L = -60, -36, -10 and 40); the model's test of negative lags
    * - R9-3
      - With beam A at -5.5 dB and beam B at 29 dB, ``amp_a`` is 0 and ``amp_b``, measured through ``amp_a``, is 0 too, so both weights go to beam A and the decoder gets beam A alone.
      - high
-     - ``amp_b`` is the root of beam B's pilot power less its noise estimate, as ``amp_a`` is for beam A, so each weight follows its own beam. The correlation magnitude is no longer used.
+     - ``amp_b`` divides the peak's magnitude by beam A's rms ``r_a`` in place of ``amp_a``. ``r_a`` includes beam A's noise, so it stays above 0, and beam B keeps its weight.
      - ``weak_beam_a``
    * - R9-4
      - The unread-input entry listed ``ahb_hwdata[2*]`` and ``ahb_hwdata[3*]``, which also match bits 2 and 3, the live bits 3:2 of the ``DESC`` search base. An unread bit there would move every search window by 4 or 8 samples unseen.
      - medium
      - The entry lists bits 12 to 31 one by one.
      - sign-off's structure check
+   * - R9-5
+     - A descriptor whose delay is off by more than the window is legal, and the window then holds no copy of beam B. With ``amp_b`` taken from beam B's own pilot power, beam B kept 49 to 54% of the weight there, so the combined symbols of a burst that beam A alone carries at 23 dB lost 22 to 24 dB on beam A alone, with ``snr`` saturated.
+     - high
+     - ``amp_b`` is beam B's amplitude at the correlation peak, as in R9-2 and R9-3, so a peak of noise gives beam B 15 to 17% of the weight. The combined symbols then lose 8 to 11 dB on beam A alone, which stands as a weakness.
+     - ``missed_window``; the model's test of the missed window
 
 Clock-gating cases
 ------------------

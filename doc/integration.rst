@@ -15,9 +15,9 @@ and both scan modes (25 MHz) as before. Its registers, ports, pins, pin
 order, outline and supply pins are those of releases 1.1 and 2.0, so either
 grade fits the same slot. Its function differs from theirs in three repairs,
 which the release notes list: a start that meets a full event queue, the
-pilot at a negative bank lag, and ``amp_b`` taken from beam B's own power. A
-burst pair takes 5,522 core cycles
-(5,524 in release 2.0), 36.8 us at 150 MHz against 46.0 us at 120 MHz, so
+pilot at a negative bank lag, and ``amp_b`` taken at the correlation peak
+over beam A's rms. A burst pair takes 5,557 core cycles (5,524 in release
+2.0), 37.0 us at 150 MHz against 46.0 us at 120 MHz, so
 bursts may fill up to 45% of each beam's sample stream.
 
 What changes for the chip:

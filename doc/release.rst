@@ -60,7 +60,9 @@ Function repairs
 Simulation of release 3.0's RTL at its ports found three faults, which
 releases 1.0 to 2.0 share (R9-1 to R9-3 in the design review). The
 specification, the reference model and its cases changed with the RTL, and
-each fault has a case that fails on the RTL before the repair.
+each fault has a case that fails on the RTL before the repair. The case
+``missed_window`` holds ``amp_b`` to the correlation peak, so that a window
+without beam B's copy gives beam B a small weight (R9-5).
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +75,11 @@ each fault has a case that fails on the RTL before the repair.
      - The admission counts the waiting event and the ending burst's event as taken
      - ``queue_full_start``
    * - At a negative bank lag the pilot measures part of the residual frequency, and ``amp_b`` is scaled as if 128 products were summed
-     - The pilot covers the 128 samples from ``n0 = max(0, -L)``, inside the bank
+     - The pilot covers the 128 samples from ``n0 = max(0, -L)``, inside the bank, and ``amp_b`` divides the peak by the ``128 + L`` products in the bank
      - ``negative_lags``
    * - A weak beam A sets ``amp_b`` and beam B's weight to 0
-     - ``amp_b`` comes from beam B's own pilot power less its noise estimate
-     - ``weak_beam_a``
+     - ``amp_b`` divides the peak by beam A's rms, noise included, in place of ``amp_a``
+     - ``weak_beam_a``, ``missed_window``
 
 Results differ from release 2.0's in ``amp_b``, ``weight_a``, ``snr`` and
 every combined symbol, and in ``inc_fine`` where ``L`` is negative. The
@@ -87,13 +89,13 @@ extra bench compares the other fields and the symbols' framing with release
 Cycle ledger
 ~~~~~~~~~~~~
 
-A pair takes 5,522 core cycles against 5,524 in release 2.0 and the limit
+A pair takes 5,557 core cycles against 5,524 in release 2.0 and the limit
 of 5,600: one more in the search and one more in the stream for the
-five-cycle read, one more in the search for the lane products, and five
-fewer in the estimates, which take ``amp_b`` from a square root in place of
-a division. The specification's throughput section gives the ledger step
-by step, and the extra bench holds every pair's word 7 to release 2.0's
-count less two.
+five-cycle read, one more in the search for the lane products, and 30 more
+in the estimates, which take the root of ``mean_a`` and the product ``m *
+r_a`` ahead of the ``amp_b`` division. The specification's throughput
+section gives the ledger step by step, and the extra bench holds every
+pair's word 7 to release 2.0's count plus 33.
 
 Clock schedule
 ~~~~~~~~~~~~~~

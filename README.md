@@ -48,11 +48,14 @@ repair (R9-1 to R9-3 in the design review):
   products were summed. The pilot now covers the 128 samples from
   `max(0, -L)` (case `negative_lags`).
 - `amp_b` was measured through `amp_a`, so a weak beam A took beam B's
-  weight to 0. `amp_b` is now the root of beam B's pilot power less its
-  noise estimate (case `weak_beam_a`).
+  weight to 0. `amp_b` now divides the peak's magnitude by beam A's rms,
+  noise included, and by the `128 + min(L, 0)` products that lie in the
+  bank (cases `weak_beam_a` and `negative_lags`). Taken at the peak, it
+  keeps beam B's weight small where the window holds no copy of beam B
+  (case `missed_window`, R9-5).
 
-Each case fails on the RTL before the repair (`ef32265`) and passes after
-it. Results now differ from release 2.0's in `amp_b`, `weight_a`, `snr` and
+Each case fails on the RTL before its repair (`ef32265` for the first
+three, `683743b` for `missed_window`) and passes after it. Results now differ from release 2.0's in `amp_b`, `weight_a`, `snr` and
 every combined symbol, and in `inc_fine` at a negative lag. The added logic
 raises the floorplan utilization in the fixed outline to 54.2% (53.3%
 before), over the floorplan check's 52% within 1.5 points, a miss listed in
@@ -158,11 +161,15 @@ These weaknesses are known and not covered by a check:
   alone, derotated by a pilot and a phase tracker that take beam A as their
   reference. Fitted per 64-symbol segment it is 25 to 29 dB against beam
   B's 29 dB, and over the whole burst only 8 to 13 dB, since its phase
-  wanders with the weak reference. `snr` saturates at 24.1 dB (65,535 with
-  8 fraction bits), so it cannot report a stronger burst.
-- The CORDIC still forms a magnitude, which no instance reads since `amp_b`
-  comes from beam B's power. Synthesis removes that logic, and its steps
-  stay within the CORDIC's 43 cycles.
+  wanders with the weak reference. Its `snr` reads 21.2 to 23.5 dB, below
+  beam B's 29 dB, because `r_a` is mostly beam A's noise, which scales
+  `amp_b` down by the share of signal in beam A's rms. `snr` saturates at
+  24.1 dB (65,535 with 8 fraction bits), so it cannot report a stronger
+  burst.
+- Where the window holds no copy of beam B (case `missed_window`), the
+  peak of noise still gives beam B 15 to 17% of the weight, and the
+  combined symbols lose 8 to 11 dB on beam A alone at 23 dB, while `snr`
+  reports about 23 dB.
 - In run 39 the `hresetn` first stage met its bound into `clk_core` by +0.17 ns,
   because its input delay counts from the mean `hclk` arrival. The `hclk`
   tree arrives 0.35 ns before the `clk_core` mean for it, which takes
@@ -217,6 +224,8 @@ Release 3.0's changes carry run 34, the trial of release 2.0's RTL at
 - `97c22c8` repairs the event queue admission, the pilot at negative bank
   lags and `amp_b` (R9-1 to R9-3), since the cases `queue_full_start`,
   `negative_lags` and `weak_beam_a` fail on the RTL of `ef32265`.
+- `817f594` takes `amp_b` at the correlation peak (R9-5), since the case
+  `missed_window` fails on the RTL of `683743b`.
 
 | Item | Value |
 |---|---|
@@ -272,9 +281,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK
 | `make capture-pairs` | Tables capture-mode slack by pair of clocks at each corner on sign-off's parasitics |
 | `make gating-check` | Release 2.0's lockstep comparison with release 1.1, which release 2.0's own tree runs; release 3.0's outputs come later, so it does not apply here |
 
-`make signoff` uses 6 threads for routing and the ECO and 8 for the
+`make signoff` uses 12 threads for routing and the ECO and 8 for the
 sign-off run (`ROUTE_CORES`, `ECO_THREADS`, `SIGNOFF_CORES`), the counts of
-the release runs, since the flow repeats exactly only at a fixed count. From
+the release runs, since the flow repeats exactly only at a fixed count.
+Runs 43 and 44, and every earlier run, routed with 6. From
 an empty `build/`, with the complete DRC deck, `make signoff` took 2 h 28 min
 on a 15-core machine beside `make release-2.0` (run 39): about 1 h to the
 routed database, 30 min for the extraction and ECO, 40 min for sign-off and 20 min for the
