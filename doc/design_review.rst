@@ -353,21 +353,33 @@ hides. Each case has the run, check or argument that covers it.
 Mutants of release 3.0
 ----------------------
 
-Release 3.0's RTL with the fixes of R9-1 to R9-3 brings a new draw. The
-mutants check catches 23 of 30, below the bar of 26, with 2 others proved
-equivalent and 1 set aside by rule and drawn again. It catches 18 of 20
-control mutants, above the bar of 14. The two control survivors are 96
-(``peak_valid`` stuck at 0 where it sets the sequencer's ``pilot_seen``) and
-104 (bit 1 of ``iteration + 1`` inverted in the aligner's CORDIC). Each of
-the seven survivors of the draw changes no output. Six are registers that
-lose their reset, whose proof that they change no output does not end within
-the check's 20 s of processor time. Release 2.0's proof of ``im_square_q``
-took 10 to 13 s. The bench cannot catch any of them, so the miss stands in
-``tb/pending``.
+The RTL of R9-5, which takes ``amp_b`` from the peak CORDIC's magnitude,
+brings a new draw. The mutants check catches 23 of 30, below the bar of 26,
+with 1 other proved equivalent and 2 set aside by rule and drawn again (9
+and 12). Each of the seven survivors changes no output. Five are registers
+that lose their reset, whose proof that they change no output does not end
+within the check's 20 s of processor time. Release 2.0's proof of
+``im_square_q`` took 10 to 13 s. The bench cannot catch any of them, so the
+miss stands in ``tb/pending``.
 
-The survivors carry their numbers in the new draw. Survivors 5, 22 and 23 of
-the earlier draw are now 4, 5 and 22, and its survivor 2 (the peak CORDIC's
-``triple`` loaded on every cycle) is no longer drawn.
+The check catches 17 of 20 control mutants, above the bar of 14, and its
+three control survivors change no output either. In 94 the case match for
+``if (!running)`` in the ``w_a`` step is stuck at 1 in the logic of
+``quotient``. While the divider runs, the later assignment of ``quotient``
+in the iterate block takes over, and the reload in the end cycle is
+overwritten by the next step's load of ``amp_a``, which does not read it. In
+95 ``peak_valid`` is stuck at 0 where it clears the sequencer's
+``pilot_seen``. A flag left set by the previous burst is read only together
+with the estimates' done, and the pilot pass always ends before the
+estimates. In 104 bit 1 of ``iteration + 1`` is inverted in the scale phase
+of the aligner's CORDIC. The count still reaches 8 on the ninth cycle (0, 3,
+6, 5, 4, 7, 10, 9, 8), and in that phase only the magnitude reads it, which
+the aligner leaves unconnected.
+
+Against the earlier draw, survivors 4, 5 and 22 now carry the numbers 5, 22
+and 23, and survivor 2 (the peak CORDIC's ``triple`` loaded on every cycle)
+is new. Survivor 12 (``u_sequencer.offset`` never reset) is now set aside by
+rule, since it changes only scan mode.
 
 ``make proof-survivors`` is the own check that stands in. For each survivor
 it builds a miter of the original RTL and a copy with that one mutation,
@@ -387,31 +399,31 @@ which an output shows at once, and the proof fails on it.
    * - Survivor
      - Why it changes no output
      - Own proof
-   * - 4, the aligner's beam A read offered while beam B waits
+   * - 2, the peak CORDIC's ``triple`` loaded on every cycle
+     - It is read only in the scale phase, which follows the triple phase with no add between. ``x_value`` changes only on a start and in the add phase, so every extra load repeats three times the same ``x_value``, and the magnitude that the combiner reads for ``amp_b`` is unchanged.
+     - ``bdm_cordic`` alone at the peak search's width of 22, no assumption
+   * - 5, the aligner's beam A read offered while beam B waits
      - The buffers never wait on the readers' access patterns: every run of indices, a pilot's from ``n0`` included, alternates between the two macros of a pair, and each run starts at least a cycle after the last read of its first macro.
      - Both sample buffers and the aligner. The sequencer is assumed to start a run only while it gives both read ports to the aligner and the aligner and both read sides are idle, and to take the ports back only once no run is active and no request is presented. ``clk_smp`` ticks with ``clk_core``.
-   * - 5, the peak CORDIC's ``phase`` never reset
-     - The CORDIC returns to idle within 43 cycles of a reset, and no search can start that soon.
-     - ``u_peak_search``, ``u_sequencer`` and ``u_combiner``, with ``scan_en`` low, and no event, dump or power sample for 43 cycles after each core reset (42 fails)
    * - 7, ``u_capture_a.im_square_q`` never reset
      - It is read only behind the noise pipeline's valid flags, which are reset and rise on the edge that loads it.
      - ``u_capture_a``, no assumption
-   * - 12, ``u_sequencer.offset`` never reset
-     - It is loaded with each event that the sequencer takes, before any result that carries it is written.
-     - ``u_sequencer``, with ``scan_en`` low, since with ``scan_en`` high the result clock gate opens and ``result_data`` loads ``offset`` on every cycle
    * - 19, ``u_correlator.im_im`` never reset
      - The lanes' clock stops in reset, and the first accumulation of a search loads the product of step 8, by which time the product stage holds only that search's samples.
      - ``u_correlator``, with ``scan_en`` low, since the hold gate then opens and ``dump_data`` loads stale sums
    * - 21, ``u_correlator.dump_bin`` never reset
      - It is read only with ``dump_valid``, which is reset.
      - ``u_correlator`` and ``u_peak_search``, no assumption
-   * - 22, ``u_aligner.last_1`` never reset
+   * - 22, the peak CORDIC's ``phase`` never reset
+     - The CORDIC returns to idle within 43 cycles of a reset, and no search can start that soon.
+     - ``u_peak_search``, ``u_sequencer`` and ``u_combiner``, with ``scan_en`` low, and no event, dump or power sample for 43 cycles after each core reset (42 fails)
+   * - 23, ``u_aligner.last_1`` never reset
      - It travels with ``valid_1``, which is reset, and every later stage reads it only behind its valid flag.
      - ``u_aligner`` and ``u_combiner``, no assumption
 
-Survivors 7, 21 and 22 were in release 2.0's draw as well (R5-5), and 5 as
-R6-4. The assumptions of survivors 4 and 5 are not proved at the top level,
-which would need all three clock domains.
+Survivors 2, 7, 21 and 23 were in release 2.0's draw as well (R5-5), and 22
+as R6-4. The assumptions of survivors 5 and 22 are not proved at the top
+level, which would need all three clock domains.
 
 Findings of scan capture and the complete deck
 ----------------------------------------------

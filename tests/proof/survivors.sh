@@ -17,13 +17,13 @@ mkdir -p "$work"
 # mutation, the registers left to its helper invariants and the inputs held low in functional mode
 core=clk_core\|cut_u_reset_core_rst_out_n
 survivors=(
-  "4|bdm|u_buffer_a u_buffer_b u_aligner|$core|value:bdm.sv:357:\$not|-|-"
-  "5|bdm|u_peak_search u_sequencer u_combiner|$core|reset:u_peak_search.u_cordic.phase|u_peak_search.u_cordic.*|scan_en"
+  "2|bdm_cordic|-|clk|rst_n|select:bdm_cordic.sv:211:triple|triple|-"
+  "5|bdm|u_buffer_a u_buffer_b u_aligner|$core|value:bdm.sv:356:\$not|-|-"
   "7|bdm|u_capture_a|clk_smp|cut_u_reset_smp_rst_out_n|reset:u_capture_a.im_square_q|u_capture_a.im_square_q|-"
-  "12|bdm|u_sequencer|$core|reset:u_sequencer.offset|u_sequencer.offset|scan_en"
   "19|bdm|u_correlator|$core|reset:u_correlator.im_im|u_correlator.im_im u_correlator.product_re u_correlator.accumulator_re|scan_en"
   "21|bdm|u_correlator u_peak_search|$core|reset:u_correlator.dump_bin|u_correlator.dump_bin|-"
-  "22|bdm|u_aligner u_combiner|$core|reset:u_aligner.last_1|u_aligner.last_? u_combiner.last_?|-"
+  "22|bdm|u_peak_search u_sequencer u_combiner|$core|reset:u_peak_search.u_cordic.phase|u_peak_search.u_cordic.*|scan_en"
+  "23|bdm|u_aligner u_combiner|$core|reset:u_aligner.last_1|u_aligner.last_? u_combiner.last_?|-"
 )
 
 # A planted mutation that changes an output, which must fail

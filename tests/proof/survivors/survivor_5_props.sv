@@ -1,112 +1,143 @@
 // Helper invariants of survivor 5
 
-  // Assume the environment of a search: for 43 cycles after each core reset no event is offered and neither a
-  // dump nor a power sample arrives. A search needs an event, and its first dump and power sample come from the
-  // correlator and the rotator, which start only after the sequencer has taken the event.
-  localparam [5:0] QUIET = 6'd43;
-  localparam [2:0] IDLE = 3'd0;
-  localparam [2:0] SHIFT = 3'd1;
-  localparam [2:0] ADD = 3'd2;
-  localparam [2:0] TRIPLE = 3'd3;
-  localparam [2:0] SCALE = 3'd4;
+  // Name the aligner's run state, its read accounting and both buffers' read stages
+  wire       pilot = gold_probe_u_aligner_pilot_active;
+  wire       streaming = gold_probe_u_aligner_streaming;
+  wire       running = pilot || streaming;
+  wire       issue_active = gold_probe_u_aligner_issue_active;
+  wire       a_read_en = gold_probe_u_aligner_a_read_en;
+  wire       b_read_en = gold_probe_u_aligner_b_read_en;
+  wire [3:0] reserved = gold_probe_u_aligner_reserved;
+  wire [9:0] issue_index = gold_probe_u_aligner_issue_index;
+  wire [9:0] pop_index = gold_probe_u_aligner_pop_index;
+  wire [9:0] last_index = streaming ? 10'd1023 : 10'd127;
 
-  wire       core_reset = !cut_u_reset_core_rst_out_n;
-  reg  [5:0] since_q;
-  reg        stale_q;
-  wire [5:0] since = core_reset ? 6'd0 : since_q;
-  wire       stale = core_reset || stale_q;
+  // Count the reads issued from the run's first index, n0 in a pilot, which is 127 below pilot_last
+  wire [9:0] first_index = streaming ? 10'd0 : gold_probe_u_aligner_pilot_last - 10'd127;
+  wire [9:0] issued = issue_index - first_index;
+  wire       aligner_busy = issue_active || a_read_en || b_read_en;
+  wire       cordic_busy = gold_probe_u_aligner_u_cordic_phase != 3'd0 || gold_probe_u_aligner_u_cordic_done ||
+                           gold_probe_u_aligner_cordic_start;
+  wire       pipeline_busy = gold_probe_u_aligner_valid_1 || gold_probe_u_aligner_valid_2 ||
+                             gold_probe_u_aligner_valid_3 || gold_probe_u_aligner_valid_4 ||
+                             gold_probe_u_aligner_valid_5 || gold_probe_u_aligner_valid_6 ||
+                             gold_probe_u_aligner_valid_7;
+  wire       a_stages_busy = gold_probe_u_buffer_a_read_enable_q != 4'd0 ||
+                             gold_probe_u_buffer_a_read_settle_q != 4'd0 ||
+                             gold_probe_u_buffer_a_capture_enable != 4'd0 ||
+                             gold_probe_u_buffer_a_capture_select_q != 4'd0 || gold_probe_u_buffer_a_read_valid;
+  wire       b_stages_busy = gold_probe_u_buffer_b_read_enable_q != 4'd0 ||
+                             gold_probe_u_buffer_b_read_settle_q != 4'd0 ||
+                             gold_probe_u_buffer_b_capture_enable != 4'd0 ||
+                             gold_probe_u_buffer_b_capture_select_q != 4'd0 || gold_probe_u_buffer_b_read_valid;
+  wire [4:0] in_flight = {4'd0, a_read_en} + {4'd0, gold_probe_u_buffer_a_read_enable_q != 4'd0} +
+                         {4'd0, gold_probe_u_buffer_a_read_settle_q != 4'd0} +
+                         {4'd0, gold_probe_u_buffer_a_capture_enable != 4'd0} +
+                         {4'd0, gold_probe_u_buffer_a_capture_select_q != 4'd0} +
+                         {4'd0, gold_probe_u_buffer_a_read_valid} + {1'b0, gold_probe_u_aligner_fifo_count};
+  wire       aligner_idle = !running && !aligner_busy && reserved == 4'd0 && gold_probe_u_aligner_fifo_count == 4'd0 &&
+                            !pipeline_busy && !cordic_busy && !gold_probe_u_aligner_pilot_finish && !a_stages_busy &&
+                            !b_stages_busy;
+  wire       aligner_start = cut_u_sequencer_pilot_start || cut_u_sequencer_stream_start;
 
-  // Count cycles from the reset, and note the first CORDIC start after it
-  always @(posedge clk_core) begin
-    if (core_reset) begin
-      since_q <= 6'd0;
-      stale_q <= 1'b1;
-    end else begin
-      if (since_q != 6'd63) begin
-        since_q <= since_q + 6'd1;
-      end
-      if (gold_probe_u_peak_search_cordic_start) begin
-        stale_q <= 1'b0;
-      end
+  // Assume the sequencer's hand-over of the read ports: it starts a pilot or stream run only while it gives both
+  // ports to the aligner and the aligner and both buffers' read sides are idle, and it takes the ports back only
+  // once neither run is active and no request is presented
+  always @* begin
+    if (started && aligner_start) begin
+      assume (cut_u_sequencer_read_select && aligner_idle);
+    end
+    if (started && (running || aligner_busy)) begin
+      assume (cut_u_sequencer_read_select);
     end
   end
 
-  always @* begin
-    if (since < QUIET) begin
-      assume (cut_u_event_fifo_read_empty);
-      assume (!cut_u_correlator_dump_valid);
-      assume (!cut_u_rotator_a_power_valid);
-    end
-  end
+  // Name the aligner's requests and the macro that each buffer read on the last edge
+  wire       run_pair = gold_probe_u_aligner_run_pair;
+  wire [9:0] a_index = gold_probe_u_aligner_a_read_index;
+  wire [9:0] b_index = gold_probe_u_aligner_b_read_index;
+  wire [9:0] b_next = gold_probe_u_aligner_b_position[9:0];
+  wire [3:0] a_last = gold_probe_u_buffer_a_read_enable_q;
+  wire [3:0] b_last = gold_probe_u_buffer_b_read_enable_q;
+  wire [9:0] a_before = a_read_en ? a_index - 10'd1 : issue_index - 10'd1;
+  wire [9:0] b_before = a_read_en ? b_index - 10'd1 : b_next - 10'd1;
 
-  // Count the cycles that the mutant's CORDIC needs to fall idle, from the phase and iteration that it holds
-  wire [2:0] phase = mutant_probe_u_peak_search_u_cordic_phase;
-  wire [3:0] iteration = mutant_probe_u_peak_search_u_cordic_iteration;
-  reg  [6:0] remaining;
+  // Name the pilot's last sample in each stage
+  wire       last_5 = gold_probe_u_aligner_valid_5 && gold_probe_u_aligner_last_5;
+  wire       last_any = (gold_probe_u_aligner_valid_1 && gold_probe_u_aligner_last_1) ||
+                        (gold_probe_u_aligner_valid_2 && gold_probe_u_aligner_last_2) ||
+                        (gold_probe_u_aligner_valid_3 && gold_probe_u_aligner_last_3) ||
+                        (gold_probe_u_aligner_valid_4 && gold_probe_u_aligner_last_4) || last_5;
+  wire       pilot_end_6 = gold_probe_u_aligner_valid_6 && gold_probe_u_aligner_segment_end_6 &&
+                           gold_probe_u_aligner_segment_6 != 4'd0;
+  wire       pilot_end_7 = gold_probe_u_aligner_valid_7 && gold_probe_u_aligner_segment_end_7 &&
+                           gold_probe_u_aligner_segment_7 != 4'd0;
+  wire       pilot_end_cordic = cordic_busy && gold_probe_u_aligner_cordic_segment != 4'd0;
 
-  always @* begin
-    case (phase)
-      IDLE: remaining = {6'd0, mutant_probe_u_peak_search_u_cordic_done};
-      SHIFT: remaining = 7'd43 - {2'd0, iteration, 1'b0};
-      ADD: remaining = 7'd42 - {2'd0, iteration, 1'b0};
-      TRIPLE: remaining = iteration <= 4'd8 ? 7'd11 - {3'd0, iteration} : 7'd27 - {3'd0, iteration};
-      SCALE: remaining = iteration <= 4'd8 ? 7'd10 - {3'd0, iteration} : 7'd26 - {3'd0, iteration};
-      default: remaining = 7'd1;
-    endcase
-  end
-
-  // Name the CORDIC registers of both sides
-  wire [2:0] gold_phase = gold_probe_u_peak_search_u_cordic_phase;
-  wire [3:0] gold_iteration = gold_probe_u_peak_search_u_cordic_iteration;
-  wire       gold_done = gold_probe_u_peak_search_u_cordic_done;
-  wire       state_equal = gold_phase == phase && gold_done == mutant_probe_u_peak_search_u_cordic_done &&
-                           gold_iteration == iteration;
-  wire       values_equal =
-    gold_probe_u_peak_search_u_cordic_x_value == mutant_probe_u_peak_search_u_cordic_x_value &&
-    gold_probe_u_peak_search_u_cordic_y_value == mutant_probe_u_peak_search_u_cordic_y_value &&
-    gold_probe_u_peak_search_u_cordic_z_value == mutant_probe_u_peak_search_u_cordic_z_value &&
-    gold_probe_u_peak_search_u_cordic_zero_input == mutant_probe_u_peak_search_u_cordic_zero_input &&
-    gold_probe_u_peak_search_u_cordic_scale_term == mutant_probe_u_peak_search_u_cordic_scale_term &&
-    gold_probe_u_peak_search_u_cordic_magnitude == mutant_probe_u_peak_search_u_cordic_magnitude;
-  wire       steps_equal =
-    gold_probe_u_peak_search_u_cordic_x_step == mutant_probe_u_peak_search_u_cordic_x_step &&
-    gold_probe_u_peak_search_u_cordic_y_step == mutant_probe_u_peak_search_u_cordic_y_step &&
-    gold_probe_u_peak_search_u_cordic_z_step == mutant_probe_u_peak_search_u_cordic_z_step &&
-    gold_probe_u_peak_search_u_cordic_clockwise == mutant_probe_u_peak_search_u_cordic_clockwise;
-  wire       triple_equal = gold_probe_u_peak_search_u_cordic_triple == mutant_probe_u_peak_search_u_cordic_triple;
-  wire [2:0] sequencer_state = gold_probe_u_sequencer_state;
-  wire       sequencer_ok = gold_probe_u_sequencer_status == 3'd0;
+  // Check a pipeline stage: popped at most depth - 1 pops ago, issued before the issue counter, last at the end
+  function stage_ok(input valid, input [9:0] index, input last, input [9:0] depth);
+    stage_ok = !valid || (pop_index - index - 10'd1 < depth && (!issue_active || index < issued) &&
+                          last == (index == last_index));
+  endfunction
 
   always @* begin
-    // Keep the original idle and the mutant running down in the quiet cycles
-    if (since < QUIET) begin
-      quiet_original: assert (stale && gold_phase == IDLE && !gold_done && !gold_probe_u_peak_search_cordic_start &&
-                              !gold_probe_u_peak_search_scanning && !gold_probe_u_peak_search_select_valid &&
-                              !gold_probe_u_peak_search_product_valid && !gold_probe_u_peak_search_square_valid &&
-                              !gold_probe_u_peak_search_magnitude_valid && sequencer_state == 3'd0 &&
-                              gold_probe_u_peak_search_power_count == 8'd0);
-      quiet_mutant: assert ({1'b0, since} + remaining <= {1'b0, QUIET});
+    // Keep a run active while it issues or has a read in flight, and never two runs at once
+    if (started && !running) begin
+      drained_between_runs: assert (!issue_active && !a_read_en && reserved == 4'd0 &&
+                                    gold_probe_u_aligner_fifo_count == 4'd0);
     end
+    run_alone: assert (!(pilot && streaming));
 
-    // Hold both sides idle until the first start, with no estimate or OK record that reads the CORDIC
-    if (since >= QUIET && stale) begin
-      stale_idle: assert (gold_phase == IDLE && phase == IDLE && !gold_done &&
-                          !mutant_probe_u_peak_search_u_cordic_done);
-    end
-    if (stale) begin
-      stale_unread: assert (sequencer_state != 3'd3 && sequencer_state != 3'd4 &&
-                            !((sequencer_state == 3'd5 || sequencer_state == 3'd6) && sequencer_ok) &&
-                            gold_probe_u_combiner_step == 4'd0);
-    end
-
-    // Load every value that the iterations read before they read it, from the first start on
-    if (!stale) begin
-      started_state: assert (state_equal && values_equal);
-      if (!steps_equal) begin
-        steps_after_start: assert (gold_phase == SHIFT && gold_iteration == 4'd0);
+    // Count every read issued and not yet taken from the queue, wherever it is
+    if (running) begin
+      reads_counted: assert ({1'b0, reserved} == in_flight && {6'd0, reserved} == issued - pop_index &&
+                             reserved <= 4'd8);
+      if (issue_active) begin
+        issue_ahead: assert (pop_index <= issued && issued <= last_index);
+      end else begin
+        issue_done: assert (issued == (streaming ? 10'd0 : 10'd128));
       end
-      if (!triple_equal) begin
-        triple_before_phase: assert (gold_phase == SHIFT || gold_phase == ADD || gold_phase == TRIPLE);
-      end
+    end
+    if (pilot && !streaming) begin
+      pilot_length: assert (pop_index <= 10'd128 && issued <= 10'd128);
+    end
+
+    // Keep each sample of the derotation pipeline within a few pops of the queue, and mark the last of a run
+    if (running) begin
+      stage_1: assert (stage_ok(gold_probe_u_aligner_valid_1, gold_probe_u_aligner_index_1,
+                               gold_probe_u_aligner_last_1, 10'd1));
+      stage_2: assert (stage_ok(gold_probe_u_aligner_valid_2, gold_probe_u_aligner_index_2,
+                               gold_probe_u_aligner_last_2, 10'd2));
+      stage_3: assert (stage_ok(gold_probe_u_aligner_valid_3, gold_probe_u_aligner_index_3,
+                               gold_probe_u_aligner_last_3, 10'd3));
+      stage_4: assert (stage_ok(gold_probe_u_aligner_valid_4, gold_probe_u_aligner_index_4,
+                               gold_probe_u_aligner_last_4, 10'd4));
+      stage_5: assert (stage_ok(gold_probe_u_aligner_valid_5, gold_probe_u_aligner_index_5,
+                               gold_probe_u_aligner_last_5, 10'd5));
+    end
+
+    // Take the last sample of a run only once every read of the run has been taken from the queue
+    if (running && last_any) begin
+      last_taken: assert (!issue_active && reserved == 4'd0);
+    end
+    if (pilot && !streaming &&
+        (pilot_end_6 || pilot_end_7 || pilot_end_cordic || gold_probe_u_aligner_pilot_finish)) begin
+      pilot_taken: assert (!issue_active && reserved == 4'd0);
+    end
+
+    // Count each presented request one behind the issue counters
+    if (a_read_en) begin
+      issue_after_request: assert (issue_index == a_index + 10'd1 && b_next == b_index + 10'd1);
+    end
+    if (b_read_en) begin
+      b_with_a: assert (a_read_en);
+    end
+
+    // Find the last macro read during a run at the index before the next request, so that no request waits
+    if (running && a_last != 4'd0) begin
+      a_last_before: assert (a_last == 4'd1 << {run_pair, a_before[0]});
+    end
+    if (running && b_last != 4'd0) begin
+      b_last_before: assert (b_last == 4'd1 << {run_pair, b_before[0]});
     end
   end

@@ -1,4 +1,4 @@
-# Survivor 4 proof
+# Survivor 2 proof
 
 [options]
 mode prove

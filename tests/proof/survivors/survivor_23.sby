@@ -1,4 +1,4 @@
-# Survivor 12 proof
+# Survivor 23 proof
 
 [options]
 mode prove

@@ -152,8 +152,8 @@ list.
 
 These weaknesses are known and not covered by a check:
 
-- The survivor proofs of mutants 5, 12 and 19 hold `scan_en` low, and
-  those of 4 and 5 assume the sequencer's hand-over of the read ports and
+- The survivor proofs of mutants 19 and 22 hold `scan_en` low, and
+  those of 5 and 22 assume the sequencer's hand-over of the read ports and
   a quiet window of 43 cycles after a core reset, which no proof at the top
   level covers. The readers' handling of a buffer wait never runs in a
   bench, since the readers' index runs never make one.
