@@ -99,30 +99,6 @@ foreach name [dict keys $clock_drivers] {
 }
 utl::info FLW 9704 "Strengthened $strengthened clock drivers over 0.20 ns of slew at slow"
 
-# Buffer the clock gates that give a slow edge
-# The kit's only gate with a test enable, sg13g2_slgcp_1, can't be resized.
-# Placed far from the root of its gated tree it drives a long net, and its
-# branch then arrives late enough to set the clock's latest register, which
-# the branch delays below would chase. Each gate whose output has more than
-# 0.20 ns of slew at the slow corner gets sg13g2_buf_8 beside it on that net.
-set buffered_gates 0
-foreach gate [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"] {
-  set output [get_pins -of_objects $gate -filter "name == GCLK"]
-  if {[get_property $output slew_max] <= 0.20} {
-    continue
-  }
-  set net [get_nets -of_objects $output]
-  set slew [get_property $output slew_max]
-  lassign [[sta::sta_to_db_inst $gate] getLocation] x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_gate_buffer -net_name eco_gate_net
-  incr buffered_gates
-  utl::info FLW 9707 [format "%s: %.3f ns of slew at its output, buffered" [get_full_name $gate] $slew]
-}
-utl::info FLW 9708 "Buffered $buffered_gates clock gates over 0.20 ns of slew at slow"
-
 # Delay the early gated branches
 source [file join $::env(ECO_FLOW_DIR) eco_branches.tcl]
 puts "eco: shift mode before"
