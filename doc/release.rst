@@ -111,29 +111,28 @@ target and gives the figures as built.
 Sign-off
 ~~~~~~~~
 
-Run 43 built the repaired RTL to GDS from an empty build folder, and its
-sign-off failed on two antenna nets and one capture channel buffer over its
-fanout limit. Run 44 mended both by ECO on run 43's routed database: the
-ECO copies each buffer over the fanout limit beside itself and shares out
-its loads (``flow/eco_fanout.tcl``), and its antenna repair goes on until no
-net is left. Sign-off of run 44 gives SIGNOFF OPEN: 30 checks pass, among
-them timing in the functional, scan shift and scan capture modes at every
-corner, antennas, fanout, the kit's complete DRC deck, LVS and the rebuilt
-check, and the mutants check stands open on its 'tool:' row (23 of 30
-against a bar of 26), so release 3.0 is not signed off. The seven survivors
-change no output, and ``make proof-survivors`` proves each equal to the
-RTL, two of them under the assumptions that the design review lists.
-The own checks and the hand-off views, with their checks, passed on that
-layout.
+Run 45 built the RTL of ``817f594`` to GDS from an empty build folder, with
+the ECO's fanout split, antenna repair and hold repair, and its sign-off
+gives SIGNOFF OPEN: 30 checks pass, among them timing in the functional,
+scan shift and scan capture modes at every corner, antennas, fanout, the
+kit's complete DRC deck, LVS and the rebuilt check, and the mutants check
+stands open on its 'tool:' row (23 of 30 against a bar of 26), so release
+3.0 is not signed off. The seven survivors change no output, and ``make
+proof-survivors`` proves each equal to the RTL, two of them under the
+assumptions that the design review lists. Two own checks miss on that
+layout: ``clk_smp`` skews 0.868 ns against 0.6 ns at slow, and
+``sram_write`` stands 0.271 ns off its planned offset, because one clock
+gate drives a long net to its gated tree and the ECO's branch delays chase
+its late registers. The hand-off views and the other own checks passed.
 
 =======================================  ===================  ===================
 Figure                                   Release 3.0          Release 2.0
 =======================================  ===================  ===================
-Setup, slow, functional                  +0.374 ns            +0.716 ns
-Hold, fast, functional / scan capture    +0.045 / +0.014 ns   +0.050 ns
-Power on the workload                    38.86 mW (150 MHz)   31.92 mW (120 MHz)
-Core cycles per pair                     5,522                5,524
-Cell area                                1,134,724 um2        1,013,762 um2
+Setup, slow, functional                  +0.034 ns            +0.716 ns
+Hold, fast, functional / scan capture    +0.055 / +0.049 ns   +0.050 ns
+Power on the workload                    37.85 mW (150 MHz)   31.92 mW (120 MHz)
+Core cycles per pair                     5,557                5,524
+Cell area                                1,097,988 um2        1,013,762 um2
 Static IR drop                           0.11%                0.093%
 =======================================  ===================  ===================
 

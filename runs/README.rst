@@ -55,4 +55,6 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 42     ``2a32858``, on run 39              sign-off     +0.170     0          +0.052    0         0      1,091,013 um2             :doc:`r042-release-3-0-final-commit`
 43     ``4169a34``, ``r3_eco``             sign-off     +0.374     0          +0.014    0         0      1,134,706 um2             :doc:`r043-release-3-0-repaired`
 44     ``3c3d5be``, ``r3_eco``             sign-off     +0.374     0          +0.014    0         0      1,134,724 um2             :doc:`r044-release-3-0-eco`
+45     ``eedf7b6``, ``r3_eco``             sign-off     +0.034     0          +0.049    0         0      1,097,988 um2             :doc:`r045-release-3-0-peak-amp-b`
+46     ``71d8e3b``, ``r3_eco``             sign-off     +0.039     0          -0.081    0         0      \-                        :doc:`r046-release-3-0-gate-buffer`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================

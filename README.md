@@ -12,29 +12,33 @@ grade. Both fit the same slot: pins, pin order, outline and supply pins are
 those of release 1.1. Release 3.0 also repairs three faults of the function
 that releases 1.0 to 2.0 carry (see below).
 
-![Routed layout of release 3.0, run 44; red circles mark the copied capture channel buffer and the two new antenna diodes](doc/layout.png)
+![Routed layout of release 3.0, run 45; red circles mark the combiner's named cells](doc/layout.png)
 
-Release 3.0 is **not signed off**: `make signoff` gives SIGNOFF OPEN, with
-30 checks passed and one open, the mutants check (run 44, at commit
-`3c3d5be`). Run 44 is the ECO of the repaired RTL's layout. Synthesis to
-the routed database is run 43's, from an empty build folder at the RTL of
-`97c22c8`, and the ECO, sign-off, own checks and views ran at `3c3d5be`,
-whose ECO differs from run 43's by the fanout split of
-`flow/eco_fanout.tcl` and by antenna rounds that go on until no net is left
-(`a13f5ce`, `face286`). Every timing, electrical, antenna, DRC (the kit's
-complete deck), LVS, equivalence, gate simulation, IR drop, rebuilt, lock
-and faults check passed. The mutants check catches 23 of 30 against a bar
-of 26 and stands as a 'tool:' row of `tb/pending`: its seven survivors
-change no output, and six of them are registers that lose their reset,
-whose proof the check cuts off at 20 s of processor time. The own check
+Release 3.0 is **not signed off**. Its RTL changed in `817f594`, which
+takes `amp_b` at the correlation peak (R9-5, below), so run 45 laid it out
+again from an empty build folder and signed it off at `eedf7b6`. `make
+signoff` gives SIGNOFF OPEN, with 30 checks passed and one open, the
+mutants check, as in run 44. Every timing, electrical, antenna, DRC (the
+kit's complete deck), LVS, equivalence, gate simulation, IR drop, rebuilt,
+lock and faults check passed. The mutants check catches 23 of 30 against a
+bar of 26 and stands as a 'tool:' row of `tb/pending`: its seven survivors
+change no output, and five of them are registers that lose their reset,
+whose proofs the check cuts off at 20 s of processor time. The own check
 `make proof-survivors` proves all seven equal to the RTL by k-induction,
 two of them under stated assumptions (design review, "Mutants of release
-3.0"). Tried again in this run's session at patience 16, the check still
-ran each proof under a 20 s processor limit and gave the same result.
-The own checks (clock targets and skew schedule, hold buffers, TopMetal2,
-four-state, scan shift, pin outline, flow check and both proofs) and the
-hand-off views with their checks passed on run 44's layout, so `make
-signoff` fails only on the verdict, which is OPEN and not PASS.
+3.0"). Tried again on the new draw with signoff 1.6d, the check still ran
+each proof under a 20 s processor limit.
+
+Two own checks fail on run 45's layout, and `make signoff` fails on them as
+well as on the verdict. `clk_smp` skews 0.868 ns at slow against 0.6 ns
+(`clock-targets`), and `sram_write` stands 0.271 ns off its planned
+offset (`skew-schedule`). One clock gate drives a long net to its gated
+tree with 0.77 ns of slew, and the ECO's branch delays then move twelve
+other gated branches of `clk_smp` towards its late registers. A buffer
+beside that gate by ECO (run 46, `731d8c1`) failed hold and was taken
+back (`8db3be6`), so the committed flow rebuilds run 45. Both misses stand
+in `tb/pending`. The hand-off views and the other own checks passed on run
+45's layout.
 
 Simulation of the RTL at its ports found three faults of the function,
 which the specification, the reference model, its cases and the RTL now
@@ -56,11 +60,12 @@ repair (R9-1 to R9-3 in the design review):
 
 Each case fails on the RTL before its repair (`ef32265` for the first
 three, `683743b` for `missed_window`) and passes after it. Results now differ from release 2.0's in `amp_b`, `weight_a`, `snr` and
-every combined symbol, and in `inc_fine` at a negative lag. The added logic
-raises the floorplan utilization in the fixed outline to 54.2% (53.3%
-before), over the floorplan check's 52% within 1.5 points, a miss listed in
-`tb/pending`. The layout's ECO scripts are queries on the routed database,
-so each serves the new layout as it did run 39's, and none was retired.
+every combined symbol, and in `inc_fine` at a negative lag. The repairs
+raise the floorplan utilization in the fixed outline to 53.6% (53.3%
+before them), over the floorplan check's 52% within 1.5 points, a miss
+listed in `tb/pending`. The layout's ECO scripts are queries on the routed
+database, so each serves the new layout of run 45 as it did run 43's, and
+none was retired.
 
 Release 3.0 runs `clk_core` at 6.667 ns (clk_smp, hclk and both scan modes
 are unchanged), with setup uncertainty 0.2 ns, the decoder port at 2.64 ns
@@ -69,8 +74,9 @@ and `rst_core_n` at 1.333 ns, under the locked
 cycles, with the two macros of a bank pair interleaved by index parity and a
 multicycle path from each macro's `B_CLK` to its own capture registers, and
 it cuts the long paths that a trial of release 2.0's RTL at 6.667 ns listed
-(run 34). A pair takes 5,522 core cycles (5,524 in release 2.0, at most
-5,600), and the workload draws 38.8 mW at 150 MHz (at most 57.5 mW). The
+(run 34). A pair takes 5,557 core cycles (5,524 in release 2.0, at most
+5,600), and the workload draws 37.85 mW at 150 MHz in run 45 (at most
+57.5 mW). The
 release note, `doc/release.rst`, gives each change with its reason and gain,
 the cycle ledger and the new clock schedule.
 
@@ -85,40 +91,40 @@ Figures below name the run in `runs/` that made them.
 
 ## Targets and results
 
-Release 3.0's figures are from run 44, the ECO of the repaired RTL's layout
-(synthesis to routing from an empty build folder at the RTL of `97c22c8` in
-run 43, ECO, sign-off, own checks and views at `3c3d5be`, layout variant
-`r3_eco`), and release
+Release 3.0's figures are from run 45, the layout of the RTL of `817f594`
+(synthesis to routing from an empty build folder, ECO, sign-off, own checks
+and views at `eedf7b6`, layout variant `r3_eco`), and release
 2.0's from run 40, its rebuild from its own commit, which equals run 32's
 base of record. Timing figures rest on sign-off's extracted parasitics, and
 power on the workload run's activity at the typical corner.
 
-| Target | Limit | Release 3.0 (run 44) | Release 2.0 (run 40) |
+| Target | Limit | Release 3.0 (run 45) | Release 2.0 (run 40) |
 |---|---|---|---|
 | Verdict of `make signoff` | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, mutants open | PASS |
 | clk_core period, setup uncertainty | 6.667 ns, 0.2 ns (3.0); 8.333 ns, 0.25 ns (2.0) | 6.667 ns, 0.2 ns | 8.333 ns, 0.25 ns |
 | Decoder port budget, `rst_core_n` budget | 2.64 ns, 1.333 ns (3.0); 3.3 ns, 1.667 ns (2.0) | 2.64 ns, 1.333 ns | 3.3 ns, 1.667 ns |
-| Setup, slow corner, functional | 0 ns | +0.374 ns (a first stage of `u_sync_core_from_smp`) | +0.716 ns |
-| Hold, slow / typical / fast, functional | 0 ns | +0.168 / +0.090 / +0.045 ns | +0.156 / +0.085 / +0.050 ns |
-| Hold, fast, scan capture | 0 ns | +0.014 ns | \- |
-| Throughput, core cycles per pair | at most 5,600 | 5,522 | 5,524 |
-| Power, workload | at most 57.5 mW | 38.86 mW at 150 MHz | 31.92 mW |
-| Bench on RTL, synthesized and final netlists | pass | pass, 12 runs at 6.667 ns, three new cases among them | pass, 12 runs |
-| Kept fields equal to release 2.0 in order, word 7 to the ledger (extra bench) | pass | pass, 8 runs, 2 cycles a pair fewer | \- |
+| Setup, slow corner, functional | 0 ns | +0.034 ns (`rst_smp_n` to its first stage in `u_sync_core_from_smp`) | +0.716 ns |
+| Hold, slow / typical / fast, functional | 0 ns | +0.240 / +0.131 / +0.055 ns | +0.156 / +0.085 / +0.050 ns |
+| Hold, fast, scan capture | 0 ns | +0.049 ns | \- |
+| Throughput, core cycles per pair | at most 5,600 | 5,557 | 5,524 |
+| Power, workload | at most 57.5 mW | 37.85 mW at 150 MHz | 31.92 mW |
+| Bench on RTL, synthesized and final netlists | pass | pass, 12 runs at 6.667 ns, four new cases among them | pass, 12 runs |
+| Kept fields equal to release 2.0 in order, word 7 to the ledger (extra bench) | pass | pass, 8 runs, 33 cycles a pair more | \- |
 | Sample buffer read proof and its two faults | pass, faults fail it | pass; `read_twice` and `capture_early` fail it, `capture_early` fails the bench | \- |
-| Line and branch coverage | 90% | 99.4%, 97.8% | 99.4%, 97.5% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 23 of 30 / 18 of 20 (open) | 26 of 30 / 18 of 20 |
+| Line and branch coverage | 90% | 99.4%, 97.6% | 99.4%, 97.5% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 23 of 30 / 17 of 20 (open) | 26 of 30 / 18 of 20 |
 | Survivors proved equal to the RTL (`make proof-survivors`) | every survivor | 7 of 7, two under assumptions | \- |
-| Floorplan utilization in the fixed outline | 52% within 1.5 points (own check) | 54.2% (open, `tb/pending`) | within |
+| Floorplan utilization in the fixed outline | 52% within 1.5 points (own check) | 53.6% (open, `tb/pending`) | within |
 | Die | 2:1, at most 4,126,500 um2 | 2,872.80 x 1,436.40 um, 4,126,490 um2 | the same |
 | Structure, with each unread bit named | pass | pass, 28 unread inputs listed | pass |
 | Equivalence, crossings, LVS, placement, routing, grid, gate simulation | pass | pass | pass |
-| Antennas | clean | clean (2 nets mended by the ECO's diodes) | clean |
+| Antennas | clean | clean | clean |
 | Fanout | at most 8 | pass (one capture channel buffer copied by the ECO) | pass |
-| Static IR drop per rail, at the chip's feed points | at most 2.5% | 0.11% (VDD), 0.10% (VSS) | 0.093% |
+| Static IR drop per rail, at the chip's feed points | at most 2.5% | 0.11% (VDD), 0.09% (VSS) | 0.093% |
 | DRC, the kit's complete deck | clean | clean | clean |
-| Rebuilt layout equal to the base list | pass | pass, against the list of this ECO's result (`7cbb0aa`) | pass |
-| Own checks and views (clock targets, hold buffers, slew, TopMetal2, views) | pass | pass | pass |
+| Rebuilt layout equal to the base list | pass | pass, against the list of this ECO's result (`eedf7b6`) | pass |
+| Clock targets and skew schedule (own checks) | skew at most 0.6 ns, offsets within 0.15 ns | `clk_smp` 0.868 ns, `sram_write` 0.271 ns off (open, `tb/pending`) | pass |
+| Other own checks and views (hold buffers, TopMetal2, four-state, scan shift, pin outline, proofs, views) | pass | pass | pass |
 
 ## Status
 
@@ -127,16 +133,15 @@ Closed for release 3.0: the grade's limits, the trial of release 2.0's RTL
 and planted faults (R8-2), the paths cut along the cycle ledger (R8-1), the
 reset first stages at their pins with the `hclk` tree brought in early
 (R8-3), the constraints of the three modes with the multicycle path, and
-the clock schedule derived again for 6.667 ns. The three function repairs
-(R9-1 to R9-3) are closed in the specification, the model, the cases, the
-RTL and the extra bench, and the unread-input entry names each unused bit
-(R9-4). In run 44 every timing check passed in the three modes at every
+the clock schedule derived again for 6.667 ns. The function repairs (R9-1
+to R9-3 and R9-5) are closed in the specification, the model, the cases,
+the RTL and the extra bench, and the unread-input entry names each unused
+bit (R9-4). In run 45 every timing check passed in the three modes at every
 corner, and so did lock, rebuilt, design, size, structure, placement,
 equivalence, antennas, bench, crossings, grid, coverage, macros, extraction,
 electrical, constraints, clocks, exceptions, SDC, power, LVS, routing, gate
 simulation, IR drop, the RTL comparison, goals, faults and the kit's
-complete DRC deck. The ECO of run 44 mended run 43's two antenna nets and
-its capture channel buffer over the fanout limit. `make release-2.0`
+complete DRC deck. `make release-2.0`
 rebuilds and signs off release 2.0 (runs 36 and 40), which carries the
 three faults.
 
@@ -145,10 +150,15 @@ Open, as rows of `tb/pending`:
 - Mutants: 23 of 30 against 26, a 'tool:' row. The survivor proofs stand in
   for the check's cut-off proofs. This is the one item that keeps
   `make signoff` at SIGNOFF OPEN.
-- Floorplan utilization: 54.2% against 52% within 1.5 points, an own check.
+- Clock targets: `clk_smp` skews 0.868 ns at slow against 0.6 ns, an own
+  check. The registers behind `u_buffer_a.g_write[1].u_write_clock_gate`
+  arrive 0.43 ns after the mean, and the ECO's branch delays chase them.
+- Skew schedule: `sram_write` stands 0.271 ns off its planned offset at
+  slow against 0.15 ns, an own check, for the same cause.
+- Floorplan utilization: 53.6% against 52% within 1.5 points, an own check.
 
-No rebuild from an empty folder has yet been compared with run 44's base
-list.
+Run 45 is the first build of its RTL, so no second rebuild from an empty
+folder has been compared with its base list.
 
 These weaknesses are known and not covered by a check:
 
@@ -170,6 +180,10 @@ These weaknesses are known and not covered by a check:
   peak of noise still gives beam B 15 to 17% of the weight, and the
   combined symbols lose 8 to 11 dB on beam A alone at 23 dB, while `snr`
   reports about 23 dB.
+- In run 45 the path from `rst_smp_n` to its `clk_core` first stage meets
+  its 6.667 ns bound by only +0.034 ns at slow. Its input delay counts from
+  `u_capture_b.write_data[31]`, whose gated branch the ECO delayed by three
+  stages, 0.35 ns, which that budget loses.
 - In run 39 the `hresetn` first stage met its bound into `clk_core` by +0.17 ns,
   because its input delay counts from the mean `hclk` arrival. The `hclk`
   tree arrives 0.35 ns before the `clk_core` mean for it, which takes
@@ -245,9 +259,9 @@ about 53,000. Sign-off's size check judges the synthesized logic cells
 against 1.5 times the planned figure and passes. Release 2.0 (run 36) has
 52,099 synthesized logic cells and 63,252 placed cells. Release 3.0 before
 the repairs had 55,133 synthesized logic cells, since its split products
-and lane stage add registers, and 68,010 placed cells (run 39). The repairs
-add beam B's pilot power and a second square root, 36,751 um2 of cells
-after scan (run 43).
+and lane stage add registers, and 68,010 placed cells (run 39). With the
+repairs it has 56,573 synthesized logic cells and 69,163 placed cells, and
+939,776 um2 of cells after scan at the floorplan (run 45).
 
 ## Building and testing
 
@@ -290,12 +304,14 @@ on a 15-core machine beside `make release-2.0` (run 39): about 1 h to the
 routed database, 30 min for the extraction and ECO, 40 min for sign-off and 20 min for the
 own checks and views. `make release-2.0` took 2 h 17 min beside it (run 40).
 Run 43 took 2 h 44 min to the routed database and 1 h 30 min for the ECO
-beside the bench, mutants and CI runs. In run 44 the ECO on that routed
-database took 1 h 16 min and the sign-off run 1 h 31 min, of which the kit's
-complete DRC deck took 80 min. The CI rehearsal (`.ci/run` with `HOME`
-unset, in a clean clone of `face286`) passed in 26 min beside the ECO, over
-the 20 minutes that CI aims at, since the bench runs now take about 59 s and
-the mutants check 15 min.
+beside the bench, mutants and CI runs. Run 45, routing on 12 threads, took
+2 h 4 min to the routed database (58 min of it in detailed routing), 37
+min for the extraction and ECO and 78 min for the sign-off run, beside the
+mutants, survivor proofs and CI rehearsals. The kit's complete DRC deck
+ends last in a sign-off run, at 78 min in run 45. The CI rehearsal (`.ci/run`
+with `HOME` unset, in a clean clone of `dc8b88b`) passed in 1,319 s beside
+the ECO, over the 20 minutes that CI aims at, since the bench runs now take
+about 58 s and the mutants check 12 min.
 
 The ECO, the own checks and the views are redone when the content of one of
 their inputs changes, and kept when only dates differ (`build/stamps`). The
