@@ -59,8 +59,9 @@ repair (R9-1 to R9-3 in the design review):
   (case `missed_window`, R9-5).
 
 Each case fails on the RTL before its repair (`ef32265` for the first
-three, `683743b` for `missed_window`) and passes after it. Results now differ from release 2.0's in `amp_b`, `weight_a`, `snr` and
-every combined symbol, and in `inc_fine` at a negative lag. The repairs
+three, `683743b` for `missed_window`) and passes after it. Results now
+differ from release 2.0's in `amp_b`, `weight_a`, `snr` and every combined
+symbol, and in `inc_fine` at a negative lag. The repairs
 raise the floorplan utilization in the fixed outline to 53.6% (53.3%
 before them), over the floorplan check's 52% within 1.5 points, a miss
 listed in `tb/pending`. The layout's ECO scripts are queries on the routed
