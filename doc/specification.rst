@@ -1038,11 +1038,19 @@ for the repair alone. Every cell
 that drives clock pins is a buffer, because a delay cell driving the macros'
 clock pins gives a slow edge there and raises the macro's hold time.
 
-The last repair is an ECO on the routed database, on the parasitics that
-sign-off extracts. It repairs hold in the shift mode, then setup and hold in
-the functional mode, each with a 0.05 ns margin, and resizes the drivers of
-nets over their slew or capacitance limit. Only the new and resized cells
-are legalized, and only the nets that they touch are routed again.
+The last repair is an ECO on the routed database in four stages. Each
+stage is timed on the parasitics that sign-off extracts from the database
+that the stage before it routed, takes all of its decisions before it
+changes the netlist, and times no net after changing it. The first stage
+mends slow clock edges: a clock buffer with more than 0.20 ns of slew at
+the slow corner at a clock pin becomes ``sg13g2_buf_8``, and a clock gate
+with more than 0.20 ns of slew at its output, which can't be resized, gets
+``sg13g2_buf_8`` beside it. It also resizes or buffers the drivers of nets
+over their slew or capacitance limit and shares out the loads of nets over
+the fanout limit. The second stage delays early gated branches (see below),
+the third repairs hold in the shift mode, and the fourth setup and hold in
+the functional mode, each with a 0.05 ns margin. Only the new and resized
+cells are legalized, and only the nets that they touch are routed again.
 
 Schedule as built
 ~~~~~~~~~~~~~~~~~

@@ -7,10 +7,10 @@
 # it, on the buffer's input net, so that each group keeps the wire and the
 # drive that it had. The capture channel buffers of flow/post_cts.tcl give
 # such nets when one channel takes more than 64 capture registers. Antenna
-# diodes are not loads, as in sign-off's fanout count. The split runs before
-# sign-off's parasitics are read, so that the nets that it changes are timed
-# on the extracted wires that remain until the ECO's route is extracted. The
-# hold repair that follows mends the arrivals that the split moves.
+# diodes are not loads, as in sign-off's fanout count. The split is the last
+# change of the ECO's first stage and times nothing; the later stages time
+# the nets that it changed on their new extraction, and the hold repairs of
+# the last two stages mend the arrivals that it moved.
 set fanout_limit 8
 proc fanout_loads {net} {
   set loads {}

@@ -24,14 +24,21 @@ flow-final: flow-route
 flow-gds: flow-final
 
 # ECO on the routed database
-# The routed layout is extracted by sign-off, and the ECO mends the last
-# hold and slew misses on those parasitics. The result is a variant of its
-# own, whose final report and GDS the flow then writes.
+# Four stages, each timed on sign-off's extraction of the database that the
+# stage before it routed: slow clock edges, slew and fanout
+# (flow/eco_clock.tcl), the delays of early gated branches
+# (flow/eco_branches.tcl), hold repair in the shift mode (flow/eco_shift.tcl),
+# and setup and hold repair in the functional mode, antennas and fill
+# (flow/eco.tcl). The result is a variant of its own, whose final report and
+# GDS the flow then writes.
 ECO_VARIANT  = $(FLOW_VARIANT)_eco
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/bdm/$(ECO_VARIANT)
 ECO_EXTRACT  = build/signoff/bdm-$(FLOW_VARIANT)-extracted
+ECO_STAGE1   = $(ECO_RESULTS)/6_0_1_eco_clock
+ECO_STAGE2   = $(ECO_RESULTS)/6_0_2_eco_branches
+ECO_STAGE3   = $(ECO_RESULTS)/6_0_3_eco_shift
 ECO_THREADS ?= 12
 # The fill of flow/config.mk, decoupling cells first
 ECO_FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
@@ -57,7 +64,7 @@ LIBERTY_FILES = $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
 # Inputs of the ECO
 # Sign-off's extraction reads bdm.toml, every file that it includes and the
 # design file, so every TOML file in signoff/ counts.
-ECO_INPUTS = flow/eco.tcl flow/eco_branches.tcl flow/eco_fanout.tcl flow/fastroute.tcl flow/config.mk flow/route.mk flow/flow.mk flow/signoff.mk \
+ECO_INPUTS = flow/eco_common.tcl flow/eco_clock.tcl flow/eco_branches.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_fanout.tcl flow/fastroute.tcl flow/config.mk flow/route.mk flow/flow.mk flow/signoff.mk \
 	constraints/bdm_func.sdc constraints/bdm_shift.sdc $(wildcard signoff/*.toml) design.json \
 	$(ROUTED_ODB) $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 6_final.sdc bdm_pin_order.txt bdm_scan_chains.txt) \
 	$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(PLATFORM_DIR)/setRC.tcl
@@ -75,15 +82,29 @@ eco-run:
 	cd $(FLOW_RESULTS) && cp 1_2_yosys.v bdm_pin_order.txt bdm_scan_chains.txt $(ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	ECO_SOURCE_ODB=$(ROUTED_ODB) ECO_RESULT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	ECO_SPEF_DIR=$(ECO_EXTRACT)/parasitics ECO_THREADS=$(ECO_THREADS) \
+	$(ECO_OPENROAD) ECO_SOURCE_ODB=$(ROUTED_ODB) ECO_SPEF_DIR=$(ECO_EXTRACT)/parasitics ECO_RESULT_ODB=$(ECO_STAGE1).odb \
+	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/6_0_1_eco_clock.log flow/eco_clock.tcl
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D results=$(ECO_RESULTS) -D final=$(notdir $(ECO_STAGE1)) \
+	  --only parasitics --out $(ECO_EXTRACT)-1
+	$(ECO_OPENROAD) ECO_SOURCE_ODB=$(ECO_STAGE1).odb ECO_SPEF_DIR=$(ECO_EXTRACT)-1/parasitics ECO_RESULT_ODB=$(ECO_STAGE2).odb \
+	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/6_0_2_eco_branches.log flow/eco_branches.tcl
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D results=$(ECO_RESULTS) -D final=$(notdir $(ECO_STAGE2)) \
+	  --only parasitics --out $(ECO_EXTRACT)-2
+	$(ECO_OPENROAD) ECO_SOURCE_ODB=$(ECO_STAGE2).odb ECO_SPEF_DIR=$(ECO_EXTRACT)-2/parasitics ECO_RESULT_ODB=$(ECO_STAGE3).odb \
+	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/6_0_3_eco_shift.log flow/eco_shift.tcl
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D results=$(ECO_RESULTS) -D final=$(notdir $(ECO_STAGE3)) \
+	  --only parasitics --out $(ECO_EXTRACT)-3
+	$(ECO_OPENROAD) ECO_SOURCE_ODB=$(ECO_STAGE3).odb ECO_SPEF_DIR=$(ECO_EXTRACT)-3/parasitics ECO_RESULT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/6_0_eco.log flow/eco.tcl
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
+
+# The settings that every stage of the ECO reads
+ECO_OPENROAD = ECO_THREADS=$(ECO_THREADS) \
 	ECO_FLOW_DIR=$(CURDIR)/flow ECO_REPORTS=$(ECO_REPORTS) ECO_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
 	BDM_FUNC_SDC=$(CURDIR)/constraints/bdm_func.sdc BDM_SHIFT_SDC=$(CURDIR)/constraints/bdm_shift.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	FILL_CELLS="$(ECO_FILL_CELLS)" \
-	openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/6_0_eco.log flow/eco.tcl
-	$(ORFS_ECO) do-6_report
-	$(ORFS_ECO) do-gds
+	FILL_CELLS="$(ECO_FILL_CELLS)"
 
 # The database that sign-off and the hand-off take
 FINAL_RESULTS = $(ECO_RESULTS)
@@ -152,6 +173,7 @@ clock-targets:
 HOLD_SESSION = BDM_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb BDM_TREE_ODB=$(FLOW_RESULTS)/4_cts.odb \
 	BDM_GLOBAL_ROUTE_ODB=$(FLOW_RESULTS)/5_1_grt.odb BDM_ROUTED_ODB=$(ROUTED_ODB) BDM_ODB=$(ECO_RESULTS)/6_final.odb \
 	BDM_TREE_LOG=$(FLOW_LOGS)/4_1_cts.log BDM_GLOBAL_ROUTE_LOG=$(FLOW_LOGS)/5_1_grt.log \
+	BDM_ECO_SHIFT_ODB=$(ECO_STAGE3).odb BDM_ECO_SHIFT_LOG=$(ECO_LOGS)/6_0_3_eco_shift.log \
 	BDM_ECO_LOG=$(ECO_LOGS)/6_0_eco.log $(HOLD_LATER_ECO)
 HOLD_LATER_ECO ?=
 HOLD_BAD_ODB ?= $(FLOW_WORK)/extra_hold_buffer.odb

@@ -23,6 +23,7 @@ set databases [list \
   [setting BDM_TREE_ODB $results/4_cts.odb] \
   [setting BDM_GLOBAL_ROUTE_ODB $results/5_1_grt.odb] \
   [setting BDM_ROUTED_ODB $results/6_final.odb] \
+  [setting BDM_ECO_SHIFT_ODB $eco_results/6_0_3_eco_shift.odb] \
   [setting BDM_ODB $eco_results/6_final.odb]]
 set budget 8.0
 
@@ -31,7 +32,8 @@ set steps [list \
   [list tree [setting BDM_TREE_LOG $logs/4_1_cts.log] {tree_shift tree_functional}] \
   [list global_route [setting BDM_GLOBAL_ROUTE_LOG $logs/5_1_grt.log] {global_route}] \
   [list route "" {}] \
-  [list eco [setting BDM_ECO_LOG $eco_logs/6_0_eco.log] {eco eco}]]
+  [list eco_shift [setting BDM_ECO_SHIFT_LOG $eco_logs/6_0_3_eco_shift.log] {eco}] \
+  [list eco [setting BDM_ECO_LOG $eco_logs/6_0_eco.log] {eco}]]
 set stage_names {
   tree_shift "tree, shift mode"
   tree_functional "tree, functional mode"
