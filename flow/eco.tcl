@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 9715 "Setup repair in the functional mode added or resized $setup_changes cells"
 set hold_before [eco_hold_cell_count]
 repair_timing -hold -hold_margin 0.05
+eco_hold_leftovers 0.05
 utl::info FLW 9703 "Hold repair in the functional mode added [expr {[eco_hold_cell_count] - $hold_before}] hold cells"
 
 eco_place_and_route eco_route_drc.rpt

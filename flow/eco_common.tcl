@@ -120,3 +120,51 @@ proc eco_hold_cell_count {} {
   }
   return $count
 }
+
+# Delay cells at the endpoints that the hold repair leaves under its margin
+# repair_timing -hold can leave a few endpoints under its margin
+# (RSZ-0064): in run 47 it left u_capture_b.count[6]/SCD at +0.007 ns in
+# both modes, which sign-off's extraction then put at -0.002 ns at fast.
+# Each endpoint still under the margin at either corner gets
+# sg13g2_dlygate4sd1_1 cells ahead of its pin, one for each 0.08 ns that it
+# lacks (about one cell's delay at fast), three at most, where its setup
+# slack in this mode can take 0.40 ns for each cell and 0.50 ns more. The
+# cells are named as the repair's hold cells are. An endpoint that can't
+# take them is reported, and sign-off judges it.
+proc eco_hold_leftovers {margin} {
+  set step 0.08
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+      dict set ends $name $slack
+    }
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mended 0
+  dict for {name slack} $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::warn FLW 9716 [format "%s: %.3f ns of hold slack at a port, left" $name $slack]
+      continue
+    }
+    set cells [expr {min(3, int(ceil(($margin - $slack) / $step)))}]
+    set setup [get_property $pin slack_max]
+    if {$setup < 0.40 * $cells + 0.50} {
+      utl::warn FLW 9716 [format "%s: %.3f ns of hold slack, %.3f ns of setup slack, left" $name $slack $setup]
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -buffer_cell sg13g2_dlygate4sd1_1 -location $location -buffer_name hold -net_name hold_net
+    }
+    incr mended
+    utl::info FLW 9717 [format "%s: %.3f ns of hold slack after the repair, %d delay cells added" $name $slack $cells]
+  }
+  utl::info FLW 9718 "Delay cells at $mended endpoints left under the hold margin"
+}

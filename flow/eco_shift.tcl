@@ -14,6 +14,7 @@ puts "eco: shift mode before"
 report_worst_slack -min -digits 3
 set hold_before [eco_hold_cell_count]
 repair_timing -hold -hold_margin 0.05
+eco_hold_leftovers 0.05
 utl::info FLW 9703 "Hold repair in the shift mode added [expr {[eco_hold_cell_count] - $hold_before}] hold cells"
 
 eco_place_and_route eco_shift_route_drc.rpt
