@@ -32,7 +32,8 @@ SDC views                  New, with the two-cycle SRAM read as a multicycle pat
                            from each macro's ``B_CLK`` to its own capture
                            registers, in the functional mode only
 Liberty views              New, written from release 3.0's layout, with an earlier
-                           ``hclk`` tree, which arrives 0.35 ns before ``clk_core``
+                           ``hclk`` tree, which arrives 0.22 ns before ``clk_core``
+                           at slow (run 48)
 GDS, netlist, SPEF         New
 =========================  ==========================================================
 
@@ -340,18 +341,18 @@ latencies of the block's own trees, so balance the chip's trees to the
 clock pins of the views.
 
 The block's own clock trees in release 3.0, measured on the extracted
-parasitics of run 38, are as follows. Insertion delay is the latest arrival
+parasitics of run 48, are as follows. Insertion delay is the latest arrival
 at any sink, and mean latency and skew are over the sinks outside the skew
-schedule. The ``hclk`` tree arrives 0.35 ns before the ``clk_core`` mean at
+schedule. The ``hclk`` tree arrives 0.22 ns before the ``clk_core`` mean at
 slow, where release 2.0 brought all three to one mean:
 
 ============  ==================  ==================  ==================
 Clock         Insertion delay     Mean latency        Skew
               (slow, fast)        (slow, fast)        (slow, fast)
 ============  ==================  ==================  ==================
-``clk_core``  2.311, 1.045 ns     2.159, 0.949 ns     0.518, 0.261 ns
-``clk_smp``   2.601, 1.148 ns     2.439, 1.066 ns     0.479, 0.218 ns
-``hclk``      2.031, 0.852 ns     1.994, 0.840 ns     0.063, 0.025 ns
+``clk_core``  2.312, 1.013 ns     2.103, 0.921 ns     0.444, 0.196 ns
+``clk_smp``   2.713, 1.201 ns     2.495, 1.093 ns     0.471, 0.226 ns
+``hclk``      1.934, 0.832 ns     1.883, 0.811 ns     0.083, 0.036 ns
 ============  ==================  ==================  ==================
 
 The specification's section on the clock tree and skew schedule gives the
@@ -361,8 +362,8 @@ holds the same table for the layout that it was written from.
 Hold buffers
 ------------
 
-Release 3.0's layout (run 38) holds 940 hold cells, 1.42% of the standard
-cells' area against a budget of 8%, which leaves about 6.5% for hold repair
+Release 3.0's layout (run 48) holds 646 hold cells, 0.96% of the standard
+cells' area against a budget of 8%, which leaves about 7.0% for hold repair
 in a later ECO. ``make hold-buffers`` counts them in each stage database and
 matches them with each repair's report. Release 1.0's layout held 556
 (``sg13g2_dlygate4sd3_1``, 0.89%), split by step and class as follows:

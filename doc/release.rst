@@ -111,28 +111,30 @@ target and gives the figures as built.
 Sign-off
 ~~~~~~~~
 
-Run 45 built the RTL of ``817f594`` to GDS from an empty build folder, with
-the ECO's fanout split, antenna repair and hold repair, and its sign-off
-gives SIGNOFF OPEN: 30 checks pass, among them timing in the functional,
-scan shift and scan capture modes at every corner, antennas, fanout, the
-kit's complete DRC deck, LVS and the rebuilt check, and the mutants check
-stands open on its 'tool:' row (23 of 30 against a bar of 26), so release
-3.0 is not signed off. The seven survivors change no output, and ``make
-proof-survivors`` proves each equal to the RTL, two of them under the
-assumptions that the design review lists. Two own checks miss on that
-layout: ``clk_smp`` skews 0.868 ns against 0.6 ns at slow, and
-``sram_write`` stands 0.271 ns off its planned offset, because one clock
-gate drives a long net to its gated tree and the ECO's branch delays chase
-its late registers. The hand-off views and the other own checks passed.
+Run 45 built the RTL of ``817f594`` to GDS from an empty build folder, and
+run 48 mended that routed database with the four-stage ECO, each stage
+timed on sign-off's extraction of the one before it: slow clock edges,
+slew and fanout, then the branch delays, then hold repair in the shift
+mode, then setup and hold repair in the functional mode with antennas and
+fill. Its sign-off gives SIGNOFF OPEN: 30 checks pass, among them timing in
+the functional, scan shift and scan capture modes at every corner,
+antennas, fanout, the kit's complete DRC deck, LVS and the rebuilt check,
+and the mutants check stands open on its 'tool:' row (23 of 30 against a
+bar of 26), so release 3.0 is not signed off. The seven survivors change no
+output, and ``make proof-survivors`` proves each equal to the RTL, two of
+them under the assumptions that the design review lists. The clock targets
+are met, with ``clk_smp`` at 0.471 ns of skew and ``sram_write`` 0.119 ns
+from its planned offset at slow, and the hand-off views and the other own
+checks passed.
 
 =======================================  ===================  ===================
 Figure                                   Release 3.0          Release 2.0
 =======================================  ===================  ===================
-Setup, slow, functional                  +0.034 ns            +0.716 ns
-Hold, fast, functional / scan capture    +0.055 / +0.049 ns   +0.050 ns
-Power on the workload                    37.85 mW (150 MHz)   31.92 mW (120 MHz)
+Setup, slow, functional                  +0.152 ns            +0.716 ns
+Hold, fast, functional / scan capture    +0.050 / +0.049 ns   +0.050 ns
+Power on the workload                    37.83 mW (150 MHz)   31.92 mW (120 MHz)
 Core cycles per pair                     5,557                5,524
-Cell area                                1,097,988 um2        1,013,762 um2
+Cell area                                1,098,213 um2        1,013,762 um2
 Static IR drop                           0.11%                0.093%
 =======================================  ===================  ===================
 

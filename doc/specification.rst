@@ -1049,13 +1049,16 @@ with more than 0.20 ns of slew at its output, which can't be resized, gets
 over their slew or capacitance limit and shares out the loads of nets over
 the fanout limit. The second stage delays early gated branches (see below),
 the third repairs hold in the shift mode, and the fourth setup and hold in
-the functional mode, each with a 0.05 ns margin. Only the new and resized
-cells are legalized, and only the nets that they touch are routed again.
+the functional mode, each with a 0.05 ns margin. After each hold repair,
+an endpoint that it leaves under the margin gets ``sg13g2_dlygate4sd1_1``
+cells ahead of its pin, where its setup slack allows. Only the new and
+resized cells are legalized, and only the nets that they touch are routed
+again.
 
 Schedule as built
 ~~~~~~~~~~~~~~~~~
 
-The figures below are those of release 3.0's layout (run 38), measured with
+The figures below are those of release 3.0's layout (run 48), measured with
 the parasitics that sign-off extracted. ``make skew-schedule`` measures them
 and writes the same table as the hand-off view ``skew_schedule.csv``. A
 latency is the late arrival of the rising clock edge at a sink, with the 5%
@@ -1064,30 +1067,31 @@ derate of the constraints.
 ================  ============  =====  ======  ========  ================  =========  ========
 Group             Clock         Sinks  Corner  Latency   Unscheduled mean  Offset     Planned
 ================  ============  =====  ======  ========  ================  =========  ========
-``sram_read``     ``clk_core``  8      slow    1.809 ns  2.159 ns          -0.351 ns  -0.30 ns
-\                                      fast    0.789 ns  0.949 ns          -0.160 ns  -0.14 ns
-``read_capture``  ``clk_core``  208    slow    2.141 ns  2.159 ns          -0.018 ns  0
-\                                      fast    0.920 ns  0.949 ns          -0.028 ns  0
-``sram_write``    ``clk_smp``   8      slow    1.738 ns  2.439 ns          -0.701 ns  -0.60 ns
-\                                      fast    0.766 ns  1.066 ns          -0.300 ns  -0.29 ns
+``sram_read``     ``clk_core``  8      slow    1.732 ns  2.103 ns          -0.370 ns  -0.30 ns
+\                                      fast    0.757 ns  0.921 ns          -0.165 ns  -0.14 ns
+``read_capture``  ``clk_core``  208    slow    2.076 ns  2.103 ns          -0.026 ns  0
+\                                      fast    0.902 ns  0.921 ns          -0.019 ns  0
+``sram_write``    ``clk_smp``   8      slow    1.777 ns  2.495 ns          -0.719 ns  -0.60 ns
+\                                      fast    0.784 ns  1.093 ns          -0.309 ns  -0.29 ns
 ================  ============  =====  ======  ========  ================  =========  ========
 
 Every group lies within 150 ps of its offset at both corners. The farthest
-is ``sram_write`` at slow, 101 ps early of -0.60 ns.
+is ``sram_write`` at slow, 119 ps early of -0.60 ns.
 
 Each clock's insertion delay is its latest arrival at any sink, scheduled
 groups included. Mean latency and skew are taken over its unscheduled
-sinks. The ECO delays a clock gate whose registers arrive more than 0.40 ns
-before the latest unscheduled register of its clock, which took the
-``clk_smp`` skew from 0.627 ns (run 37) to 0.479 ns.
+sinks. The ECO buffers any clock gate whose output edge is over 0.20 ns at
+slow, and then delays a clock gate whose registers arrive more than 0.40 ns
+before the latest unscheduled register of its clock. In run 48 it delayed
+six gates of ``clk_smp``.
 
 ============  =================  ==================  ==================  ==================
 Clock         Unscheduled sinks  Insertion delay     Mean latency        Skew
                                  (slow, fast)        (slow, fast)        (slow, fast)
 ============  =================  ==================  ==================  ==================
-``clk_core``  5,959              2.311, 1.045 ns     2.159, 0.949 ns     0.518, 0.261 ns
-``clk_smp``   1,077              2.601, 1.148 ns     2.439, 1.066 ns     0.479, 0.218 ns
-``hclk``      132                2.031, 0.852 ns     1.994, 0.840 ns     0.063, 0.025 ns
+``clk_core``  5,970              2.312, 1.013 ns     2.103, 0.921 ns     0.444, 0.196 ns
+``clk_smp``   1,077              2.713, 1.201 ns     2.495, 1.093 ns     0.471, 0.226 ns
+``hclk``      132                1.934, 0.832 ns     1.883, 0.811 ns     0.083, 0.036 ns
 ============  =================  ==================  ==================  ==================
 
 Parameters

@@ -57,4 +57,6 @@ Run    Commit, variant                     Stage        WNS (ns)   TNS (ns)   Ho
 44     ``3c3d5be``, ``r3_eco``             sign-off     +0.374     0          +0.014    0         0      1,134,724 um2             :doc:`r044-release-3-0-eco`
 45     ``eedf7b6``, ``r3_eco``             sign-off     +0.034     0          +0.049    0         0      1,097,988 um2             :doc:`r045-release-3-0-peak-amp-b`
 46     ``71d8e3b``, ``r3_eco``             sign-off     +0.039     0          -0.081    0         0      \-                        :doc:`r046-release-3-0-gate-buffer`
+47     ``e1a9e08``, ``r3_eco``             sign-off     +0.152     0          -0.002    0         0      \-                        :doc:`r047-release-3-0-staged-eco`
+48     ``0d6d601``, ``r3_eco``             sign-off     +0.152     0          +0.049    0         0      1,098,213 um2             :doc:`r048-release-3-0-leftover-holds`
 =====  ==================================  ===========  =========  =========  ========  ========  =====  ========================  ====================================

@@ -42,17 +42,17 @@ bdm-r2,synth_cells,108753
 bdm-r2,timed_endpoints,57963
 bdm-r2,wire_length_um,2.83816e+06
 bdm-r3,bench_cycles_per_pair,5557
-bdm-r3,cell_area_um2,1.09799e+06
+bdm-r3,cell_area_um2,1.09821e+06
 bdm-r3,core_area_um2,3.99755e+06
 bdm-r3,die_area_um2,4.12649e+06
 bdm-r3,excepted_endpoints,824
 bdm-r3,exceptions,31
-bdm-r3,hold_slack_ns,0.048626
+bdm-r3,hold_slack_ns,0.04929
 bdm-r3,max_delays_ns,63.333
 bdm-r3,multicycles,3
 bdm-r3,period_ns,6.667
-bdm-r3,power_mw,37.8456
-bdm-r3,setup_slack_ns,0.033828
+bdm-r3,power_mw,37.8252
+bdm-r3,setup_slack_ns,0.15167
 bdm-r3,synth_cells,118786
 bdm-r3,timed_endpoints,63906
-bdm-r3,wire_length_um,3.03876e+06
+bdm-r3,wire_length_um,3.03882e+06

@@ -12,13 +12,15 @@ grade. Both fit the same slot: pins, pin order, outline and supply pins are
 those of release 1.1. Release 3.0 also repairs three faults of the function
 that releases 1.0 to 2.0 carry (see below).
 
-![Routed layout of release 3.0, run 45; red circles mark the combiner's named cells](doc/layout.png)
+![Routed layout of release 3.0, run 48; red circles mark the ECO's clock cells](doc/layout.png)
 
 Release 3.0 is **not signed off**. Its RTL changed in `817f594`, which
 takes `amp_b` at the correlation peak (R9-5, below), so run 45 laid it out
-again from an empty build folder and signed it off at `eedf7b6`. `make
-signoff` gives SIGNOFF OPEN, with 30 checks passed and one open, the
-mutants check, as in run 44. Every timing, electrical, antenna, DRC (the
+again from an empty build folder. The ECO on that routed database runs in
+four stages, each timed on sign-off's extraction of the database that the
+stage before it routed, and run 48 signed off its result at `0d6d601`.
+`make signoff` gives SIGNOFF OPEN, with 30 checks passed and one open, the
+mutants check, as in runs 44 and 45. Every timing, electrical, antenna, DRC (the
 kit's complete deck), LVS, equivalence, gate simulation, IR drop, rebuilt,
 lock and faults check passed. The mutants check catches 23 of 30 against a
 bar of 26 and stands as a 'tool:' row of `tb/pending`: its seven survivors
@@ -26,19 +28,17 @@ change no output, and five of them are registers that lose their reset,
 whose proofs the check cuts off at 20 s of processor time. The own check
 `make proof-survivors` proves all seven equal to the RTL by k-induction,
 two of them under stated assumptions (design review, "Mutants of release
-3.0"). Tried again on the new draw with signoff 1.6d, the check still ran
-each proof under a 20 s processor limit.
+3.0"). Tried again in run 48 with signoff 1.6d, the check still ran each
+proof under a 20 s processor limit.
 
-Two own checks fail on run 45's layout, and `make signoff` fails on them as
-well as on the verdict. `clk_smp` skews 0.868 ns at slow against 0.6 ns
-(`clock-targets`), and `sram_write` stands 0.271 ns off its planned
-offset (`skew-schedule`). One clock gate drives a long net to its gated
-tree with 0.77 ns of slew, and the ECO's branch delays then move twelve
-other gated branches of `clk_smp` towards its late registers. A buffer
-beside that gate by ECO (run 46, `731d8c1`) failed hold and was taken
-back (`8db3be6`), so the committed flow rebuilds run 45. Both misses stand
-in `tb/pending`. The hand-off views and the other own checks passed on run
-45's layout.
+The clock targets are met: `clk_smp` skews 0.471 ns at slow against
+0.6 ns (`clock-targets`), and every scheduled group lies within 150 ps of
+its planned offset, `sram_write` the farthest at 0.119 ns
+(`skew-schedule`). The ECO's first stage puts `sg13g2_buf_8` beside any
+clock gate whose output edge is over 0.20 ns at slow, and its later stages
+decide the branch delays and the hold repairs on the extraction of that
+change. The hand-off views and the other own checks passed on run 48's
+layout, and `make signoff` fails on the verdict alone.
 
 Simulation of the RTL at its ports found three faults of the function,
 which the specification, the reference model, its cases and the RTL now
@@ -76,7 +76,7 @@ cycles, with the two macros of a bank pair interleaved by index parity and a
 multicycle path from each macro's `B_CLK` to its own capture registers, and
 it cuts the long paths that a trial of release 2.0's RTL at 6.667 ns listed
 (run 34). A pair takes 5,557 core cycles (5,524 in release 2.0, at most
-5,600), and the workload draws 37.85 mW at 150 MHz in run 45 (at most
+5,600), and the workload draws 37.83 mW at 150 MHz in run 48 (at most
 57.5 mW). The
 release note, `doc/release.rst`, gives each change with its reason and gain,
 the cycle ledger and the new clock schedule.
@@ -92,23 +92,24 @@ Figures below name the run in `runs/` that made them.
 
 ## Targets and results
 
-Release 3.0's figures are from run 45, the layout of the RTL of `817f594`
-(synthesis to routing from an empty build folder, ECO, sign-off, own checks
-and views at `eedf7b6`, layout variant `r3_eco`), and release
+Release 3.0's figures are from run 48: the routed database of run 45, the
+layout of the RTL of `817f594` built from an empty build folder, with the
+ECO, sign-off, own checks and views at `0d6d601` (layout variant
+`r3_eco`). Release
 2.0's from run 40, its rebuild from its own commit, which equals run 32's
 base of record. Timing figures rest on sign-off's extracted parasitics, and
 power on the workload run's activity at the typical corner.
 
-| Target | Limit | Release 3.0 (run 45) | Release 2.0 (run 40) |
+| Target | Limit | Release 3.0 (run 48) | Release 2.0 (run 40) |
 |---|---|---|---|
 | Verdict of `make signoff` | SIGNOFF PASS | SIGNOFF OPEN: 30 passed, mutants open | PASS |
 | clk_core period, setup uncertainty | 6.667 ns, 0.2 ns (3.0); 8.333 ns, 0.25 ns (2.0) | 6.667 ns, 0.2 ns | 8.333 ns, 0.25 ns |
 | Decoder port budget, `rst_core_n` budget | 2.64 ns, 1.333 ns (3.0); 3.3 ns, 1.667 ns (2.0) | 2.64 ns, 1.333 ns | 3.3 ns, 1.667 ns |
-| Setup, slow corner, functional | 0 ns | +0.034 ns (`rst_smp_n` to its first stage in `u_sync_core_from_smp`) | +0.716 ns |
-| Hold, slow / typical / fast, functional | 0 ns | +0.240 / +0.131 / +0.055 ns | +0.156 / +0.085 / +0.050 ns |
+| Setup, slow corner, functional | 0 ns | +0.152 ns (`rst_smp_n` to its first stage in `u_sync_core_from_smp`) | +0.716 ns |
+| Hold, slow / typical / fast, functional | 0 ns | +0.071 / +0.058 / +0.050 ns | +0.156 / +0.085 / +0.050 ns |
 | Hold, fast, scan capture | 0 ns | +0.049 ns | \- |
 | Throughput, core cycles per pair | at most 5,600 | 5,557 | 5,524 |
-| Power, workload | at most 57.5 mW | 37.85 mW at 150 MHz | 31.92 mW |
+| Power, workload | at most 57.5 mW | 37.83 mW at 150 MHz | 31.92 mW |
 | Bench on RTL, synthesized and final netlists | pass | pass, 12 runs at 6.667 ns, four new cases among them | pass, 12 runs |
 | Kept fields equal to release 2.0 in order, word 7 to the ledger (extra bench) | pass | pass, 8 runs, 33 cycles a pair more | \- |
 | Sample buffer read proof and its two faults | pass, faults fail it | pass; `read_twice` and `capture_early` fail it, `capture_early` fails the bench | \- |
@@ -123,9 +124,9 @@ power on the workload run's activity at the typical corner.
 | Fanout | at most 8 | pass (one capture channel buffer copied by the ECO) | pass |
 | Static IR drop per rail, at the chip's feed points | at most 2.5% | 0.11% (VDD), 0.09% (VSS) | 0.093% |
 | DRC, the kit's complete deck | clean | clean | clean |
-| Rebuilt layout equal to the base list | pass | pass, against the list of this ECO's result (`eedf7b6`) | pass |
-| Clock targets and skew schedule (own checks) | skew at most 0.6 ns, offsets within 0.15 ns | `clk_smp` 0.868 ns, `sram_write` 0.271 ns off (open, `tb/pending`) | pass |
-| Other own checks and views (hold buffers, TopMetal2, four-state, scan shift, pin outline, proofs, views) | pass | pass | pass |
+| Rebuilt layout equal to the base list | pass | pass, against the list of this ECO's result (`0d6d601`) | pass |
+| Clock targets and skew schedule (own checks) | skew at most 0.6 ns, offsets within 0.15 ns | pass: `clk_smp` 0.471 ns, `sram_write` 0.119 ns off | pass |
+| Other own checks and views (hold buffers, TopMetal2, four-state, scan shift, pin outline, proofs, views) | pass | pass; 646 hold cells, 0.96% of the cells' area against 8% | pass |
 
 ## Status
 
@@ -137,12 +138,13 @@ reset first stages at their pins with the `hclk` tree brought in early
 the clock schedule derived again for 6.667 ns. The function repairs (R9-1
 to R9-3 and R9-5) are closed in the specification, the model, the cases,
 the RTL and the extra bench, and the unread-input entry names each unused
-bit (R9-4). In run 45 every timing check passed in the three modes at every
+bit (R9-4). In run 48 every timing check passed in the three modes at every
 corner, and so did lock, rebuilt, design, size, structure, placement,
 equivalence, antennas, bench, crossings, grid, coverage, macros, extraction,
 electrical, constraints, clocks, exceptions, SDC, power, LVS, routing, gate
 simulation, IR drop, the RTL comparison, goals, faults and the kit's
-complete DRC deck. `make release-2.0`
+complete DRC deck, and the clock targets and skew schedule of the own
+checks are met. `make release-2.0`
 rebuilds and signs off release 2.0 (runs 36 and 40), which carries the
 three faults.
 
@@ -151,15 +153,10 @@ Open, as rows of `tb/pending`:
 - Mutants: 23 of 30 against 26, a 'tool:' row. The survivor proofs stand in
   for the check's cut-off proofs. This is the one item that keeps
   `make signoff` at SIGNOFF OPEN.
-- Clock targets: `clk_smp` skews 0.868 ns at slow against 0.6 ns, an own
-  check. The registers behind `u_buffer_a.g_write[1].u_write_clock_gate`
-  arrive 0.43 ns after the mean, and the ECO's branch delays chase them.
-- Skew schedule: `sram_write` stands 0.271 ns off its planned offset at
-  slow against 0.15 ns, an own check, for the same cause.
 - Floorplan utilization: 53.6% against 52% within 1.5 points, an own check.
 
 Run 45 is the first build of its RTL, so no second rebuild from an empty
-folder has been compared with its base list.
+folder has been compared with run 48's base list.
 
 These weaknesses are known and not covered by a check:
 
@@ -181,10 +178,10 @@ These weaknesses are known and not covered by a check:
   peak of noise still gives beam B 15 to 17% of the weight, and the
   combined symbols lose 8 to 11 dB on beam A alone at 23 dB, while `snr`
   reports about 23 dB.
-- In run 45 the path from `rst_smp_n` to its `clk_core` first stage meets
-  its 6.667 ns bound by only +0.034 ns at slow. Its input delay counts from
-  `u_capture_b.write_data[31]`, whose gated branch the ECO delayed by three
-  stages, 0.35 ns, which that budget loses.
+- In run 48 the path from `rst_smp_n` to its `clk_core` first stage meets
+  its 6.667 ns bound by +0.152 ns at slow, the least setup margin of the
+  block. Its input delay counts from `u_capture_b.write_data[31]`, so any
+  delay that the ECO gives that register's gated branch comes off it.
 - In run 39 the `hresetn` first stage met its bound into `clk_core` by +0.17 ns,
   because its input delay counts from the mean `hclk` arrival. The `hclk`
   tree arrives 0.35 ns before the `clk_core` mean for it, which takes
@@ -201,11 +198,12 @@ These weaknesses are known and not covered by a check:
   fill of its own.
 - Sign-off's RTL comparison rests part of its compare points on random
   cycles rather than a proof, and compares the functional mode alone.
-- The ECO repairs on sign-off's parasitics, and the cells it adds are
-  timed on estimates until the next extraction, so its result stands only
-  once sign-off has run on it. The nets that its fanout split changes are
-  timed in the ECO on their old extracted wires, and the copy's new net on
-  pin loads alone.
+- Each stage of the ECO decides on sign-off's extraction of the stage
+  before it, but the hold repairs of its last two stages, and the delay
+  cells that follow them, time the cells that they add on the resizer's
+  own view: a new net carries pin loads alone, and a net that lost loads
+  keeps its old extracted wire. The result stands only once sign-off has
+  extracted and timed it.
 - The reset sweep runs on one seed in the bench. Resets during a search or
   combine stream, or with a full queue, are not swept.
 - The Liberty views carry only the latest clock-to-output time, which the
@@ -308,10 +306,12 @@ Run 43 took 2 h 44 min to the routed database and 1 h 30 min for the ECO
 beside the bench, mutants and CI runs. Run 45, routing on 12 threads, took
 2 h 4 min to the routed database (58 min of it in detailed routing), 37
 min for the extraction and ECO and 78 min for the sign-off run, beside the
-mutants, survivor proofs and CI rehearsals. The kit's complete DRC deck
-ends last in a sign-off run, at 78 min in run 45. The CI rehearsal (`.ci/run`
-with `HOME` unset, in a clean clone of `dc8b88b`) passed in 1,319 s beside
-the ECO, over the 20 minutes that CI aims at, since the bench runs now take
+mutants, survivor proofs and CI rehearsals. The ECO's four stages took
+80 min in run 48, each of the first three with a sign-off extraction of
+about 5 min after it, and its sign-off run 79 min. The kit's complete DRC
+deck ends last in a sign-off run. The CI rehearsal (`.ci/run` with `HOME`
+unset, in a clean clone of `0d6d601`) passed in 2,003 s beside a sign-off
+run, over the 20 minutes that CI aims at, since the bench runs now take
 about 58 s and the mutants check 12 min.
 
 The ECO, the own checks and the views are redone when the content of one of
